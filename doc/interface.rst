@@ -85,6 +85,9 @@ the same ``west_config`` value. A slot goes bad, and is dropped, when:
 * a new ``west_first`` word arrives before element 15. That word starts a new
   slot.
 
+A ``west_first`` word whose index is not 0 starts a slot that is dropped at
+once. It still counts as a slot of the window and of the frame-sync pattern.
+
 A word with ``west_first`` = 0 that arrives while no slot is open is ignored.
 Every dropped slot and ignored word sets the order-error status bit (section
 7.3). A dropped sample snapshot produces no beams and is not used by the
@@ -93,7 +96,8 @@ earlier words already made (section 3.3).
 
 Each slot started by a ``west_first`` word counts as one slot of the window,
 good or bad, sample or packet. The window is 1,024 slots long and the first
-window starts with the first slot after a core reset.
+window starts with the first slot after a core reset. A window closes when
+its slot 1023 ends, as a good slot or as a dropped one.
 
 3.2 Sample snapshots
 --------------------
@@ -130,7 +134,9 @@ w. Symbol n of the frame-sync pattern is given by bits 2n+1 and 2n: bit 2n is
 the sign of the real part and bit 2n+1 the sign of the imaginary part (0 for
 +1, 1 for -1). A pattern packet replaces the pattern and its length when its
 word 15 arrives in a good packet. A frame-sync sequence in progress is
-cancelled by a new pattern.
+cancelled by a new pattern, but a strobe that is still waiting for its slot
+is kept. Header bits 15 to 10 of a taper packet and 15 to 14 of a steering
+packet are ignored.
 
 The mode fields take effect when word 15 of a good mode packet arrives. They
 are listed below with their values after a core reset.
@@ -143,9 +149,10 @@ Word   Bits     Field                                                        Res
 3      3:0      ``average_shift``: log2 of the snapshots per report, 2 to 10 4
 ====== ======== ============================================================ ==========
 
-An ``average_shift`` below 2 is taken as 2 and one above 10 as 10. A pattern
-is absent after a core reset (L = 0), so strobes are ignored until a pattern
-packet arrives.
+An ``average_shift`` below 2 is taken as 2 and one above 10 as 10. A new
+``average_shift`` applies from the next beam word, and the running sums are
+kept. A pattern is absent after a core reset (L = 0), and a strobe sampled
+while no pattern is present is ignored.
 
 4 Beams
 =======
@@ -176,12 +183,14 @@ The weight controller generates the three pages for the commanded direction
 
 A generation that is running when one of these events happens starts again.
 Configuration writes have priority over a generation on the SRAMs, so the
-generation's duration is not fixed; it ends within 512 cycles of its last
+generation's duration is not fixed. It ends within 512 cycles of its last
 start when no packet arrives. When a generation ends the three new pages are
-swapped in at the next snapshot boundary (4.3) and marked valid. The order of
-a direction command and a packet in flight is free, but the pages that are
-finally swapped in always belong to the last command and to the steering and
-taper values that were written before the last generation started.
+swapped in between two slots (4.3) and marked valid. The order of a direction
+command and a packet in flight is free, but the pages that are finally
+swapped in always belong to the last command and to the steering and taper
+values of every good packet that ended before the last generation started.
+Values that a dropped packet wrote are used from the next generation on.
+A taper packet before the first direction command starts no generation.
 
 Before the first generation after a core reset, and whenever no direction
 has been commanded, the sum, azimuth and elevation pages are not valid.
@@ -218,11 +227,10 @@ packets and dropped snapshots produce no beam word.
 4.3 Page swaps
 --------------
 
-A swap takes effect at a snapshot boundary: every good snapshot uses one
-page per beam for all 16 elements. A swap requested before element 15 of a
-snapshot is sampled applies from the next slot on. A request made in the same
-cycle or later waits for the following slot. The boundary is independent of
-gaps in ``west_valid``.
+A swap takes effect between two slots, so every good snapshot uses one page
+per beam for all 16 elements. New pages are in use at the latest from the
+second slot that starts after the generation or solution has ended. The
+switch is independent of gaps in ``west_valid``.
 
 5 MMSE weights
 ==============
@@ -265,9 +273,11 @@ in fixed point with the word lengths given in the design specification, and
 writes conj(w) to the inactive MMSE page, so that the MMSE beam equals w^H x.
 The result is normalized: w is multiplied by 2^k, with k the integer that
 brings the largest absolute value of any of its 32 parts into the range 2^13
-to 2^14 - 1, and rounded to 16 bits. Against the same normalization of the
-double-precision solution each part is within 64 LSB. The page is then
-swapped in at the next snapshot boundary.
+to 2^14 - 1, and rounded to 16 bits. Each part is within 64 LSB of the
+double-precision solution multiplied by the same 2^k. Where the largest part
+of the double-precision solution lies within 64 LSB of 2^13 or 2^14 after
+scaling, the block may choose the k next to it. The page is then swapped in
+between two slots (4.3).
 
 The solver keeps the previous MMSE weights and sets the solver-fault status
 bit when the window has no symbol, when p is all zero, when a pivot of the
@@ -295,9 +305,11 @@ N = 2^average_shift included snapshots a report is made::
     elevation = (sum of the N r_el) >>> average_shift
     level     = (sum of the N values P >> 16) >> average_shift
 
-If 4N snapshots pass after the previous report with fewer than N included, an
-empty report is made instead, with azimuth, elevation and level 0 and the
-empty status bit set. The sums restart after each report.
+If 4N beam words pass after the previous report with fewer than N included,
+an empty report is made instead, with azimuth, elevation and level 0 and the
+empty status bit set. The sums restart after each report. An order error
+within 64 core cycles of the beam word that completes a report may be counted
+in that report or in the next one.
 
 7 Servo port
 ============
