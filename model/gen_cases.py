@@ -209,6 +209,12 @@ def build_samples(first_slot, pattern_bits, generator):
         elif placement == "gap":
             strobe_lines.append(len(lines) - 1)
 
+        # The beamformer switches pages only where a slot ends, so an ignored
+        # packet first brings the commanded direction's pages into use.
+        if slot == first_slot:
+            lines += slot_lines(packet_words(0, 0, {}), 1)
+            continue
+
         if slot == STREAM_PACKET_SLOT:
             packet = value_packets(PACKET_STEERING, SECOND_DIRECTION, moved_steering)[2]
             lines += slot_lines(packet, 1)

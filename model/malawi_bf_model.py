@@ -201,6 +201,7 @@ class MalawiBfModel:
         self.steer_pages = None
         self.steer_valid = False
         self.steer_pending = None
+        self.steer_pending_slot = 0
         self.mmse_newest = None
         self.mmse_previous = None
         self.solver_fault = False
@@ -270,12 +271,6 @@ class MalawiBfModel:
         self.slot_expected = 0
         self.slot_words = []
 
-        # page swap at the boundary
-        if self.steer_pending is not None:
-            self.steer_pages = self.steer_pending
-            self.steer_valid = True
-            self.steer_pending = None
-
         # frame-sync symbol of this slot
         if self.strobe_pending:
             self.symbol_index = 0
@@ -300,6 +295,12 @@ class MalawiBfModel:
         self.end_slot()
 
     def end_slot(self):
+        # page swap at the end of a slot that started after the generation
+        if self.steer_pending is not None and self.slot >= self.steer_pending_slot:
+            self.steer_pages = self.steer_pending
+            self.steer_valid = True
+            self.steer_pending = None
+
         if self.slot % WINDOW_SLOTS == WINDOW_SLOTS - 1:
             self.close_window(self.slot // WINDOW_SLOTS)
 
@@ -351,13 +352,16 @@ class MalawiBfModel:
     # Weight generation
     # ------------------------------------------------------------------------
 
-    # The generation is taken as complete at its trigger, so its pages swap in
-    # at the next slot boundary. The hardware may take up to 512 cycles more.
+    # The generation is taken as complete at its trigger. The beamformer
+    # switches pages only where a slot ends, so the new pages are used from
+    # the end of the first slot that starts after the trigger. The hardware
+    # may take up to 512 cycles more.
 
     def generate(self):
         if self.direction is None:
             return
         steering = self.steering[self.direction]
+        self.steer_pending_slot = self.slot_count
         self.steer_pending = [
             [weight_product(steering[element], self.taper[beam][element]) for element in range(ELEMENTS)]
             for beam in range(STEERED_BEAMS)

@@ -77,6 +77,7 @@ def configured_model(generator, direction=5, mode=None):
         lines += packet_slot(packet_words(PACKET_MODE, 0, mode))
     play(model, lines)
     model.command_direction(direction)
+    play(model, packet_slot(packet_words(0, 0, {})))
     return model, steering, tapers
 
 
