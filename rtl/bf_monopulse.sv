@@ -1,0 +1,547 @@
+// ============================================================================
+// bf_monopulse.sv : Monopulse ratios, averaging and reports
+// ============================================================================
+
+module bf_monopulse (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_enable,
+  input  logic         east_beam_valid,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [127:0] east_beam_data,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [15:0]  power_floor,
+  input  logic [3:0]   average_shift,
+  input  logic         order_error,
+  input  logic         steer_page_valid,
+  input  logic         mmse_page_valid,
+  input  logic         solver_fault,
+  output logic         report_valid,
+  output logic [15:0]  report_azimuth,
+  output logic [15:0]  report_elevation,
+  output logic [15:0]  report_level,
+  output logic [7:2]   report_status
+);
+
+  // ==========================================================================
+  // Arithmetic helpers
+  // ==========================================================================
+
+  // 3:2 carry-save compressor, returns {carry, sum}
+  function automatic logic [47:0] compress(input logic [23:0] x,
+                                           input logic [23:0] y,
+                                           input logic [23:0] z);
+    logic [23:0] sum_bits;
+    logic [22:0] carry_bits;
+    sum_bits   = x ^ y ^ z;
+    carry_bits = (x[22:0] & y[22:0]) | (x[22:0] & z[22:0]) | (y[22:0] & z[22:0]);
+    return {carry_bits, 1'b0, sum_bits};
+  endfunction
+
+  // Kogge-Stone adder, returns {carry out, sum}. Written out because the
+  // default adder mapping is a ripple carry, which is too slow at ss.
+  function automatic logic [33:0] fast_add(input logic [32:0] x,
+                                           input logic [32:0] y,
+                                           input logic        carry_in);
+    logic [32:0] propagate_bits;
+    logic [32:0] group_generate;
+    logic [32:0] group_propagate;
+    propagate_bits     = x ^ y;
+    group_generate     = x & y;
+    group_propagate    = propagate_bits;
+    group_generate[0]  = group_generate[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 33; distance = distance * 2) begin
+      group_generate  = group_generate | (group_propagate & (group_generate << distance));
+      group_propagate = group_propagate & (group_propagate << distance);
+    end
+    return {group_generate[32], propagate_bits ^ {group_generate[31:0], carry_in}};
+  endfunction
+
+  // Restoring division step, returns {quotient bit, remainder}
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic [31:0] divide_step(input logic [30:0] remainder,
+                                              input logic        dividend_bit,
+                                              input logic [31:0] divisor);
+    logic [33:0] difference;
+    difference = fast_add({1'b0, remainder, dividend_bit}, ~{1'b0, divisor}, 1'b1);
+    if (difference[32])
+      return {1'b0, remainder[29:0], dividend_bit};
+    else
+      return {1'b1, difference[30:0]};
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Truncated quotient magnitude to sat16. A true quotient of 2^16 or more
+  // always sets the first quotient bit, so it needs no separate check.
+  function automatic logic [15:0] saturate(input logic [15:0] quotient,
+                                           input logic        negative);
+    if (!negative)
+      return quotient[15] ? 16'h7fff : quotient;
+    else if (quotient[15] && (quotient[14:0] != 15'd0))
+      return 16'h8000;
+    else
+      return 16'd0 - quotient;
+  endfunction
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  logic gated_clk;
+  logic clock_enable;
+  logic operand_busy;
+  logic operand_valid;
+  logic partial_valid;
+  logic product_valid;
+  logic products_done;
+  logic prepare_valid;
+  logic divide_active;
+  logic divide_finish;
+  logic result_valid;
+  logic report_pending;
+
+  assign clock_enable = east_beam_valid
+                      | operand_busy
+                      | operand_valid
+                      | partial_valid
+                      | product_valid
+                      | products_done
+                      | prepare_valid
+                      | divide_active
+                      | divide_finish
+                      | result_valid
+                      | report_pending
+                      | report_valid;
+
+  bf_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  // ==========================================================================
+  // Operand issue
+  // ==========================================================================
+
+  // The beam word is read in place for twelve cycles after east_beam_valid.
+  // It holds until the next beam word, which is at least 16 cycles later.
+  logic [15:0] sum_i;
+  logic [15:0] sum_q;
+  logic [15:0] azimuth_i;
+  logic [15:0] azimuth_q;
+  logic [15:0] elevation_i;
+  logic [15:0] elevation_q;
+
+  assign sum_i       = east_beam_data[127:112];
+  assign sum_q       = east_beam_data[111:96];
+  assign azimuth_i   = east_beam_data[95:80];
+  assign azimuth_q   = east_beam_data[79:64];
+  assign elevation_i = east_beam_data[63:48];
+  assign elevation_q = east_beam_data[47:32];
+
+  // Step order: sI*sI, sQ*sQ, sI*azI, sQ*azQ, sI*elI, sQ*elQ, low byte first
+  logic [3:0]  operand_step;
+  logic [3:0]  issue_step;
+  logic [2:0]  issue_pair;
+  logic [15:0] issue_multiplicand;
+  logic [15:0] issue_multiplier;
+  logic [7:0]  issue_byte;
+
+  assign issue_step         = east_beam_valid ? 4'd0 : operand_step;
+  assign issue_pair         = issue_step[3:1];
+  assign issue_multiplicand = issue_pair[0] ? sum_q : sum_i;
+  assign issue_multiplier   = (issue_pair == 3'd0) ? sum_i
+                            : (issue_pair == 3'd1) ? sum_q
+                            : (issue_pair == 3'd2) ? azimuth_i
+                            : (issue_pair == 3'd3) ? azimuth_q
+                            : (issue_pair == 3'd4) ? elevation_i
+                            : elevation_q;
+  assign issue_byte         = issue_step[0] ? issue_multiplier[15:8] : issue_multiplier[7:0];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_busy  <= 1'b0;
+      operand_step  <= 4'd0;
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= east_beam_valid | operand_busy;
+      if (east_beam_valid) begin
+        operand_busy <= 1'b1;
+        operand_step <= 4'd1;
+      end else if (operand_busy) begin
+        operand_step <= operand_step + 4'd1;
+        if (operand_step == 4'd11)
+          operand_busy <= 1'b0;
+      end
+    end
+  end
+
+  logic [15:0] operand_multiplicand;
+  logic [7:0]  operand_byte;
+  logic [3:0]  operand_index;
+
+  always_ff @(posedge gated_clk) begin
+    operand_multiplicand <= issue_multiplicand;
+    operand_byte         <= issue_byte;
+    operand_index        <= issue_step;
+  end
+
+  // ==========================================================================
+  // Multiply, stage 1: partial products and carry-save tree
+  // ==========================================================================
+
+  // The high byte is signed, so its top row is subtracted as ~a + 1.
+  logic [23:0]      multiplicand_wide;
+  logic [8:0][23:0] partial_rows;
+  logic [47:0]      level1_a;
+  logic [47:0]      level1_b;
+  logic [47:0]      level1_c;
+  logic [47:0]      level2_a;
+  logic [47:0]      level2_b;
+  logic [47:0]      level3;
+  logic [47:0]      level4;
+
+  assign multiplicand_wide = {{8{operand_multiplicand[15]}}, operand_multiplicand};
+
+  for (genvar row = 0; row < 7; row++) begin : g_rows
+    assign partial_rows[row] = operand_byte[row] ? (multiplicand_wide << row) : 24'd0;
+  end
+
+  assign partial_rows[7] = !operand_byte[7] ? 24'd0
+                         : operand_index[0] ? (~multiplicand_wide << 7)
+                         : (multiplicand_wide << 7);
+  assign partial_rows[8] = {16'd0, operand_byte[7] & operand_index[0], 7'd0};
+
+  assign level1_a = compress(partial_rows[0], partial_rows[1], partial_rows[2]);
+  assign level1_b = compress(partial_rows[3], partial_rows[4], partial_rows[5]);
+  assign level1_c = compress(partial_rows[6], partial_rows[7], partial_rows[8]);
+  assign level2_a = compress(level1_a[23:0], level1_a[47:24], level1_b[23:0]);
+  assign level2_b = compress(level1_b[47:24], level1_c[23:0], level1_c[47:24]);
+  assign level3   = compress(level2_a[23:0], level2_a[47:24], level2_b[23:0]);
+  assign level4   = compress(level3[23:0], level3[47:24], level2_b[47:24]);
+
+  logic [23:0] partial_sum;
+  logic [23:0] partial_carry;
+  logic [3:0]  partial_index;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      partial_valid <= 1'b0;
+    else
+      partial_valid <= operand_valid;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    partial_sum   <= level4[23:0];
+    partial_carry <= level4[47:24];
+    partial_index <= operand_index;
+  end
+
+  // ==========================================================================
+  // Multiply, stage 2: carry-propagate add
+  // ==========================================================================
+
+  logic [23:0] product;
+  logic [3:0]  product_index;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [33:0] product_sum;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign product_sum = fast_add({{9{partial_sum[23]}}, partial_sum},
+                                {{9{partial_carry[23]}}, partial_carry},
+                                1'b0);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      product_valid <= 1'b0;
+    else
+      product_valid <= partial_valid;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    product       <= product_sum[23:0];
+    product_index <= partial_index;
+  end
+
+  // ==========================================================================
+  // Product accumulation
+  // ==========================================================================
+
+  logic [32:0] product_term;
+  logic [32:0] accumulator;
+  logic [32:0] accumulator_next;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [33:0] accumulator_sum;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [31:0] power_hold;
+  logic [32:0] azimuth_hold;
+
+  assign product_term     = product_index[0] ? {product[23], product, 8'd0}
+                                             : {{9{product[23]}}, product};
+  assign accumulator_sum  = fast_add((product_index[1:0] == 2'd0) ? 33'd0 : accumulator, product_term, 1'b0);
+  assign accumulator_next = accumulator_sum[32:0];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      products_done <= 1'b0;
+    else
+      products_done <= product_valid && (product_index == 4'd11);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (product_valid) begin
+      accumulator <= accumulator_next;
+      if (product_index == 4'd3)
+        power_hold <= accumulator_next[31:0];
+      if (product_index == 4'd7)
+        azimuth_hold <= accumulator_next;
+    end
+  end
+
+  // ==========================================================================
+  // Division operands
+  // ==========================================================================
+
+  logic [31:0] power_word;
+  logic [31:0] azimuth_magnitude;
+  logic [31:0] elevation_magnitude;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [33:0] azimuth_negated;
+  logic [33:0] elevation_negated;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        azimuth_negative;
+  logic        elevation_negative;
+  logic        prepare_include;
+
+  assign azimuth_negated   = fast_add(~azimuth_hold, 33'd0, 1'b1);
+  assign elevation_negated = fast_add(~accumulator, 33'd0, 1'b1);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      prepare_valid <= 1'b0;
+    else
+      prepare_valid <= products_done;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (products_done) begin
+      power_word          <= power_hold;
+      azimuth_magnitude   <= azimuth_hold[32] ? azimuth_negated[31:0] : azimuth_hold[31:0];
+      elevation_magnitude <= accumulator[32] ? elevation_negated[31:0] : accumulator[31:0];
+      azimuth_negative    <= azimuth_hold[32];
+      elevation_negative  <= accumulator[32];
+      prepare_include     <= (power_hold != 32'd0) && (power_hold[31:16] >= power_floor);
+    end
+  end
+
+  // ==========================================================================
+  // Serial dividers
+  // ==========================================================================
+
+  // The dividend is |num| * 2^13. Its top 29 bits are the starting
+  // remainder and its next three bits are fed in by the first three steps.
+  logic [3:0]  divide_count;
+  logic [30:0] azimuth_remainder;
+  logic [30:0] elevation_remainder;
+  logic [15:0] azimuth_quotient;
+  logic [15:0] elevation_quotient;
+  logic [1:0]  azimuth_low_bits;
+  logic [1:0]  elevation_low_bits;
+  logic        divide_negative_azimuth;
+  logic        divide_negative_elevation;
+  logic        divide_include;
+  logic [15:0] divide_level;
+  logic [31:0] azimuth_step;
+  logic [31:0] elevation_step;
+
+  assign azimuth_step = divide_step(prepare_valid ? {2'd0, azimuth_magnitude[31:3]} : azimuth_remainder,
+                                    prepare_valid ? azimuth_magnitude[2] : azimuth_low_bits[1],
+                                    power_word);
+
+  assign elevation_step = divide_step(prepare_valid ? {2'd0, elevation_magnitude[31:3]} : elevation_remainder,
+                                      prepare_valid ? elevation_magnitude[2] : elevation_low_bits[1],
+                                      power_word);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_active <= 1'b0;
+      divide_count  <= 4'd0;
+      divide_finish <= 1'b0;
+    end else begin
+      divide_finish <= divide_active && (divide_count == 4'd14);
+      if (prepare_valid) begin
+        divide_active <= 1'b1;
+        divide_count  <= 4'd0;
+      end else if (divide_active) begin
+        divide_count <= divide_count + 4'd1;
+        if (divide_count == 4'd14)
+          divide_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (prepare_valid || divide_active) begin
+      azimuth_remainder   <= azimuth_step[30:0];
+      elevation_remainder <= elevation_step[30:0];
+      azimuth_quotient    <= {azimuth_quotient[14:0], azimuth_step[31]};
+      elevation_quotient  <= {elevation_quotient[14:0], elevation_step[31]};
+    end
+
+    if (prepare_valid) begin
+      azimuth_low_bits          <= azimuth_magnitude[1:0];
+      elevation_low_bits        <= elevation_magnitude[1:0];
+      divide_negative_azimuth   <= azimuth_negative;
+      divide_negative_elevation <= elevation_negative;
+      divide_include            <= prepare_include;
+      divide_level              <= power_word[31:16];
+    end else if (divide_active) begin
+      azimuth_low_bits   <= {azimuth_low_bits[0], 1'b0};
+      elevation_low_bits <= {elevation_low_bits[0], 1'b0};
+    end
+  end
+
+  // ==========================================================================
+  // Ratios
+  // ==========================================================================
+
+  logic [15:0] ratio_azimuth;
+  logic [15:0] ratio_elevation;
+  logic [15:0] ratio_level;
+  logic        ratio_include;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      result_valid <= 1'b0;
+    else
+      result_valid <= divide_finish;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (divide_finish) begin
+      ratio_azimuth   <= saturate(azimuth_quotient, divide_negative_azimuth);
+      ratio_elevation <= saturate(elevation_quotient, divide_negative_elevation);
+      ratio_level     <= divide_level;
+      ratio_include   <= divide_include;
+    end
+  end
+
+  // ==========================================================================
+  // Averaging
+  // ==========================================================================
+
+  logic [25:0] sum_azimuth;
+  logic [25:0] sum_elevation;
+  logic [25:0] sum_level;
+  logic [10:0] included_count;
+  logic [12:0] snapshot_count;
+  logic [10:0] included_next;
+  logic [12:0] snapshot_next;
+  logic [10:0] average_length;
+  logic [12:0] empty_length;
+  logic        report_full;
+  logic        report_empty;
+  logic        low_power_seen;
+  logic        order_seen;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [33:0] azimuth_total;
+  logic [33:0] elevation_total;
+  logic [33:0] level_total;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign azimuth_total   = fast_add({{7{sum_azimuth[25]}}, sum_azimuth},
+                                    {{17{ratio_azimuth[15]}}, ratio_azimuth},
+                                    1'b0);
+  assign elevation_total = fast_add({{7{sum_elevation[25]}}, sum_elevation},
+                                    {{17{ratio_elevation[15]}}, ratio_elevation},
+                                    1'b0);
+  assign level_total     = fast_add({7'd0, sum_level}, {17'd0, ratio_level}, 1'b0);
+
+  assign included_next  = included_count + 11'd1;
+  assign snapshot_next  = snapshot_count + 13'd1;
+  assign average_length = 11'd1 << average_shift;
+  assign empty_length   = 13'd1 << (average_shift + 4'd2);
+  assign report_full    = ratio_include && (included_next >= average_length);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_azimuth    <= 26'd0;
+      sum_elevation  <= 26'd0;
+      sum_level      <= 26'd0;
+      included_count <= 11'd0;
+      snapshot_count <= 13'd0;
+      report_pending <= 1'b0;
+      report_empty   <= 1'b0;
+      low_power_seen <= 1'b0;
+    end else if (report_pending) begin
+      sum_azimuth    <= 26'd0;
+      sum_elevation  <= 26'd0;
+      sum_level      <= 26'd0;
+      included_count <= 11'd0;
+      snapshot_count <= 13'd0;
+      report_pending <= 1'b0;
+      report_empty   <= 1'b0;
+      low_power_seen <= 1'b0;
+    end else if (result_valid) begin
+      snapshot_count <= snapshot_next;
+      report_pending <= report_full || (snapshot_next >= empty_length);
+      report_empty   <= !report_full && (snapshot_next >= empty_length);
+      if (ratio_include) begin
+        sum_azimuth    <= azimuth_total[25:0];
+        sum_elevation  <= elevation_total[25:0];
+        sum_level      <= level_total[25:0];
+        included_count <= included_next;
+      end else begin
+        low_power_seen <= 1'b1;
+      end
+    end
+  end
+
+  // Order errors arrive at any time, so this flag runs on the free clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      order_seen <= 1'b0;
+    else if (report_pending)
+      order_seen <= 1'b0;
+    else if (order_error)
+      order_seen <= 1'b1;
+  end
+
+  // ==========================================================================
+  // Report
+  // ==========================================================================
+
+  logic [15:0] average_azimuth;
+  logic [15:0] average_elevation;
+  logic [15:0] average_level;
+
+  assign average_azimuth   = 16'($signed(sum_azimuth) >>> average_shift);
+  assign average_elevation = 16'($signed(sum_elevation) >>> average_shift);
+  assign average_level     = 16'(sum_level >> average_shift);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_valid     <= 1'b0;
+      report_azimuth   <= 16'd0;
+      report_elevation <= 16'd0;
+      report_level     <= 16'd0;
+      report_status    <= 6'd0;
+    end else begin
+      report_valid <= report_pending;
+      if (report_pending) begin
+        report_azimuth   <= report_empty ? 16'd0 : average_azimuth;
+        report_elevation <= report_empty ? 16'd0 : average_elevation;
+        report_level     <= report_empty ? 16'd0 : average_level;
+        report_status    <= {report_empty,
+                             low_power_seen,
+                             order_seen | order_error,
+                             solver_fault,
+                             !mmse_page_valid,
+                             !steer_page_valid};
+      end
+    end
+  end
+
+endmodule

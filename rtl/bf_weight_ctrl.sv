@@ -1,0 +1,514 @@
+// ============================================================================
+// bf_weight_ctrl.sv : Configuration writes and sum/difference weight generation
+// ============================================================================
+
+module bf_weight_ctrl (
+  input  logic        clk,
+  // The reset is also used synchronously for the SRAM enables
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        scan_enable,
+
+  input  logic        config_write,
+  input  logic        config_steer,
+  input  logic [5:0]  config_direction,
+  input  logic [1:0]  config_beam,
+  input  logic [3:0]  config_element,
+  input  logic [31:0] config_data,
+  input  logic        config_end,
+  input  logic        config_end_steer,
+  input  logic [5:0]  config_end_direction,
+
+  input  logic        direction_valid,
+  input  logic [5:0]  direction,
+
+  input  logic        steer_page,
+  input  logic        steer_swap_done,
+
+  input  logic [31:0] weight_sum_p0_read_data,
+  input  logic [31:0] weight_az_p0_read_data,
+  input  logic [31:0] weight_el_p0_read_data,
+  input  logic [31:0] steer_0_p0_read_data,
+  input  logic [31:0] steer_1_p0_read_data,
+
+  output logic        weight_sum_p0_enable,
+  output logic        weight_sum_p0_write,
+  output logic [3:0]  weight_sum_p0_mask,
+  output logic [7:0]  weight_sum_p0_address,
+  output logic [31:0] weight_sum_p0_write_data,
+
+  output logic        weight_az_p0_enable,
+  output logic        weight_az_p0_write,
+  output logic [3:0]  weight_az_p0_mask,
+  output logic [7:0]  weight_az_p0_address,
+  output logic [31:0] weight_az_p0_write_data,
+
+  output logic        weight_el_p0_enable,
+  output logic        weight_el_p0_write,
+  output logic [3:0]  weight_el_p0_mask,
+  output logic [7:0]  weight_el_p0_address,
+  output logic [31:0] weight_el_p0_write_data,
+
+  output logic        steer_0_p0_enable,
+  output logic        steer_0_p0_write,
+  output logic [3:0]  steer_0_p0_mask,
+  output logic [8:0]  steer_0_p0_address,
+  output logic [31:0] steer_0_p0_write_data,
+
+  output logic        steer_1_p0_enable,
+  output logic        steer_1_p0_write,
+  output logic [3:0]  steer_1_p0_mask,
+  output logic [8:0]  steer_1_p0_address,
+  output logic [31:0] steer_1_p0_write_data,
+
+  output logic        steer_swap_request,
+  output logic        generation_busy
+);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam logic [2:0] STATE_IDLE     = 3'd0;
+  localparam logic [2:0] STATE_READ     = 3'd1;
+  localparam logic [2:0] STATE_FETCH    = 3'd2;
+  localparam logic [2:0] STATE_MULTIPLY = 3'd3;
+  localparam logic [2:0] STATE_DRAIN    = 3'd4;
+  localparam logic [2:0] STATE_SWAP     = 3'd5;
+
+  localparam logic [3:0] TAPER_BASE     = 4'd2;
+  localparam logic [1:0] FETCH_LAST     = 2'd2;
+  localparam logic [3:0] STEP_LAST      = 4'd11;
+
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+  logic [2:0]  state;
+  logic        restart_pending;
+
+  logic        direction_known;
+  logic [5:0]  current_direction;
+  logic [3:0]  element;
+  logic [1:0]  fetch_count;
+  logic [3:0]  step;
+
+  logic [31:0] steer_value;
+  logic [31:0] taper_value [3];
+
+  logic        hold_valid;
+  logic [1:0]  hold_beam;
+  logic [3:0]  hold_element;
+  logic [31:0] hold_weight;
+  logic [15:0] weight_re;
+
+  logic [2:0]  weight_enable;
+  logic        weight_write;
+  logic [7:0]  weight_address;
+  logic [31:0] weight_data;
+  logic [1:0]  steer_enable;
+  logic        steer_write;
+  logic [8:0]  steer_address;
+  logic [31:0] steer_data;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  logic control_enable;
+  logic control_clk;
+
+  assign control_enable = config_write | config_end | direction_valid | (state != STATE_IDLE);
+
+  bf_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (control_clk)
+  );
+
+  // ==========================================================================
+  // Generation triggers
+  // ==========================================================================
+  logic generating;
+  logic affecting_write;
+  logic packet_trigger;
+  logic result_overrun;
+  logic trigger;
+
+  // A value written into a running generation's inputs restarts it, so the
+  // swapped pages never hold a value written after the generation started,
+  // even when the packet is dropped later.
+  assign generating      = (state == STATE_READ) | (state == STATE_FETCH)
+                         | (state == STATE_MULTIPLY) | (state == STATE_DRAIN);
+  assign affecting_write = config_write
+                         & (config_steer ? (config_direction == current_direction) : (config_beam != 2'd3));
+  assign packet_trigger  = config_end
+                         & (~config_end_steer | (config_end_direction == current_direction));
+  assign trigger         = direction_valid
+                         | (direction_known & (packet_trigger | (generating & (affecting_write | result_overrun))));
+
+  // ==========================================================================
+  // Port arbitration
+  // ==========================================================================
+  logic read_issue;
+  logic hold_issue;
+
+  // Configuration writes first, then weight writes, then taper and steering reads
+  assign hold_issue = hold_valid & ~config_write;
+  assign read_issue = (state == STATE_READ) & ~config_write & ~hold_valid & ~trigger;
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+  logic pipeline_empty;
+  logic drain_done;
+  logic [4:0] stage_valid;
+
+  assign pipeline_empty = (stage_valid == 5'd0);
+  assign drain_done     = (state == STATE_DRAIN) & pipeline_empty & ~hold_valid & ~trigger;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state              <= STATE_IDLE;
+      restart_pending    <= 1'b0;
+      steer_swap_request <= 1'b0;
+    end else begin
+      steer_swap_request <= drain_done;
+      case (state)
+        STATE_IDLE: begin
+          if (trigger) begin
+            state <= STATE_READ;
+          end
+        end
+        STATE_READ: begin
+          if (read_issue) begin
+            state <= STATE_FETCH;
+          end
+        end
+        STATE_FETCH: begin
+          if (trigger) begin
+            state <= STATE_READ;
+          end else if (fetch_count == FETCH_LAST) begin
+            state <= STATE_MULTIPLY;
+          end
+        end
+        STATE_MULTIPLY: begin
+          if (trigger) begin
+            state <= STATE_READ;
+          end else if (step == STEP_LAST) begin
+            state <= (element == 4'd15) ? STATE_DRAIN : STATE_READ;
+          end
+        end
+        STATE_DRAIN: begin
+          if (trigger) begin
+            state <= STATE_READ;
+          end else if (drain_done) begin
+            state <= STATE_SWAP;
+          end
+        end
+        STATE_SWAP: begin
+          if (steer_swap_done) begin
+            state           <= (restart_pending || trigger) ? STATE_READ : STATE_IDLE;
+            restart_pending <= 1'b0;
+          end else if (trigger) begin
+            restart_pending <= 1'b1;
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign generation_busy = (state != STATE_IDLE);
+
+  // ==========================================================================
+  // Direction and counters
+  // ==========================================================================
+  logic restart;
+
+  // Entering READ from IDLE or SWAP, or restarting, begins at element 0
+  assign restart = trigger & (state != STATE_SWAP)
+                 | (state == STATE_SWAP) & steer_swap_done & (restart_pending | trigger);
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      direction_known   <= 1'b0;
+      current_direction <= 6'd0;
+    end else if (direction_valid) begin
+      direction_known   <= 1'b1;
+      current_direction <= direction;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      element     <= 4'd0;
+      fetch_count <= 2'd0;
+      step        <= 4'd0;
+    end else begin
+      if (restart) begin
+        element <= 4'd0;
+      end else if (state == STATE_MULTIPLY && step == STEP_LAST) begin
+        element <= element + 4'd1;
+      end
+
+      if (read_issue) begin
+        fetch_count <= 2'd0;
+      end else if (state == STATE_FETCH) begin
+        fetch_count <= fetch_count + 2'd1;
+      end
+
+      if (state == STATE_MULTIPLY) begin
+        step <= step + 4'd1;
+      end else begin
+        step <= 4'd0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Operand capture
+  // ==========================================================================
+  // The read issued in READ is in the wrapper registers in the third FETCH
+  // cycle, one cycle only.
+  always_ff @(posedge control_clk) begin
+    if (state == STATE_FETCH && fetch_count == FETCH_LAST) begin
+      steer_value    <= current_direction[5] ? steer_1_p0_read_data : steer_0_p0_read_data;
+      taper_value[0] <= weight_sum_p0_read_data;
+      taper_value[1] <= weight_az_p0_read_data;
+      taper_value[2] <= weight_el_p0_read_data;
+    end
+  end
+
+  // ==========================================================================
+  // Multiplier issue
+  // ==========================================================================
+  // Steps 4b to 4b+3 form beam b: sI*tI, sQ*tQ, sI*tQ, sQ*tI
+  logic [1:0]         issue_beam;
+  logic [1:0]         issue_part;
+  logic [31:0]        issue_taper;
+  logic signed [15:0] multiplicand;
+  logic signed [15:0] multiplier;
+
+  assign issue_beam   = step[3:2];
+  assign issue_part   = step[1:0];
+  assign issue_taper  = (issue_beam == 2'd0) ? taper_value[0]
+                      : (issue_beam == 2'd1) ? taper_value[1]
+                      : taper_value[2];
+
+  logic signed [15:0] m0_a;
+  logic signed [15:0] m0_b;
+  logic [3:0]         m0_step;
+  logic [3:0]         m0_element;
+
+  assign multiplicand = signed'((issue_part == 2'd0 || issue_part == 2'd2) ? steer_value[31:16] : steer_value[15:0]);
+  assign multiplier   = signed'((issue_part == 2'd0 || issue_part == 2'd3) ? issue_taper[31:16] : issue_taper[15:0]);
+
+  always_ff @(posedge control_clk) begin
+    m0_a       <= multiplicand;
+    m0_b       <= multiplier;
+    m0_step    <= step;
+    m0_element <= element;
+  end
+
+  // ==========================================================================
+  // Multiplier pipeline
+  // ==========================================================================
+  // The 16x16 product is split into four 16x4 rows (stage 1), two 24-bit
+  // halves (stage 2) and the 32-bit sum (stage 3).
+  logic signed [19:0] m1_row [4];
+  logic [3:0]         m1_step;
+  logic [3:0]         m1_element;
+  logic signed [23:0] m2_low;
+  logic signed [23:0] m2_high;
+  logic [3:0]         m2_step;
+  logic [3:0]         m2_element;
+  logic signed [31:0] m3_product;
+  logic [3:0]         m3_step;
+  logic [3:0]         m3_element;
+  logic signed [32:0] m4_sum;
+  logic [3:0]         m4_step;
+  logic [3:0]         m4_element;
+
+  always_ff @(posedge control_clk) begin
+    m1_row[0]  <= 20'(m0_a) * 20'(signed'({1'b0, m0_b[3:0]}));
+    m1_row[1]  <= 20'(m0_a) * 20'(signed'({1'b0, m0_b[7:4]}));
+    m1_row[2]  <= 20'(m0_a) * 20'(signed'({1'b0, m0_b[11:8]}));
+    m1_row[3]  <= 20'(m0_a) * 20'(signed'(m0_b[15:12]));
+    m1_step    <= m0_step;
+    m1_element <= m0_element;
+
+    m2_low     <= 24'(m1_row[0]) + (24'(m1_row[1]) <<< 4);
+    m2_high    <= 24'(m1_row[2]) + (24'(m1_row[3]) <<< 4);
+    m2_step    <= m1_step;
+    m2_element <= m1_element;
+
+    m3_product <= 32'(m2_low) + (32'(m2_high) <<< 8);
+    m3_step    <= m2_step;
+    m3_element <= m2_element;
+  end
+
+  // ==========================================================================
+  // Accumulate, round and saturate
+  // ==========================================================================
+  logic               m3_first;
+  logic               m3_negate;
+  logic signed [32:0] sum_base;
+  logic signed [32:0] sum_term;
+  logic signed [32:0] sum_carry;
+  logic signed [17:0] sum_shifted;
+  logic [15:0]        rounded;
+
+  // re = sI*tI - sQ*tQ, im = sI*tQ + sQ*tI, each started at 2^14 for rounding
+  assign m3_first  = ~m3_step[0];
+  assign m3_negate = (m3_step[1:0] == 2'd1);
+  assign sum_base  = m3_first ? 33'sd16384 : m4_sum;
+  assign sum_term  = 33'(m3_product) ^ {33{m3_negate}};
+  assign sum_carry = {32'd0, m3_negate};
+
+  always_ff @(posedge control_clk) begin
+    m4_sum     <= sum_base + sum_term + sum_carry;
+    m4_step    <= m3_step;
+    m4_element <= m3_element;
+  end
+
+  assign sum_shifted = m4_sum[32:15];
+  assign rounded     = (sum_shifted > 18'sd32767)  ? 16'h7fff
+                     : (sum_shifted < -18'sd32768) ? 16'h8000
+                     : sum_shifted[15:0];
+
+  // ==========================================================================
+  // Weight hold
+  // ==========================================================================
+  logic result_re;
+  logic result_im;
+
+  assign result_re      = stage_valid[4] & (m4_step[1:0] == 2'd1);
+  assign result_im      = stage_valid[4] & (m4_step[1:0] == 2'd3);
+  assign result_overrun = result_im & hold_valid & ~hold_issue;
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 5'd0;
+      hold_valid  <= 1'b0;
+    end else if (restart) begin
+      stage_valid <= 5'd0;
+      hold_valid  <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[3:0], state == STATE_MULTIPLY};
+      if (result_im) begin
+        hold_valid <= 1'b1;
+      end else if (hold_issue) begin
+        hold_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (result_re) begin
+      weight_re <= rounded;
+    end
+    if (result_im) begin
+      hold_weight  <= {weight_re, rounded};
+      hold_beam    <= m4_step[3:2];
+      hold_element <= m4_element;
+    end
+  end
+
+  // ==========================================================================
+  // SRAM requests
+  // ==========================================================================
+  logic config_taper;
+
+  assign config_taper = config_write & ~config_steer & (config_beam != 2'd3);
+
+  // enables and write strobes, synchronous reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight_enable <= 3'b000;
+      weight_write  <= 1'b0;
+      steer_enable  <= 2'b00;
+      steer_write   <= 1'b0;
+    end else begin
+      if (config_taper) begin
+        weight_enable <= 3'(1 << config_beam);
+        weight_write  <= 1'b1;
+      end else if (hold_issue) begin
+        weight_enable <= 3'(1 << hold_beam);
+        weight_write  <= 1'b1;
+      end else if (read_issue) begin
+        weight_enable <= 3'b111;
+        weight_write  <= 1'b0;
+      end else begin
+        weight_enable <= 3'b000;
+        weight_write  <= 1'b0;
+      end
+
+      if (config_write && config_steer) begin
+        steer_enable <= {config_direction[5], ~config_direction[5]};
+        steer_write  <= 1'b1;
+      end else if (read_issue) begin
+        steer_enable <= {current_direction[5], ~current_direction[5]};
+        steer_write  <= 1'b0;
+      end else begin
+        steer_enable <= 2'b00;
+        steer_write  <= 1'b0;
+      end
+    end
+  end
+
+  // addresses and data
+  always_ff @(posedge control_clk) begin
+    if (config_taper) begin
+      weight_address <= {TAPER_BASE, config_element};
+      weight_data    <= config_data;
+    end else if (hold_issue) begin
+      weight_address <= {3'd0, ~steer_page, hold_element};
+      weight_data    <= hold_weight;
+    end else if (read_issue) begin
+      weight_address <= {TAPER_BASE, element};
+    end
+
+    if (config_write && config_steer) begin
+      steer_address <= {config_direction[4:0], config_element};
+      steer_data    <= config_data;
+    end else if (read_issue) begin
+      steer_address <= {current_direction[4:0], element};
+    end
+  end
+
+  // ==========================================================================
+  // SRAM ports
+  // ==========================================================================
+  assign weight_sum_p0_enable     = weight_enable[0];
+  assign weight_sum_p0_write      = weight_write;
+  assign weight_sum_p0_mask       = 4'hf;
+  assign weight_sum_p0_address    = weight_address;
+  assign weight_sum_p0_write_data = weight_data;
+
+  assign weight_az_p0_enable      = weight_enable[1];
+  assign weight_az_p0_write       = weight_write;
+  assign weight_az_p0_mask        = 4'hf;
+  assign weight_az_p0_address     = weight_address;
+  assign weight_az_p0_write_data  = weight_data;
+
+  assign weight_el_p0_enable      = weight_enable[2];
+  assign weight_el_p0_write       = weight_write;
+  assign weight_el_p0_mask        = 4'hf;
+  assign weight_el_p0_address     = weight_address;
+  assign weight_el_p0_write_data  = weight_data;
+
+  assign steer_0_p0_enable        = steer_enable[0];
+  assign steer_0_p0_write         = steer_write;
+  assign steer_0_p0_mask          = 4'hf;
+  assign steer_0_p0_address       = steer_address;
+  assign steer_0_p0_write_data    = steer_data;
+
+  assign steer_1_p0_enable        = steer_enable[1];
+  assign steer_1_p0_write         = steer_write;
+  assign steer_1_p0_mask          = 4'hf;
+  assign steer_1_p0_address       = steer_address;
+  assign steer_1_p0_write_data    = steer_data;
+
+endmodule

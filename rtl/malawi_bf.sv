@@ -1,0 +1,670 @@
+// ============================================================================
+// malawi_bf.sv : Malawi-BF beam processor top level
+// ============================================================================
+
+module malawi_bf #(
+  parameter int COMPLEX_MACS = 4
+) (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         servo_clk,
+  input  logic         servo_rst_n,
+  input  logic         west_valid,
+  input  logic         west_first,
+  input  logic         west_config,
+  input  logic [3:0]   west_element,
+  input  logic [9:0]   west_i,
+  input  logic [9:0]   west_q,
+  output logic         east_beam_valid,
+  output logic [127:0] east_beam_data,
+  input  logic         east_beam_sync_strobe,
+  output logic         east_servo_valid,
+  output logic [15:0]  east_servo_azimuth,
+  output logic [15:0]  east_servo_elevation,
+  output logic [15:0]  east_servo_level,
+  output logic [7:0]   east_servo_status,
+  input  logic [5:0]   east_servo_direction,
+  input  logic         east_servo_direction_valid,
+  input  logic         scan_enable,
+  input  logic         scan_mode,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [7:0]   scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [7:0]   scan_out
+);
+
+  // Scan insertion connects the chains to these ports
+  assign scan_out = 8'd0;
+
+  // ==========================================================================
+  // Reset synchronizers
+  // ==========================================================================
+
+  logic core_reset_n;
+  logic servo_reset_n;
+  logic core_reset_servo_n;
+  logic servo_reset_core_n;
+
+  bf_reset_sync u_core_reset (
+    .clk         (core_clk),
+    .async_rst_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (core_reset_n)
+  );
+
+  bf_reset_sync u_servo_reset (
+    .clk         (servo_clk),
+    .async_rst_n (servo_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (servo_reset_n)
+  );
+
+  bf_reset_sync u_core_reset_servo (
+    .clk         (servo_clk),
+    .async_rst_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (core_reset_servo_n)
+  );
+
+  bf_reset_sync u_servo_reset_core (
+    .clk         (core_clk),
+    .async_rst_n (servo_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (servo_reset_core_n)
+  );
+
+  // ==========================================================================
+  // Nets
+  // ==========================================================================
+
+  // Input unit
+  logic         sample_valid;
+  logic [3:0]   sample_element;
+  logic [9:0]   sample_i;
+  logic [9:0]   sample_q;
+  logic         sample_last;
+  logic         sample_drop;
+  logic [3:0]   prefetch_element;
+  logic         prefetch_wrap;
+  logic         slot_done;
+  logic [9:0]   slot_number;
+  logic         slot_window_half;
+  logic         slot_good_sample;
+  logic         slot_symbol_take;
+  logic [1:0]   slot_symbol;
+  logic [319:0] snapshot;
+  logic         config_write;
+  logic         config_steer;
+  logic [5:0]   config_direction;
+  logic [1:0]   config_beam;
+  logic [3:0]   config_element;
+  logic [31:0]  config_data;
+  logic         config_end;
+  logic         config_end_steer;
+  logic [5:0]   config_end_direction;
+  logic [15:0]  loading;
+  logic [15:0]  power_floor;
+  logic [3:0]   average_shift;
+  logic         order_error;
+
+  // Beamformer
+  logic         weight_read_enable;
+  logic [7:0]   weight_sum_address;
+  logic [7:0]   weight_az_address;
+  logic [7:0]   weight_el_address;
+  logic [7:0]   weight_mmse_address;
+  logic         steer_page;
+  logic         mmse_page;
+  logic         steer_page_valid;
+  logic         mmse_page_valid;
+  logic         steer_swap_done;
+  logic         mmse_swap_done;
+
+  // Weight controller
+  logic         steer_swap_request;
+  // verilator lint_off UNUSEDSIGNAL
+  logic         generation_busy;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Covariance engine
+  logic         window_closed;
+  logic         closed_half;
+  logic         closed_has_symbol;
+
+  // Solver
+  logic         solver_read_enable;
+  logic [8:0]   solver_read_address;
+  logic         mmse_swap_request;
+  logic         solver_fault;
+  // verilator lint_off UNUSEDSIGNAL
+  logic         solver_busy;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Monopulse unit
+  logic         report_valid;
+  logic [15:0]  report_azimuth;
+  logic [15:0]  report_elevation;
+  logic [15:0]  report_level;
+  logic [7:2]   report_status;
+
+  // Servo interface
+  logic         direction_valid;
+  logic [5:0]   direction;
+
+  // ==========================================================================
+  // SRAM port nets
+  // ==========================================================================
+
+  // Weight SRAMs, port 0
+  logic         weight_sum_p0_enable;
+  logic         weight_sum_p0_write;
+  logic [3:0]   weight_sum_p0_mask;
+  logic [7:0]   weight_sum_p0_address;
+  logic [31:0]  weight_sum_p0_write_data;
+  logic [31:0]  weight_sum_p0_read_data;
+  logic         weight_az_p0_enable;
+  logic         weight_az_p0_write;
+  logic [3:0]   weight_az_p0_mask;
+  logic [7:0]   weight_az_p0_address;
+  logic [31:0]  weight_az_p0_write_data;
+  logic [31:0]  weight_az_p0_read_data;
+  logic         weight_el_p0_enable;
+  logic         weight_el_p0_write;
+  logic [3:0]   weight_el_p0_mask;
+  logic [7:0]   weight_el_p0_address;
+  logic [31:0]  weight_el_p0_write_data;
+  logic [31:0]  weight_el_p0_read_data;
+  logic         weight_mmse_p0_enable;
+  logic         weight_mmse_p0_write;
+  logic [3:0]   weight_mmse_p0_mask;
+  logic [7:0]   weight_mmse_p0_address;
+  logic [31:0]  weight_mmse_p0_write_data;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0]  weight_mmse_p0_read_data;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Weight SRAMs, port 1
+  logic [31:0]  weight_sum_p1_read_data;
+  logic [31:0]  weight_az_p1_read_data;
+  logic [31:0]  weight_el_p1_read_data;
+  logic [31:0]  weight_mmse_p1_read_data;
+
+  // Covariance SRAMs
+  logic         cov_re_p0_enable;
+  logic         cov_re_p0_write;
+  logic [3:0]   cov_re_p0_mask;
+  logic [8:0]   cov_re_p0_address;
+  logic [31:0]  cov_re_p0_write_data;
+  logic         cov_re_p1_enable;
+  logic [8:0]   cov_re_p1_address;
+  logic [31:0]  cov_re_p1_read_data;
+  logic         cov_im_p0_enable;
+  logic         cov_im_p0_write;
+  logic [3:0]   cov_im_p0_mask;
+  logic [8:0]   cov_im_p0_address;
+  logic [31:0]  cov_im_p0_write_data;
+  logic         cov_im_p1_enable;
+  logic [8:0]   cov_im_p1_address;
+  logic [31:0]  cov_im_p1_read_data;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0]  cov_re_p0_read_data;
+  logic [31:0]  cov_im_p0_read_data;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Cholesky SRAMs
+  logic         chol_re_p0_enable;
+  logic         chol_re_p0_write;
+  logic [3:0]   chol_re_p0_mask;
+  logic [7:0]   chol_re_p0_address;
+  logic [31:0]  chol_re_p0_write_data;
+  logic [31:0]  chol_re_p0_read_data;
+  logic         chol_im_p0_enable;
+  logic         chol_im_p0_write;
+  logic [3:0]   chol_im_p0_mask;
+  logic [7:0]   chol_im_p0_address;
+  logic [31:0]  chol_im_p0_write_data;
+  logic [31:0]  chol_im_p0_read_data;
+
+  // Steering SRAMs
+  logic         steer_0_p0_enable;
+  logic         steer_0_p0_write;
+  logic [3:0]   steer_0_p0_mask;
+  logic [8:0]   steer_0_p0_address;
+  logic [31:0]  steer_0_p0_write_data;
+  logic [31:0]  steer_0_p0_read_data;
+  logic         steer_1_p0_enable;
+  logic         steer_1_p0_write;
+  logic [3:0]   steer_1_p0_mask;
+  logic [8:0]   steer_1_p0_address;
+  logic [31:0]  steer_1_p0_write_data;
+  logic [31:0]  steer_1_p0_read_data;
+
+  // Port 1 of the factor and steering SRAMs is tied off inside the wrapper
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0]  chol_re_p1_read_data;
+  logic [31:0]  chol_im_p1_read_data;
+  logic [31:0]  steer_0_p1_read_data;
+  logic [31:0]  steer_1_p1_read_data;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // ==========================================================================
+  // Input unit
+  // ==========================================================================
+
+  bf_input u_input (
+    .clk                  (core_clk),
+    .rst_n                (core_reset_n),
+    .scan_enable          (scan_enable),
+    .west_valid           (west_valid),
+    .west_first           (west_first),
+    .west_config          (west_config),
+    .west_element         (west_element),
+    .west_i               (west_i),
+    .west_q               (west_q),
+    .sync_strobe          (east_beam_sync_strobe),
+    .sample_valid         (sample_valid),
+    .sample_element       (sample_element),
+    .sample_i             (sample_i),
+    .sample_q             (sample_q),
+    .sample_last          (sample_last),
+    .sample_drop          (sample_drop),
+    .prefetch_element     (prefetch_element),
+    .prefetch_wrap        (prefetch_wrap),
+    .slot_done            (slot_done),
+    .slot_number          (slot_number),
+    .slot_window_half     (slot_window_half),
+    .slot_good_sample     (slot_good_sample),
+    .slot_symbol_take     (slot_symbol_take),
+    .slot_symbol          (slot_symbol),
+    .snapshot             (snapshot),
+    .config_write         (config_write),
+    .config_steer         (config_steer),
+    .config_direction     (config_direction),
+    .config_beam          (config_beam),
+    .config_element       (config_element),
+    .config_data          (config_data),
+    .config_end           (config_end),
+    .config_end_steer     (config_end_steer),
+    .config_end_direction (config_end_direction),
+    .loading              (loading),
+    .power_floor          (power_floor),
+    .average_shift        (average_shift),
+    .order_error          (order_error)
+  );
+
+  // ==========================================================================
+  // Beamformer
+  // ==========================================================================
+
+  bf_beamformer #(
+    .COMPLEX_MACS (COMPLEX_MACS)
+  ) u_beamformer (
+    .clk                 (core_clk),
+    .rst_n               (core_reset_n),
+    .sample_valid        (sample_valid),
+    .sample_element      (sample_element),
+    .sample_i            (sample_i),
+    .sample_q            (sample_q),
+    .sample_last         (sample_last),
+    .sample_drop         (sample_drop),
+    .prefetch_element    (prefetch_element),
+    .prefetch_wrap       (prefetch_wrap),
+    .steer_swap_request  (steer_swap_request),
+    .mmse_swap_request   (mmse_swap_request),
+    .weight_sum_data     (weight_sum_p1_read_data),
+    .weight_az_data      (weight_az_p1_read_data),
+    .weight_el_data      (weight_el_p1_read_data),
+    .weight_mmse_data    (weight_mmse_p1_read_data),
+    .weight_read_enable  (weight_read_enable),
+    .weight_sum_address  (weight_sum_address),
+    .weight_az_address   (weight_az_address),
+    .weight_el_address   (weight_el_address),
+    .weight_mmse_address (weight_mmse_address),
+    .steer_page          (steer_page),
+    .mmse_page           (mmse_page),
+    .steer_page_valid    (steer_page_valid),
+    .mmse_page_valid     (mmse_page_valid),
+    .steer_swap_done     (steer_swap_done),
+    .mmse_swap_done      (mmse_swap_done),
+    .east_beam_valid     (east_beam_valid),
+    .east_beam_data      (east_beam_data)
+  );
+
+  // ==========================================================================
+  // Weight controller
+  // ==========================================================================
+
+  bf_weight_ctrl u_weight_ctrl (
+    .clk                      (core_clk),
+    .rst_n                    (core_reset_n),
+    .scan_enable              (scan_enable),
+    .config_write             (config_write),
+    .config_steer             (config_steer),
+    .config_direction         (config_direction),
+    .config_beam              (config_beam),
+    .config_element           (config_element),
+    .config_data              (config_data),
+    .config_end               (config_end),
+    .config_end_steer         (config_end_steer),
+    .config_end_direction     (config_end_direction),
+    .direction_valid          (direction_valid),
+    .direction                (direction),
+    .steer_page               (steer_page),
+    .steer_swap_done          (steer_swap_done),
+    .weight_sum_p0_read_data  (weight_sum_p0_read_data),
+    .weight_az_p0_read_data   (weight_az_p0_read_data),
+    .weight_el_p0_read_data   (weight_el_p0_read_data),
+    .steer_0_p0_read_data     (steer_0_p0_read_data),
+    .steer_1_p0_read_data     (steer_1_p0_read_data),
+    .weight_sum_p0_enable     (weight_sum_p0_enable),
+    .weight_sum_p0_write      (weight_sum_p0_write),
+    .weight_sum_p0_mask       (weight_sum_p0_mask),
+    .weight_sum_p0_address    (weight_sum_p0_address),
+    .weight_sum_p0_write_data (weight_sum_p0_write_data),
+    .weight_az_p0_enable      (weight_az_p0_enable),
+    .weight_az_p0_write       (weight_az_p0_write),
+    .weight_az_p0_mask        (weight_az_p0_mask),
+    .weight_az_p0_address     (weight_az_p0_address),
+    .weight_az_p0_write_data  (weight_az_p0_write_data),
+    .weight_el_p0_enable      (weight_el_p0_enable),
+    .weight_el_p0_write       (weight_el_p0_write),
+    .weight_el_p0_mask        (weight_el_p0_mask),
+    .weight_el_p0_address     (weight_el_p0_address),
+    .weight_el_p0_write_data  (weight_el_p0_write_data),
+    .steer_0_p0_enable        (steer_0_p0_enable),
+    .steer_0_p0_write         (steer_0_p0_write),
+    .steer_0_p0_mask          (steer_0_p0_mask),
+    .steer_0_p0_address       (steer_0_p0_address),
+    .steer_0_p0_write_data    (steer_0_p0_write_data),
+    .steer_1_p0_enable        (steer_1_p0_enable),
+    .steer_1_p0_write         (steer_1_p0_write),
+    .steer_1_p0_mask          (steer_1_p0_mask),
+    .steer_1_p0_address       (steer_1_p0_address),
+    .steer_1_p0_write_data    (steer_1_p0_write_data),
+    .steer_swap_request       (steer_swap_request),
+    .generation_busy          (generation_busy)
+  );
+
+  // ==========================================================================
+  // Covariance engine
+  // ==========================================================================
+
+  bf_covariance u_covariance (
+    .clk                  (core_clk),
+    .rst_n                (core_reset_n),
+    .scan_enable          (scan_enable),
+    .slot_done            (slot_done),
+    .slot_number          (slot_number),
+    .slot_window_half     (slot_window_half),
+    .slot_good_sample     (slot_good_sample),
+    .slot_symbol_take     (slot_symbol_take),
+    .slot_symbol          (slot_symbol),
+    .snapshot             (snapshot),
+    .solver_read_enable   (solver_read_enable),
+    .solver_read_address  (solver_read_address),
+    .cov_re_p1_read_data  (cov_re_p1_read_data),
+    .cov_im_p1_read_data  (cov_im_p1_read_data),
+    .cov_re_p0_enable     (cov_re_p0_enable),
+    .cov_re_p0_write      (cov_re_p0_write),
+    .cov_re_p0_mask       (cov_re_p0_mask),
+    .cov_re_p0_address    (cov_re_p0_address),
+    .cov_re_p0_write_data (cov_re_p0_write_data),
+    .cov_re_p1_enable     (cov_re_p1_enable),
+    .cov_re_p1_address    (cov_re_p1_address),
+    .cov_im_p0_enable     (cov_im_p0_enable),
+    .cov_im_p0_write      (cov_im_p0_write),
+    .cov_im_p0_mask       (cov_im_p0_mask),
+    .cov_im_p0_address    (cov_im_p0_address),
+    .cov_im_p0_write_data (cov_im_p0_write_data),
+    .cov_im_p1_enable     (cov_im_p1_enable),
+    .cov_im_p1_address    (cov_im_p1_address),
+    .window_closed        (window_closed),
+    .closed_half          (closed_half),
+    .closed_has_symbol    (closed_has_symbol)
+  );
+
+  // ==========================================================================
+  // Solver
+  // ==========================================================================
+
+  bf_solver u_solver (
+    .clk                       (core_clk),
+    .rst_n                     (core_reset_n),
+    .scan_enable               (scan_enable),
+    .window_closed             (window_closed),
+    .closed_half               (closed_half),
+    .closed_has_symbol         (closed_has_symbol),
+    .loading                   (loading),
+    .cov_re_data               (cov_re_p1_read_data),
+    .cov_im_data               (cov_im_p1_read_data),
+    .mmse_page                 (mmse_page),
+    .mmse_swap_done            (mmse_swap_done),
+    .chol_re_p0_read_data      (chol_re_p0_read_data),
+    .chol_im_p0_read_data      (chol_im_p0_read_data),
+    .solver_read_enable        (solver_read_enable),
+    .solver_read_address       (solver_read_address),
+    .chol_re_p0_enable         (chol_re_p0_enable),
+    .chol_re_p0_write          (chol_re_p0_write),
+    .chol_re_p0_mask           (chol_re_p0_mask),
+    .chol_re_p0_address        (chol_re_p0_address),
+    .chol_re_p0_write_data     (chol_re_p0_write_data),
+    .chol_im_p0_enable         (chol_im_p0_enable),
+    .chol_im_p0_write          (chol_im_p0_write),
+    .chol_im_p0_mask           (chol_im_p0_mask),
+    .chol_im_p0_address        (chol_im_p0_address),
+    .chol_im_p0_write_data     (chol_im_p0_write_data),
+    .weight_mmse_p0_enable     (weight_mmse_p0_enable),
+    .weight_mmse_p0_write      (weight_mmse_p0_write),
+    .weight_mmse_p0_mask       (weight_mmse_p0_mask),
+    .weight_mmse_p0_address    (weight_mmse_p0_address),
+    .weight_mmse_p0_write_data (weight_mmse_p0_write_data),
+    .mmse_swap_request         (mmse_swap_request),
+    .solver_fault              (solver_fault),
+    .solver_busy               (solver_busy)
+  );
+
+  // ==========================================================================
+  // Monopulse unit
+  // ==========================================================================
+
+  bf_monopulse u_monopulse (
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .scan_enable      (scan_enable),
+    .east_beam_valid  (east_beam_valid),
+    .east_beam_data   (east_beam_data),
+    .power_floor      (power_floor),
+    .average_shift    (average_shift),
+    .order_error      (order_error),
+    .steer_page_valid (steer_page_valid),
+    .mmse_page_valid  (mmse_page_valid),
+    .solver_fault     (solver_fault),
+    .report_valid     (report_valid),
+    .report_azimuth   (report_azimuth),
+    .report_elevation (report_elevation),
+    .report_level     (report_level),
+    .report_status    (report_status)
+  );
+
+  // ==========================================================================
+  // Servo interface
+  // ==========================================================================
+
+  bf_servo_if u_servo_if (
+    .core_clk                   (core_clk),
+    .servo_clk                  (servo_clk),
+    .core_rst_n                 (core_reset_n),
+    .servo_rst_n                (servo_reset_n),
+    .core_rst_servo_n           (core_reset_servo_n),
+    .servo_rst_core_n           (servo_reset_core_n),
+    .report_valid               (report_valid),
+    .report_azimuth             (report_azimuth),
+    .report_elevation           (report_elevation),
+    .report_level               (report_level),
+    .report_status              (report_status),
+    .east_servo_direction       (east_servo_direction),
+    .east_servo_direction_valid (east_servo_direction_valid),
+    .east_servo_valid           (east_servo_valid),
+    .east_servo_azimuth         (east_servo_azimuth),
+    .east_servo_elevation       (east_servo_elevation),
+    .east_servo_level           (east_servo_level),
+    .east_servo_status          (east_servo_status),
+    .direction_valid            (direction_valid),
+    .direction                  (direction)
+  );
+
+  // ==========================================================================
+  // Weight SRAMs
+  // ==========================================================================
+
+  bf_sram_256x32 u_weight_sum (
+    .clk           (core_clk),
+    .p0_enable     (weight_sum_p0_enable),
+    .p0_write      (weight_sum_p0_write),
+    .p0_mask       (weight_sum_p0_mask),
+    .p0_address    (weight_sum_p0_address),
+    .p0_write_data (weight_sum_p0_write_data),
+    .p0_read_data  (weight_sum_p0_read_data),
+    .p1_enable     (weight_read_enable),
+    .p1_address    (weight_sum_address),
+    .p1_read_data  (weight_sum_p1_read_data)
+  );
+
+  bf_sram_256x32 u_weight_az (
+    .clk           (core_clk),
+    .p0_enable     (weight_az_p0_enable),
+    .p0_write      (weight_az_p0_write),
+    .p0_mask       (weight_az_p0_mask),
+    .p0_address    (weight_az_p0_address),
+    .p0_write_data (weight_az_p0_write_data),
+    .p0_read_data  (weight_az_p0_read_data),
+    .p1_enable     (weight_read_enable),
+    .p1_address    (weight_az_address),
+    .p1_read_data  (weight_az_p1_read_data)
+  );
+
+  bf_sram_256x32 u_weight_el (
+    .clk           (core_clk),
+    .p0_enable     (weight_el_p0_enable),
+    .p0_write      (weight_el_p0_write),
+    .p0_mask       (weight_el_p0_mask),
+    .p0_address    (weight_el_p0_address),
+    .p0_write_data (weight_el_p0_write_data),
+    .p0_read_data  (weight_el_p0_read_data),
+    .p1_enable     (weight_read_enable),
+    .p1_address    (weight_el_address),
+    .p1_read_data  (weight_el_p1_read_data)
+  );
+
+  bf_sram_256x32 u_weight_mmse (
+    .clk           (core_clk),
+    .p0_enable     (weight_mmse_p0_enable),
+    .p0_write      (weight_mmse_p0_write),
+    .p0_mask       (weight_mmse_p0_mask),
+    .p0_address    (weight_mmse_p0_address),
+    .p0_write_data (weight_mmse_p0_write_data),
+    .p0_read_data  (weight_mmse_p0_read_data),
+    .p1_enable     (weight_read_enable),
+    .p1_address    (weight_mmse_address),
+    .p1_read_data  (weight_mmse_p1_read_data)
+  );
+
+  // ==========================================================================
+  // Covariance SRAMs
+  // ==========================================================================
+
+  bf_sram_512x32 u_cov_re (
+    .clk           (core_clk),
+    .p0_enable     (cov_re_p0_enable),
+    .p0_write      (cov_re_p0_write),
+    .p0_mask       (cov_re_p0_mask),
+    .p0_address    (cov_re_p0_address),
+    .p0_write_data (cov_re_p0_write_data),
+    .p0_read_data  (cov_re_p0_read_data),
+    .p1_enable     (cov_re_p1_enable),
+    .p1_address    (cov_re_p1_address),
+    .p1_read_data  (cov_re_p1_read_data)
+  );
+
+  bf_sram_512x32 u_cov_im (
+    .clk           (core_clk),
+    .p0_enable     (cov_im_p0_enable),
+    .p0_write      (cov_im_p0_write),
+    .p0_mask       (cov_im_p0_mask),
+    .p0_address    (cov_im_p0_address),
+    .p0_write_data (cov_im_p0_write_data),
+    .p0_read_data  (cov_im_p0_read_data),
+    .p1_enable     (cov_im_p1_enable),
+    .p1_address    (cov_im_p1_address),
+    .p1_read_data  (cov_im_p1_read_data)
+  );
+
+  // ==========================================================================
+  // Cholesky SRAMs
+  // ==========================================================================
+
+  bf_sram_256x32 #(
+    .PORT1_USED (1'b0)
+  ) u_chol_re (
+    .clk           (core_clk),
+    .p0_enable     (chol_re_p0_enable),
+    .p0_write      (chol_re_p0_write),
+    .p0_mask       (chol_re_p0_mask),
+    .p0_address    (chol_re_p0_address),
+    .p0_write_data (chol_re_p0_write_data),
+    .p0_read_data  (chol_re_p0_read_data),
+    .p1_enable     (1'b0),
+    .p1_address    (8'd0),
+    .p1_read_data  (chol_re_p1_read_data)
+  );
+
+  bf_sram_256x32 #(
+    .PORT1_USED (1'b0)
+  ) u_chol_im (
+    .clk           (core_clk),
+    .p0_enable     (chol_im_p0_enable),
+    .p0_write      (chol_im_p0_write),
+    .p0_mask       (chol_im_p0_mask),
+    .p0_address    (chol_im_p0_address),
+    .p0_write_data (chol_im_p0_write_data),
+    .p0_read_data  (chol_im_p0_read_data),
+    .p1_enable     (1'b0),
+    .p1_address    (8'd0),
+    .p1_read_data  (chol_im_p1_read_data)
+  );
+
+  // ==========================================================================
+  // Steering SRAMs
+  // ==========================================================================
+
+  bf_sram_512x32 #(
+    .PORT1_USED (1'b0)
+  ) u_steer_0 (
+    .clk           (core_clk),
+    .p0_enable     (steer_0_p0_enable),
+    .p0_write      (steer_0_p0_write),
+    .p0_mask       (steer_0_p0_mask),
+    .p0_address    (steer_0_p0_address),
+    .p0_write_data (steer_0_p0_write_data),
+    .p0_read_data  (steer_0_p0_read_data),
+    .p1_enable     (1'b0),
+    .p1_address    (9'd0),
+    .p1_read_data  (steer_0_p1_read_data)
+  );
+
+  bf_sram_512x32 #(
+    .PORT1_USED (1'b0)
+  ) u_steer_1 (
+    .clk           (core_clk),
+    .p0_enable     (steer_1_p0_enable),
+    .p0_write      (steer_1_p0_write),
+    .p0_mask       (steer_1_p0_mask),
+    .p0_address    (steer_1_p0_address),
+    .p0_write_data (steer_1_p0_write_data),
+    .p0_read_data  (steer_1_p0_read_data),
+    .p1_enable     (1'b0),
+    .p1_address    (9'd0),
+    .p1_read_data  (steer_1_p1_read_data)
+  );
+
+endmodule

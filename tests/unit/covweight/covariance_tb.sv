@@ -1,0 +1,355 @@
+// ============================================================================
+// covariance_tb.sv : Covariance engine testbench against a software sum
+// ============================================================================
+
+module covariance_tb;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  localparam int WINDOWS      = 3;
+  localparam int STRESS_SLOTS = 1024;
+  localparam int ENTRIES      = 152;
+
+  // ==========================================================================
+  // Clock and reset
+  // ==========================================================================
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #6.25 clk = ~clk;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic         slot_done;
+  logic [9:0]   slot_number;
+  logic         slot_window_half;
+  logic         slot_good_sample;
+  logic         slot_symbol_take;
+  logic [1:0]   slot_symbol;
+  logic [319:0] snapshot;
+  logic         solver_read_enable;
+  logic [8:0]   solver_read_address;
+
+  logic [31:0]  cov_re_p1_read_data;
+  logic [31:0]  cov_im_p1_read_data;
+  logic [31:0]  cov_re_p0_read_data;
+  logic [31:0]  cov_im_p0_read_data;
+  logic         cov_re_p0_enable;
+  logic         cov_re_p0_write;
+  logic [3:0]   cov_re_p0_mask;
+  logic [8:0]   cov_re_p0_address;
+  logic [31:0]  cov_re_p0_write_data;
+  logic         cov_re_p1_enable;
+  logic [8:0]   cov_re_p1_address;
+  logic         cov_im_p0_enable;
+  logic         cov_im_p0_write;
+  logic [3:0]   cov_im_p0_mask;
+  logic [8:0]   cov_im_p0_address;
+  logic [31:0]  cov_im_p0_write_data;
+  logic         cov_im_p1_enable;
+  logic [8:0]   cov_im_p1_address;
+  logic         window_closed;
+  logic         closed_half;
+  logic         closed_has_symbol;
+
+  bf_covariance u_covariance (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_enable          (1'b0),
+    .slot_done            (slot_done),
+    .slot_number          (slot_number),
+    .slot_window_half     (slot_window_half),
+    .slot_good_sample     (slot_good_sample),
+    .slot_symbol_take     (slot_symbol_take),
+    .slot_symbol          (slot_symbol),
+    .snapshot             (snapshot),
+    .solver_read_enable   (solver_read_enable),
+    .solver_read_address  (solver_read_address),
+    .cov_re_p1_read_data  (cov_re_p1_read_data),
+    .cov_im_p1_read_data  (cov_im_p1_read_data),
+    .cov_re_p0_enable     (cov_re_p0_enable),
+    .cov_re_p0_write      (cov_re_p0_write),
+    .cov_re_p0_mask       (cov_re_p0_mask),
+    .cov_re_p0_address    (cov_re_p0_address),
+    .cov_re_p0_write_data (cov_re_p0_write_data),
+    .cov_re_p1_enable     (cov_re_p1_enable),
+    .cov_re_p1_address    (cov_re_p1_address),
+    .cov_im_p0_enable     (cov_im_p0_enable),
+    .cov_im_p0_write      (cov_im_p0_write),
+    .cov_im_p0_mask       (cov_im_p0_mask),
+    .cov_im_p0_address    (cov_im_p0_address),
+    .cov_im_p0_write_data (cov_im_p0_write_data),
+    .cov_im_p1_enable     (cov_im_p1_enable),
+    .cov_im_p1_address    (cov_im_p1_address),
+    .window_closed        (window_closed),
+    .closed_half          (closed_half),
+    .closed_has_symbol    (closed_has_symbol)
+  );
+
+  bf_sram_512x32 u_cov_re (
+    .clk           (clk),
+    .p0_enable     (cov_re_p0_enable),
+    .p0_write      (cov_re_p0_write),
+    .p0_mask       (cov_re_p0_mask),
+    .p0_address    (cov_re_p0_address),
+    .p0_write_data (cov_re_p0_write_data),
+    .p0_read_data  (cov_re_p0_read_data),
+    .p1_enable     (cov_re_p1_enable),
+    .p1_address    (cov_re_p1_address),
+    .p1_read_data  (cov_re_p1_read_data)
+  );
+
+  bf_sram_512x32 u_cov_im (
+    .clk           (clk),
+    .p0_enable     (cov_im_p0_enable),
+    .p0_write      (cov_im_p0_write),
+    .p0_mask       (cov_im_p0_mask),
+    .p0_address    (cov_im_p0_address),
+    .p0_write_data (cov_im_p0_write_data),
+    .p0_read_data  (cov_im_p0_read_data),
+    .p1_enable     (cov_im_p1_enable),
+    .p1_address    (cov_im_p1_address),
+    .p1_read_data  (cov_im_p1_read_data)
+  );
+
+  // ==========================================================================
+  // Software model
+  // ==========================================================================
+  int errors = 0;
+  int model_re [WINDOWS + 2][ENTRIES];
+  int model_im [WINDOWS + 2][ENTRIES];
+  bit model_symbol [WINDOWS + 2];
+  bit model_exact [WINDOWS + 2];
+
+  function automatic int element_i(input logic [319:0] value, input int element);
+    return int'(signed'(value[20*element + 10 +: 10]));
+  endfunction
+
+  function automatic int element_q(input logic [319:0] value, input int element);
+    return int'(signed'(value[20*element +: 10]));
+  endfunction
+
+  task automatic model_capture(input int window, input logic [319:0] value);
+    int entry;
+    entry = 0;
+    for (int row = 0; row < 16; row++) begin
+      for (int column = row; column < 16; column++) begin
+        model_re[window][entry] += element_i(value, row) * element_i(value, column)
+                                 + element_q(value, row) * element_q(value, column);
+        model_im[window][entry] += element_q(value, row) * element_i(value, column)
+                                 - element_i(value, row) * element_q(value, column);
+        entry++;
+      end
+    end
+  endtask
+
+  task automatic model_cross(input int window, input logic [319:0] value, input logic [1:0] symbol);
+    int sign_re;
+    int sign_im;
+    sign_re = symbol[0] ? -1 : 1;
+    sign_im = symbol[1] ? -1 : 1;
+    for (int element = 0; element < 16; element++) begin
+      model_re[window][136 + element] += element_i(value, element) * sign_re + element_q(value, element) * sign_im;
+      model_im[window][136 + element] += element_q(value, element) * sign_re - element_i(value, element) * sign_im;
+    end
+    model_symbol[window] = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Slot source
+  // ==========================================================================
+  logic [319:0] garbage;
+
+  function automatic logic [319:0] random_snapshot();
+    logic [319:0] value;
+    for (int word = 0; word < 10; word++) begin
+      value[32*word +: 32] = $urandom;
+    end
+    return value;
+  endfunction
+
+  // One slot event after a slot of the given length in cycles
+  task automatic emit_slot(input int window, input int number, input bit good,
+                           input bit take, input int length);
+    logic [319:0] value;
+    logic [1:0]   symbol;
+    value  = random_snapshot();
+    symbol = 2'($urandom);
+    repeat (length - 1) @(negedge clk);
+    slot_done        <= 1'b1;
+    slot_number      <= 10'(number);
+    slot_window_half <= window[0];
+    slot_good_sample <= good;
+    slot_symbol_take <= good & take;
+    slot_symbol      <= symbol;
+    snapshot         <= value;
+    @(negedge clk);
+    slot_done        <= 1'b0;
+    slot_good_sample <= 1'($urandom);
+    slot_symbol_take <= 1'($urandom);
+    snapshot         <= random_snapshot();
+
+    if (good && (number % 10 == 0) && number <= 1010) begin
+      model_capture(window, value);
+    end
+    if (good && take) begin
+      model_cross((number <= 1020) ? window : window + 1, value, symbol);
+    end
+  endtask
+
+  // Taken symbol slots, counted from the first slot after reset. Slots 65,
+  // 66 and 1022 come from restarted sequences.
+  function automatic bit symbol_slot(input int slot);
+    case (slot)
+      3, 13, 23, 33, 43, 53, 63, 65, 66, 75, 500, 1010, 1011, 1020, 1021, 1022, 1023,
+      1024, 1033, 1034, 1043, 1724, 2043:
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Solver stand-in
+  // ==========================================================================
+  // Every input is driven and every output sampled on the falling edge, so
+  // that no stimulus races the rising edge in either simulator.
+  int closed_count = 0;
+
+  task automatic read_half(input int window);
+    int mismatches;
+    mismatches = 0;
+    for (int step = 0; step < ENTRIES + 3; step++) begin
+      @(negedge clk);
+      if (step >= 3 && model_exact[window]) begin
+        if (cov_re_p1_read_data !== model_re[window][step - 3]
+         || cov_im_p1_read_data !== model_im[window][step - 3]) begin
+          if (mismatches < 8) begin
+            $display("ERROR window %0d entry %0d: read %h %h, expected %h %h", window, step - 3,
+                     cov_re_p1_read_data, cov_im_p1_read_data,
+                     model_re[window][step - 3], model_im[window][step - 3]);
+          end
+          mismatches++;
+        end
+      end
+      solver_read_enable  <= (step < ENTRIES);
+      solver_read_address <= {window[0], 8'(step)};
+    end
+    errors += mismatches;
+    $display("window %0d: %0d entries checked, %0d mismatches, symbol %0d",
+             window, model_exact[window] ? ENTRIES : 0, mismatches, closed_has_symbol);
+  endtask
+
+  initial begin
+    solver_read_enable  = 1'b0;
+    solver_read_address = 9'd0;
+    forever begin
+      @(negedge clk);
+      if (window_closed) begin
+        if (closed_half !== 1'(closed_count)) begin
+          $display("ERROR window %0d closed half %0d", closed_count, closed_half);
+          errors++;
+        end
+        if (model_exact[closed_count] && closed_has_symbol !== model_symbol[closed_count]) begin
+          $display("ERROR window %0d symbol flag %0d", closed_count, closed_has_symbol);
+          errors++;
+        end
+        read_half(closed_count);
+        closed_count++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+  initial begin
+    int slot;
+    int length;
+    bit good;
+    bit short_used;
+
+    slot_done        = 1'b0;
+    slot_number      = 10'd0;
+    slot_window_half = 1'b0;
+    slot_good_sample = 1'b0;
+    slot_symbol_take = 1'b0;
+    slot_symbol      = 2'd0;
+    snapshot         = '0;
+    for (int window = 0; window < WINDOWS + 2; window++) begin
+      model_exact[window]  = (window < WINDOWS);
+      model_symbol[window] = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        model_re[window][entry] = 0;
+        model_im[window][entry] = 0;
+      end
+    end
+
+    repeat (5) @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(negedge clk);
+
+    // Normal windows: full-length slots with gaps and bad slots, at most one
+    // of them cut short in each group of ten. Slot 0 of the second window is
+    // bad, so its half starts from zero.
+    slot = 0;
+    for (int window = 0; window < WINDOWS; window++) begin
+      for (int number = 0; number < 1024; number++) begin
+        good   = ($urandom % 8 != 0) && !(window == 1 && number == 0) && !(number == 20);
+        length = 16 + (($urandom % 4 == 0) ? int'($urandom % 12) : 0);
+        if (!good && number % 10 != 0 && ($urandom % 2 == 0)) begin
+          length = 1 + int'($urandom % 15);
+        end
+        if (number % 10 == 1) begin
+          short_used = 1'b0;
+        end
+        if (length < 16) begin
+          if (short_used) begin
+            length = 16;
+          end
+          short_used = 1'b1;
+        end
+        emit_slot(window, number, good, symbol_slot(slot), length);
+        slot++;
+      end
+    end
+
+    // Stress window: short dropped slots and a strobe storm. Captures may be
+    // lost here, so only the engine's handshakes are checked.
+    for (int number = 0; number < STRESS_SLOTS; number++) begin
+      good   = ($urandom % 3 != 0);
+      length = good ? 16 : 1 + int'($urandom % 6);
+      emit_slot(WINDOWS, number, good, ($urandom % 2 == 0), length);
+    end
+
+    // Closing slot of the next window so the stress window is read back
+    for (int number = 0; number < 1024; number++) begin
+      emit_slot(WINDOWS + 1, number, 1'b1, 1'b0, 16);
+      if (closed_count > WINDOWS) begin
+        break;
+      end
+    end
+    repeat (400) @(negedge clk);
+
+    if (closed_count != WINDOWS + 1) begin
+      $display("ERROR %0d windows closed, expected %0d", closed_count, WINDOWS + 1);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("PASS covariance_tb");
+    end else begin
+      $display("FAIL covariance_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Runaway guard
+  initial begin
+    #(12.5 * 400000);
+    $display("FAIL covariance_tb: timeout");
+    $finish;
+  end
+
+endmodule
