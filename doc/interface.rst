@@ -274,7 +274,8 @@ writes conj(w) to the inactive MMSE page, so that the MMSE beam equals w^H x.
 The result is normalized: w is multiplied by 2^k, with k the integer that
 brings the largest absolute value of any of its 32 parts into the range 2^13
 to 2^14 - 1, and rounded to 16 bits. Each part is within 64 LSB of the
-double-precision solution multiplied by the same 2^k. Where the largest part
+double-precision solution multiplied by the same 2^k, for ``loading`` of at
+least 0x0010. Where the largest part
 of the double-precision solution lies within 64 LSB of 2^13 or 2^14 after
 scaling, the block may choose the k next to it. The page is then swapped in
 between two slots (4.3).

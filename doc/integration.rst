@@ -1,0 +1,87 @@
+.. ============================================================================
+.. integration.rst : Malawi-BF notes for chip integration
+.. ============================================================================
+
+============================
+Malawi-BF integration notes
+============================
+
+1 Block
+=======
+
+Malawi-BF is delivered as one hard block, ``malawi_bf``, with ten SRAM macros
+inside. It is placed between the front end on its west side and the
+demodulator and servo controller on its east side. Signals use met1 to met4
+only, so the chip's routing may cross the block on met5 between the block's
+power straps.
+
+2 Clocks
+========
+
+The block has two clocks, listed below. They are asynchronous to each other.
+
+============= ========== ========== =========== ==================================
+Clock         Function   Shift      Edge        Serves
+============= ========== ========== =========== ==================================
+``core_clk``  12.5 ns    50 ns      West        Every unit except the servo port
+``servo_clk`` 50 ns      50 ns      East        Servo-domain registers only
+============= ========== ========== =========== ==================================
+
+Each clock port must be driven like a sky130_fd_sc_hd__clkbuf_8 or better.
+The block's own trees start at the port, so the chip's clock tree should
+balance to the block's clock pin and add the block's insertion delay, which
+the Liberty view gives for each corner.
+
+3 Resets
+========
+
+``core_rst_n`` and ``servo_rst_n`` are active low and may be asserted at any
+time without a clock. Each is released inside the block through two
+flip-flops of its own clock. The minimum low times and the effect of each
+reset alone are given in the interface specification (section 8). The SRAM
+contents survive a core reset, so configuration packets need to be sent
+again only after power-up.
+
+4 Port timing
+=============
+
+The port budgets count from the mean clock arrival at the block's port
+registers, as listed below. Every input is captured and every output is
+launched by a flip-flop next to its port.
+
+====================== ===== ============ ============= ==========================
+Ports                  Mode  Input delay  Output delay  Clock
+====================== ===== ============ ============= ==========================
+``west_*``             func  5.0 ns       .             ``core_clk``
+``east_beam_*``        func  6.25 ns      6.25 ns       ``core_clk``
+``east_servo_*``       func  22.5 ns      22.5 ns       ``servo_clk``
+``scan_*``             shift 20 ns        20 ns         both
+====================== ===== ============ ============= ==========================
+
+The budgets assume a sky130_fd_sc_hd__buf_4 driver and a 20 fF load on every
+port. ``scan_enable`` and ``scan_mode`` must be held at 0 in function mode.
+
+5 Supplies
+==========
+
+The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V, which also
+feeds the SRAMs (their ``vccd1`` and ``vssd1``). The pins are the block's
+met5 straps, and the chip's grid must join every strap.
+
+6 Hand-off views
+================
+
+``make views`` writes the views listed below from the signed-off database.
+Each Liberty view is written in a session that has only its own corner
+loaded, so that the fast view keeps the fast clock-to-output delays.
+
+=========== =============================================== ====================
+View        File                                            Use
+=========== =============================================== ====================
+GDS         ``build/malawi_bf/final/malawi_bf.gds``         Chip assembly
+LEF         ``build/malawi_bf/final/malawi_bf.lef``         Chip floorplan
+Liberty     ``build/malawi_bf/final/malawi_bf_CORNER.lib``  Chip timing
+Netlist     ``build/malawi_bf/final/malawi_bf.v``           Chip netlist, LVS
+SPEF        ``build/malawi_bf/final/malawi_bf_CORNER.spef`` Flat timing
+SDC         ``constraints/malawi_bf_MODE.sdc``              Block constraints
+=========== =============================================== ====================

@@ -1,0 +1,83 @@
+# ==============================================================================
+# checks.mk : Four-state reset check and scan shift simulation
+# ==============================================================================
+
+.PHONY: xcheck xcheck-selftest scan-sim scan-sim-selftest scan-test-netlist
+
+PDK_ROOT       ?= /opt/pdk
+THREADS        ?= 4
+export PDK_ROOT THREADS
+
+CHECKS_DIR     ?= /var/cache/malawi_bf/checks
+XCHECK_DIR     := $(CHECKS_DIR)/xcheck
+SCAN_DIR       := $(CHECKS_DIR)/scan
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+
+# RTL in design.json order, or one netlist such as
+# build/malawi_bf/synth/malawi_bf.v or the final one
+XCHECK_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_NETLIST ?= $(XCHECK_RTL)
+XCHECK_RUN      = $(XCHECK_DIR)/$(if $(word 2,$(XCHECK_NETLIST)),rtl,$(subst /,_,$(patsubst /%,%,$(basename $(XCHECK_NETLIST)))))
+
+xcheck:
+	tests/xcheck/run_xcheck.sh $(XCHECK_RUN) $(XCHECK_NETLIST)
+
+# The copy of the RTL loses the reset of east_servo_level, which must fail
+XCHECK_BAD     := $(XCHECK_DIR)/selftest
+
+xcheck-selftest:
+	rm -rf $(XCHECK_BAD) && mkdir -p $(XCHECK_BAD)/rtl
+	cp $(XCHECK_RTL) $(XCHECK_BAD)/rtl/
+	sed -i "/^      east_servo_level *<= 16'd0;/d" $(XCHECK_BAD)/rtl/bf_servo_if.sv
+	! cmp -s rtl/bf_servo_if.sv $(XCHECK_BAD)/rtl/bf_servo_if.sv
+	if tests/xcheck/run_xcheck.sh $(XCHECK_BAD)/run $(addprefix $(XCHECK_BAD)/rtl/,$(notdir $(XCHECK_RTL))) \
+	    > $(XCHECK_BAD)/run.log 2>&1; then \
+	    echo "xcheck-selftest: the RTL without a reset passed"; exit 1; \
+	fi
+	grep -q "XCHECK FAIL: east_servo_level" $(XCHECK_BAD)/run.log || \
+	    { cat $(XCHECK_BAD)/run.log; echo "xcheck-selftest: east_servo_level not named"; exit 1; }
+	@grep "XCHECK FAIL" $(XCHECK_BAD)/run.log
+	@echo "xcheck-selftest: RTL without a reset fails as expected"
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+NETLIST        ?= build/malawi_bf/final/malawi_bf.v
+SCAN_CHAINS    ?= build/malawi_bf/reports/scan_chains.txt
+SCAN_RUN        = $(SCAN_DIR)/$(subst /,_,$(patsubst /%,%,$(basename $(NETLIST))))
+
+scan-sim:
+	tests/scan/run_scan_sim.sh $(SCAN_RUN) $(NETLIST) $(SCAN_CHAINS)
+
+# A copy of the netlist with one scan input reconnected must fail
+SCAN_BAD       := $(SCAN_DIR)/selftest
+
+scan-sim-selftest:
+	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
+	python3 tests/scan/break_chain.py $(NETLIST) $(SCAN_BAD)/malawi_bf.v
+	if tests/scan/run_scan_sim.sh $(SCAN_BAD)/run $(SCAN_BAD)/malawi_bf.v $(SCAN_CHAINS) \
+	    > $(SCAN_BAD)/run.log 2>&1; then \
+	    echo "scan-sim-selftest: the broken chain passed"; exit 1; \
+	fi
+	grep -q "^SCAN FAIL: .*chain" $(SCAN_BAD)/run.log || \
+	    { cat $(SCAN_BAD)/run.log; echo "scan-sim-selftest: no chain named"; exit 1; }
+	@grep "^SCAN FAIL" $(SCAN_BAD)/run.log
+	@echo "scan-sim-selftest: broken chain fails as expected"
+
+# Chains cut in name order from the synthesized netlist, for use before the
+# flow stitches its own: make scan-sim NETLIST=$(SCAN_TEST_NETLIST)
+# SCAN_CHAINS=$(SCAN_TEST_CHAINS)
+SCAN_TEST_NETLIST := $(SCAN_DIR)/test_netlist/malawi_bf.v
+SCAN_TEST_CHAINS  := $(SCAN_DIR)/test_netlist/scan_chains.txt
+
+scan-test-netlist:
+	mkdir -p $(dir $(SCAN_TEST_NETLIST))
+	SOURCE_NETLIST=build/malawi_bf/synth/malawi_bf.v OUTPUT_NETLIST=$(SCAN_TEST_NETLIST) \
+	    CHAINS_FILE=$(SCAN_TEST_CHAINS) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    tests/scan/stitch_test_chains.tcl > $(dir $(SCAN_TEST_NETLIST))stitch.log 2>&1 || \
+	    { tail -20 $(dir $(SCAN_TEST_NETLIST))stitch.log; exit 1; }
+	cat $(SCAN_TEST_CHAINS)
