@@ -1,0 +1,108 @@
+# ==============================================================================
+# Makefile : Malawi-BF build from RTL to sign-off
+# ==============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN       := malawi_bf
+THREADS      ?= 4
+COMPLEX_MACS ?= 2
+PDK_ROOT     ?= /opt/pdk
+export THREADS COMPLEX_MACS PDK_ROOT
+
+BUILD        := build
+TECH_DIR     := $(BUILD)/tech
+DESIGN_DIR   := $(BUILD)/$(DESIGN)
+SIGNOFF_CFG  := signoff/$(DESIGN).toml
+
+OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS        := yosys -q
+
+.PHONY: all tech synth early ci signoff clean FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# $(call stamp,FILE,INPUTS,SETTINGS) writes the md5 sums of INPUTS and the
+# SETTINGS text to FILE, and touches FILE only when that content changed. A
+# stage depends on its stamp, not on its inputs, because every checkout gives
+# the sources new times.
+stamp = mkdir -p $(dir $(1)) && { md5sum $(2); echo '$(3)'; } > $(1).new && \
+        if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+
+# ------------------------------------------------------------------------------
+# Technology set-up
+# ------------------------------------------------------------------------------
+
+KIT_DIR      := $(PDK_ROOT)/sky130A
+SRAMS        := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+TECH_SOURCES := flow/tech/make_tech.tcl \
+                $(KIT_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                $(KIT_DIR)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+                $(foreach rc,min nom max,$(KIT_DIR)/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre) \
+                $(foreach sram,$(SRAMS),$(KIT_DIR)/libs.ref/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib) \
+                $(foreach sram,$(SRAMS),$(KIT_DIR)/libs.ref/sky130_sram_macros/lef/$(sram).lef)
+TECH_DONE    := $(TECH_DIR)/tech.done
+
+$(TECH_DIR)/inputs.md5: FORCE
+	@$(call stamp,$@,$(TECH_SOURCES),)
+
+$(TECH_DONE): $(TECH_DIR)/inputs.md5
+	tclsh flow/tech/make_tech.tcl $(TECH_DIR) | tee $(TECH_DIR)/make_tech.log
+	touch $@
+
+tech: $(TECH_DONE)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR     := $(DESIGN_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+RTL_FILES      = $(shell if test -f design.json; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
+
+$(SYNTH_DIR)/inputs.md5: FORCE $(TECH_DONE)
+	@$(call stamp,$@,$(RTL_FILES) flow/synth/synth.tcl flow/synth/cell_table.py flow/malawi_bf/setup.tcl $(TECH_DIR)/dont_use.tcl $(TECH_DIR)/clock_cells.tcl $(TECH_DIR)/lib/*.lib,COMPLEX_MACS=$(COMPLEX_MACS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
+	RTL_FILES="$(RTL_FILES)" $(YOSYS) -l $(SYNTH_DIR)/synth.log -c flow/synth/synth.tcl
+
+synth: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Floorplan and placement
+# ------------------------------------------------------------------------------
+
+include flow/pnr.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+CI_DIR := $(BUILD)/ci
+
+# Constraints and taps of the placed block in every mode
+early: place
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --early $(DESIGN_DIR)/place.odb --out $(CI_DIR)/early
+
+ci:
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/bench
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Runs every stage that the flow has and then the whole sign-off, which fails
+# while the routed database and GDS are missing.
+signoff: place
+	signoff run $(SIGNOFF_CFG) -j $(THREADS)
+
+clean:
+	rm -rf $(TECH_DIR) $(DESIGN_DIR) $(CI_DIR)

@@ -1,0 +1,131 @@
+# ==============================================================================
+# malawi_bf_func.sdc : Function-mode constraints for Malawi-BF
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name core_clk  -period 12.5 [get_ports core_clk]
+create_clock -name servo_clk -period 50.0 [get_ports servo_clk]
+
+set_clock_uncertainty -setup 0.375 [all_clocks]
+set_clock_uncertainty -hold  0.05  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Scan shift is off and clock gates follow their enables in function mode
+set_case_analysis 0 [get_ports scan_enable]
+
+# Resets pass their synchronizers in function mode
+set_case_analysis 0 [get_ports scan_mode]
+
+# ------------------------------------------------------------------------------
+# Drivers, loads and derates
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {core_clk servo_clk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4    -pin X [all_inputs -no_clocks]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAMs have a typical view only, so their delays take a wider derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+
+# The kit's 0.04 ns input slew limit on the SRAM address and mask pins is below
+# what any cell drives at the slow corner. Data paths are held to 0.75 ns
+# instead, and SRAM timing beyond its 0.04 ns table edge is extrapolated.
+set_max_transition -data_path 0.75 [all_clocks]
+
+# ------------------------------------------------------------------------------
+# West element port
+# ------------------------------------------------------------------------------
+
+set core_outside [at_mean_arrival core_clk]
+
+set_input_delay {*}$core_outside -max 5.0 [get_ports west_*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports west_*]
+
+# ------------------------------------------------------------------------------
+# East beam port
+# ------------------------------------------------------------------------------
+
+set_input_delay  {*}$core_outside -max 6.25 [get_ports east_beam_sync_strobe]
+set_input_delay  {*}$core_outside -min 0.0  [get_ports east_beam_sync_strobe]
+set_output_delay {*}$core_outside -max 6.25 [get_ports {east_beam_valid east_beam_data*}]
+set_output_delay {*}$core_outside -min 0.0  [get_ports {east_beam_valid east_beam_data*}]
+
+# ------------------------------------------------------------------------------
+# East servo port
+# ------------------------------------------------------------------------------
+
+set servo_outside [at_mean_arrival servo_clk]
+
+set_input_delay  {*}$servo_outside -max 22.5 [get_ports east_servo_direction*]
+set_input_delay  {*}$servo_outside -min 0.0  [get_ports east_servo_direction*]
+set_output_delay {*}$servo_outside -max 22.5 [get_ports {east_servo_valid east_servo_azimuth* east_servo_elevation* east_servo_level* east_servo_status*}]
+set_output_delay {*}$servo_outside -min 0.0  [get_ports {east_servo_valid east_servo_azimuth* east_servo_elevation* east_servo_level* east_servo_status*}]
+
+# ------------------------------------------------------------------------------
+# Scan inputs
+# ------------------------------------------------------------------------------
+
+# Bounded without a hold check, because scan inputs reach only scan data pins, which scan_enable deselects
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold                     -from [get_ports scan_in*]
+
+# ------------------------------------------------------------------------------
+# Report crossing, core to servo
+# ------------------------------------------------------------------------------
+
+# Bounded to one core period without a hold check, because a synchronizer samples the report toggle
+set_max_delay 12.5 -ignore_clock_latency \
+    -from [get_cells u_servo_if.report_toggle] -to [get_cells u_servo_if.u_report_sync.meta*]
+set_false_path -hold \
+    -from [get_cells u_servo_if.report_toggle] -to [get_cells u_servo_if.u_report_sync.meta*]
+
+# Bounded without a hold check, because the report word holds for four snapshots and is sampled after its toggle
+set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_servo_if.report_word*] -to [get_clocks servo_clk]
+set_false_path -hold                     -from [get_cells u_servo_if.report_word*] -to [get_clocks servo_clk]
+
+# ------------------------------------------------------------------------------
+# Direction crossing, servo to core, and its acknowledge
+# ------------------------------------------------------------------------------
+
+# Bounded to one core period without a hold check, because a synchronizer samples the request toggle
+set_max_delay 12.5 -ignore_clock_latency \
+    -from [get_cells u_servo_if.request_toggle] -to [get_cells u_servo_if.u_request_sync.meta*]
+set_false_path -hold \
+    -from [get_cells u_servo_if.request_toggle] -to [get_cells u_servo_if.u_request_sync.meta*]
+
+# Bounded without a hold check, because the direction holds until acknowledged and is sampled after its toggle
+set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_servo_if.request_direction*] -to [get_clocks core_clk]
+set_false_path -hold                     -from [get_cells u_servo_if.request_direction*] -to [get_clocks core_clk]
+
+# Bounded to one core period without a hold check, because a synchronizer samples the acknowledge toggle
+set_max_delay 12.5 -ignore_clock_latency \
+    -from [get_cells u_servo_if.request_seen] -to [get_cells u_servo_if.u_acknowledge_sync.meta*]
+set_false_path -hold \
+    -from [get_cells u_servo_if.request_seen] -to [get_cells u_servo_if.u_acknowledge_sync.meta*]
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# Bounded without a removal check, because the reset ports assert asynchronously into the synchronizers of both domains
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports {core_rst_n servo_rst_n}]
+set_false_path -hold                     -from [get_ports {core_rst_n servo_rst_n}]

@@ -1,0 +1,113 @@
+# ==============================================================================
+# synth.tcl : Yosys synthesis of the flat Malawi-BF netlist
+# ==============================================================================
+
+source flow/malawi_bf/setup.tcl
+
+set synth_dir      $build_dir/synth
+set rtl_files      $::env(RTL_FILES)
+set complex_macs   $::env(COMPLEX_MACS)
+set cell_liberty   [lindex $lib_files($synth_corner) 0]
+set macro_liberty  [lrange $lib_files($synth_corner) 1 end]
+
+# ABC's delays leave out wires, loads, slews and derates, so its target lies
+# far under the 12.5 ns period. At 7 ns ABC still recovered area into long
+# carry chains (covariance engine -14.0 ns after buffering); at 2 ns the same
+# endpoints were at -2.7 ns for 0.2% more cells.
+set delay_target_ps  2000
+
+file mkdir $synth_dir
+
+set dont_use_args {}
+foreach cell $dont_use_cells {
+    lappend dont_use_args -dont_use $cell
+}
+
+# Clock buffers and inverters are kept for the clock tree
+set logic_dont_use_args $dont_use_args
+foreach cell [concat $clock_tree_buffers $clock_tree_inverters] {
+    lappend logic_dont_use_args -dont_use $cell
+}
+
+set liberty_args [list -liberty $cell_liberty]
+foreach file $macro_liberty {
+    lappend liberty_args -liberty $file
+}
+
+# ------------------------------------------------------------------------------
+# Mapping
+# ------------------------------------------------------------------------------
+
+# Adders become Kogge-Stone trees and stay generic until ABC maps them with
+# the delay target, because a ripple of the kit's fa or maj3 cells takes about
+# 0.9 ns a bit at the slow corner.
+set synth_args [list -noabc -booth -arith_tree -extra-map +/choices/kogge-stone.v]
+
+# Flops are named after their RTL registers before mapping, so that sign-off
+# and equivalence checks find them.
+proc map_cells {} {
+    yosys opt -purge
+    yosys splitnets
+    yosys rename -wire -move-to-cell t:\$_*DFF*
+    yosys dfflibmap -liberty $::cell_liberty {*}$::dont_use_args
+    yosys opt -purge
+    yosys abc -D $::delay_target_ps -liberty $::cell_liberty {*}$::logic_dont_use_args
+    yosys opt_clean -purge
+    yosys hilomap -hicell $::tie_cell $::tie_high -locell $::tie_cell $::tie_low
+    yosys setundef -zero
+    yosys opt_clean -purge
+}
+
+# ------------------------------------------------------------------------------
+# Read
+# ------------------------------------------------------------------------------
+
+yosys read_liberty -lib $cell_liberty
+foreach file $macro_liberty {
+    yosys read_liberty -lib $file
+}
+
+yosys read_slang --keep-hierarchy --top $design_name -G COMPLEX_MACS=$complex_macs {*}$rtl_files
+yosys hierarchy -check -top $design_name
+yosys design -save elaborated
+
+# ------------------------------------------------------------------------------
+# Cell count per module
+# ------------------------------------------------------------------------------
+
+# A hierarchical run with the same mapping gives each unit's count. The
+# netlist itself comes from the flat run below.
+yosys synth -top $design_name {*}$synth_args
+map_cells
+yosys tee -q -o $synth_dir/cells_by_module.json stat -json {*}$liberty_args
+yosys design -load elaborated
+
+# ------------------------------------------------------------------------------
+# Flat synthesis
+# ------------------------------------------------------------------------------
+
+# The beam lanes keep their hierarchy until mapping is done, so that equal
+# registers of different lanes are never merged into one.
+yosys setattr -mod -set keep_hierarchy 1 bf_beam_lane\$*
+yosys synth -top $design_name -flatten {*}$synth_args
+map_cells
+
+yosys setattr -mod -unset keep_hierarchy bf_beam_lane\$*
+yosys flatten
+yosys opt_clean -purge
+
+# Output ports fed straight from another net need a buffer to avoid assign
+# statements in the netlist.
+yosys insbuf -buf sky130_fd_sc_hd__buf_2 A X
+yosys check
+yosys tee -q -o $synth_dir/cells.rpt stat {*}$liberty_args
+yosys tee -q -o $synth_dir/cells.json stat -json {*}$liberty_args
+
+# ------------------------------------------------------------------------------
+# Write
+# ------------------------------------------------------------------------------
+
+yosys write_verilog -noattr -noexpr -nohex -nodec $synth_dir/$design_name.v
+
+exec python3 flow/synth/cell_table.py $synth_dir/cells_by_module.json $synth_dir/cells.json $design_name \
+    "COMPLEX_MACS $complex_macs" {*}$macro_liberty > $synth_dir/cells_by_module.rpt
