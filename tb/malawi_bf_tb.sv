@@ -1,0 +1,3049 @@
+// ============================================================================
+// malawi_bf_tb.sv : Self-checking top-level testbench for Malawi-BF
+// ============================================================================
+
+module malawi_bf_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int  ELEMENTS          = 16;
+  localparam int  DIRECTIONS        = 64;
+  localparam int  WINDOW_SLOTS      = 1024;
+  localparam int  BEAM_LATENCY      = 6;
+  localparam int  COMPLEX_MACS      = 4;
+  localparam int  GENERATION_CYCLES = 512;
+  localparam real DRIVE_SKEW        = 1.0;
+  localparam real SAMPLE_SKEW       = 0.5;
+  localparam int  TYPE_STEERING     = 1;
+  localparam int  TYPE_TAPER        = 2;
+  localparam int  TYPE_PATTERN      = 3;
+  localparam int  TYPE_MODE         = 4;
+
+  // The interface bounds neither the command crossing nor the monopulse
+  // processing time, so both allowances are generous.
+  localparam int  CROSSING_CYCLES   = 96;
+  localparam int  REPORT_CYCLES     = 160;
+  localparam int  FLAG_MARGIN       = 12;
+
+  // Runs with short dropped slots keep the slots that the covariance
+  // engine takes (captures and taken symbols) as far apart in time as at
+  // full rate, because the interface gives no closer spacing that the
+  // engine must accept.
+  localparam int  SLOT_CYCLES       = 16;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic         core_clk                   = 1'b0;
+  logic         core_rst_n                 = 1'b1;
+  logic         servo_clk                  = 1'b0;
+  logic         servo_rst_n                = 1'b1;
+  logic         west_valid                 = 1'b0;
+  logic         west_first                 = 1'b0;
+  logic         west_config                = 1'b0;
+  logic [3:0]   west_element               = 4'd0;
+  logic [9:0]   west_i                     = 10'd0;
+  logic [9:0]   west_q                     = 10'd0;
+  logic         east_beam_valid;
+  logic [127:0] east_beam_data;
+  logic         east_beam_sync_strobe      = 1'b0;
+  logic         east_servo_valid;
+  logic [15:0]  east_servo_azimuth;
+  logic [15:0]  east_servo_elevation;
+  logic [15:0]  east_servo_level;
+  logic [7:0]   east_servo_status;
+  logic [5:0]   east_servo_direction       = 6'd0;
+  logic         east_servo_direction_valid = 1'b0;
+  logic         scan_enable                = 1'b0;
+  logic         scan_mode                  = 1'b0;
+  logic [7:0]   scan_in                    = 8'd0;
+  logic [7:0]   scan_out;
+
+  malawi_bf dut (
+    .core_clk                   (core_clk),
+    .core_rst_n                 (core_rst_n),
+    .servo_clk                  (servo_clk),
+    .servo_rst_n                (servo_rst_n),
+    .west_valid                 (west_valid),
+    .west_first                 (west_first),
+    .west_config                (west_config),
+    .west_element               (west_element),
+    .west_i                     (west_i),
+    .west_q                     (west_q),
+    .east_beam_valid            (east_beam_valid),
+    .east_beam_data             (east_beam_data),
+    .east_beam_sync_strobe      (east_beam_sync_strobe),
+    .east_servo_valid           (east_servo_valid),
+    .east_servo_azimuth         (east_servo_azimuth),
+    .east_servo_elevation       (east_servo_elevation),
+    .east_servo_level           (east_servo_level),
+    .east_servo_status          (east_servo_status),
+    .east_servo_direction       (east_servo_direction),
+    .east_servo_direction_valid (east_servo_direction_valid),
+    .scan_enable                (scan_enable),
+    .scan_mode                  (scan_mode),
+    .scan_in                    (scan_in),
+    .scan_out                   (scan_out)
+  );
+
+  // ==========================================================================
+  // Scoreboard records
+  // ==========================================================================
+
+  class WeightSet;
+    int     serial = 0;
+    bit     valid = 0;
+    bit     unknown = 0;
+    int     direction = 0;
+    longint trigger_edge = 0;
+    int     allowance = 0;
+    longint config_words = 0;
+    int     wi[3][ELEMENTS];
+    int     wq[3][ELEMENTS];
+  endclass
+
+  class MmseSet;
+    bit     valid = 0;
+    bit     any_value = 0;
+    bit     maybe = 0;
+    int     window = 0;
+    int     variants = 0;
+    int     wi[2][ELEMENTS];
+    int     wq[2][ELEMENTS];
+  endclass
+
+  class Snapshot;
+    longint first_edge = 0;
+    longint prior_edge = 0;
+    longint done_edge = 0;
+    longint slot = 0;
+    int     xi[ELEMENTS];
+    int     xq[ELEMENTS];
+  endclass
+
+  class Report;
+    int     azimuth = 0;
+    int     elevation = 0;
+    int     level = 0;
+    bit     low_power = 0;
+    bit     empty = 0;
+    bit     optional = 0;
+    bit     arrived = 0;
+    longint beam_edge = 0;
+    longint arrival_edge = 0;
+    longint beam_servo_edge = 0;
+    Report  previous = null;
+  endclass
+
+  class Transition;
+    int     window = 0;
+    longint from_edge = 0;
+    longint until_edge = 0;
+    bit     old_value = 0;
+    bit     new_value = 0;
+  endclass
+
+  // ==========================================================================
+  // Run control and messages
+  // ==========================================================================
+
+  string       test_name     = "workload";
+  int unsigned seed          = 1;
+  real         core_period   = 12.5;
+  real         servo_period  = 50.0;
+  real         servo_offset  = 5.0;
+  real         servo_stretch = 0.0;
+  int          errors        = 0;
+  string       first_error   = "";
+
+  int          error_kinds [string];
+
+  // Prints the first few failures of each kind
+  function automatic void fail(string text);
+    string kind = text;
+    for (int n = 0; n < text.len(); n++) begin
+      if (text[n] >= "0" && text[n] <= "9" || n >= 32) begin
+        kind = text.substr(0, n - 1);
+        break;
+      end
+    end
+    errors++;
+    if (errors == 1)
+      first_error = text;
+    if (!error_kinds.exists(kind))
+      error_kinds[kind] = 0;
+    error_kinds[kind]++;
+    if (error_kinds[kind] <= 4 && errors <= 1000)
+      $display("[%0.1f ns] CHECK FAILED: %s", $realtime, text);
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic real rand_unit();
+    return real'($urandom % 20001) / 10000.0 - 1.0;
+  endfunction
+
+  function automatic int sat16(longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return int'(value);
+  endfunction
+
+  function automatic int signed16(logic [15:0] value);
+    return int'($signed(value));
+  endfunction
+
+  function automatic int round_real(real value);
+    return $rtoi($floor(value + 0.5));
+  endfunction
+
+  function automatic real abs_real(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic int abs_int(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // ==========================================================================
+  // Reference state of the block
+  // ==========================================================================
+
+  // Configuration tables as written through the west port
+  int     steer_i     [DIRECTIONS][ELEMENTS];
+  int     steer_q     [DIRECTIONS][ELEMENTS];
+  bit     steer_known [DIRECTIONS][ELEMENTS];
+  int     taper_i     [3][ELEMENTS];
+  int     taper_q     [3][ELEMENTS];
+  bit     taper_known [3][ELEMENTS];
+  int     mode_loading;
+  int     mode_floor;
+  int     mode_shift;
+  bit [127:0] pattern_bits;
+  int     pattern_length;
+
+  // Core domain
+  longint core_edge;
+  int     core_accept;
+  bit     core_in_reset;
+  bit     core_reset_applied;
+  int     core_reset_count;
+  longint core_release_edge;
+  bit     core_checks_on;
+
+  // Slot parser
+  bit     slot_open;
+  bit     slot_config;
+  int     slot_next;
+  longint slot_count;
+  int     slot_position;
+  int     slot_window;
+  int     slot_symbol;
+  longint slot_first_edge;
+  logic [19:0] slot_words [ELEMENTS];
+  bit     strobe_pending;
+  int     sequence_k;
+  longint config_word_count;
+  longint order_event_count;
+  longint order_events [$];
+  bit     order_doubt [$];
+  int     doubtful_words;
+
+  // Beam expectations and sum, azimuth, elevation pages
+  Snapshot  beam_queue [$];
+  WeightSet beam_sets [$];
+  int     set_serial;
+  bit     beam_wild;
+  int     beam_wild_serial;
+  longint generation_busy_until;
+  int     bench_direction;
+  int     previous_direction;
+  bit     direction_unknown;
+  bit     allow_stale;
+  logic [127:0] last_beam_data;
+  longint beams_checked;
+  longint beams_unchecked;
+  Transition beams_valid_history [$];
+  longint previous_beam_edge;
+  longint last_snapshot_edge;
+
+  // Covariance, cross-correlation and MMSE pages
+  longint cov_re   [2][ELEMENTS][ELEMENTS];
+  longint cov_im   [2][ELEMENTS][ELEMENTS];
+  longint cross_re [2][ELEMENTS];
+  longint cross_im [2][ELEMENTS];
+  int     symbol_count [2];
+  MmseSet mmse_sets [$];
+  int     windows_closed;
+  int     force_window;
+  longint force_slot;
+  longint window_start_edge [int];
+  longint window_close_edge [int];
+  Transition mmse_valid_history [$];
+  Transition fault_history [$];
+  bit     fault_state;
+  bit     fault_doubt;
+  int     solutions;
+  int     faults;
+  longint update_max;
+  int     update_count;
+  int     update_window;
+
+  // Monopulse
+  int     mono_seen;
+  int     mono_included;
+  longint mono_sum_az;
+  longint mono_sum_el;
+  longint mono_sum_level;
+  bit     mono_low;
+  Report  report_queue [$];
+  Report  last_report;
+  int     report_number;
+  int     reports_arrived;
+  int     reports_empty;
+  int     report_latency_max;
+  int     status_seen [8];
+
+  // Servo domain
+  longint servo_edge;
+  int     servo_accept;
+  int     servo_awake;
+  bit     servo_in_reset;
+  bit     servo_reset_applied;
+  longint servo_busy_edge;
+  int     core_low_count;
+  int     core_high_count;
+  int     held_direction;
+  bit     held_valid;
+  bit     held_unknown;
+  int     alternative_direction;
+  longint refusal_events [$];
+  bit     refusal_doubt [$];
+  longint last_arrival_servo_edge;
+  logic [15:0] shown_azimuth;
+  logic [15:0] shown_elevation;
+  logic [15:0] shown_level;
+  logic [7:0]  shown_status;
+  int     commands_accepted;
+  int     commands_refused;
+
+  // Measurements
+  int     latency_max;
+  longint rate_first_edge;
+  longint rate_first_slot;
+  longint rate_last_edge;
+  longint rate_last_slot;
+  bit     rate_on;
+
+  // Model vectors
+  bit           model_on;
+  int           model_beam_index;
+  int           model_report_index;
+  bit           model_locked;
+  longint       model_lock_window;
+  logic [27:0]  model_setup   [0:32767];
+  logic [27:0]  model_samples [0:262143];
+  logic [159:0] model_beams   [0:32767];
+  logic [55:0]  model_reports [0:8191];
+  logic [31:0]  model_counts  [0:3];
+  logic [7:0]   model_direction [0:0];
+
+  function automatic void model_power_up();
+    foreach (steer_known[d, e]) begin
+      steer_i[d][e]     = 0;
+      steer_q[d][e]     = 0;
+      steer_known[d][e] = 1'b0;
+    end
+    foreach (taper_known[b, e]) begin
+      taper_i[b][e]     = 0;
+      taper_q[b][e]     = 0;
+      taper_known[b][e] = 1'b0;
+    end
+    core_edge               = 0;
+    core_accept             = 0;
+    core_in_reset           = 1'b0;
+    core_reset_applied      = 1'b0;
+    core_reset_count        = 0;
+    core_release_edge       = 0;
+    core_checks_on          = 1'b0;
+    config_word_count       = 0;
+    order_event_count       = 0;
+    doubtful_words          = 0;
+    set_serial              = 0;
+    bench_direction         = -1;
+    previous_direction      = -1;
+    direction_unknown       = 1'b0;
+    allow_stale             = 1'b0;
+    beams_checked           = 0;
+    beams_unchecked         = 0;
+    windows_closed          = 0;
+    solutions               = 0;
+    faults                  = 0;
+    update_max              = -1;
+    update_count            = 0;
+    update_window           = -1;
+    report_number           = 0;
+    reports_arrived         = 0;
+    reports_empty           = 0;
+    report_latency_max      = 0;
+    foreach (status_seen[b])
+      status_seen[b] = 0;
+    servo_edge              = 0;
+    servo_accept            = 0;
+    servo_awake             = 0;
+    servo_in_reset          = 1'b0;
+    servo_reset_applied     = 1'b0;
+    servo_busy_edge         = 0;
+    core_low_count          = 0;
+    core_high_count         = 0;
+    held_direction          = 0;
+    held_valid              = 1'b0;
+    held_unknown            = 1'b0;
+    alternative_direction   = -1;
+    last_arrival_servo_edge = 0;
+    shown_azimuth           = '0;
+    shown_elevation         = '0;
+    shown_level             = '0;
+    shown_status            = '0;
+    commands_accepted       = 0;
+    commands_refused        = 0;
+    latency_max             = 0;
+    rate_on                 = 1'b0;
+    rate_first_edge         = -1;
+    rate_first_slot         = 0;
+    rate_last_edge          = 0;
+    rate_last_slot          = 0;
+    model_on                = 1'b0;
+    model_beam_index        = 0;
+    model_report_index      = 0;
+    model_locked            = 1'b0;
+    model_lock_window       = 0;
+    last_report             = null;
+    clear_core_model();
+  endfunction
+
+  // State that a core reset clears (SRAM contents are kept)
+  function automatic void clear_core_model();
+    WeightSet blank;
+    MmseSet   none;
+    mode_loading          = 16'h0100;
+    mode_floor            = 0;
+    mode_shift            = 4;
+    pattern_bits          = '0;
+    pattern_length        = 0;
+    slot_open             = 1'b0;
+    slot_config           = 1'b0;
+    slot_next             = 0;
+    slot_count            = 0;
+    slot_position         = 0;
+    slot_window           = 0;
+    slot_symbol           = -1;
+    strobe_pending        = 1'b0;
+    sequence_k            = -1;
+    order_events.delete();
+    order_doubt.delete();
+    beam_queue.delete();
+    beam_sets.delete();
+    blank                 = new();
+    blank.serial          = ++set_serial;
+    blank.valid           = 1'b0;
+    blank.direction       = -1;
+    blank.trigger_edge    = core_edge;
+    beam_sets.push_back(blank);
+    beam_wild             = 1'b0;
+    beam_wild_serial      = 0;
+    generation_busy_until = 0;
+    last_beam_data        = '0;
+    previous_beam_edge    = core_edge;
+    last_snapshot_edge    = core_edge;
+    for (int h = 0; h < 2; h++) begin
+      clear_window(h);
+    end
+    mmse_sets.delete();
+    none                  = new();
+    none.valid            = 1'b0;
+    none.window           = -1;
+    mmse_sets.push_back(none);
+    window_start_edge.delete();
+    force_window          = -1;
+    force_slot            = 0;
+    window_close_edge.delete();
+    fault_state           = 1'b0;
+    fault_doubt           = 1'b0;
+    beams_valid_history.delete();
+    mmse_valid_history.delete();
+    fault_history.delete();
+    mono_seen             = 0;
+    mono_included         = 0;
+    mono_sum_az           = 0;
+    mono_sum_el           = 0;
+    mono_sum_level        = 0;
+    mono_low              = 1'b0;
+  endfunction
+
+  function automatic void clear_window(int index);
+    for (int i = 0; i < ELEMENTS; i++) begin
+      cross_re[index][i] = 0;
+      cross_im[index][i] = 0;
+      for (int j = 0; j < ELEMENTS; j++) begin
+        cov_re[index][i][j] = 0;
+        cov_im[index][i][j] = 0;
+      end
+    end
+    symbol_count[index] = 0;
+  endfunction
+
+  // ==========================================================================
+  // Weights and beams
+  // ==========================================================================
+
+  function automatic void weight_product(int si, int sq, int ti, int tq, output int wi, output int wq);
+    longint re;
+    longint im;
+    re = longint'(si) * ti - longint'(sq) * tq;
+    im = longint'(si) * tq + longint'(sq) * ti;
+    wi = sat16((re + 16384) >>> 15);
+    wq = sat16((im + 16384) >>> 15);
+  endfunction
+
+  function automatic logic [31:0] round_beam(longint acc_i, longint acc_q);
+    logic [15:0] bi;
+    logic [15:0] bq;
+    bi = 16'(sat16((acc_i + 8192) >>> 14));
+    bq = 16'(sat16((acc_q + 8192) >>> 14));
+    return {bi, bq};
+  endfunction
+
+  function automatic logic [31:0] set_beam(WeightSet set, int beam, Snapshot snap);
+    longint acc_i = 0;
+    longint acc_q = 0;
+    if (!set.valid)
+      return 32'd0;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      acc_i += longint'(set.wi[beam][e]) * snap.xi[e] - longint'(set.wq[beam][e]) * snap.xq[e];
+      acc_q += longint'(set.wi[beam][e]) * snap.xq[e] + longint'(set.wq[beam][e]) * snap.xi[e];
+    end
+    return round_beam(acc_i, acc_q);
+  endfunction
+
+  function automatic logic [95:0] set_beams(WeightSet set, Snapshot snap);
+    return {set_beam(set, 0, snap), set_beam(set, 1, snap), set_beam(set, 2, snap)};
+  endfunction
+
+  function automatic logic [31:0] mmse_beam(MmseSet set, int variant, Snapshot snap);
+    longint acc_i = 0;
+    longint acc_q = 0;
+    if (!set.valid)
+      return 32'd0;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      acc_i += longint'(set.wi[variant][e]) * snap.xi[e] - longint'(set.wq[variant][e]) * snap.xq[e];
+      acc_q += longint'(set.wi[variant][e]) * snap.xq[e] + longint'(set.wq[variant][e]) * snap.xi[e];
+    end
+    return round_beam(acc_i, acc_q);
+  endfunction
+
+  // Each weight part may be 64 LSB off, so a beam part may be off by the
+  // weighted input magnitude plus the rounding step.
+  function automatic int mmse_tolerance(Snapshot snap);
+    longint magnitude = 0;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      magnitude += abs_int(snap.xi[e]) + abs_int(snap.xq[e]);
+    end
+    return int'((64 * magnitude) / 16384) + 2;
+  endfunction
+
+  function automatic bit mmse_match(MmseSet set, Snapshot snap, logic [31:0] observed);
+    logic [31:0] expected;
+    int          tolerance;
+    if (!set.valid)
+      return observed == 32'd0;
+    tolerance = mmse_tolerance(snap);
+    for (int v = 0; v < set.variants; v++) begin
+      expected = mmse_beam(set, v, snap);
+      if (abs_int(signed16(expected[31:16]) - signed16(observed[31:16])) <= tolerance &&
+          abs_int(signed16(expected[15:0]) - signed16(observed[15:0])) <= tolerance)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Page generation model
+  // ==========================================================================
+
+  function automatic void generation_trigger(string reason, int allowance);
+    WeightSet set = new();
+    set.serial       = ++set_serial;
+    set.direction    = bench_direction;
+    set.valid        = bench_direction >= 0;
+    set.unknown      = direction_unknown;
+    set.trigger_edge = core_edge;
+    set.allowance    = allowance;
+    set.config_words = config_word_count;
+    if (set.valid) begin
+      for (int b = 0; b < 3; b++) begin
+        for (int e = 0; e < ELEMENTS; e++) begin
+          weight_product(steer_i[bench_direction][e], steer_q[bench_direction][e],
+                         taper_i[b][e], taper_q[b][e], set.wi[b][e], set.wq[b][e]);
+          if (!steer_known[bench_direction][e] || !taper_known[b][e])
+            set.unknown = 1'b1;
+        end
+      end
+    end
+    beam_sets.push_back(set);
+    generation_busy_until = core_edge + allowance + GENERATION_CYCLES + 64;
+  endfunction
+
+  function automatic longint set_deadline(WeightSet set);
+    return set.trigger_edge + set.allowance + GENERATION_CYCLES + 48 + (config_word_count - set.config_words);
+  endfunction
+
+  // A write that a running generation may or may not read leaves an
+  // intermediate page that the bench cannot predict.
+  function automatic void relevant_write(bit steering, int direction);
+    if (core_edge > generation_busy_until + (config_word_count - beam_sets[$].config_words))
+      return;
+    if (steering && direction != bench_direction && direction != previous_direction)
+      return;
+    beam_wild        = 1'b1;
+    beam_wild_serial = beam_sets[$].serial;
+  endfunction
+
+  function automatic void note_transition(ref Transition history [$], input longint from_edge,
+                                          input longint until_edge, input bit old_value, input bit new_value);
+    Transition change;
+    if (old_value == new_value)
+      return;
+    change            = new();
+    change.from_edge  = from_edge;
+    change.until_edge = until_edge;
+    change.old_value   = old_value;
+    change.new_value   = new_value;
+    change.window      = -1;
+    history.push_back(change);
+    if (history.size() > 16)
+      void'(history.pop_front());
+  endfunction
+
+  function automatic void check_beam_pages(Snapshot snap, logic [127:0] data);
+    int found = -1;
+    bit any_unknown = 1'b0;
+    bit was_valid;
+    logic [95:0] expected;
+    foreach (beam_sets[i]) begin
+      if (beam_sets[i].unknown) begin
+        any_unknown = 1'b1;
+        continue;
+      end
+      if (set_beams(beam_sets[i], snap) == data[127:32]) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      if (beam_wild || any_unknown || direction_unknown) begin
+        beams_unchecked++;
+        return;
+      end
+      expected = set_beams(beam_sets[$], snap);
+      fail($sformatf("beams of snapshot (slot %0d, edge %0d): got sum %h az %h el %h, expected sum %h az %h el %h (direction %0d, %0d page sets pending)",
+                     snap.slot, snap.done_edge, data[127:96], data[95:64], data[63:32],
+                     expected[95:64], expected[63:32], expected[31:0], beam_sets[$].direction, beam_sets.size() - 1));
+      return;
+    end
+    beams_checked++;
+    was_valid = beam_sets[0].valid;
+    for (int k = 0; k < found; k++) begin
+      void'(beam_sets.pop_front());
+    end
+    note_transition(beams_valid_history, previous_beam_edge - 40, core_edge, was_valid, beam_sets[0].valid);
+    if (beam_sets[0].serial > beam_wild_serial)
+      beam_wild = 1'b0;
+
+    // A swap takes effect when a snapshot's last element is sampled, so new
+    // pages are due once the previous snapshot ended after the deadline
+    if (beam_sets.size() > 1 && !allow_stale && !beam_sets[$].unknown && snap.prior_edge > set_deadline(beam_sets[$])) begin
+      if (set_beams(beam_sets[$], snap) == data[127:32]) begin
+        while (beam_sets.size() > 1) begin
+          void'(beam_sets.pop_front());
+        end
+      end else begin
+        fail($sformatf("snapshot at edge %0d still uses old pages, the previous snapshot ended %0d cycles after the last generation start",
+                       snap.done_edge, snap.prior_edge - beam_sets[$].trigger_edge));
+        while (beam_sets.size() > 1) begin
+          void'(beam_sets.pop_front());
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_mmse_page(Snapshot snap, logic [127:0] data);
+    int found = -1;
+    bit any_open = 1'b0;
+    bit was_valid;
+    logic [31:0] expected;
+    if (force_window >= 0 && snap.slot >= force_slot) begin
+      force_mmse(force_window);
+      force_window = -1;
+    end
+    foreach (mmse_sets[i]) begin
+      if (mmse_sets[i].any_value) begin
+        any_open = 1'b1;
+        continue;
+      end
+      if (mmse_match(mmse_sets[i], snap, data[31:0])) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0 && any_open)
+      return;
+    if (found < 0) begin
+      expected = mmse_beam(mmse_sets[$], 0, snap);
+      fail($sformatf("MMSE beam of snapshot (slot %0d): got %h, expected %h within %0d (window %0d weights) or an earlier set",
+                     snap.slot, data[31:0], expected, mmse_tolerance(snap), mmse_sets[$].window));
+      return;
+    end
+    if (found == 0)
+      return;
+    was_valid = mmse_sets[0].valid;
+    for (int k = 0; k < found; k++) begin
+      void'(mmse_sets.pop_front());
+    end
+    note_transition(mmse_valid_history, previous_beam_edge - 40, core_edge, was_valid, mmse_sets[0].valid);
+    settle_fault(mmse_sets[0].window);
+    if (window_close_edge.exists(mmse_sets[0].window)) begin
+      longint update = core_edge - window_close_edge[mmse_sets[0].window];
+      if (update < 0)
+        update = 0;
+      update_count++;
+      if (update > update_max) begin
+        update_max    = update;
+        update_window = mmse_sets[0].window;
+      end
+    end
+  endfunction
+
+  // The weights of a window must be in use once the following window closes
+  function automatic void force_mmse(int window);
+    bit was_valid = mmse_sets[0].valid;
+    while (mmse_sets.size() > 1 && mmse_sets[1].window <= window && !mmse_sets[1].maybe) begin
+      void'(mmse_sets.pop_front());
+    end
+    note_transition(mmse_valid_history, core_edge - 16384, core_edge, was_valid, mmse_sets[0].valid);
+    settle_fault(window);
+  endfunction
+
+  function automatic void settle_fault(int window);
+    foreach (fault_history[i]) begin
+      if (fault_history[i].window <= window && fault_history[i].until_edge > core_edge)
+        fault_history[i].until_edge = core_edge;
+    end
+  endfunction
+
+  // ==========================================================================
+  // MMSE solution in double precision
+  // ==========================================================================
+
+  function automatic void solve_window(int window);
+    int     index = window % 2;
+    real    ar [ELEMENTS][ELEMENTS];
+    real    ai [ELEMENTS][ELEMENTS];
+    real    lr [ELEMENTS][ELEMENTS];
+    real    li [ELEMENTS][ELEMENTS];
+    real    yr [ELEMENTS];
+    real    yi [ELEMENTS];
+    real    wr [ELEMENTS];
+    real    wi [ELEMENTS];
+    real    sum_r;
+    real    sum_i;
+    real    pivot;
+    real    largest;
+    real    scaled;
+    bit     fault = 1'b0;
+    bit     doubt = 1'b0;
+    bit     cross_zero = 1'b1;
+    int     shift;
+    int     shifts [2];
+    int     count;
+    MmseSet set;
+
+    for (int i = 0; i < ELEMENTS; i++) begin
+      if (cross_re[index][i] != 0 || cross_im[index][i] != 0)
+        cross_zero = 1'b0;
+    end
+    if (symbol_count[index] == 0 || cross_zero)
+      fault = 1'b1;
+
+    // Loaded covariance, Hermitian
+    for (int i = 0; i < ELEMENTS; i++) begin
+      for (int j = i; j < ELEMENTS; j++) begin
+        ar[i][j] = real'(cov_re[index][i][j]);
+        ai[i][j] = real'(cov_im[index][i][j]);
+        ar[j][i] = ar[i][j];
+        ai[j][i] = -ai[i][j];
+      end
+      ar[i][i] = ar[i][i] + 4096.0 * real'(mode_loading);
+      ai[i][i] = 0.0;
+    end
+
+    // Cholesky factor
+    for (int j = 0; j < ELEMENTS && !fault; j++) begin
+      pivot = ar[j][j];
+      for (int k = 0; k < j; k++) begin
+        pivot = pivot - (lr[j][k] * lr[j][k] + li[j][k] * li[j][k]);
+      end
+      if (pivot <= 0.0) begin
+        fault = 1'b1;
+        if (ar[j][j] != 0.0)
+          doubt = 1'b1;
+      end else begin
+        if (pivot < 1.0e-6 * ar[j][j])
+          doubt = 1'b1;
+        lr[j][j] = $sqrt(pivot);
+        li[j][j] = 0.0;
+        for (int i = j + 1; i < ELEMENTS; i++) begin
+          sum_r = ar[i][j];
+          sum_i = ai[i][j];
+          for (int k = 0; k < j; k++) begin
+            sum_r = sum_r - (lr[i][k] * lr[j][k] + li[i][k] * li[j][k]);
+            sum_i = sum_i - (li[i][k] * lr[j][k] - lr[i][k] * li[j][k]);
+          end
+          lr[i][j] = sum_r / lr[j][j];
+          li[i][j] = sum_i / lr[j][j];
+        end
+      end
+    end
+
+    if (!fault) begin
+      // Forward and back substitution
+      for (int i = 0; i < ELEMENTS; i++) begin
+        sum_r = real'(cross_re[index][i]);
+        sum_i = real'(cross_im[index][i]);
+        for (int k = 0; k < i; k++) begin
+          sum_r = sum_r - (lr[i][k] * yr[k] - li[i][k] * yi[k]);
+          sum_i = sum_i - (lr[i][k] * yi[k] + li[i][k] * yr[k]);
+        end
+        yr[i] = sum_r / lr[i][i];
+        yi[i] = sum_i / lr[i][i];
+      end
+      for (int i = ELEMENTS - 1; i >= 0; i--) begin
+        sum_r = yr[i];
+        sum_i = yi[i];
+        for (int k = i + 1; k < ELEMENTS; k++) begin
+          sum_r = sum_r - (lr[k][i] * wr[k] + li[k][i] * wi[k]);
+          sum_i = sum_i - (lr[k][i] * wi[k] - li[k][i] * wr[k]);
+        end
+        wr[i] = sum_r / lr[i][i];
+        wi[i] = sum_i / lr[i][i];
+      end
+      largest = 0.0;
+      for (int i = 0; i < ELEMENTS; i++) begin
+        if (abs_real(wr[i]) > largest) largest = abs_real(wr[i]);
+        if (abs_real(wi[i]) > largest) largest = abs_real(wi[i]);
+      end
+      if (largest == 0.0)
+        fault = 1'b1;
+    end
+
+    note_transition(fault_history, core_edge, 64'h7fff_ffff_ffff_ffff, fault_state, fault);
+    if (fault_state != fault)
+      fault_history[$].window = window;
+    fault_state = fault;
+    fault_doubt = doubt;
+    windows_closed++;
+    if (fault) begin
+      faults++;
+      if (doubt) begin
+        $display("[%0.1f ns] note: window %0d solution is near singular, either outcome is accepted", $realtime, window);
+        set          = new();
+        set.valid    = 1'b1;
+        set.any_value = 1'b1;
+        set.maybe    = 1'b1;
+        set.window   = window;
+        mmse_sets.push_back(set);
+      end
+      return;
+    end
+
+    // Normalization into 2^13 .. 2^14-1, both shifts near a boundary
+    shift = 13 - $rtoi($floor($ln(largest) / $ln(2.0)));
+    while (largest * (2.0 ** shift) >= 16384.0) shift--;
+    while (largest * (2.0 ** shift) < 8192.0) shift++;
+    scaled    = largest * (2.0 ** shift);
+    shifts[0] = shift;
+    count     = 1;
+    if (scaled < 8192.0 * 1.01) begin
+      shifts[1] = shift + 1;
+      count     = 2;
+    end else if (scaled > 16384.0 * 0.99) begin
+      shifts[1] = shift - 1;
+      count     = 2;
+    end
+
+    set          = new();
+    set.valid    = 1'b1;
+    set.maybe    = doubt;
+    set.window   = window;
+    set.variants = count;
+    for (int v = 0; v < count; v++) begin
+      for (int i = 0; i < ELEMENTS; i++) begin
+        set.wi[v][i] = round_real(wr[i] * (2.0 ** shifts[v]));
+        set.wq[v][i] = -round_real(wi[i] * (2.0 ** shifts[v]));
+      end
+    end
+    mmse_sets.push_back(set);
+    solutions++;
+  endfunction
+
+  // ==========================================================================
+  // West port model
+  // ==========================================================================
+
+  function automatic void order_event(bit doubtful);
+    order_event_count++;
+    order_events.push_back(core_edge);
+    order_doubt.push_back(doubtful);
+    if (order_events.size() > 256) begin
+      void'(order_events.pop_front());
+      void'(order_doubt.pop_front());
+    end
+  endfunction
+
+  function automatic void slot_end(bit good);
+    if (!good)
+      order_event(1'b0);
+    if (slot_position == WINDOW_SLOTS - 1)
+      window_close_edge[slot_window] = core_edge;
+  endfunction
+
+  function automatic void symbol_value(int k, output int re, output int im);
+    re = pattern_bits[2 * k] ? -1 : 1;
+    im = pattern_bits[2 * k + 1] ? -1 : 1;
+  endfunction
+
+  function automatic void snapshot_end();
+    Snapshot snap = new();
+    int      target;
+    int      sr;
+    int      si;
+    snap.first_edge = slot_first_edge;
+    snap.prior_edge = last_snapshot_edge;
+    last_snapshot_edge = core_edge;
+    snap.done_edge       = core_edge;
+    snap.slot       = slot_count - 1;
+    for (int e = 0; e < ELEMENTS; e++) begin
+      snap.xi[e] = int'($signed(slot_words[e][19:10]));
+      snap.xq[e] = int'($signed(slot_words[e][9:0]));
+    end
+    beam_queue.push_back(snap);
+
+    // Covariance capture
+    if (slot_position % 10 == 0 && slot_position <= 1010) begin
+      for (int i = 0; i < ELEMENTS; i++) begin
+        for (int j = i; j < ELEMENTS; j++) begin
+          cov_re[slot_window % 2][i][j] += longint'(snap.xi[i]) * snap.xi[j] + longint'(snap.xq[i]) * snap.xq[j];
+          cov_im[slot_window % 2][i][j] += longint'(snap.xq[i]) * snap.xi[j] - longint'(snap.xi[i]) * snap.xq[j];
+        end
+      end
+    end
+
+    // Cross-correlation with the frame-sync symbol
+    if (slot_symbol >= 0 && slot_symbol % 10 == 0) begin
+      target = slot_position >= 1021 ? slot_window + 1 : slot_window;
+      symbol_value(slot_symbol, sr, si);
+      for (int i = 0; i < ELEMENTS; i++) begin
+        cross_re[target % 2][i] += longint'(snap.xi[i]) * sr + longint'(snap.xq[i]) * si;
+        cross_im[target % 2][i] += longint'(snap.xq[i]) * sr - longint'(snap.xi[i]) * si;
+      end
+      symbol_count[target % 2]++;
+    end
+  endfunction
+
+  function automatic void packet_word(int word, logic [19:0] value);
+    int packet_type;
+    int header;
+    int element;
+    int direction;
+    int beam;
+    config_word_count++;
+    if (word == 0)
+      return;
+    packet_type = int'(slot_words[0][19:16]);
+    header      = int'(slot_words[0][15:0]);
+    if (word > 8 || word % 2 != 0)
+      return;
+    element = 4 * (header & 3) + (word - 2) / 2;
+    if (packet_type == TYPE_STEERING) begin
+      direction = (header >> 8) & 63;
+      steer_i[direction][element]     = signed16(slot_words[word - 1][15:0]);
+      steer_q[direction][element]     = signed16(value[15:0]);
+      steer_known[direction][element] = 1'b1;
+      relevant_write(1'b1, direction);
+    end else if (packet_type == TYPE_TAPER) begin
+      beam = (header >> 8) & 3;
+      if (beam == 3)
+        return;
+      taper_i[beam][element]     = signed16(slot_words[word - 1][15:0]);
+      taper_q[beam][element]     = signed16(value[15:0]);
+      taper_known[beam][element] = 1'b1;
+      relevant_write(1'b0, -1);
+    end
+  endfunction
+
+  function automatic void packet_end();
+    int packet_type = int'(slot_words[0][19:16]);
+    int header      = int'(slot_words[0][15:0]);
+    case (packet_type)
+      TYPE_STEERING: begin
+        if (bench_direction >= 0 && ((header >> 8) & 63) == bench_direction)
+          generation_trigger("steering", 0);
+      end
+      TYPE_TAPER: begin
+        if (((header >> 8) & 3) != 3 && bench_direction >= 0)
+          generation_trigger("taper", 0);
+      end
+      TYPE_PATTERN: begin
+        for (int w = 1; w <= 8; w++) begin
+          pattern_bits[16 * (w - 1) +: 16] = slot_words[w][15:0];
+        end
+        pattern_length = (header & 63) + 1;
+        sequence_k     = -1;
+      end
+      TYPE_MODE: begin
+        mode_loading = int'(slot_words[1][15:0]);
+        mode_floor   = int'(slot_words[2][15:0]);
+        mode_shift   = int'(slot_words[3][3:0]);
+        if (mode_shift < 2)
+          mode_shift = 2;
+        if (mode_shift > 10)
+          mode_shift = 10;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void accept_word();
+    logic [19:0] value = {west_i, west_q};
+    slot_words[slot_next] = value;
+    if (slot_config)
+      packet_word(slot_next, value);
+    if (slot_next == ELEMENTS - 1) begin
+      slot_open = 1'b0;
+      slot_end(1'b1);
+      if (slot_config)
+        packet_end();
+      else
+        snapshot_end();
+    end else begin
+      slot_next++;
+    end
+  endfunction
+
+  function automatic void slot_start();
+    if (slot_open) begin
+      slot_open = 1'b0;
+      slot_end(1'b0);
+    end
+    slot_position   = int'(slot_count % WINDOW_SLOTS);
+    slot_window     = int'(slot_count / WINDOW_SLOTS);
+    slot_first_edge = core_edge;
+    slot_count++;
+    if (slot_position == 0) begin
+      window_start_edge[slot_window] = core_edge;
+      if (slot_window >= 2) begin
+        force_window = slot_window - 2;
+        force_slot   = slot_count - 1;
+      end
+    end
+    if (slot_position == 1021) begin
+      solve_window(slot_window);
+      clear_window(slot_window % 2);
+    end
+    if (strobe_pending) begin
+      sequence_k     = 0;
+      strobe_pending = 1'b0;
+    end else if (sequence_k >= 0) begin
+      sequence_k++;
+    end
+    if (sequence_k >= pattern_length)
+      sequence_k = -1;
+    slot_symbol = sequence_k;
+    slot_open   = 1'b1;
+    slot_config = west_config;
+    slot_next   = 0;
+    if (west_element != 4'd0) begin
+      slot_open = 1'b0;
+      slot_end(1'b0);
+    end else begin
+      accept_word();
+    end
+  endfunction
+
+  function automatic void west_step();
+    if (east_beam_sync_strobe === 1'b1 && pattern_length > 0)
+      strobe_pending = 1'b1;
+    if (west_valid !== 1'b1)
+      return;
+    if (west_first === 1'b1) begin
+      slot_start();
+    end else if (!slot_open) begin
+      order_event(doubtful_words > 0);
+    end else if (int'(west_element) != slot_next || west_config !== slot_config) begin
+      slot_open = 1'b0;
+      slot_end(1'b0);
+    end else begin
+      accept_word();
+    end
+    if (doubtful_words > 0)
+      doubtful_words--;
+  endfunction
+
+  // ==========================================================================
+  // Monopulse model
+  // ==========================================================================
+
+  function automatic void monopulse_step(logic [127:0] data);
+    longint si     = signed16(data[127:112]);
+    longint sq     = signed16(data[111:96]);
+    longint ai     = signed16(data[95:80]);
+    longint aq     = signed16(data[79:64]);
+    longint ei     = signed16(data[63:48]);
+    longint eq     = signed16(data[47:32]);
+    longint power  = si * si + sq * sq;
+    longint num_az = ai * si + aq * sq;
+    longint num_el = ei * si + eq * sq;
+    int     target = 1 << mode_shift;
+    mono_seen++;
+    if (power == 0 || (power >> 16) < mode_floor) begin
+      mono_low = 1'b1;
+    end else begin
+      mono_sum_az    += sat16((num_az * 8192) / power);
+      mono_sum_el    += sat16((num_el * 8192) / power);
+      mono_sum_level += power >> 16;
+      mono_included++;
+    end
+    if (mono_included == target)
+      make_report(1'b0);
+    else if (mono_seen == 4 * target)
+      make_report(1'b1);
+  endfunction
+
+  function automatic void make_report(bit empty);
+    Report report = new();
+    if (empty) begin
+      report.azimuth   = 0;
+      report.elevation = 0;
+      report.level     = 0;
+    end else begin
+      report.azimuth   = int'(mono_sum_az >>> mode_shift) & 16'hffff;
+      report.elevation = int'(mono_sum_el >>> mode_shift) & 16'hffff;
+      report.level     = int'(mono_sum_level >> mode_shift) & 16'hffff;
+    end
+    report.low_power       = mono_low;
+    report.empty           = empty;
+    report.beam_edge       = core_edge;
+    report.beam_servo_edge = servo_edge;
+    report.optional        = servo_in_reset || servo_accept < 3 || core_edge < servo_busy_edge + REPORT_CYCLES;
+    report.previous        = last_report;
+    last_report            = report;
+    report_queue.push_back(report);
+    report_number++;
+    mono_seen      = 0;
+    mono_included  = 0;
+    mono_sum_az    = 0;
+    mono_sum_el    = 0;
+    mono_sum_level = 0;
+    mono_low       = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Core monitor
+  // ==========================================================================
+
+  function automatic void model_core_reset();
+    foreach (report_queue[i]) begin
+      report_queue[i].optional = 1'b1;
+    end
+    clear_core_model();
+    bench_direction    = -1;
+    previous_direction = -1;
+    core_reset_count++;
+  endfunction
+
+  function automatic void model_core_release();
+    core_release_edge = core_edge;
+    last_report       = null;
+    if (held_valid && !servo_in_reset) begin
+      previous_direction = bench_direction;
+      bench_direction    = held_direction;
+      direction_unknown  = held_unknown;
+      generation_trigger("resend", CROSSING_CYCLES);
+    end else if (held_unknown) begin
+      direction_unknown = 1'b1;
+    end
+    if (alternative_direction >= 0 && !servo_in_reset) begin
+      previous_direction = bench_direction;
+      bench_direction    = alternative_direction;
+      generation_trigger("resend", CROSSING_CYCLES);
+    end
+  endfunction
+
+  function automatic void beam_arrived();
+    logic [127:0] data = east_beam_data;
+    Snapshot      snap;
+    longint       latency;
+    if (beam_queue.size() == 0) begin
+      fail($sformatf("beam word %h without a good snapshot", data));
+      last_beam_data = data;
+      return;
+    end
+    snap    = beam_queue.pop_front();
+    latency = core_edge - snap.done_edge;
+    if (latency != BEAM_LATENCY)
+      fail($sformatf("beam latency %0d cycles for the snapshot of slot %0d", latency, snap.slot));
+    if (latency > latency_max)
+      latency_max = int'(latency);
+    if (rate_on) begin
+      if (rate_first_edge < 0) begin
+        rate_first_edge = core_edge;
+        rate_first_slot = snap.slot;
+      end
+      rate_last_edge = core_edge;
+      rate_last_slot = snap.slot;
+    end
+    check_beam_pages(snap, data);
+    check_mmse_page(snap, data);
+    if (model_on)
+      model_beam_compare(snap, data);
+    monopulse_step(data);
+    last_beam_data     = data;
+    previous_beam_edge = core_edge;
+  endfunction
+
+  function automatic void core_output_checks();
+    if (scan_out !== 8'd0)
+      fail($sformatf("scan_out is %h in function mode", scan_out));
+    if (core_rst_n !== 1'b1) begin
+      if (east_beam_valid !== 1'b0 || east_beam_data !== '0)
+        fail("core outputs are not 0 during core reset");
+      return;
+    end
+    if (east_beam_valid === 1'b1) begin
+      beam_arrived();
+    end else begin
+      if (east_beam_valid !== 1'b0)
+        fail("east_beam_valid is unknown");
+      if (east_beam_data !== last_beam_data)
+        fail($sformatf("east_beam_data changed to %h without a valid word", east_beam_data));
+    end
+    if (beam_queue.size() > 0 && core_edge - beam_queue[0].done_edge > 2 * BEAM_LATENCY) begin
+      fail($sformatf("no beam word for the good snapshot of slot %0d", beam_queue[0].slot));
+      void'(beam_queue.pop_front());
+    end
+  endfunction
+
+  task automatic core_monitor();
+    forever begin
+      @(posedge core_clk);
+      #(SAMPLE_SKEW);
+      core_edge++;
+      if (core_rst_n !== 1'b1) begin
+        if (!core_in_reset)
+          model_core_reset();
+        core_in_reset      = 1'b1;
+        core_reset_applied = 1'b1;
+        core_accept        = 0;
+      end else begin
+        if (core_in_reset) begin
+          core_in_reset = 1'b0;
+          model_core_release();
+        end
+        if (core_accept < 3)
+          core_accept++;
+      end
+      if (core_reset_applied) begin
+        core_output_checks();
+        if (core_accept >= 3)
+          west_step();
+      end
+      pending_first = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Servo monitor
+  // ==========================================================================
+
+  function automatic void model_servo_reset();
+    foreach (report_queue[i]) begin
+      report_queue[i].optional = 1'b1;
+    end
+    held_valid              = 1'b0;
+    held_unknown            = 1'b0;
+    refusal_events.delete();
+    refusal_doubt.delete();
+    shown_azimuth           = '0;
+    shown_elevation         = '0;
+    shown_level             = '0;
+    shown_status            = '0;
+    last_arrival_servo_edge = servo_edge;
+  endfunction
+
+  function automatic void command_step();
+    int direction;
+    if (east_servo_direction_valid !== 1'b1)
+      return;
+    direction = int'(east_servo_direction);
+    if (core_low_count >= 3) begin
+      commands_refused++;
+      refusal_events.push_back(servo_edge);
+      refusal_doubt.push_back(1'b0);
+    end else if (core_low_count > 0 || core_high_count < 6) begin
+      // Refused or accepted: both directions stay candidates until the
+      // test resolves them from the beams
+      $display("[%0.1f ns] note: command %0d meets a core reset edge, either outcome is accepted", $realtime, direction);
+      refusal_events.push_back(servo_edge);
+      refusal_doubt.push_back(1'b1);
+      alternative_direction = direction;
+      allow_stale           = 1'b1;
+      if (!core_in_reset && core_accept >= 3) begin
+        previous_direction = bench_direction;
+        bench_direction    = direction;
+        generation_trigger("command", CROSSING_CYCLES);
+      end
+    end else begin
+      commands_accepted++;
+      held_direction     = direction;
+      held_valid         = 1'b1;
+      held_unknown       = 1'b0;
+      previous_direction = bench_direction;
+      bench_direction    = direction;
+      direction_unknown  = 1'b0;
+      generation_trigger("command", CROSSING_CYCLES);
+    end
+  endfunction
+
+  // Status bits 1 to 5 depend on when the report was made, which the ports
+  // only bound between its last beam word and its arrival.
+  function automatic bit history_value(ref Transition history [$], input bit now_value, input longint low, input longint high,
+                                       output bit ambiguous);
+    bit value = now_value;
+    ambiguous = 1'b0;
+    for (int i = history.size() - 1; i >= 0; i--) begin
+      if (history[i].from_edge > high) begin
+        value = history[i].old_value;
+      end else if (history[i].until_edge >= low) begin
+        ambiguous = 1'b1;
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic void check_status(Report report, logic [7:0] status);
+    logic [7:0] expected = '0;
+    logic [7:0] mask     = 8'hff;
+    bit         ambiguous;
+    bit         definite;
+    bit         possible;
+    longint     low      = report.beam_edge;
+    longint     high     = core_edge;
+    longint     previous_low;
+    longint     previous_high;
+
+    // Core reset as seen in the servo domain
+    if (core_low_count >= 3)
+      expected[0] = 1'b1;
+    else if (!(core_high_count >= 6))
+      mask[0] = 1'b0;
+
+    // Command refused
+    definite = 1'b0;
+    possible = 1'b0;
+    foreach (refusal_events[i]) begin
+      if (refusal_events[i] >= last_arrival_servo_edge - 2) begin
+        possible = 1'b1;
+        if (!refusal_doubt[i] && refusal_events[i] > last_arrival_servo_edge + 2 &&
+            refusal_events[i] < report.beam_servo_edge - 2)
+          definite = 1'b1;
+      end
+    end
+    expected[1] = definite;
+    if (possible && !definite)
+      mask[1] = 1'b0;
+
+    // Page valid flags
+    expected[2] = !history_value(beams_valid_history, beam_sets[0].valid, low, high, ambiguous);
+    if (ambiguous || beam_sets.size() > 1 || beam_wild || direction_unknown)
+      mask[2] = 1'b0;
+    expected[3] = !history_value(mmse_valid_history, mmse_sets[0].valid, low, high, ambiguous);
+    if (ambiguous || mmse_sets.size() > 1)
+      mask[3] = 1'b0;
+    expected[4] = history_value(fault_history, fault_state, low, high, ambiguous);
+    if (ambiguous || fault_doubt)
+      mask[4] = 1'b0;
+
+    // Order errors between the previous report and this one
+    if (report.previous == null) begin
+      previous_low  = core_release_edge;
+      previous_high = core_release_edge;
+    end else begin
+      previous_low  = report.previous.beam_edge;
+      previous_high = report.previous.arrived ? report.previous.arrival_edge : report.previous.beam_edge + REPORT_CYCLES;
+    end
+    definite = 1'b0;
+    possible = 1'b0;
+    foreach (order_events[i]) begin
+      if (order_events[i] > previous_low - FLAG_MARGIN && order_events[i] <= high + FLAG_MARGIN) begin
+        possible = 1'b1;
+        if (!order_doubt[i] && order_events[i] > previous_high + FLAG_MARGIN && order_events[i] < low - FLAG_MARGIN)
+          definite = 1'b1;
+      end
+    end
+    expected[5] = definite;
+    if (possible && !definite)
+      mask[5] = 1'b0;
+
+    expected[6] = report.low_power;
+    expected[7] = report.empty;
+    if (((status ^ expected) & mask) != 8'd0)
+      fail($sformatf("report status %b, expected %b on the bits %b (report of beam edge %0d, arrival edge %0d)",
+                     status, expected, mask, report.beam_edge, core_edge));
+  endfunction
+
+  function automatic void report_arrived();
+    int    found = -1;
+    Report report;
+    foreach (report_queue[i]) begin
+      if (int'(east_servo_azimuth) == report_queue[i].azimuth &&
+          int'(east_servo_elevation) == report_queue[i].elevation &&
+          int'(east_servo_level) == report_queue[i].level &&
+          east_servo_status[7] == report_queue[i].empty) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("servo report az %h el %h level %h status %b matches no expected report (%0d pending, next az %h el %h level %h)",
+                     east_servo_azimuth, east_servo_elevation, east_servo_level, east_servo_status,
+                     report_queue.size(),
+                     report_queue.size() > 0 ? report_queue[0].azimuth : 0,
+                     report_queue.size() > 0 ? report_queue[0].elevation : 0,
+                     report_queue.size() > 0 ? report_queue[0].level : 0));
+    end else begin
+      for (int k = 0; k < found; k++) begin
+        report = report_queue.pop_front();
+        if (!report.optional)
+          fail($sformatf("report of beam edge %0d was lost", report.beam_edge));
+      end
+      report              = report_queue.pop_front();
+      report.arrived      = 1'b1;
+      report.arrival_edge = core_edge;
+      if (core_edge - report.beam_edge > report_latency_max)
+        report_latency_max = int'(core_edge - report.beam_edge);
+      check_status(report, east_servo_status);
+      for (int b = 0; b < 8; b++) begin
+        if (east_servo_status[b])
+          status_seen[b]++;
+      end
+      reports_arrived++;
+      if (report.empty)
+        reports_empty++;
+    end
+    if (model_on)
+      model_report_compare();
+    last_arrival_servo_edge = servo_edge;
+    shown_azimuth           = east_servo_azimuth;
+    shown_elevation         = east_servo_elevation;
+    shown_level             = east_servo_level;
+    shown_status            = east_servo_status;
+  endfunction
+
+  function automatic void servo_output_checks();
+    if (servo_rst_n !== 1'b1) begin
+      if (east_servo_valid !== 1'b0 || east_servo_azimuth !== '0 || east_servo_elevation !== '0 ||
+          east_servo_level !== '0 || east_servo_status !== '0)
+        fail("servo outputs are not 0 during servo reset");
+      return;
+    end
+    // The core reset passes a two-stage synchronizer that a servo reset
+    // also clears, so bit 0 is judged from the sixth servo edge on
+    if (servo_awake >= 6) begin
+      if (core_low_count >= 3 && east_servo_status[0] !== 1'b1)
+        fail("status bit 0 is not set while the core is in reset");
+      if (core_high_count >= 6 && east_servo_status[0] !== 1'b0)
+        fail("status bit 0 is set while the core is out of reset");
+    end
+    if (east_servo_valid === 1'b1) begin
+      report_arrived();
+    end else begin
+      if (east_servo_valid !== 1'b0)
+        fail("east_servo_valid is unknown");
+      if (east_servo_azimuth !== shown_azimuth || east_servo_elevation !== shown_elevation ||
+          east_servo_level !== shown_level || east_servo_status[7:1] !== shown_status[7:1])
+        fail("servo report words changed without east_servo_valid");
+    end
+    if (report_queue.size() > 0 && core_edge > report_queue[0].beam_edge + REPORT_CYCLES) begin
+      if (!report_queue[0].optional)
+        fail($sformatf("no servo report for the beam of edge %0d", report_queue[0].beam_edge));
+      void'(report_queue.pop_front());
+    end
+  endfunction
+
+  task automatic servo_monitor();
+    forever begin
+      @(posedge servo_clk);
+      #(SAMPLE_SKEW);
+      servo_edge++;
+      if (servo_rst_n !== 1'b1) begin
+        if (!servo_in_reset)
+          model_servo_reset();
+        servo_in_reset      = 1'b1;
+        servo_reset_applied = 1'b1;
+        servo_accept        = 0;
+        servo_awake         = 0;
+      end else begin
+        servo_in_reset = 1'b0;
+        if (servo_accept < 3)
+          servo_accept++;
+        if (servo_awake < 8)
+          servo_awake++;
+      end
+      if (servo_in_reset || servo_accept < 3)
+        servo_busy_edge = core_edge;
+      if (core_rst_n !== 1'b1) begin
+        core_low_count++;
+        core_high_count = 0;
+      end else begin
+        core_high_count++;
+        core_low_count = 0;
+      end
+      if (servo_reset_applied && core_reset_applied) begin
+        servo_output_checks();
+        if (servo_accept >= 3)
+          command_step();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Model vector comparison
+  // ==========================================================================
+
+  function automatic void model_beam_compare(Snapshot snap, logic [127:0] data);
+    logic [159:0] line;
+    if (model_beam_index >= int'(model_counts[2])) begin
+      fail($sformatf("beam word %0d beyond the %0d of the model vectors", model_beam_index, model_counts[2]));
+      model_beam_index++;
+      return;
+    end
+    line = model_beams[model_beam_index];
+
+    // The model takes a window's weights as newest from the next window on
+    if (snap.slot / WINDOW_SLOTS > model_lock_window)
+      model_locked = 1'b0;
+    if (data[127:32] !== line[159:64])
+      fail($sformatf("model beam %0d: sum, az, el %h, model %h", model_beam_index, data[127:32], line[159:64]));
+    if (data[31:0] === line[63:32]) begin
+      if (line[63:32] !== line[31:0]) begin
+        model_locked      = 1'b1;
+        model_lock_window = snap.slot / WINDOW_SLOTS;
+      end
+    end else if (data[31:0] === line[31:0] && !model_locked) begin
+    end else begin
+      fail($sformatf("model beam %0d: MMSE %h, model %h (newest) or %h (previous, %0s)",
+                     model_beam_index, data[31:0], line[63:32], line[31:0],
+                     model_locked ? "no longer allowed" : "allowed"));
+    end
+    model_beam_index++;
+  endfunction
+
+  function automatic void model_report_compare();
+    logic [55:0] line;
+    if (model_report_index >= int'(model_counts[3])) begin
+      fail($sformatf("servo report %0d beyond the %0d of the model vectors", model_report_index, model_counts[3]));
+      model_report_index++;
+      return;
+    end
+    line = model_reports[model_report_index];
+    if (east_servo_azimuth !== line[55:40] || east_servo_elevation !== line[39:24] ||
+        east_servo_level !== line[23:8] || (east_servo_status & 8'he4) !== (line[7:0] & 8'he4))
+      fail($sformatf("model report %0d: %h %h %h %b, model %h %h %h %b", model_report_index,
+                     east_servo_azimuth, east_servo_elevation, east_servo_level, east_servo_status,
+                     line[55:40], line[39:24], line[23:8], line[7:0]));
+    model_report_index++;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  task automatic run_core_clock();
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  endtask
+
+  task automatic run_servo_clock();
+    #(core_period / 2.0 + servo_offset);
+    forever begin
+      servo_clk = 1'b1;
+      #(servo_period / 2.0);
+      servo_clk = 1'b0;
+      #(servo_period / 2.0 + servo_stretch);
+      servo_stretch = 0.0;
+    end
+  endtask
+
+  // Moves the servo edges to a new offset after the core edges; one low
+  // phase is stretched, so no servo period gets shorter.
+  task automatic shift_servo_phase();
+    real target = 2.5 + real'($urandom % 751) / 100.0;
+    real delta  = target - servo_offset;
+    while (delta < 0.0) delta = delta + core_period;
+    @(posedge servo_clk);
+    servo_stretch = delta;
+    servo_offset  = target;
+    @(posedge servo_clk);
+  endtask
+
+  // ==========================================================================
+  // West port drivers
+  // ==========================================================================
+
+  logic [19:0] tx_words [ELEMENTS];
+  int          tx_value_i [4];
+  int          tx_value_q [4];
+  int          gen_xi [ELEMENTS];
+  int          gen_xq [ELEMENTS];
+  int          gap_percent    = 0;
+  bit          strobe_request = 1'b0;
+  bit          drive_strobe   = 1'b0;
+  int          drive_symbol   = -1;
+  bit          pending_first  = 1'b0;
+
+  // Slots started, counting a first word that is driven but not sampled yet
+  function automatic longint slots_started();
+    return slot_count + (pending_first ? 1 : 0);
+  endfunction
+
+  function automatic int next_symbol();
+    if (strobe_request || drive_strobe)
+      return pattern_length > 0 ? 0 : -1;
+    if (drive_symbol >= 0 && drive_symbol + 1 < pattern_length)
+      return drive_symbol + 1;
+    return -1;
+  endfunction
+
+  function automatic void west_drive(bit valid, bit first, bit config_word, int element, logic [19:0] word);
+    if (valid && first) begin
+      drive_symbol  = next_symbol();
+      drive_strobe  = 1'b0;
+      pending_first = 1'b1;
+    end else if (strobe_request && pattern_length > 0) begin
+      drive_strobe = 1'b1;
+    end
+    west_valid            = valid;
+    west_first            = first;
+    west_config           = config_word;
+    west_element          = 4'(element);
+    west_i                = word[19:10];
+    west_q                = word[9:0];
+    east_beam_sync_strobe = strobe_request;
+    strobe_request        = 1'b0;
+  endfunction
+
+  task automatic west_cycle(bit valid, bit first, bit config_word, int element, logic [19:0] word);
+    @(posedge core_clk);
+    #(DRIVE_SKEW);
+    west_drive(valid, first, config_word, element, word);
+  endtask
+
+  function automatic void west_noise_now(bit with_valid);
+    west_drive(with_valid ? 1'($urandom) : 1'b0, 1'($urandom), 1'($urandom), rand_range(0, 15), 20'($urandom));
+    if (with_valid)
+      east_beam_sync_strobe = east_beam_sync_strobe | 1'($urandom);
+  endfunction
+
+  task automatic core_idle(int cycles);
+    repeat (cycles) begin
+      @(posedge core_clk);
+      #(DRIVE_SKEW);
+      west_noise_now(1'b0);
+    end
+  endtask
+
+  task automatic gaps();
+    while (gap_percent > 0 && rand_range(0, 99) < gap_percent) begin
+      core_idle(rand_range(1, 3));
+    end
+  endtask
+
+  // Sends the first `words` words of a slot held in tx_words
+  task automatic send_slot(bit config_word, int words = ELEMENTS);
+    for (int e = 0; e < words; e++) begin
+      if (e > 0)
+        gaps();
+      west_cycle(1'b1, e == 0, config_word, e, tx_words[e]);
+    end
+  endtask
+
+  task automatic send_snapshot();
+    for (int e = 0; e < ELEMENTS; e++) begin
+      tx_words[e] = {10'(gen_xi[e]), 10'(gen_xq[e])};
+    end
+    gaps();
+    send_slot(1'b0);
+  endtask
+
+  // Slot of 15 words, dropped either at its last word (element 14
+  // skipped) or by the first word of the next slot
+  task automatic send_dropped_slot(bit by_next_slot);
+    make_snapshot(-1);
+    for (int e = 0; e < ELEMENTS; e++) begin
+      if (e != (by_next_slot ? 15 : 14))
+        west_cycle(1'b1, e == 0, 1'b0, e, {10'(gen_xi[e]), 10'(gen_xq[e])});
+    end
+    west_cycle(1'b0, 1'b0, 1'b0, 0, 20'($urandom));
+  endtask
+
+  // One-word slot, dropped by the next first word
+  task automatic send_stub_slot();
+    west_cycle(1'b1, 1'b1, 1'b0, 0, 20'($urandom));
+  endtask
+
+  // ==========================================================================
+  // Signal scene and tables
+  // ==========================================================================
+
+  int  scene_signal_dir     = 27;
+  int  scene_interferer_dir = 10;
+  real scene_signal_amp     = 110.0;
+  real scene_interferer_amp = 170.0;
+  real scene_noise          = 12.0;
+  bit  scene_zero           = 1'b0;
+  bit  scene_full_scale     = 1'b0;
+
+  function automatic real element_phase(int direction, int element);
+    real az = (real'(direction % 8) - 3.5) * 0.3;
+    real el = (real'(direction / 8) - 3.5) * 0.3;
+    return 3.14159265358979 * (real'(element % 4) * $sin(az) + real'(element / 4) * $sin(el));
+  endfunction
+
+  function automatic int clamp10(real value);
+    int rounded = round_real(value);
+    if (rounded > 511)
+      return 511;
+    if (rounded < -512)
+      return -512;
+    return rounded;
+  endfunction
+
+  function automatic void make_snapshot(int symbol);
+    real sr;
+    real si;
+    real ir;
+    real ii;
+    real ps;
+    real pi;
+    if (symbol >= 0 && symbol < pattern_length) begin
+      sr = pattern_bits[2 * symbol] ? -1.0 : 1.0;
+      si = pattern_bits[2 * symbol + 1] ? -1.0 : 1.0;
+    end else begin
+      sr = ($urandom % 2) ? -1.0 : 1.0;
+      si = ($urandom % 2) ? -1.0 : 1.0;
+    end
+    ir = rand_unit();
+    ii = rand_unit();
+    for (int e = 0; e < ELEMENTS; e++) begin
+      if (scene_zero) begin
+        gen_xi[e] = 0;
+        gen_xq[e] = 0;
+      end else if (scene_full_scale) begin
+        gen_xi[e] = ($urandom % 2) ? 511 : -512;
+        gen_xq[e] = ($urandom % 2) ? 511 : -512;
+      end else begin
+        ps = element_phase(scene_signal_dir, e);
+        pi = element_phase(scene_interferer_dir, e);
+        gen_xi[e] = clamp10(scene_signal_amp * (sr * $cos(ps) - si * $sin(ps)) +
+                            scene_interferer_amp * (ir * $cos(pi) - ii * $sin(pi)) + scene_noise * rand_unit());
+        gen_xq[e] = clamp10(scene_signal_amp * (sr * $sin(ps) + si * $cos(ps)) +
+                            scene_interferer_amp * (ir * $sin(pi) + ii * $cos(pi)) + scene_noise * rand_unit());
+      end
+    end
+  endfunction
+
+  task automatic snapshots(int count);
+    repeat (count) begin
+      make_snapshot(next_symbol());
+      send_snapshot();
+    end
+  endtask
+
+  function automatic void default_steering(int direction, int group);
+    real phase;
+    for (int n = 0; n < 4; n++) begin
+      phase         = element_phase(direction, 4 * group + n);
+      tx_value_i[n] = round_real(31000.0 * $cos(-phase));
+      tx_value_q[n] = round_real(31000.0 * $sin(-phase));
+    end
+  endfunction
+
+  function automatic void default_taper(int beam, int group);
+    int  element;
+    real weight;
+    real sign;
+    for (int n = 0; n < 4; n++) begin
+      element = 4 * group + n;
+      weight  = 0.21 * 32767.0 * ((element % 4 == 0 || element % 4 == 3) ? 0.55 : 1.0) *
+                ((element / 4 == 0 || element / 4 == 3) ? 0.55 : 1.0);
+      sign    = beam == 1 ? ((element % 4 < 2) ? -1.0 : 1.0) : ((element / 4 < 2) ? -1.0 : 1.0);
+      case (beam)
+        0:       begin tx_value_i[n] = round_real(weight); tx_value_q[n] = 0; end
+        1:       begin tx_value_i[n] = round_real(sign * weight); tx_value_q[n] = round_real(weight / 8.0); end
+        default: begin tx_value_i[n] = round_real(sign * weight); tx_value_q[n] = -round_real(weight / 8.0); end
+      endcase
+    end
+  endfunction
+
+  function automatic void random_values(bit extremes);
+    for (int n = 0; n < 4; n++) begin
+      if (extremes && $urandom % 2) begin
+        tx_value_i[n] = ($urandom % 2) ? 32767 : -32768;
+        tx_value_q[n] = ($urandom % 2) ? 32767 : -32768;
+      end else begin
+        tx_value_i[n] = rand_range(-32768, 32767);
+        tx_value_q[n] = rand_range(-32768, 32767);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Configuration packets
+  // ==========================================================================
+
+  function automatic void fill_payload();
+    for (int w = 1; w < ELEMENTS; w++) begin
+      tx_words[w] = 20'($urandom);
+    end
+  endfunction
+
+  function automatic void fill_values();
+    for (int n = 0; n < 4; n++) begin
+      tx_words[2 * n + 1] = {4'($urandom), 16'(tx_value_i[n])};
+      tx_words[2 * n + 2] = {4'($urandom), 16'(tx_value_q[n])};
+    end
+  endfunction
+
+  task automatic send_steering(int direction, int group, int words = ELEMENTS);
+    fill_payload();
+    tx_words[0] = {4'(TYPE_STEERING), 2'b00, 6'(direction), 6'b000000, 2'(group)};
+    fill_values();
+    gaps();
+    send_slot(1'b1, words);
+  endtask
+
+  task automatic send_taper(int beam, int group, int words = ELEMENTS);
+    fill_payload();
+    tx_words[0] = {4'(TYPE_TAPER), 6'b000000, 2'(beam), 6'b000000, 2'(group)};
+    fill_values();
+    gaps();
+    send_slot(1'b1, words);
+  endtask
+
+  task automatic send_pattern(int length, bit [127:0] bits);
+    fill_payload();
+    tx_words[0] = {4'(TYPE_PATTERN), 10'd0, 6'(length - 1)};
+    for (int w = 1; w <= 8; w++) begin
+      tx_words[w] = {4'($urandom), bits[16 * (w - 1) +: 16]};
+    end
+    gaps();
+    send_slot(1'b1);
+  endtask
+
+  task automatic send_mode(int loading, int floor, int shift);
+    fill_payload();
+    tx_words[0] = {4'(TYPE_MODE), 16'($urandom)};
+    tx_words[1] = {4'($urandom), 16'(loading)};
+    tx_words[2] = {4'($urandom), 16'(floor)};
+    tx_words[3] = {4'($urandom), 12'd0, 4'(shift)};
+    gaps();
+    send_slot(1'b1);
+  endtask
+
+  task automatic send_unknown(int packet_type, int header);
+    fill_payload();
+    tx_words[0] = {4'(packet_type), 16'(header)};
+    gaps();
+    send_slot(1'b1);
+  endtask
+
+  function automatic bit [127:0] random_pattern();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  task automatic load_tables(int first_direction, int directions);
+    for (int b = 0; b < 3; b++) begin
+      for (int g = 0; g < 4; g++) begin
+        default_taper(b, g);
+        send_taper(b, g);
+      end
+    end
+    for (int d = 0; d < directions; d++) begin
+      for (int g = 0; g < 4; g++) begin
+        default_steering((first_direction + 9 * d) % DIRECTIONS, g);
+        send_steering((first_direction + 9 * d) % DIRECTIONS, g);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Servo port and reset drivers
+  // ==========================================================================
+
+  task automatic command(int direction);
+    @(posedge servo_clk);
+    #(DRIVE_SKEW);
+    east_servo_direction       = 6'(direction);
+    east_servo_direction_valid = 1'b1;
+    @(posedge servo_clk);
+    #(DRIVE_SKEW);
+    east_servo_direction_valid = 1'b0;
+    east_servo_direction       = 6'($urandom);
+  endtask
+
+  task automatic command_burst(int first, int second, int third);
+    @(posedge servo_clk);
+    #(DRIVE_SKEW);
+    east_servo_direction_valid = 1'b1;
+    east_servo_direction       = 6'(first);
+    @(posedge servo_clk);
+    #(DRIVE_SKEW);
+    east_servo_direction       = 6'(second);
+    @(posedge servo_clk);
+    #(DRIVE_SKEW);
+    east_servo_direction       = 6'(third);
+    @(posedge servo_clk);
+    #(DRIVE_SKEW);
+    east_servo_direction_valid = 1'b0;
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    @(posedge core_clk);
+    #(DRIVE_SKEW);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(DRIVE_SKEW);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_servo_reset(int cycles);
+    @(posedge servo_clk);
+    #(DRIVE_SKEW);
+    servo_rst_n = 1'b0;
+    repeat (cycles) @(posedge servo_clk);
+    #(DRIVE_SKEW);
+    servo_rst_n = 1'b1;
+  endtask
+
+  // Servo reset with random commands while it is low; the port is quiet
+  // again from the cycle in which the reset rises
+  task automatic servo_reset_noisy(int cycles);
+    fork
+      pulse_servo_reset(cycles);
+      begin
+        @(posedge servo_clk);
+        repeat (cycles - 1) begin
+          @(posedge servo_clk);
+          #(DRIVE_SKEW);
+          east_servo_direction_valid = 1'($urandom);
+          east_servo_direction       = 6'($urandom);
+        end
+        @(posedge servo_clk);
+        #(DRIVE_SKEW);
+        east_servo_direction_valid = 1'b0;
+      end
+    join
+  endtask
+
+  // Core reset with random west words while it is low; returns in the
+  // cycle in which the reset rises, so the caller can drive the first
+  // cycle after it
+  task automatic core_reset_noisy(int cycles);
+    fork
+      pulse_core_reset(cycles);
+      repeat (cycles) begin
+        @(posedge core_clk);
+        #(DRIVE_SKEW);
+        west_noise_now(1'b1);
+      end
+    join
+  endtask
+
+  // Ends with the next word on the first accepting edge
+  task automatic settle_after_core_reset();
+    west_noise_now(1'b0);
+    core_idle(1);
+  endtask
+
+  // Both resets together at the minimum length of section 8
+  task automatic reset_both(int core_cycles = 16);
+    @(posedge core_clk);
+    #(DRIVE_SKEW);
+    core_rst_n  = 1'b0;
+    servo_rst_n = 1'b0;
+    repeat (core_cycles) begin
+      @(posedge core_clk);
+      #(DRIVE_SKEW);
+      west_noise_now(1'b1);
+    end
+    core_rst_n  = 1'b1;
+    servo_rst_n = 1'b1;
+    settle_after_core_reset();
+  endtask
+
+  // Random values on every input before the first reset
+  task automatic random_start(int cycles);
+    fork
+      repeat (cycles) begin
+        @(posedge core_clk);
+        #(DRIVE_SKEW);
+        west_noise_now(1'b1);
+        scan_enable = 1'($urandom);
+        scan_in     = 8'($urandom);
+      end
+      repeat (cycles / 4) begin
+        @(posedge servo_clk);
+        #(DRIVE_SKEW);
+        east_servo_direction_valid = 1'($urandom);
+        east_servo_direction       = 6'($urandom);
+      end
+    join
+    scan_enable = 1'b0;
+    scan_in     = 8'($urandom);
+    east_servo_direction_valid = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Background traffic
+  // ==========================================================================
+
+  bit stream_run   = 1'b0;
+  bit stream_done  = 1'b1;
+  int stream_shift = 2;
+
+  // Full-rate snapshots; after each core reset the pattern and mode are
+  // sent again, and the pattern is strobed now and then.
+  task automatic streamer();
+    int seen_resets = core_reset_count;
+    int slots = 0;
+    stream_done = 1'b0;
+    while (stream_run) begin
+      if (core_rst_n !== 1'b1 || core_accept < 3) begin
+        @(posedge core_clk);
+        #(DRIVE_SKEW);
+        west_noise_now(1'b1);
+      end else if (seen_resets != core_reset_count) begin
+        seen_resets = core_reset_count;
+        send_pattern(64, random_pattern());
+        send_mode(16'h0100, 0, stream_shift);
+      end else begin
+        slots++;
+        if (slots % 150 == 0)
+          strobe_request = 1'b1;
+        snapshots(1);
+      end
+    end
+    stream_done = 1'b1;
+  endtask
+
+  task automatic stream_start();
+    stream_run = 1'b1;
+    fork
+      streamer();
+    join_none
+    #1;
+  endtask
+
+  task automatic stream_stop();
+    stream_run = 1'b0;
+    wait (stream_done);
+    core_idle(2);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Sends snapshots until a report has just been made, then lets the
+  // monopulse pipeline drain before anything changes the mode
+  task automatic snapshots_to_report_boundary(int limit = 4200);
+    int start_number = report_number;
+    for (int n = 0; n < limit && report_number == start_number; n++) begin
+      snapshots(1);
+    end
+    core_idle(150);
+  endtask
+
+  function automatic void expect_direction(int direction, string where);
+    if (beam_sets.size() != 1 || !beam_sets[0].valid || beam_sets[0].direction != direction)
+      fail($sformatf("%s: pages are not settled on direction %0d (%0d sets, first direction %0d valid %0d)",
+                     where, direction, beam_sets.size(), beam_sets[0].direction, beam_sets[0].valid));
+  endfunction
+
+  // Settles a direction that is one of two candidates and takes it as the
+  // held and current direction from here on
+  function automatic void resolve_direction(int first, int second, string where);
+    if (!beam_sets[0].valid || (beam_sets[0].direction != first && beam_sets[0].direction != second))
+      fail($sformatf("%s: pages show direction %0d (valid %0d), expected %0d or %0d",
+                     where, beam_sets[0].direction, beam_sets[0].valid, first, second));
+    while (beam_sets.size() > 1) begin
+      void'(beam_sets.pop_back());
+    end
+    bench_direction       = beam_sets[0].direction;
+    previous_direction    = bench_direction;
+    if (held_valid)
+      held_direction      = bench_direction;
+    alternative_direction = -1;
+    allow_stale           = 1'b0;
+  endfunction
+
+  function automatic void expect_invalid_pages(string where);
+    if (beam_sets.size() != 1 || beam_sets[0].valid)
+      fail($sformatf("%s: pages are expected to be not valid", where));
+  endfunction
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  // The update of window n happens in window n+1; its length is taken
+  // from the closes, or from window n while window n+1 is still open
+  function automatic longint update_window_cycles();
+    if (update_window < 0)
+      return 0;
+    if (window_close_edge.exists(update_window + 1))
+      return window_close_edge[update_window + 1] - window_close_edge[update_window];
+    return window_close_edge[update_window] - window_start_edge[update_window] + 1;
+  endfunction
+
+  task automatic test_workload();
+    int windows = 3;
+    int end_slot;
+    int position;
+    int rotation = 0;
+    int second_direction = 36;
+
+    reset_both();
+    load_tables(27, 2);
+    send_pattern(64, random_pattern());
+    send_mode(16'h0100, 4, 4);
+    command(27);
+    core_idle(700);
+
+    rate_on  = 1'b1;
+    end_slot = windows * WINDOW_SLOTS + 420;
+    while (slots_started() < end_slot) begin
+      position             = int'(slots_started() % WINDOW_SLOTS);
+      scene_interferer_dir = (10 + 17 * int'(slots_started() / WINDOW_SLOTS)) % DIRECTIONS;
+      if (position % 128 == 5)
+        strobe_request = 1'b1;
+      if (slots_started() == 1500) begin
+        fork
+          command(second_direction);
+        join_none
+      end
+      if (slots_started() % 97 == 50) begin
+        rotation++;
+        case (rotation % 3)
+          0: begin
+            default_steering(45, rotation % 4);
+            send_steering(45, rotation % 4);
+          end
+          1: send_unknown(5 + rotation % 11, rotation);
+          default: begin
+            default_taper(rotation % 3, rotation % 4);
+            send_taper(rotation % 3, rotation % 4);
+          end
+        endcase
+      end else begin
+        snapshots(1);
+      end
+    end
+    rate_on = 1'b0;
+    core_idle(400);
+
+    if (update_count == 0)
+      fail("no window's MMSE weights were seen in use, so the update time is not measured");
+    if (rate_last_slot <= rate_first_slot)
+      fail("no sustained beam rate measured");
+    $display("FIGURE snapshot_cycles %0d",
+             (rate_last_edge - rate_first_edge + (rate_last_slot - rate_first_slot) - 1) / (rate_last_slot - rate_first_slot));
+    $display("FIGURE complex_macs %0d", COMPLEX_MACS);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE weight_update_cycles %0d", update_max);
+    $display("FIGURE window_cycles %0d", update_window_cycles());
+  endtask
+
+  // ==========================================================================
+  // Run: model vectors
+  // ==========================================================================
+
+  function automatic bit file_present(string name);
+    int handle = $fopen(name, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic play_line(logic [27:0] line);
+    @(posedge core_clk);
+    #(DRIVE_SKEW);
+    west_valid            = line[27];
+    west_first            = line[26];
+    west_config           = line[25];
+    west_element          = line[24:21];
+    west_i                = line[20:11];
+    west_q                = line[10:1];
+    east_beam_sync_strobe = line[0];
+  endtask
+
+  task automatic test_model();
+    string folder = "tests/cases/";
+    string names [6] = '{"model_setup.hex", "model_direction.hex", "model_samples.hex",
+                         "model_beams.hex", "model_reports.hex", "model_counts.hex"};
+    foreach (names[i]) begin
+      if (!file_present({folder, names[i]})) begin
+        fail($sformatf("model vector file %s%s is missing", folder, names[i]));
+        return;
+      end
+    end
+    $readmemh({folder, "model_counts.hex"}, model_counts);
+    $readmemh({folder, "model_direction.hex"}, model_direction);
+    $readmemh({folder, "model_setup.hex"}, model_setup);
+    $readmemh({folder, "model_samples.hex"}, model_samples);
+    $readmemh({folder, "model_beams.hex"}, model_beams);
+    $readmemh({folder, "model_reports.hex"}, model_reports);
+    if (model_counts[0] > 32768 || model_counts[1] > 262144 || model_counts[2] > 32768 || model_counts[3] > 8192) begin
+      fail("model vector counts exceed the bench's arrays");
+      return;
+    end
+    $display("model vectors: %0d setup cycles, %0d sample cycles, %0d beams, %0d reports, direction %0d",
+             model_counts[0], model_counts[1], model_counts[2], model_counts[3], model_direction[0]);
+
+    reset_both();
+    model_on = 1'b1;
+    for (int n = 0; n < int'(model_counts[0]); n++) begin
+      play_line(model_setup[n]);
+    end
+    core_idle(1);
+    command(int'(model_direction[0][5:0]));
+    core_idle(2000);
+    for (int n = 0; n < int'(model_counts[1]); n++) begin
+      play_line(model_samples[n]);
+    end
+    core_idle(2000);
+    if (model_beam_index != int'(model_counts[2]))
+      fail($sformatf("%0d beam words, the model has %0d", model_beam_index, model_counts[2]));
+    if (model_report_index != int'(model_counts[3]))
+      fail($sformatf("%0d servo reports, the model has %0d", model_report_index, model_counts[3]));
+  endtask
+
+  // ==========================================================================
+  // Run: packets
+  // ==========================================================================
+
+  task automatic test_packets();
+    int a = 27;
+    int b = 36;
+    int c = 45;
+    int d = 54;
+
+    reset_both();
+    gap_percent = 20;
+    load_tables(a, 4);
+    send_pattern(64, random_pattern());
+    command(a);
+    core_idle(700);
+    snapshots(24);
+    expect_direction(a, "first command");
+
+    // Steering writes to the active direction regenerate the pages
+    for (int g = 0; g < 4; g++) begin
+      random_values(g == 1);
+      send_steering(a, g);
+      snapshots(6);
+    end
+    snapshots(40);
+    expect_direction(a, "steering writes");
+
+    // Taper writes for every beam, with extreme values for saturation
+    for (int beam = 0; beam < 3; beam++) begin
+      random_values(1'b1);
+      send_taper(beam, rand_range(0, 3));
+      snapshots(4);
+    end
+    scene_full_scale = 1'b1;
+    snapshots(40);
+    scene_full_scale = 1'b0;
+    for (int beam = 0; beam < 3; beam++) begin
+      for (int g = 0; g < 4; g++) begin
+        default_taper(beam, g);
+        send_taper(beam, g);
+      end
+    end
+    snapshots(40);
+
+    // Taper with beam 3 and unknown packet types change nothing
+    random_values(1'b0);
+    send_taper(3, 1);
+    for (int t = 0; t < 16; t++) begin
+      if (t >= 1 && t <= 4)
+        continue;
+      send_unknown(t, (a << 8) | (t & 3));
+    end
+    command(a);
+    core_idle(60);
+    snapshots(48);
+    expect_direction(a, "unknown packets");
+
+    // Dropped steering packets keep the values completed before the drop
+    random_values(1'b0);
+    send_steering(a, 2, 5);
+    snapshots(8);
+    random_values(1'b0);
+    send_steering(a, 3, 7);
+    west_cycle(1'b1, 1'b0, 1'b1, 9, 20'($urandom));
+    west_cycle(1'b1, 1'b0, 1'b1, 8, 20'($urandom));
+    snapshots(4);
+    random_values(1'b0);
+    send_steering(a, 0, 4);
+    west_cycle(1'b1, 1'b0, 1'b0, 4, 20'($urandom));
+    snapshots(30);
+    expect_direction(a, "dropped packets before a generation");
+    default_taper(0, 0);
+    send_taper(0, 0);
+    snapshots(48);
+    expect_direction(a, "dropped packets after a generation");
+
+    // Direction changes, the last of a burst wins
+    command(b);
+    core_idle(40);
+    snapshots(48);
+    expect_direction(b, "direction change");
+    command_burst(c, d, a);
+    snapshots(48);
+    expect_direction(a, "command burst");
+
+    // Configuration packets during a generation
+    fork
+      command(c);
+    join_none
+    core_idle(12);
+    default_steering(d, 1);
+    send_steering(d, 1);
+    snapshots(2);
+    default_taper(2, 2);
+    send_taper(2, 2);
+    snapshots(48);
+    expect_direction(c, "packets during a generation");
+    random_values(1'b0);
+    send_taper(1, 3);
+    core_idle(8);
+    random_values(1'b0);
+    send_steering(c, 0);
+    snapshots(48);
+    expect_direction(c, "generation restarted by packets");
+
+    // Direction command while a swap is pending
+    random_values(1'b0);
+    send_taper(0, 2);
+    core_idle(700);
+    command(b);
+    snapshots(60);
+    expect_direction(b, "command while a swap is pending");
+
+    // Averaging: shortest, floor and empty reports, clamped shifts
+    snapshots_to_report_boundary();
+    send_mode(16'h0100, 0, 2);
+    snapshots(40);
+    snapshots_to_report_boundary();
+    send_mode(16'h0100, 16'h0200, 2);
+    snapshots(60);
+    snapshots_to_report_boundary();
+    send_mode(16'h0100, 16'h7fff, 0);
+    snapshots(40);
+    snapshots_to_report_boundary();
+    send_mode(16'h0100, 0, 3);
+    snapshots(40);
+    snapshots_to_report_boundary();
+    gap_percent = 0;
+    send_mode(16'h0100, 0, 15);
+    snapshots(1100);
+    if (reports_empty == 0)
+      fail("no empty report was seen");
+  endtask
+
+  // ==========================================================================
+  // Run: solver
+  // ==========================================================================
+
+  // Advances to a window position with one-word slots in place of every
+  // slot that carries neither a capture nor a taken symbol
+  longint engine_slot  = 0;
+  longint engine_edge  = 0;
+
+  task automatic pace_engine_slot();
+    while (core_edge < engine_edge + SLOT_CYCLES * (slots_started() - engine_slot)) begin
+      core_idle(1);
+    end
+    engine_slot = slots_started();
+    engine_edge = core_edge;
+  endtask
+
+  task automatic advance_to(int position, bit good_all = 1'b0);
+    int here;
+    int symbol;
+    while (int'(slots_started() % WINDOW_SLOTS) != position) begin
+      here   = int'(slots_started() % WINDOW_SLOTS);
+      symbol = next_symbol();
+      if (good_all || (here % 10 == 0 && here <= 1010) || (symbol >= 0 && symbol % 10 == 0)) begin
+        if (!good_all)
+          pace_engine_slot();
+        snapshots(1);
+      end else begin
+        send_stub_slot();
+      end
+    end
+  endtask
+
+  task automatic strobe_at(int position);
+    advance_to(position);
+    strobe_request = 1'b1;
+  endtask
+
+  task automatic test_solver();
+    reset_both();
+    load_tables(27, 1);
+    send_pattern(64, random_pattern());
+    send_mode(16'h0100, 0, 4);
+    command(27);
+    core_idle(700);
+
+    // Window 0 has no symbol
+    advance_to(1000);
+    snapshots(12);
+
+    $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+    // Window 1: zero captures, symbols with data and no loading, so the
+    // first pivot is zero
+    send_mode(0, 0, 4);
+    scene_zero = 1'b1;
+    advance_to(3);
+    strobe_request = 1'b1;
+    while (int'(slots_started() % WINDOW_SLOTS) < 1015) begin
+      scene_zero = int'(slots_started() % WINDOW_SLOTS) % 10 == 0;
+      if (int'(slots_started() % WINDOW_SLOTS) % 150 == 3)
+        strobe_request = 1'b1;
+      if (next_symbol() >= 0 && next_symbol() % 10 == 0 || int'(slots_started() % WINDOW_SLOTS) % 10 == 0) begin
+        pace_engine_slot();
+        snapshots(1);
+      end else begin
+        send_stub_slot();
+      end
+    end
+    scene_zero = 1'b0;
+    advance_to(1023);
+    snapshots(1);
+
+    $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+    // Window 2: captures with data, symbols only on zero snapshots
+    send_mode(16'h0100, 0, 4);
+    while (int'(slots_started() % WINDOW_SLOTS) < 1000) begin
+      if (int'(slots_started() % WINDOW_SLOTS) % 200 == 7)
+        strobe_request = 1'b1;
+      scene_zero = next_symbol() >= 0 && int'(slots_started() % WINDOW_SLOTS) % 10 != 0;
+      if (next_symbol() >= 0 && next_symbol() % 10 == 0 || int'(slots_started() % WINDOW_SLOTS) % 10 == 0) begin
+        pace_engine_slot();
+        snapshots(1);
+      end else begin
+        send_stub_slot();
+      end
+    end
+    scene_zero = 1'b0;
+    advance_to(0);
+
+    $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+    // Window 3: symbol sequences at every phase of the capture grid, a
+    // packet inside a sequence, and a sequence that starts in slot 1022
+    for (int phase = 0; phase < 10; phase++) begin
+      strobe_at(5 + 90 * phase + phase);
+      if (phase == 4) begin
+        snapshots(10);
+        send_unknown(9, 0);
+      end
+    end
+    advance_to(960);
+    send_pattern(8, random_pattern());
+    strobe_at(1022);
+    advance_to(0);
+
+    $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+    // Window 4 holds only the symbol carried over from window 3
+    advance_to(1023, 1'b0);
+    snapshots(1);
+
+    $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+    // Window 5 shows the weights of window 4
+    for (int n = 0; n < 300; n++) begin
+      snapshots(1);
+    end
+    core_idle(200);
+    if (solutions < 2 || faults < 3)
+      fail($sformatf("expected 3 faults and 2 solutions, the reference has %0d and %0d", faults, solutions));
+  endtask
+
+  // ==========================================================================
+  // Run: frame-sync symbols
+  // ==========================================================================
+
+  // Full-rate good slots only, so the symbol and capture grids are checked
+  // apart from the handling of dropped slots
+  task automatic test_symbols();
+    reset_both();
+    load_tables(27, 1);
+    send_pattern(64, random_pattern());
+    send_mode(16'h0100, 0, 4);
+    command(27);
+    core_idle(700);
+
+    // Window 0 has no strobe, so its solution fails and the next one must
+    // clear the solver-fault bit
+    advance_to(0, 1'b1);
+
+    // Window 1: a sequence at every phase of the capture grid
+    for (int phase = 0; phase < 10; phase++) begin
+      advance_to(25 + 91 * phase, 1'b1);
+      case (phase)
+        2: begin
+          core_idle(3);
+          strobe_request = 1'b1;
+          core_idle(3);
+        end
+        4: begin
+          strobe_request = 1'b1;
+          snapshots(10);
+          send_unknown(9, 0);
+        end
+        7: begin
+          strobe_request = 1'b1;
+          snapshots(3);
+          strobe_request = 1'b1;
+        end
+        default: strobe_request = 1'b1;
+      endcase
+    end
+
+    // A short pattern whose only symbol falls in slot 1022
+    advance_to(960, 1'b1);
+    send_pattern(8, random_pattern());
+    advance_to(1022, 1'b1);
+    strobe_request = 1'b1;
+    advance_to(0, 1'b1);
+    $display("symbols run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+
+    // Window 2 has no strobe and holds only the symbol carried over
+    advance_to(1023, 1'b1);
+    snapshots(1);
+    $display("symbols run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+
+    // Window 3: full-length dropped slots inside and outside the sequences,
+    // so only the counting of dropped slots differs from window 1
+    while (int'(slots_started() % WINDOW_SLOTS) < 1010) begin
+      if (int'(slots_started() % WINDOW_SLOTS) % 200 == 33)
+        strobe_request = 1'b1;
+      if (int'(slots_started() % WINDOW_SLOTS) % 10 == 0 || (next_symbol() >= 0 && next_symbol() % 10 == 0) ||
+          int'(slots_started() % WINDOW_SLOTS) % 3 == 0)
+        snapshots(1);
+      else
+        send_dropped_slot(1'($urandom));
+    end
+    advance_to(0, 1'b1);
+    $display("symbols run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+
+    // Window 4 shows the weights of window 3
+    snapshots(320);
+    core_idle(200);
+    if (solutions != 3 || faults != 1)
+      fail($sformatf("expected 3 solutions and 1 fault, the reference has %0d and %0d", solutions, faults));
+  endtask
+
+  // ==========================================================================
+  // Run: west port order
+  // ==========================================================================
+
+  task automatic test_order();
+    reset_both();
+    gap_percent = 30;
+    load_tables(27, 1);
+    send_pattern(64, random_pattern());
+    send_mode(16'h0100, 0, 3);
+    command(27);
+    core_idle(700);
+    snapshots(20);
+
+    for (int round = 0; round < 4; round++) begin
+      // Element skipped
+      make_snapshot(-1);
+      for (int e = 0; e < ELEMENTS; e++) tx_words[e] = {10'(gen_xi[e]), 10'(gen_xq[e])};
+      for (int e = 0; e < ELEMENTS; e++) begin
+        if (e != 6 + round)
+          west_cycle(1'b1, e == 0, 1'b0, e, tx_words[e]);
+      end
+      snapshots(3);
+
+      // Element repeated
+      for (int e = 0; e < 10; e++) begin
+        west_cycle(1'b1, e == 0, 1'b0, e, tx_words[e]);
+      end
+      west_cycle(1'b1, 1'b0, 1'b0, 9, tx_words[9]);
+      snapshots(2);
+
+      // First word in mid-slot starts a new slot
+      send_slot(1'b0, 5 + 3 * round);
+      snapshots(3);
+
+      // Configuration bit changes inside a slot
+      for (int e = 0; e < ELEMENTS; e++) begin
+        west_cycle(1'b1, e == 0, e == 11, e, tx_words[e]);
+      end
+      snapshots(2);
+
+      // First word with a nonzero element, then stray words
+      west_cycle(1'b1, 1'b1, 1'b0, 3 + round, tx_words[0]);
+      for (int e = 4; e < 9; e++) begin
+        west_cycle(1'b1, 1'b0, 1'b0, e, tx_words[e]);
+      end
+      snapshots(2);
+
+      // Packet dropped by a new slot
+      default_steering(27, round);
+      send_steering(27, round, 9);
+      snapshots(3);
+
+      // Long gaps inside and between slots, with noise on the idle lines
+      make_snapshot(-1);
+      for (int e = 0; e < ELEMENTS; e++) begin
+        west_cycle(1'b1, e == 0, 1'b0, e, {10'(gen_xi[e]), 10'(gen_xq[e])});
+        if (e == 7)
+          core_idle(120);
+      end
+      core_idle(90);
+      snapshots(3);
+    end
+
+    // Clean traffic gives reports without order errors
+    gap_percent = 10;
+    snapshots(70);
+    gap_percent = 0;
+
+    // Window with every kind of bad slot counted, then its solution
+    while (int'(slots_started() % WINDOW_SLOTS) < 1020) begin
+      if (int'(slots_started() % WINDOW_SLOTS) % 120 == 1)
+        strobe_request = 1'b1;
+      if (int'(slots_started() % WINDOW_SLOTS) % 10 == 0 || (next_symbol() >= 0 && next_symbol() % 10 == 0)) begin
+        pace_engine_slot();
+        snapshots(1);
+      end else begin
+        case ($urandom % 4)
+          0: send_stub_slot();
+          1: begin make_snapshot(-1); send_snapshot(); end
+          2: begin
+            make_snapshot(-1);
+            for (int e = 0; e < 5; e++) west_cycle(1'b1, e == 0, 1'b0, e == 3 ? 4 : e, {10'(gen_xi[e]), 10'(gen_xq[e])});
+          end
+          default: send_unknown(12, 0);
+        endcase
+      end
+    end
+    snapshots(400);
+    core_idle(200);
+  endtask
+
+  // ==========================================================================
+  // Run: servo port
+  // ==========================================================================
+
+  task automatic test_servo();
+    int a = 27;
+    int b = 36;
+    int c = 45;
+
+    reset_both();
+    gap_percent = 10;
+    load_tables(a, 3);
+    send_pattern(64, random_pattern());
+    send_mode(16'h0100, 0, 2);
+    command(a);
+    core_idle(700);
+    snapshots(40);
+    expect_direction(a, "first command");
+
+    // Last command wins
+    command_burst(b, c, b);
+    snapshots(48);
+    expect_direction(b, "command burst");
+    command(c);
+    @(posedge servo_clk);
+    command(a);
+    snapshots(48);
+    expect_direction(a, "two commands");
+
+    // Refused during a core reset; the held direction returns after it
+    fork
+      core_reset_noisy(60);
+      begin
+        repeat (6) @(posedge servo_clk);
+        command(c);
+      end
+    join
+    settle_after_core_reset();
+    send_mode(16'h0100, 0, 2);
+    core_idle(700);
+    snapshots(48);
+    expect_direction(a, "resend after a refused command");
+    if (commands_refused == 0)
+      fail("the command during the core reset was not seen as refused");
+    snapshots(40);
+    if (status_seen[1] == 0)
+      fail("no report carried the command-refused bit after the refused command");
+
+    // A dropped packet leaves new steering values that only a generation
+    // would use; a servo reset alone must not start one
+    random_values(1'b0);
+    send_steering(a, 1, 6);
+    snapshots(8);
+    stream_start();
+    wait_core(80);
+    pulse_servo_reset(4);
+    wait_core(600);
+    stream_stop();
+    expect_direction(a, "servo reset alone");
+    if (beam_sets[0].unknown)
+      fail("pages unknown after the servo reset");
+
+    // Commands in the first and second servo cycles after a servo reset
+    // are dropped
+    pulse_servo_reset(4);
+    east_servo_direction       = 6'(c);
+    east_servo_direction_valid = 1'b1;
+    @(posedge servo_clk);
+    #(DRIVE_SKEW);
+    east_servo_direction       = 6'(b);
+    @(posedge servo_clk);
+    #(DRIVE_SKEW);
+    east_servo_direction_valid = 1'b0;
+    core_idle(300);
+    snapshots(30);
+    expect_direction(a, "commands right after a servo reset");
+
+    // No held direction, so the core reset leaves the pages not valid
+    core_reset_noisy(16);
+    settle_after_core_reset();
+    send_mode(16'h0100, 0, 2);
+    core_idle(800);
+    snapshots(60);
+    expect_invalid_pages("core reset after a servo reset");
+
+    // A command in the third servo cycle after a servo reset is accepted
+    pulse_servo_reset(4);
+    @(posedge servo_clk);
+    @(posedge servo_clk);
+    #(DRIVE_SKEW);
+    east_servo_direction       = 6'(c);
+    east_servo_direction_valid = 1'b1;
+    @(posedge servo_clk);
+    #(DRIVE_SKEW);
+    east_servo_direction_valid = 1'b0;
+    core_idle(700);
+    snapshots(48);
+    expect_direction(c, "command in the third cycle after a servo reset");
+
+    // A slot that starts in the first cycle after a core reset is dropped
+    core_reset_noisy(16);
+    make_snapshot(-1);
+    for (int e = 0; e < ELEMENTS; e++) begin
+      tx_words[e] = {10'(gen_xi[e]), 10'(gen_xq[e])};
+    end
+    west_drive(1'b1, 1'b1, 1'b0, 0, tx_words[0]);
+    for (int e = 1; e < ELEMENTS; e++) begin
+      west_cycle(1'b1, 1'b0, 1'b0, e, tx_words[e]);
+    end
+    doubtful_words = 16;
+    send_mode(16'h0100, 0, 2);
+    core_idle(700);
+    snapshots(48);
+    expect_direction(c, "resend after the second core reset");
+
+    // A slot that starts in the third cycle after a core reset is taken
+    core_reset_noisy(16);
+    settle_after_core_reset();
+    snapshots(1);
+    send_mode(16'h0100, 0, 2);
+    core_idle(700);
+    snapshots(48);
+    core_idle(200);
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  task automatic test_resets();
+    int a = 27;
+    int b = 36;
+
+    random_start(40);
+    reset_both();
+    load_tables(a, 2);
+    stream_shift = 2;
+    send_mode(16'h0100, 0, stream_shift);
+    command(a);
+    core_idle(700);
+    stream_start();
+    wait_core(600);
+
+    // Core reset alone at the minimum length, in mid-traffic
+    pulse_core_reset(16);
+    wait_core(1400);
+    expect_direction(a, "after a minimum core reset");
+
+    // Servo reset alone at the minimum length, in mid-traffic
+    servo_reset_noisy(4);
+    wait_core(800);
+    expect_direction(a, "after a minimum servo reset");
+
+    // A command in the first cycle after the servo reset is dropped
+    fork
+      pulse_servo_reset(4);
+      begin
+        repeat (5) @(posedge servo_clk);
+        #(DRIVE_SKEW);
+        east_servo_direction       = 6'(b);
+        east_servo_direction_valid = 1'b1;
+        @(posedge servo_clk);
+        #(DRIVE_SKEW);
+        east_servo_direction_valid = 1'b0;
+      end
+    join
+    wait_core(900);
+    expect_direction(a, "command in the first cycle after a servo reset");
+    command(b);
+    wait_core(900);
+    expect_direction(b, "command after a servo reset");
+
+    // Both resets together at the minimum length: no held direction remains
+    stream_stop();
+    reset_both();
+    core_idle(900);
+    snapshots(40);
+    expect_invalid_pages("after both resets");
+    command(a);
+    core_idle(700);
+
+    // Resets of random length at random times, with noise while low
+    stream_start();
+    for (int round = 0; round < 6; round++) begin
+      wait_core(rand_range(200, 900));
+      case ($urandom % 3)
+        0: pulse_core_reset(rand_range(16, 40));
+        1: servo_reset_noisy(rand_range(4, 10));
+        default: begin
+          fork
+            pulse_core_reset(rand_range(16, 40));
+            servo_reset_noisy(rand_range(4, 10));
+          join
+          wait_core(100);
+          command(round % 2 ? a : b);
+        end
+      endcase
+    end
+    wait_core(1200);
+    stream_stop();
+    core_idle(300);
+  endtask
+
+  // ==========================================================================
+  // Runs: reset sweeps over transfers between the clocks
+  // ==========================================================================
+
+  task automatic test_sweep(bit core_side);
+    int directions [3] = '{27, 36, 45};
+    int span;
+    int target;
+    int previous;
+
+    reset_both();
+    load_tables(27, 3);
+    stream_shift = 2;
+    send_mode(16'h0100, 0, stream_shift);
+    command(27);
+    core_idle(700);
+    stream_start();
+    wait_core(800);
+
+    // Reset start swept over every core cycle of a report transfer
+    span = report_latency_max + 8;
+    if (span < 24)
+      span = 24;
+    for (int offset = 0; offset <= span; offset++) begin
+      shift_servo_phase();
+      wait (report_number > 0);
+      begin
+        int before_number = report_number;
+        wait (report_number != before_number);
+      end
+      #(SAMPLE_SKEW);
+      repeat (offset) @(posedge core_clk);
+      if (core_side)
+        pulse_core_reset(16);
+      else
+        pulse_servo_reset(4);
+      wait_core(core_side ? 900 : 300);
+    end
+    $display("report transfer swept over %0d cycles, report latency up to %0d core cycles", span + 1, report_latency_max);
+
+    // Reset start swept over the cycles of a command transfer, counted in
+    // core cycles from the servo edge that drives the command; the command
+    // is sampled four core cycles later
+    previous = beam_sets[0].direction;
+    for (int offset = 0; offset < 36; offset++) begin
+      shift_servo_phase();
+      target = directions[(offset + 1) % 3];
+      if (target == previous)
+        target = directions[(offset + 2) % 3];
+      if (!core_side && offset >= 4)
+        allow_stale = 1'b1;
+      fork
+        command(target);
+        begin
+          @(posedge servo_clk);
+          repeat (offset) @(posedge core_clk);
+          #(DRIVE_SKEW);
+          if (core_side) begin
+            core_rst_n = 1'b0;
+            repeat (16) @(posedge core_clk);
+            #(DRIVE_SKEW);
+            core_rst_n = 1'b1;
+          end else begin
+            servo_rst_n = 1'b0;
+            #(4.0 * servo_period);
+            servo_rst_n = 1'b1;
+          end
+        end
+      join
+      wait_core(1000);
+      if (core_side && alternative_direction < 0)
+        expect_direction(target, $sformatf("command with a core reset %0d cycles after it", offset));
+      else if (!core_side && offset < 4)
+        expect_direction(previous, $sformatf("command dropped by a servo reset %0d cycles after it", offset));
+      else
+        resolve_direction(previous, target, $sformatf("command with a %0s reset %0d cycles after it",
+                                                      core_side ? "core" : "servo", offset));
+      previous = beam_sets[0].direction;
+      wait_core(200);
+    end
+
+    // After a servo reset nothing is held, so a core reset leaves no pages
+    if (!core_side) begin
+      pulse_core_reset(16);
+      wait_core(1200);
+      expect_invalid_pages("core reset after the servo reset sweep");
+    end
+    stream_stop();
+    core_idle(300);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    real watchdog_ns;
+
+    model_power_up();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 12.5;
+    void'($urandom(seed));
+    servo_offset = 2.5 + real'($urandom % 751) / 100.0;
+    $display("malawi_bf_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+
+    fork
+      run_core_clock();
+      run_servo_clock();
+      core_monitor();
+      servo_monitor();
+    join_none
+
+    watchdog_ns = 4.0e6;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    fork
+      begin
+        #(watchdog_ns);
+        $display("BENCH FAIL: watchdog after %0.0f ns in test %s (slot %0d, %0d reports made)",
+                 watchdog_ns, test_name, slot_count, report_number);
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload":    test_workload();
+      "model":       test_model();
+      "packets":     test_packets();
+      "solver":      test_solver();
+      "symbols":     test_symbols();
+      "order":       test_order();
+      "servo":       test_servo();
+      "resets":      test_resets();
+      "sweep_core":  test_sweep(1'b1);
+      "sweep_servo": test_sweep(1'b0);
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    core_idle(50);
+
+    foreach (report_queue[i]) begin
+      if (!report_queue[i].optional && core_edge > report_queue[i].beam_edge + REPORT_CYCLES)
+        fail($sformatf("report of beam edge %0d never arrived", report_queue[i].beam_edge));
+    end
+    if (beams_checked == 0)
+      fail("no beam word was checked");
+    $display("reports with status bits 0 to 7 set: %0d %0d %0d %0d %0d %0d %0d %0d",
+             status_seen[0], status_seen[1], status_seen[2], status_seen[3],
+             status_seen[4], status_seen[5], status_seen[6], status_seen[7]);
+    $display("summary: %0d beams checked exactly, %0d unchecked, %0d reports (%0d empty), %0d solutions, %0d faults, %0d commands accepted, %0d refused, %0d core edges",
+             beams_checked, beams_unchecked, reports_arrived, reports_empty, solutions, faults,
+             commands_accepted, commands_refused, core_edge);
+    foreach (error_kinds[kind]) begin
+      $display("failed checks: %0d of kind '%s'", error_kinds[kind], kind);
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failed checks, first: %s", errors, first_error);
+    $finish;
+  end
+
+endmodule
