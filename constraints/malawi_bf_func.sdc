@@ -47,9 +47,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
 # The kit's 0.04 ns input slew limit on the SRAM address and mask pins is below
-# what any cell drives at the slow corner. Data paths are held to 0.75 ns
-# instead, and SRAM timing beyond its 0.04 ns table edge is extrapolated.
-set_max_transition -data_path 0.75 [all_clocks]
+# what any cell drives at the slow corner. The design is held to 1.0 ns
+# instead, as a design-wide limit because the resizer does not read a
+# clock's data-path limit, and SRAM timing beyond the 0.04 ns table edge is
+# extrapolated.
+set_max_transition 1.0 [current_design]
 
 # ------------------------------------------------------------------------------
 # West element port

@@ -1,0 +1,415 @@
+# ==============================================================================
+# check_floorplan.tcl : Floorplan, pin, keep-out and scan targets check
+# ==============================================================================
+
+# Runs in openroad -exit on the placed database. CHECK_SETTINGS names a file
+# sourced after the block settings and CHECK_EDIT a file sourced after the
+# database is read, both for the bad cases of the check's own test.
+
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "malawi_bf"}]
+source flow/$design/setup.tcl
+if {[info exists ::env(CHECK_SETTINGS)]} {
+    source $::env(CHECK_SETTINGS)
+}
+
+set failures {}
+
+proc fail {message} {
+    lappend ::failures $message
+    puts "FAIL  $message"
+}
+
+proc pass {message} {
+    puts "ok    $message"
+}
+
+proc check {condition message} {
+    if {[uplevel 1 [list expr $condition]]} {
+        pass $message
+    } else {
+        fail $message
+    }
+}
+
+foreach stage {floorplan place} {
+    if {![file exists $build_dir/$stage.odb]} {
+        puts "FAIL  $build_dir/$stage.odb is missing"
+        exit 2
+    }
+}
+
+read_db $build_dir/place.odb
+if {[info exists ::env(CHECK_EDIT)]} {
+    source $::env(CHECK_EDIT)
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+set utilization_limits  {0.44 0.48}
+set aspect_limits       {1.5 1.6}
+set min_keepout         5.0
+set min_row_length      14.0
+set stack_tolerance     3.5
+set top_edge_grid       6.9
+set top_edge_offset     0.8
+set top_edge_tolerance  0.1
+
+# Row, orientation and minimum gap to the next SRAM east, north to south
+set sram_plan {
+    u_weight_sum   n  MX  60.0
+    u_weight_az    n  MX  40.0
+    u_weight_el    n  MX  40.0
+    u_weight_mmse  n  MX  {}
+    u_cov_re       m  R0  60.0
+    u_cov_im       m  R0  60.0
+    u_chol_re      m  R0  {}
+    u_steer_0      s  MX  60.0
+    u_steer_1      s  MX  60.0
+    u_chol_im      s  MX  {}
+}
+
+# Region heights between the rows, in um
+set stack_plan {
+    north_strip  40.0
+    beam_band    110.0
+    channel      60.0
+    south_strip  20.0
+}
+
+# Port groups by edge
+set pin_plan {
+    west  {west_* core_clk core_rst_n}
+    east  {east_beam_* east_servo_* servo_clk servo_rst_n}
+    south {scan_*}
+}
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+check {$min_routing_layer eq "met1"} "min_routing_layer $min_routing_layer, planned met1"
+check {$max_routing_layer eq "met4"} "max_routing_layer $max_routing_layer, planned met4"
+check {$pin_layer_horizontal eq "met3" && $pin_layer_vertical eq "met2"} \
+    "pin layers $pin_layer_horizontal and $pin_layer_vertical, planned met3 and met2"
+check {$core_utilization >= [lindex $utilization_limits 0] && $core_utilization <= [lindex $utilization_limits 1]} \
+    "utilization target $core_utilization within $utilization_limits"
+
+# ------------------------------------------------------------------------------
+# Outline and starting utilization
+# ------------------------------------------------------------------------------
+
+set core_width  [microns [$core dx]]
+set core_height [microns [$core dy]]
+set aspect      [expr {$core_width / $core_height}]
+check {$aspect >= [lindex $aspect_limits 0] - 1e-6 && $aspect <= [lindex $aspect_limits 1] + 1e-6} \
+    [format "core %.2f x %.2f um, aspect %.3f within %s" $core_width $core_height $aspect $aspect_limits]
+
+# Cell area at the floorplan, scan flops in and taps out
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $build_dir/floorplan.odb
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+check {$utilization >= [lindex $utilization_limits 0] && $utilization <= [lindex $utilization_limits 1]} \
+    [format "starting utilization %.1f%% (%.0f um2 of cells) within %s" \
+        [expr {100 * $utilization}] $cell_area $utilization_limits]
+
+# ------------------------------------------------------------------------------
+# SRAM rows
+# ------------------------------------------------------------------------------
+
+proc find_sram {wrapper} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp "^$wrapper\[./\]u_macro\$" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+set srams {}
+foreach {wrapper row orientation gap} $sram_plan {
+    set inst [find_sram $wrapper]
+    if {[llength $inst] != 1} {
+        fail "$wrapper has [llength $inst] SRAMs named u_macro, planned one"
+        continue
+    }
+    dict set srams $wrapper $inst
+    set box [$inst getBBox]
+    set box_list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set row_box($wrapper) $box_list
+    check {[$inst getOrient] eq $orientation} \
+        "$wrapper orientation [$inst getOrient], planned $orientation"
+    check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} \
+        "$wrapper placement status [$inst getPlacementStatus]"
+    check {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
+           [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]} \
+        "$wrapper inside the core"
+
+    set residue [expr {fmod([microns [$box yMax]] - $top_edge_offset, $top_edge_grid)}]
+    set residue [expr {min($residue, $top_edge_grid - $residue)}]
+    check {$residue <= $top_edge_tolerance} \
+        [format "%s top edge %.3f um, %.3f um from k * %.1f + %.1f" $wrapper \
+            [microns [$box yMax]] $residue $top_edge_grid $top_edge_offset]
+
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        fail "$wrapper has no keep-out"
+    } else {
+        set keepout [microns [expr {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax])}]]
+        check {$keepout >= $min_keepout} "$wrapper keep-out $keepout um, at least $min_keepout um"
+        set halo_box($wrapper) [list \
+            [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+            [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+}
+
+# Rows hold their SRAMs side by side, west to east, with the planned gaps
+set wrappers {}
+foreach {wrapper row orientation gap} $sram_plan {
+    lappend wrappers $wrapper
+}
+foreach {wrapper row orientation gap} $sram_plan next [lrange $wrappers 1 end] {
+    if {$gap eq "" || ![info exists row_box($wrapper)] || ![info exists row_box($next)]} {
+        continue
+    }
+    set space [microns [expr {[lindex $row_box($next) 0] - [lindex $row_box($wrapper) 2]}]]
+    check {$space >= $gap - 0.5} [format "gap %s to %s %.2f um, planned %.0f um" $wrapper $next $space $gap]
+}
+if {[info exists row_box(u_chol_re)] && [info exists row_box(u_chol_im)]} {
+    check {[lindex $row_box(u_chol_re) 0] == [lindex $row_box(u_chol_im) 0]} "u_chol_im under u_chol_re"
+}
+
+# Heights between the rows
+if {[dict size $srams] == 10} {
+    set row_n_bottom [lindex $row_box(u_weight_sum) 1]
+    set row_m_top    [lindex $row_box(u_cov_re) 3]
+    set row_m_bottom [lindex $row_box(u_cov_re) 1]
+    set row_s_top    [lindex $row_box(u_steer_0) 3]
+    set heights [dict create \
+        north_strip [microns [expr {[$core yMax] - [lindex $row_box(u_weight_sum) 3]}]] \
+        beam_band   [microns [expr {$row_n_bottom - $row_m_top}]] \
+        channel     [microns [expr {$row_m_bottom - $row_s_top}]] \
+        south_strip [microns [expr {[lindex $row_box(u_steer_0) 1] - [$core yMin]}]]]
+    dict for {region planned} $stack_plan {
+        set height [dict get $heights $region]
+        check {abs($height - $planned) <= $stack_tolerance} \
+            [format "%s %.2f um, planned %.0f um" $region $height $planned]
+    }
+    foreach {wrapper row orientation gap} $sram_plan {
+        set reference [dict get {n u_weight_sum m u_cov_re s u_steer_0} $row]
+        if {$row eq "m"} {
+            set inside [expr {[lindex $row_box($wrapper) 1] >= [lindex $row_box($reference) 1] &&
+                              [lindex $row_box($wrapper) 3] <= [lindex $row_box($reference) 3]}]
+        } else {
+            set inside [expr {[lindex $row_box($wrapper) 3] == [lindex $row_box($reference) 3]}]
+        }
+        check {$inside} "$wrapper in row [string toupper $row]"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Rows and keep-outs
+# ------------------------------------------------------------------------------
+
+set short_rows 0
+foreach row [$block getRows] {
+    if {[microns [[$row getBBox] dx]] < $min_row_length} {
+        incr short_rows
+    }
+}
+check {$short_rows == 0} "$short_rows rows shorter than $min_row_length um"
+
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach wrapper [array names halo_box] {
+        lassign $halo_box($wrapper) x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            lappend intruders "[$inst getName] in $wrapper"
+        }
+    }
+}
+check {[llength $intruders] == 0} \
+    "[llength $intruders] standard cells inside an SRAM keep-out [lrange $intruders 0 4]"
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+proc port_edge {bterm} {
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} {
+        return none
+    }
+    set box [[lindex $pins 0] getBBox]
+    set die $::die
+    if {[$box xMin] <= [$die xMin]} {return west}
+    if {[$box xMax] >= [$die xMax]} {return east}
+    if {[$box yMin] <= [$die yMin]} {return south}
+    if {[$box yMax] >= [$die yMax]} {return north}
+    return inside
+}
+
+set pin_layers [list $pin_layer_horizontal $pin_layer_vertical]
+set misplaced {}
+set wrong_layer {}
+set unplanned {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set planned ""
+    dict for {edge patterns} $pin_plan {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set planned $edge
+            }
+        }
+    }
+    if {$planned eq ""} {
+        lappend unplanned $name
+        continue
+    }
+    set edge [port_edge $bterm]
+    if {$edge ne $planned} {
+        lappend misplaced "$name on $edge, planned $planned"
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $pin_layers} {
+                lappend wrong_layer "$name on $layer"
+            }
+        }
+    }
+    if {$edge in {west east}} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_y($name) [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+check {[llength $unplanned] == 0} "[llength $unplanned] ports outside the pin plan [lrange $unplanned 0 4]"
+check {[llength $misplaced] == 0} "[llength $misplaced] ports on the wrong edge [lrange $misplaced 0 4]"
+check {[llength $wrong_layer] == 0} "[llength $wrong_layer] pins off $pin_layers [lrange $wrong_layer 0 4]"
+
+# Pin spans beside their regions
+proc pin_span {patterns} {
+    set ys {}
+    foreach name [array names ::pin_y] {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend ys $::pin_y($name)
+            }
+        }
+    }
+    if {[llength $ys] == 0} {
+        return {0 0 0}
+    }
+    return [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] [llength $ys]]
+}
+
+if {[dict size $srams] == 10} {
+    lassign [pin_span {west_* core_clk core_rst_n}] low high
+    check {$low >= $row_m_top && $high <= [lindex $row_box(u_weight_sum) 3]} \
+        [format "west pins from %.2f to %.2f um beside the band and the west zone" [microns $low] [microns $high]]
+
+    lassign [pin_span {east_beam_*}] low high count
+    set track  [[[ord::get_db_tech] findLayer $pin_layer_horizontal] getPitch]
+    set centre [expr {($row_n_bottom + $row_m_top) / 2.0}]
+    check {$low >= $row_m_top && $high <= $row_n_bottom &&
+           abs(($low + $high) / 2.0 - $centre) <= $track && $high - $low == ($count - 1) * $track} \
+        [format "%d beam pins from %.2f to %.2f um at one track, centred on the band" \
+            $count [microns $low] [microns $high]]
+
+    lassign [pin_span {east_servo_* servo_clk servo_rst_n}] low high
+    check {$low >= [lindex $row_box(u_steer_0) 1] && $high <= $row_m_top} \
+        [format "servo pins from %.2f to %.2f um beside the east zone" [microns $low] [microns $high]]
+}
+
+# ------------------------------------------------------------------------------
+# Signal layers
+# ------------------------------------------------------------------------------
+
+set top_level [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                incr high_wires
+            }
+        }
+    }
+}
+check {$high_wires == 0} "$high_wires signal wires above $max_routing_layer"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set plain_flops {}
+set scan_flops 0
+set enables_open 0
+set data_tied 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp "^${cell_prefix}e?df" $master]} {
+        lappend plain_flops [$inst getName]
+    } elseif {[regexp "^${cell_prefix}s(e)?df" $master]} {
+        incr scan_flops
+        if {[[$inst findITerm SCE] getNet] eq "NULL"} {
+            incr enables_open
+        }
+        if {[[$inst findITerm SCD] getNet] ne "NULL"} {
+            incr data_tied
+        }
+    }
+}
+check {[llength $plain_flops] == 0} \
+    "[llength $plain_flops] flops without scan [lrange $plain_flops 0 4]"
+check {$scan_flops > 0 && $enables_open == 0} "$scan_flops scan flops, $enables_open with an open scan enable"
+if {$data_tied == 0} {
+    puts "note  scan chains not stitched yet"
+} else {
+    check {$data_tied == $scan_flops} "$data_tied of $scan_flops scan data inputs on a chain"
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {[llength $failures]} {
+    puts "check_floorplan: [llength $failures] targets missed"
+    exit 1
+}
+puts "check_floorplan: every target met"
+exit 0

@@ -1,0 +1,15 @@
+# ==============================================================================
+# edit.tcl : Bad floorplan case with a weight SRAM in R0
+# ==============================================================================
+
+# Row N is planned in MX so that port-1 data faces the band
+set inst [[ord::get_db_block] findInst u_weight_az.u_macro]
+if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst u_weight_az/u_macro]
+}
+set x [[$inst getBBox] xMin]
+set y [[$inst getBBox] yMin]
+$inst setPlacementStatus PLACED
+$inst setOrient R0
+$inst setLocation $x $y
+$inst setPlacementStatus FIRM
