@@ -79,6 +79,8 @@ synth: $(SYNTH_NETLIST)
 # ------------------------------------------------------------------------------
 
 include flow/pnr.mk
+include flow/backend.mk
+include flow/checks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -8,7 +8,7 @@ PDK_ROOT       ?= /opt/pdk
 THREADS        ?= 4
 export PDK_ROOT THREADS
 
-CHECKS_DIR     ?= /var/cache/malawi_bf/checks
+CHECKS_DIR     ?= build/checks
 XCHECK_DIR     := $(CHECKS_DIR)/xcheck
 SCAN_DIR       := $(CHECKS_DIR)/scan
 

@@ -1,0 +1,171 @@
+# ==============================================================================
+# route.tcl : Global route, antenna repair, detailed route and fill
+# ==============================================================================
+
+source flow/$::env(DESIGN)/setup.tcl
+source flow/lib/common.tcl
+source flow/$::env(DESIGN)/clock.tcl
+
+# STAGE is grt or route
+set stage $::env(STAGE)
+set inputs {grt cts route grt}
+
+set ::clock_tree_built 1
+load_design $build_dir/[dict get $inputs $stage].odb
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_routing_layer-$max_routing_layer
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set report_dir $build_dir/reports/$stage
+file mkdir $report_dir
+
+# Layer adjustments for a flat block with SRAMs on met1 to met4. They are set
+# only for routing, because the placer reads them as cell inflation.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# Shift paths keep their hold repair, as in the tree stage
+unset_case_analysis [get_ports scan_enable]
+
+set diode_cell   ${cell_prefix}diode_2
+set hold_margin  0.05
+
+# Overflowing global cells, counted from the congestion report (the router
+# lists at most 20,000)
+proc overflow_count {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set count 0
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {[string match "*violation type*" $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+if {$stage eq "grt"} {
+
+    # --------------------------------------------------------------------------
+    # Global route
+    # --------------------------------------------------------------------------
+
+    file delete $report_dir/congestion.rpt $report_dir/congestion_repair.rpt
+    global_route -congestion_iterations 30 -allow_congestion -verbose \
+        -congestion_report_file $report_dir/congestion.rpt
+
+    estimate_parasitics -global_routing
+    report_corner_slack $report_dir/timing_before_repair.rpt
+
+    # --------------------------------------------------------------------------
+    # Timing repair
+    # --------------------------------------------------------------------------
+
+    # Repair inside global_route -start_incremental stopped with GRT-0228
+    # (edge usage 65535), so the block is routed again in full after repair.
+    # An overflowing route goes back to placement, so neither timing nor
+    # antennas are repaired on it.
+    set rerouted 0
+    set overflow [overflow_count $report_dir/congestion.rpt]
+    if {$overflow == 0 && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin(global_route) ||
+                           [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0)} {
+        repair_design -slew_margin 10 -cap_margin 10
+        repair_timing -setup -setup_margin $setup_margin(global_route)
+        repair_timing -hold -hold_margin $hold_margin
+        detailed_placement
+        check_placement -verbose
+        global_route -congestion_iterations 30 -allow_congestion -verbose \
+            -congestion_report_file $report_dir/congestion_repair.rpt
+        estimate_parasitics -global_routing
+        set rerouted 1
+    }
+
+    # --------------------------------------------------------------------------
+    # Antennas
+    # --------------------------------------------------------------------------
+
+    # The SRAM inputs carry antenna gate area in their run-time LEF copies, so
+    # their nets are judged as well. A 30% margin covers the shift from the
+    # global to the detailed route.
+    if {$overflow == 0} {
+        repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+        check_placement -verbose
+    }
+    check_antennas -report_file $report_dir/antennas.rpt
+
+    # --------------------------------------------------------------------------
+    # Save, report and gate
+    # --------------------------------------------------------------------------
+
+    estimate_parasitics -global_routing
+    save_stage grt
+    report_corner_slack $report_dir/timing.rpt
+    report_clock_balance $report_dir/clock.rpt
+
+    # Detailed routing starts only without overflow and near setup closure
+    if {$rerouted} {
+        set overflow [overflow_count $report_dir/congestion_repair.rpt]
+    }
+    set wns [sta::worst_slack_cmd max]
+    set gate [open $report_dir/gate.rpt w]
+    puts $gate "overflow_gcells $overflow"
+    puts $gate [format "setup_wns %.3f" [sta::time_sta_ui $wns]]
+    puts $gate "status [expr {$overflow == 0 && [sta::time_sta_ui $wns] > -0.3 ? "pass" : "stop"}]"
+    close $gate
+
+} else {
+
+    # --------------------------------------------------------------------------
+    # Decap and fill
+    # --------------------------------------------------------------------------
+
+    # Decap goes in before the router, since cells added later can break
+    # spacing to its wires. The filler placement is greedy, so the smallest
+    # fill cells close the gaps that no decap fits.
+    filler_placement -prefix DECAP_ [concat $decap_cells [lrange $fill_cells end-1 end]]
+    global_connect
+
+    # --------------------------------------------------------------------------
+    # Detailed route
+    # --------------------------------------------------------------------------
+
+    set route_args [list \
+        -output_drc $report_dir/drc.rpt \
+        -verbose    1]
+    detailed_route {*}$route_args
+
+    # Each antenna round costs another detailed route. The diodes need room,
+    # so the decap makes way and plain fill closes the rows again.
+    for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+        remove_fillers
+        repair_antennas $diode_cell -iterations 1 -ratio_margin 10
+        filler_placement -prefix FILLER_ $fill_cells
+        global_connect
+        detailed_route {*}$route_args
+    }
+    check_placement -verbose
+
+    # --------------------------------------------------------------------------
+    # Save and report
+    # --------------------------------------------------------------------------
+
+    check_antennas -report_file $report_dir/antennas.rpt
+    set result [open $report_dir/route.rpt w]
+    puts $result "drc_count [drt::detailed_route_num_drvs]"
+    puts $result "antenna_violations [ant::antenna_violation_count]"
+    close $result
+
+    # Timing on the global-route estimate. Extracted timing follows in the
+    # ECO and view stages.
+    estimate_parasitics -global_routing
+    save_stage route
+    report_corner_slack $report_dir/timing.rpt
+    report_clock_balance $report_dir/clock.rpt
+}

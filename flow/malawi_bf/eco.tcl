@@ -1,0 +1,170 @@
+# ==============================================================================
+# eco.tcl : Malawi-BF timing and electrical ECO on the routed block
+# ==============================================================================
+
+source flow/$::env(DESIGN)/setup.tcl
+source flow/lib/common.tcl
+source flow/$::env(DESIGN)/clock.tcl
+
+set ::clock_tree_built 1
+load_design $build_dir/route.odb
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_routing_layer-$max_routing_layer
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set eco_dir    $build_dir/eco
+set report_dir $build_dir/reports/eco
+file mkdir $report_dir
+
+# Extracted parasitics of the routed block, one session per corner
+read_spef -corner ss $eco_dir/${design_name}_$corner_names(slow).spef
+read_spef -corner ff $eco_dir/${design_name}_$corner_names(fast).spef
+
+# Shift paths are repaired with the function paths
+unset_case_analysis [get_ports scan_enable]
+
+report_corner_slack $report_dir/before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_before.rpt
+
+# ------------------------------------------------------------------------------
+# Need for edits
+# ------------------------------------------------------------------------------
+
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+set log [open $report_dir/eco.rpt w]
+puts $log [format "before setup_wns %.3f hold_wns %.3f electrical %d" $setup_wns $hold_wns $electrical]
+
+if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
+    puts $log "edits none"
+    close $log
+    save_stage eco
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+remove_fillers
+
+# Connectivity and place of every cell before the edits
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getId]
+    }
+    return [lsort -integer $pins]
+}
+set before_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set before_nets [$net getName] [net_pins $net]
+    }
+}
+set before_cells {}
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+set eco_hold_margin 0.02
+
+# On a routed database read afresh, any move that rebuilds a net from its
+# global route can stop with RSZ-0074 (a route that reaches one of the net's
+# pins only). Hold repair does not rebuild nets. A setup or electrical repair
+# that stops so keeps the moves made until then, and the report says so.
+foreach {step command} [list \
+    electrical [list repair_design -slew_margin 10 -cap_margin 10] \
+    setup      [list repair_timing -setup -setup_margin 0.0] \
+    hold       [list repair_timing -hold -hold_margin $eco_hold_margin]] {
+    if {[catch $command message]} {
+        puts $log "$step stopped: $message"
+    } else {
+        puts $log "$step done"
+    }
+}
+
+# Only new and resized cells move. The rest stay LOCKED through legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name] &&
+        [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts $log "edits cells [expr {[llength [$block getInsts]] - [dict size $before_cells]}] nets_rerouted [dict size $touched]"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+global_connect
+
+# ------------------------------------------------------------------------------
+# Route and fill
+# ------------------------------------------------------------------------------
+
+set route_args [list \
+    -output_drc $report_dir/drc.rpt \
+    -verbose    1]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break antenna rules again
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10
+    detailed_route {*}$route_args
+}
+
+# Decap only went in before the first detailed route. Plain fill is safe next
+# to wires.
+filler_placement -prefix FILLER_ $fill_cells
+global_connect
+check_placement -verbose
+
+puts $log "drc_count [drt::detailed_route_num_drvs]"
+puts $log "antenna_violations [ant::antenna_violation_count]"
+close $log
+
+estimate_parasitics -global_routing
+save_stage eco
+report_corner_slack $report_dir/timing.rpt
