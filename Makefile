@@ -81,6 +81,7 @@ synth: $(SYNTH_NETLIST)
 include flow/pnr.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/owncheck.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

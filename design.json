@@ -48,6 +48,9 @@
       "tb/malawi_bf_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "COMPLEX_MACS": 2
+    },
     "data": [
       "tests/cases"
     ],
@@ -75,10 +78,9 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/malawi_bf/setup.tcl",
     "sdc": [
-      "constraints/malawi_bf_func.sdc",
-      "constraints/malawi_bf_shift.sdc"
+      "constraints/malawi_bf_func.sdc"
     ]
   },
   "goal": null,

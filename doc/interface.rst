@@ -22,8 +22,10 @@ the range -32768 to 32767. ``v >>> n`` is an arithmetic shift right, which
 rounds toward minus infinity. Qm.n names a signed fixed-point format with m
 integer bits including the sign and n fraction bits.
 
-The block is built with ``COMPLEX_MACS`` = 4. Section 9 gives the differences
-at 2.
+The block is built with ``COMPLEX_MACS`` = 2, so a slot takes at least 32
+core cycles and the element rate is 2.5 Msps at 80 MHz. Sections 3 to 8 give
+the figures at ``COMPLEX_MACS`` = 4 where they depend on it, and section 9
+gives the differences at 2.
 
 2 Ports
 =======
@@ -245,6 +247,10 @@ accumulates::
     R[i][j] = sum over captures of x_i * conj(x_j)     for 0 <= i <= j <= 15
 
 exactly, in 32-bit integers for each part, with x_i the 10-bit element values.
+Each capture takes 152 cycles of the covariance SRAM ports, so a capture slot
+must end at least 160 core cycles after the previous capture slot ended. A
+capture slot that ends earlier, which only dropped slots shorter than the
+slot length can cause, may be lost.
 
 The frame-sync strobe ``east_beam_sync_strobe`` is sampled on each rising
 edge of ``core_clk``. A strobe marks the next slot that starts, which may be a

@@ -166,7 +166,7 @@ module bf_beam_lane #(
 
   // Both parts fit 26 bits exactly, so the sums are formed modulo 2^26.
   logic               product_valid;
-  logic               product_start;
+  logic               product_start_first;
   logic               product_last;
   logic               product_second;
   logic signed [25:0] product_i;
@@ -174,15 +174,15 @@ module bf_beam_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid  <= 1'b0;
-      product_start  <= 1'b0;
-      product_last   <= 1'b0;
-      product_second <= 1'b0;
+      product_valid       <= 1'b0;
+      product_start_first <= 1'b0;
+      product_last        <= 1'b0;
+      product_second      <= 1'b0;
     end else begin
-      product_valid  <= multiply_valid;
-      product_start  <= multiply_start;
-      product_last   <= multiply_last;
-      product_second <= multiply_second;
+      product_valid       <= multiply_valid;
+      product_start_first <= multiply_start & ~multiply_second;
+      product_last        <= multiply_last;
+      product_second      <= multiply_second;
     end
   end
 
@@ -198,8 +198,8 @@ module bf_beam_lane #(
   logic signed [29:0] first_base_i;
   logic signed [29:0] first_base_q;
 
-  assign first_base_i = product_start ? 30'sd0 : result_first_i;
-  assign first_base_q = product_start ? 30'sd0 : result_first_q;
+  assign first_base_i = product_start_first ? 30'sd0 : result_first_i;
+  assign first_base_q = product_start_first ? 30'sd0 : result_first_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,12 +216,23 @@ module bf_beam_lane #(
     end
   end
 
+  // Each accumulator has its own start flop, to halve the load on the flop
+  // that clears it.
   if (BEAMS == 2) begin : g_second_accumulator
+    logic               product_start_second;
     logic signed [29:0] second_base_i;
     logic signed [29:0] second_base_q;
 
-    assign second_base_i = product_start ? 30'sd0 : result_second_i;
-    assign second_base_q = product_start ? 30'sd0 : result_second_q;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product_start_second <= 1'b0;
+      end else begin
+        product_start_second <= multiply_start & multiply_second;
+      end
+    end
+
+    assign second_base_i = product_start_second ? 30'sd0 : result_second_i;
+    assign second_base_q = product_start_second ? 30'sd0 : result_second_q;
 
     always_ff @(posedge clk) begin
       if (product_valid && product_second) begin

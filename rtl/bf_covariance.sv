@@ -17,6 +17,7 @@ module bf_covariance (
   input  logic         slot_symbol_take,
   input  logic [1:0]   slot_symbol,
   input  logic [319:0] snapshot,
+  input  logic [15:0]  loading,
 
   input  logic         solver_read_enable,
   input  logic [8:0]   solver_read_address,
@@ -42,7 +43,8 @@ module bf_covariance (
 
   output logic         window_closed,
   output logic         closed_half,
-  output logic         closed_has_symbol
+  output logic         closed_has_symbol,
+  output logic [15:0]  closed_loading
 );
 
   // ==========================================================================
@@ -120,7 +122,8 @@ module bf_covariance (
                        | op_valid
                        | partial_valid
                        | product_valid
-                       | solver_owns;
+                       | solver_owns
+                       | ~rst_n;
 
   bf_clock_gate u_clock_gate (
     .clk         (clk),
@@ -164,6 +167,7 @@ module bf_covariance (
   logic flush_blocked;
   logic run_start;
   logic flush_start;
+  logic flush_replace;
   logic queued_capture;
   logic capture_load;
   logic covariance_event;
@@ -178,7 +182,19 @@ module bf_covariance (
                          & (ownership_held | (close_pending & (flush_request_half != close_half)));
 
   assign run_start   = request_valid & ~run_active & ~request_blocked;
-  assign flush_start = flush_request & ~flush_active & ~flush_blocked;
+  assign flush_start = flush_request & (~flush_active | flush_replace) & ~flush_blocked;
+
+  // The flush after slot 1020 replaces a flush of the same half that still
+  // waits for the running job and has read nothing. Otherwise that flush
+  // would run after the job and take symbols of slots 1021 to 1023, which
+  // belong to the next window.
+  assign flush_replace = flush_active
+                       & ~flush_urgent
+                       & (flush_index == 4'd0)
+                       & run_active
+                       & flush_request_urgent
+                       & ~flush_request_init
+                       & (flush_request_half == flush_half);
 
   // The capture register belongs to the running job or to the waiting one.
   // A capture that finds it taken is lost, which needs the nine slots since
@@ -396,6 +412,16 @@ module bf_covariance (
       end else if (solver_owns && ownership_count != OWNERSHIP_CYCLES) begin
         ownership_count <= ownership_count + 8'd1;
       end
+    end
+  end
+
+  // Loading of the closing window
+  // The loading is taken when slot 1023 is done, because the close can wait
+  // for the old half's jobs and a mode packet of the next window must not
+  // reach this solution.
+  always_ff @(posedge engine_clk) begin
+    if (close_slot) begin
+      closed_loading <= loading;
     end
   end
 

@@ -178,12 +178,17 @@ module bf_input (
   logic [15:0]  loading_shadow;
   logic [15:0]  power_floor_shadow;
   logic [3:0]   average_shift_shadow;
+  logic         config_enable;
 
   // Configuration clock gate
   // The gated registers change only at the edge after a packet word is in E0.
+  // The clock also runs during reset, because a reset that is already low at
+  // power-up has no falling edge to clear the gated registers.
+  assign config_enable = packet_word | ~rst_n;
+
   bf_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (packet_word),
+    .enable      (config_enable),
     .test_enable (scan_enable),
     .gated_clk   (config_clk)
   );

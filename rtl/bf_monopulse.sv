@@ -57,20 +57,6 @@ module bf_monopulse (
     return {group_generate[32], propagate_bits ^ {group_generate[31:0], carry_in}};
   endfunction
 
-  // Restoring division step, returns {quotient bit, remainder}
-  // verilator lint_off UNUSEDSIGNAL
-  function automatic logic [31:0] divide_step(input logic [30:0] remainder,
-                                              input logic        dividend_bit,
-                                              input logic [31:0] divisor);
-    logic [33:0] difference;
-    difference = fast_add({1'b0, remainder, dividend_bit}, ~{1'b0, divisor}, 1'b1);
-    if (difference[32])
-      return {1'b0, remainder[29:0], dividend_bit};
-    else
-      return {1'b1, difference[30:0]};
-  endfunction
-  // verilator lint_on UNUSEDSIGNAL
-
   // Truncated quotient magnitude to sat16. A true quotient of 2^16 or more
   // always sets the first quotient bit, so it needs no separate check.
   function automatic logic [15:0] saturate(input logic [15:0] quotient,
@@ -93,9 +79,10 @@ module bf_monopulse (
   logic operand_valid;
   logic partial_valid;
   logic product_valid;
+  logic low_valid;
   logic products_done;
   logic prepare_valid;
-  logic divide_active;
+  logic [1:0] divide_active;
   logic divide_finish;
   logic result_valid;
   logic report_pending;
@@ -105,13 +92,15 @@ module bf_monopulse (
                       | operand_valid
                       | partial_valid
                       | product_valid
+                      | low_valid
                       | products_done
                       | prepare_valid
-                      | divide_active
+                      | (|divide_active)
                       | divide_finish
                       | result_valid
                       | report_pending
-                      | report_valid;
+                      | report_valid
+                      | ~rst_n;
 
   bf_clock_gate u_clock_gate (
     .clk         (clk),
@@ -268,33 +257,54 @@ module bf_monopulse (
   // Product accumulation
   // ==========================================================================
 
+  // The sum is split at bit 17 with a registered carry: the low part is
+  // accumulated in the first cycle and the high part in the next.
   logic [32:0] product_term;
+  logic        product_first;
+  logic [17:0] accumulator_low;
+  logic [15:0] low_term_high;
+  logic        low_first;
+  logic [3:0]  low_index;
   logic [32:0] accumulator;
   logic [32:0] accumulator_next;
   // verilator lint_off UNUSEDSIGNAL
-  logic [33:0] accumulator_sum;
+  logic [33:0] low_sum;
+  logic [33:0] high_sum;
   // verilator lint_on UNUSEDSIGNAL
   logic [31:0] power_hold;
   logic [32:0] azimuth_hold;
 
   assign product_term     = product_index[0] ? {product[23], product, 8'd0}
                                              : {{9{product[23]}}, product};
-  assign accumulator_sum  = fast_add((product_index[1:0] == 2'd0) ? 33'd0 : accumulator, product_term, 1'b0);
-  assign accumulator_next = accumulator_sum[32:0];
+  assign product_first    = (product_index[1:0] == 2'd0);
+  assign low_sum          = fast_add({16'd0, product_first ? 17'd0 : accumulator_low[16:0]},
+                                     {16'd0, product_term[16:0]}, 1'b0);
+  assign high_sum         = fast_add({17'd0, low_first ? 16'd0 : accumulator[32:17]},
+                                     {17'd0, low_term_high}, accumulator_low[17]);
+  assign accumulator_next = {high_sum[15:0], accumulator_low[16:0]};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      low_valid     <= 1'b0;
       products_done <= 1'b0;
-    else
-      products_done <= product_valid && (product_index == 4'd11);
+    end else begin
+      low_valid     <= product_valid;
+      products_done <= low_valid && (low_index == 4'd11);
+    end
   end
 
   always_ff @(posedge gated_clk) begin
     if (product_valid) begin
+      accumulator_low <= low_sum[17:0];
+      low_term_high   <= product_term[32:17];
+      low_first       <= product_first;
+      low_index       <= product_index;
+    end
+    if (low_valid) begin
       accumulator <= accumulator_next;
-      if (product_index == 4'd3)
+      if (low_index == 4'd3)
         power_hold <= accumulator_next[31:0];
-      if (product_index == 4'd7)
+      if (low_index == 4'd7)
         azimuth_hold <= accumulator_next;
     end
   end
@@ -341,64 +351,128 @@ module bf_monopulse (
 
   // The dividend is |num| * 2^13. Its top 29 bits are the starting
   // remainder and its next three bits are fed in by the first three steps.
-  logic [3:0]  divide_count;
-  logic [30:0] azimuth_remainder;
-  logic [30:0] elevation_remainder;
-  logic [15:0] azimuth_quotient;
-  logic [15:0] elevation_quotient;
-  logic [1:0]  azimuth_low_bits;
-  logic [1:0]  elevation_low_bits;
-  logic        divide_negative_azimuth;
-  logic        divide_negative_elevation;
-  logic        divide_include;
-  logic [15:0] divide_level;
-  logic [31:0] azimuth_step;
-  logic [31:0] elevation_step;
+  // A restoring step takes two cycles. The first forms the low half of the
+  // trial difference and the high half for both borrows, and the second
+  // selects, so no carry crosses more than 17 bits in a cycle. Two dividers
+  // per ratio take alternate beam words, because a division then takes 32
+  // cycles and the words may arrive 16 cycles apart. The last step is taken
+  // into the finished registers, so a divider can load its next word in the
+  // same cycle.
+  logic        divide_next;
+  logic [1:0]  divide_select;
+  logic [1:0]  divide_last;
+  logic [3:0]  divide_count [2];
+  logic [31:0] divide_divisor [2];
+  logic [30:0] azimuth_remainder [2];
+  logic [30:0] elevation_remainder [2];
+  logic [15:0] azimuth_quotient [2];
+  logic [15:0] elevation_quotient [2];
+  logic [2:0]  dividend_low_bits [2][2];
+  logic [1:0]  divide_negative_azimuth;
+  logic [1:0]  divide_negative_elevation;
+  logic [1:0]  divide_include;
+  logic [15:0] divide_level [2];
 
-  assign azimuth_step = divide_step(prepare_valid ? {2'd0, azimuth_magnitude[31:3]} : azimuth_remainder,
-                                    prepare_valid ? azimuth_magnitude[2] : azimuth_low_bits[1],
-                                    power_word);
+  // Trial difference halves, index 0 azimuth and 1 elevation. A carry out
+  // means no borrow.
+  logic [31:0] dividend [2][2];
+  logic [16:0] difference_low [2][2];
+  logic [16:0] difference_high [2][2][2];
+  logic [16:0] high_selected [2][2];
+  logic        quotient_bit [2][2];
+  logic [30:0] remainder_next [2][2];
 
-  assign elevation_step = divide_step(prepare_valid ? {2'd0, elevation_magnitude[31:3]} : elevation_remainder,
-                                      prepare_valid ? elevation_magnitude[2] : elevation_low_bits[1],
-                                      power_word);
+  logic [15:0] finished_azimuth;
+  logic [15:0] finished_elevation;
+  logic        finished_negative_azimuth;
+  logic        finished_negative_elevation;
+  logic        finished_include;
+  logic [15:0] finished_level;
+
+  for (genvar divider = 0; divider < 2; divider++) begin : g_divider
+    assign dividend[divider][0] = {azimuth_remainder[divider], dividend_low_bits[divider][0][2]};
+    assign dividend[divider][1] = {elevation_remainder[divider], dividend_low_bits[divider][1][2]};
+    assign divide_last[divider] = divide_active[divider] && divide_select[divider] && divide_count[divider] == 4'd15;
+
+    for (genvar ratio = 0; ratio < 2; ratio++) begin : g_ratio
+      assign high_selected[divider][ratio]  = difference_high[divider][ratio][difference_low[divider][ratio][16]];
+      assign quotient_bit[divider][ratio]   = high_selected[divider][ratio][16];
+      assign remainder_next[divider][ratio] = quotient_bit[divider][ratio]
+                                            ? {high_selected[divider][ratio][14:0], difference_low[divider][ratio][15:0]}
+                                            : dividend[divider][ratio][30:0];
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      divide_active <= 1'b0;
-      divide_count  <= 4'd0;
+      divide_next   <= 1'b0;
+      divide_active <= 2'b00;
+      divide_select <= 2'b00;
       divide_finish <= 1'b0;
+      for (int divider = 0; divider < 2; divider++) begin
+        divide_count[divider] <= 4'd0;
+      end
     end else begin
-      divide_finish <= divide_active && (divide_count == 4'd14);
+      divide_finish <= |divide_last;
       if (prepare_valid) begin
-        divide_active <= 1'b1;
-        divide_count  <= 4'd0;
-      end else if (divide_active) begin
-        divide_count <= divide_count + 4'd1;
-        if (divide_count == 4'd14)
-          divide_active <= 1'b0;
+        divide_next <= !divide_next;
+      end
+      for (int divider = 0; divider < 2; divider++) begin
+        if (prepare_valid && divide_next == 1'(divider)) begin
+          divide_active[divider] <= 1'b1;
+          divide_select[divider] <= 1'b0;
+          divide_count[divider]  <= 4'd0;
+        end else if (divide_active[divider]) begin
+          divide_select[divider] <= !divide_select[divider];
+          if (divide_select[divider]) begin
+            divide_count[divider] <= divide_count[divider] + 4'd1;
+            if (divide_count[divider] == 4'd15) begin
+              divide_active[divider] <= 1'b0;
+            end
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (prepare_valid || divide_active) begin
-      azimuth_remainder   <= azimuth_step[30:0];
-      elevation_remainder <= elevation_step[30:0];
-      azimuth_quotient    <= {azimuth_quotient[14:0], azimuth_step[31]};
-      elevation_quotient  <= {elevation_quotient[14:0], elevation_step[31]};
-    end
+    for (int divider = 0; divider < 2; divider++) begin
+      if (prepare_valid && divide_next == 1'(divider)) begin
+        divide_divisor[divider]            <= power_word;
+        azimuth_remainder[divider]         <= {2'd0, azimuth_magnitude[31:3]};
+        elevation_remainder[divider]       <= {2'd0, elevation_magnitude[31:3]};
+        dividend_low_bits[divider][0]      <= azimuth_magnitude[2:0];
+        dividend_low_bits[divider][1]      <= elevation_magnitude[2:0];
+        divide_negative_azimuth[divider]   <= azimuth_negative;
+        divide_negative_elevation[divider] <= elevation_negative;
+        divide_include[divider]            <= prepare_include;
+        divide_level[divider]              <= power_word[31:16];
+      end else if (divide_active[divider] && !divide_select[divider]) begin
+        for (int ratio = 0; ratio < 2; ratio++) begin
+          difference_low[divider][ratio] <= 17'(fast_add({17'd0, dividend[divider][ratio][15:0]},
+                                                         {17'd0, ~divide_divisor[divider][15:0]}, 1'b1));
+          for (int carry = 0; carry < 2; carry++) begin
+            difference_high[divider][ratio][carry] <= 17'(fast_add({17'd0, dividend[divider][ratio][31:16]},
+                                                                   {17'd0, ~divide_divisor[divider][31:16]}, 1'(carry)));
+          end
+        end
+      end else if (divide_active[divider]) begin
+        azimuth_remainder[divider]    <= remainder_next[divider][0];
+        elevation_remainder[divider]  <= remainder_next[divider][1];
+        azimuth_quotient[divider]     <= {azimuth_quotient[divider][14:0], quotient_bit[divider][0]};
+        elevation_quotient[divider]   <= {elevation_quotient[divider][14:0], quotient_bit[divider][1]};
+        dividend_low_bits[divider][0] <= {dividend_low_bits[divider][0][1:0], 1'b0};
+        dividend_low_bits[divider][1] <= {dividend_low_bits[divider][1][1:0], 1'b0};
+      end
 
-    if (prepare_valid) begin
-      azimuth_low_bits          <= azimuth_magnitude[1:0];
-      elevation_low_bits        <= elevation_magnitude[1:0];
-      divide_negative_azimuth   <= azimuth_negative;
-      divide_negative_elevation <= elevation_negative;
-      divide_include            <= prepare_include;
-      divide_level              <= power_word[31:16];
-    end else if (divide_active) begin
-      azimuth_low_bits   <= {azimuth_low_bits[0], 1'b0};
-      elevation_low_bits <= {elevation_low_bits[0], 1'b0};
+      if (divide_last[divider]) begin
+        finished_azimuth            <= {azimuth_quotient[divider][14:0], quotient_bit[divider][0]};
+        finished_elevation          <= {elevation_quotient[divider][14:0], quotient_bit[divider][1]};
+        finished_negative_azimuth   <= divide_negative_azimuth[divider];
+        finished_negative_elevation <= divide_negative_elevation[divider];
+        finished_include            <= divide_include[divider];
+        finished_level              <= divide_level[divider];
+      end
     end
   end
 
@@ -420,10 +494,10 @@ module bf_monopulse (
 
   always_ff @(posedge gated_clk) begin
     if (divide_finish) begin
-      ratio_azimuth   <= saturate(azimuth_quotient, divide_negative_azimuth);
-      ratio_elevation <= saturate(elevation_quotient, divide_negative_elevation);
-      ratio_level     <= divide_level;
-      ratio_include   <= divide_include;
+      ratio_azimuth   <= saturate(finished_azimuth, finished_negative_azimuth);
+      ratio_elevation <= saturate(finished_elevation, finished_negative_elevation);
+      ratio_level     <= finished_level;
+      ratio_include   <= finished_include;
     end
   end
 

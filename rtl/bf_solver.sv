@@ -56,7 +56,9 @@ module bf_solver (
 
   // Covariance read latency from the request flop to copy_re: the covariance
   // engine registers the request once more before the SRAM.
-  localparam int COPY_LAST = 4;
+  localparam int COPY_LAST  = 4;
+  // Two more stages add the loading and negate the imaginary part in halves
+  localparam int COPY_WRITE = COPY_LAST + 2;
 
   localparam logic [23:0] OPERAND_MAX = 24'h7FFFFF;
   localparam logic [23:0] OPERAND_MIN = 24'h800001;
@@ -103,6 +105,30 @@ module bf_solver (
     end
   endfunction
 
+  // 3:2 carry-save compressor, returns {carry, sum}
+  function automatic logic [99:0] compress(input logic [49:0] x,
+                                           input logic [49:0] y,
+                                           input logic [49:0] z);
+    logic [49:0] sum_bits;
+    logic [48:0] carry_bits;
+    sum_bits   = x ^ y ^ z;
+    carry_bits = (x[48:0] & y[48:0]) | (x[48:0] & z[48:0]) | (y[48:0] & z[48:0]);
+    return {carry_bits, 1'b0, sum_bits};
+  endfunction
+
+  // {carry, sum} of two words and a carry in. The carry enters through an
+  // extra low bit to keep a two-operand adder, which maps to a prefix tree
+  // where a three-operand sum would map to a ripple of full adders.
+  function automatic logic [25:0] add_carry(input logic [24:0] x,
+                                            input logic [24:0] y,
+                                            input logic        carry_in);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [26:0] total;
+    /* verilator lint_on UNUSEDSIGNAL */
+    total = {1'b0, x, 1'b1} + {1'b0, y, carry_in};
+    return total[26:1];
+  endfunction
+
   function automatic logic signed [23:0] saturate(input logic signed [25:0] value);
     if (value > 26'sd8388607) begin
       saturate = OPERAND_MAX;
@@ -122,7 +148,7 @@ module bf_solver (
   logic gated_clk;
   logic finish;
 
-  assign gate_enable = window_closed | active;
+  assign gate_enable = window_closed | active | ~rst_n;
 
   bf_clock_gate u_clock_gate (
     .clk         (clk),
@@ -202,12 +228,14 @@ module bf_solver (
   logic        pass_two_last;
 
   logic        copy_request;
-  logic [COPY_LAST:0] copy_valid;
-  logic [COPY_LAST:0] copy_diagonal;
-  logic [COPY_LAST:0] copy_vector;
-  logic [7:0]         copy_address [COPY_LAST+1];
+  logic [COPY_WRITE:0] copy_valid;
+  logic [COPY_WRITE:0] copy_diagonal;
+  logic [COPY_WRITE:0] copy_vector;
+  logic [7:0]          copy_address [COPY_WRITE+1];
   logic        copy_stats_diagonal;
   logic        copy_stats_vector;
+  logic        vector_flipped;
+  logic        vector_valid;
 
   logic        acc_done;
   logic        norm_start;
@@ -226,8 +254,17 @@ module bf_solver (
 
   logic signed [31:0] copy_re;
   logic signed [31:0] copy_im;
-  logic [31:0]        copy_abs_re;
-  logic [31:0]        copy_abs_im;
+  logic [31:0]        copy_loaded_re;
+  logic [16:0]        copy_negated_low;
+  logic [15:0]        copy_negated_high;
+  logic [31:0]        copy_write_re;
+  logic [31:0]        copy_write_im;
+  logic [31:0]        vector_flip_re;
+  logic [31:0]        vector_flip_im;
+  logic               vector_sign_re;
+  logic               vector_sign_im;
+  logic [31:0]        vector_abs_re;
+  logic [31:0]        vector_abs_im;
 
   logic signed [23:0] hold_a_re;
   logic signed [23:0] hold_a_im;
@@ -242,24 +279,30 @@ module bf_solver (
   logic               operand_subtract;
   logic               operand_scale;
 
-  logic signed [29:0] partial [2][4];
-  logic signed [35:0] pair_low [2];
-  logic signed [35:0] pair_high [2];
-  logic signed [47:0] product [2];
-  logic [2:0]         multiply_valid;
-  logic [2:0]         multiply_im;
-  logic [2:0]         multiply_last;
-  logic [2:0]         multiply_subtract;
-  logic [2:0]         multiply_scale;
+  logic [49:0]        multiply_rows [2][6];
+  logic [49:0]        product_sum [2];
+  logic [49:0]        product_carry [2];
+  logic [1:0]         multiply_valid;
+  logic [1:0]         multiply_im;
+  logic [1:0]         multiply_last;
+  logic [1:0]         multiply_subtract;
+  logic [1:0]         multiply_scale;
 
-  logic signed [48:0] term_value;
+  logic [49:0]        term_sum;
+  logic [49:0]        term_carry;
   logic               term_valid;
   logic               term_im;
   logic               term_last;
 
+  logic [49:0]        acc_sum [2];
+  logic [49:0]        acc_carry [2];
+  logic               acc_update_done;
+  logic               acc_resolving;
+  logic [25:0]        resolve_low [2];
+  logic [24:0]        resolve_high_sum [2];
+  logic [24:0]        resolve_high_carry [2];
   logic signed [49:0] acc_re;
   logic signed [49:0] acc_im;
-  logic signed [49:0] acc_sum;
 
   logic [4:0]         norm_shift;
   logic signed [50:0] norm_re_1;
@@ -271,6 +314,14 @@ module bf_solver (
   logic signed [23:0] normalized_re;
   logic signed [23:0] normalized_im;
 
+  logic               round_pending;
+  logic               round_settling;
+  logic [1:0]         round_carry;
+  logic [25:0]        round_high_sum [2];
+  logic [25:0]        round_high_carry [2];
+  logic [13:0]        round_middle [2];
+  logic [12:0]        round_top_sum [2];
+  logic [12:0]        round_top_carry [2];
   logic signed [25:0] round_re;
   logic signed [25:0] round_im;
   logic [22:0]        result_abs_re;
@@ -316,7 +367,7 @@ module bf_solver (
   assign weight_mmse_p0_mask   = 4'hF;
 
   assign chol_request       = issue_valid | chol_write_request;
-  assign chol_write_request = copy_valid[COPY_LAST] | root_write | result_write;
+  assign chol_write_request = copy_valid[COPY_WRITE] | root_write | result_write;
   assign mmse_request       = output_write;
 
   // ==========================================================================
@@ -332,10 +383,10 @@ module bf_solver (
 
   always_ff @(posedge gated_clk) begin
     cov_address_q <= {half, copy_index};
-    if (copy_valid[COPY_LAST]) begin
-      chol_address_q <= copy_address[COPY_LAST];
-      chol_re_data_q <= copy_re + (copy_diagonal[COPY_LAST] ? {4'd0, loading_held, 12'd0} : 32'd0);
-      chol_im_data_q <= -copy_im;
+    if (copy_valid[COPY_WRITE]) begin
+      chol_address_q <= copy_address[COPY_WRITE];
+      chol_re_data_q <= copy_write_re;
+      chol_im_data_q <= copy_write_im;
     end else if (root_write) begin
       chol_address_q <= column_base;
       chol_re_data_q <= {3'd0, root_exponent, 1'b0, root_mu};
@@ -449,7 +500,7 @@ module bf_solver (
         end
 
         COPY_DRAIN: begin
-          if (copy_valid == '0 && !copy_stats_diagonal && !copy_stats_vector) begin
+          if (copy_valid == '0 && !copy_stats_diagonal && !copy_stats_vector && !vector_flipped && !vector_valid) begin
             state <= SETUP_MATRIX;
           end
         end
@@ -660,8 +711,8 @@ module bf_solver (
       if (copy_stats_diagonal && !chol_re_data_q[31]) begin
         diagonal_or <= diagonal_or | chol_re_data_q[30:0];
       end
-      if (copy_stats_vector) begin
-        vector_or <= vector_or | copy_abs_re | copy_abs_im;
+      if (vector_valid) begin
+        vector_or <= vector_or | vector_abs_re | vector_abs_im;
       end
     end
 
@@ -685,22 +736,37 @@ module bf_solver (
       copy_vector         <= '0;
       copy_stats_diagonal <= 1'b0;
       copy_stats_vector   <= 1'b0;
+      vector_flipped      <= 1'b0;
+      vector_valid        <= 1'b0;
     end else begin
-      copy_valid          <= {copy_valid[COPY_LAST-1:0], copy_request};
-      copy_diagonal       <= {copy_diagonal[COPY_LAST-1:0], copy_request && copy_index == next_diagonal && diagonal_step != 5'd0};
-      copy_vector         <= {copy_vector[COPY_LAST-1:0], copy_request && copy_index >= VECTOR_BASE};
-      copy_stats_diagonal <= copy_valid[COPY_LAST] && copy_diagonal[COPY_LAST];
-      copy_stats_vector   <= copy_valid[COPY_LAST] && copy_vector[COPY_LAST];
+      copy_valid          <= {copy_valid[COPY_WRITE-1:0], copy_request};
+      copy_diagonal       <= {copy_diagonal[COPY_WRITE-1:0], copy_request && copy_index == next_diagonal && diagonal_step != 5'd0};
+      copy_vector         <= {copy_vector[COPY_WRITE-1:0], copy_request && copy_index >= VECTOR_BASE};
+      copy_stats_diagonal <= copy_valid[COPY_WRITE] && copy_diagonal[COPY_WRITE];
+      copy_stats_vector   <= copy_valid[COPY_WRITE] && copy_vector[COPY_WRITE];
+      vector_flipped      <= copy_stats_vector;
+      vector_valid        <= vector_flipped;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     copy_address[0] <= copy_index;
-    for (int stage = 1; stage <= COPY_LAST; stage++) begin
+    for (int stage = 1; stage <= COPY_WRITE; stage++) begin
       copy_address[stage] <= copy_address[stage-1];
     end
-    copy_re         <= cov_re_data;
-    copy_im         <= cov_im_data;
+    copy_re           <= cov_re_data;
+    copy_im           <= cov_im_data;
+    copy_loaded_re    <= copy_re + (copy_diagonal[COPY_LAST] ? {4'd0, loading_held, 12'd0} : 32'd0);
+    copy_negated_low  <= {1'b0, ~copy_im[15:0]} + 17'd1;
+    copy_negated_high <= ~copy_im[31:16];
+    copy_write_re     <= copy_loaded_re;
+    copy_write_im     <= {copy_negated_high + {15'd0, copy_negated_low[16]}, copy_negated_low[15:0]};
+    vector_flip_re    <= chol_re_data_q ^ {32{chol_re_data_q[31]}};
+    vector_flip_im    <= chol_im_data_q ^ {32{chol_im_data_q[31]}};
+    vector_sign_re    <= chol_re_data_q[31];
+    vector_sign_im    <= chol_im_data_q[31];
+    vector_abs_re     <= vector_flip_re + {31'd0, vector_sign_re};
+    vector_abs_im     <= vector_flip_im + {31'd0, vector_sign_im};
   end
 
   // ==========================================================================
@@ -799,73 +865,195 @@ module bf_solver (
   // Multipliers
   // ==========================================================================
 
-  // Each 24 x 24 product is split into four 24 x 6 slices and summed over
-  // two further stages to meet the clock period. A scale product carries its
-  // rounding constant from the first sum.
+  // Each 24 x 24 product is reduced in carry-save form over two stages and
+  // never resolved as a whole. Every value is kept modulo 2^50, the width of
+  // the accumulator, so the partial rows are sign-extended to 50 bits. The
+  // top multiplier bit has negative weight, so its row is inverted and its
+  // +1 goes into the free bit 0 of row 1. A scale product carries its
+  // rounding constant 2^21 in the free low bits of row 22.
+  logic [49:0] multiplicand [2];
+  logic [49:0] rows [2][24];
+  logic [49:0] level_1 [2][16];
+  logic [49:0] level_2 [2][11];
+  logic [49:0] level_3 [2][8];
+  logic [49:0] level_4 [2][6];
+  logic [49:0] level_5 [2][4];
+  logic [49:0] level_6 [2][3];
+  logic [49:0] level_7 [2][2];
+
+  for (genvar m = 0; m < 2; m++) begin : g_multiply
+    assign multiplicand[m] = 50'(operand_x[m]);
+
+    for (genvar k = 0; k < 24; k++) begin : g_rows
+      if (k == 1) begin : g_sign_carry
+        assign rows[m][k] = (operand_y[m][k] ? (multiplicand[m] << k) : 50'd0) | {49'd0, operand_y[m][23]};
+      end else if (k == 22) begin : g_rounding
+        assign rows[m][k] = (operand_y[m][k] ? (multiplicand[m] << k) : 50'd0) | ({49'd0, operand_scale} << 21);
+      end else if (k == 23) begin : g_sign_row
+        assign rows[m][k] = operand_y[m][k] ? ~(multiplicand[m] << k) : 50'd0;
+      end else begin : g_row
+        assign rows[m][k] = operand_y[m][k] ? (multiplicand[m] << k) : 50'd0;
+      end
+    end
+
+    for (genvar n = 0; n < 8; n++) begin : g_level_1
+      assign {level_1[m][2*n+1], level_1[m][2*n]} = compress(rows[m][3*n], rows[m][3*n+1], rows[m][3*n+2]);
+    end
+
+    for (genvar n = 0; n < 5; n++) begin : g_level_2
+      assign {level_2[m][2*n+1], level_2[m][2*n]} = compress(level_1[m][3*n], level_1[m][3*n+1], level_1[m][3*n+2]);
+    end
+    assign level_2[m][10] = level_1[m][15];
+
+    for (genvar n = 0; n < 3; n++) begin : g_level_3
+      assign {level_3[m][2*n+1], level_3[m][2*n]} = compress(level_2[m][3*n], level_2[m][3*n+1], level_2[m][3*n+2]);
+    end
+    assign level_3[m][6] = level_2[m][9];
+    assign level_3[m][7] = level_2[m][10];
+
+    for (genvar n = 0; n < 2; n++) begin : g_level_4
+      assign {level_4[m][2*n+1], level_4[m][2*n]} = compress(level_3[m][3*n], level_3[m][3*n+1], level_3[m][3*n+2]);
+    end
+    assign level_4[m][4] = level_3[m][6];
+    assign level_4[m][5] = level_3[m][7];
+
+    for (genvar n = 0; n < 2; n++) begin : g_level_5
+      assign {level_5[m][2*n+1], level_5[m][2*n]} = compress(multiply_rows[m][3*n], multiply_rows[m][3*n+1], multiply_rows[m][3*n+2]);
+    end
+    assign {level_6[m][1], level_6[m][0]} = compress(level_5[m][0], level_5[m][1], level_5[m][2]);
+    assign level_6[m][2]                  = level_5[m][3];
+    assign {level_7[m][1], level_7[m][0]} = compress(level_6[m][0], level_6[m][1], level_6[m][2]);
+  end
+
   always_ff @(posedge gated_clk) begin
     for (int m = 0; m < 2; m++) begin
-      partial[m][0] <= 30'(operand_x[m] * $signed({1'b0, operand_y[m][5:0]}));
-      partial[m][1] <= 30'(operand_x[m] * $signed({1'b0, operand_y[m][11:6]}));
-      partial[m][2] <= 30'(operand_x[m] * $signed({1'b0, operand_y[m][17:12]}));
-      partial[m][3] <= 30'(operand_x[m] * $signed(operand_y[m][23:18]));
-      pair_low[m]   <= 36'(partial[m][0]) + (36'(partial[m][1]) <<< 6) + (multiply_scale[0] ? 36'sd2097152 : 36'sd0);
-      pair_high[m]  <= 36'(partial[m][2]) + (36'(partial[m][3]) <<< 6);
-      product[m]    <= 48'(pair_low[m]) + (48'(pair_high[m]) <<< 12);
+      for (int n = 0; n < 6; n++) begin
+        multiply_rows[m][n] <= level_4[m][n];
+      end
+      product_sum[m]   <= level_7[m][0];
+      product_carry[m] <= level_7[m][1];
     end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      multiply_valid    <= 3'd0;
-      multiply_im       <= 3'd0;
-      multiply_last     <= 3'd0;
-      multiply_subtract <= 3'd0;
-      multiply_scale    <= 3'd0;
+      multiply_valid    <= 2'd0;
+      multiply_im       <= 2'd0;
+      multiply_last     <= 2'd0;
+      multiply_subtract <= 2'd0;
+      multiply_scale    <= 2'd0;
     end else begin
-      multiply_valid    <= {multiply_valid[1:0], operand_valid};
-      multiply_im       <= {multiply_im[1:0], operand_im};
-      multiply_last     <= {multiply_last[1:0], operand_last};
-      multiply_subtract <= {multiply_subtract[1:0], operand_subtract};
-      multiply_scale    <= {multiply_scale[1:0], operand_scale};
+      multiply_valid    <= {multiply_valid[0], operand_valid};
+      multiply_im       <= {multiply_im[0], operand_im};
+      multiply_last     <= {multiply_last[0], operand_last};
+      multiply_subtract <= {multiply_subtract[0], operand_subtract};
+      multiply_scale    <= {multiply_scale[0], operand_scale};
     end
   end
 
   // ==========================================================================
-  // Accumulation
+  // Term and accumulation
   // ==========================================================================
+
+  // A negated carry-save pair is ~sum + ~carry + 2, with the 2 placed in the
+  // free low carry bits of the two compressor levels.
+  logic [49:0] term_operand_sum;
+  logic [49:0] term_operand_carry;
+  logic [49:0] term_level_1 [2];
+  logic [49:0] term_level_2 [2];
+
+  assign term_operand_sum   = multiply_subtract[1] ? ~product_sum[1] : product_sum[1];
+  assign term_operand_carry = multiply_subtract[1] ? ~product_carry[1] : product_carry[1];
+
+  assign {term_level_1[1], term_level_1[0]} = compress(product_sum[0], product_carry[0], term_operand_sum);
+  assign {term_level_2[1], term_level_2[0]} = compress(term_level_1[0], term_level_1[1] | {49'd0, multiply_subtract[1]},
+                                                       term_operand_carry);
+
+  // Both accumulators form their next value, so term_im only selects the load
+  logic [49:0] acc_level_1 [2][2];
+  logic [49:0] acc_level_2 [2][2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_accumulate
+    assign {acc_level_1[part][1], acc_level_1[part][0]} = compress(acc_sum[part], acc_carry[part], ~term_sum);
+    assign {acc_level_2[part][1], acc_level_2[part][0]} = compress(acc_level_1[part][0], acc_level_1[part][1] | 50'd1,
+                                                                   ~term_carry);
+  end
 
   always_ff @(posedge gated_clk) begin
-    if (multiply_subtract[2]) begin
-      term_value <= 49'(product[0]) - 49'(product[1]);
-    end else begin
-      term_value <= 49'(product[0]) + 49'(product[1]);
-    end
-    round_re <= product[0][47:22];
-    round_im <= product[1][47:22];
+    term_sum   <= term_level_2[0];
+    term_carry <= term_level_2[1] | {49'd0, multiply_subtract[1]};
 
     if (tag_valid[2] && tag_kind[2] == TAG_INIT) begin
-      acc_re <= init_re;
-      acc_im <= init_im;
+      acc_sum[0]   <= init_re;
+      acc_carry[0] <= 50'd0;
+      acc_sum[1]   <= init_im;
+      acc_carry[1] <= 50'd0;
     end else if (term_valid && term_im) begin
-      acc_im <= acc_sum;
+      acc_sum[1]   <= acc_level_2[1][0];
+      acc_carry[1] <= acc_level_2[1][1] | 50'd1;
     end else if (term_valid) begin
-      acc_re <= acc_sum;
+      acc_sum[0]   <= acc_level_2[0][0];
+      acc_carry[0] <= acc_level_2[0][1] | 50'd1;
     end
+  end
+
+  // ==========================================================================
+  // Carry-propagate adds in halves
+  // ==========================================================================
+
+  // The accumulators are resolved in two cycles, the low half first, and
+  // acc_done waits for them. A scale product needs only bits 47 to 22, so
+  // its low bits give just their carry, and the rest is added in two
+  // 13-bit steps.
+  logic [22:0] round_low [2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_round_low
+    assign round_low[part] = {1'b0, product_sum[part][21:0]} + {1'b0, product_carry[part][21:0]};
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int part = 0; part < 2; part++) begin
+      resolve_low[part]        <= {1'b0, acc_sum[part][24:0]} + {1'b0, acc_carry[part][24:0]};
+      resolve_high_sum[part]   <= acc_sum[part][49:25];
+      resolve_high_carry[part] <= acc_carry[part][49:25];
+
+      round_carry[part]      <= round_low[part][22];
+      round_high_sum[part]   <= product_sum[part][47:22];
+      round_high_carry[part] <= product_carry[part][47:22];
+
+      round_middle[part]    <= 14'(add_carry({12'd0, round_high_sum[part][12:0]}, {12'd0, round_high_carry[part][12:0]}, round_carry[part]));
+      round_top_sum[part]   <= round_high_sum[part][25:13];
+      round_top_carry[part] <= round_high_carry[part][25:13];
+    end
+
+    acc_re <= {25'(add_carry(resolve_high_sum[0], resolve_high_carry[0], resolve_low[0][25])), resolve_low[0][24:0]};
+    acc_im <= {25'(add_carry(resolve_high_sum[1], resolve_high_carry[1], resolve_low[1][25])), resolve_low[1][24:0]};
+
+    round_re <= {13'(add_carry({12'd0, round_top_sum[0]}, {12'd0, round_top_carry[0]}, round_middle[0][13])), round_middle[0][12:0]};
+    round_im <= {13'(add_carry({12'd0, round_top_sum[1]}, {12'd0, round_top_carry[1]}, round_middle[1][13])), round_middle[1][12:0]};
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      term_valid  <= 1'b0;
-      term_im     <= 1'b0;
-      term_last   <= 1'b0;
-      round_valid <= 1'b0;
-      acc_done    <= 1'b0;
+      term_valid      <= 1'b0;
+      term_im         <= 1'b0;
+      term_last       <= 1'b0;
+      round_pending   <= 1'b0;
+      round_settling  <= 1'b0;
+      round_valid     <= 1'b0;
+      acc_update_done <= 1'b0;
+      acc_resolving   <= 1'b0;
+      acc_done        <= 1'b0;
     end else begin
-      term_valid  <= multiply_valid[2] && !multiply_scale[2];
-      term_im     <= multiply_im[2];
-      term_last   <= multiply_last[2];
-      round_valid <= multiply_valid[2] && multiply_scale[2];
-      acc_done    <= (tag_valid[2] && tag_kind[2] == TAG_INIT && tag_last[2]) || (term_valid && term_last);
+      term_valid      <= multiply_valid[1] && !multiply_scale[1];
+      term_im         <= multiply_im[1];
+      term_last       <= multiply_last[1];
+      round_pending   <= multiply_valid[1] && multiply_scale[1];
+      round_settling  <= round_pending;
+      round_valid     <= round_settling;
+      acc_update_done <= (tag_valid[2] && tag_kind[2] == TAG_INIT && tag_last[2]) || (term_valid && term_last);
+      acc_resolving   <= acc_update_done;
+      acc_done        <= acc_resolving;
     end
   end
 
@@ -873,7 +1061,6 @@ module bf_solver (
   // Normalization and results
   // ==========================================================================
 
-  assign acc_sum    = (term_im ? acc_im : acc_re) - 50'(term_value);
   assign norm_shift = (phase == OUTPUT) ? output_shift : 5'd23 - root_exponent;
 
   always_ff @(posedge gated_clk) begin
@@ -922,8 +1109,6 @@ module bf_solver (
   assign result_write  = round_valid;
   assign result_abs_re = chol_re_data_q[23] ? 23'(-chol_re_data_q[23:0]) : chol_re_data_q[22:0];
   assign result_abs_im = chol_im_data_q[23] ? 23'(-chol_im_data_q[23:0]) : chol_im_data_q[22:0];
-  assign copy_abs_re   = chol_re_data_q[31] ? -chol_re_data_q : chol_re_data_q;
-  assign copy_abs_im   = chol_im_data_q[31] ? -chol_im_data_q : chol_im_data_q;
   assign output_write = norm_valid_3 && phase == OUTPUT;
 
   // ==========================================================================

@@ -116,7 +116,7 @@ module bf_weight_ctrl (
   logic control_enable;
   logic control_clk;
 
-  assign control_enable = config_write | config_end | direction_valid | (state != STATE_IDLE);
+  assign control_enable = config_write | config_end | direction_valid | (state != STATE_IDLE) | ~rst_n;
 
   bf_clock_gate u_clock_gate (
     .clk         (clk),
@@ -161,9 +161,9 @@ module bf_weight_ctrl (
   // ==========================================================================
   logic pipeline_empty;
   logic drain_done;
-  logic [4:0] stage_valid;
+  logic [6:0] stage_valid;
 
-  assign pipeline_empty = (stage_valid == 5'd0);
+  assign pipeline_empty = (stage_valid == 7'd0);
   assign drain_done     = (state == STATE_DRAIN) & pipeline_empty & ~hold_valid & ~trigger;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -315,65 +315,111 @@ module bf_weight_ctrl (
   // ==========================================================================
   // Multiplier pipeline
   // ==========================================================================
-  // The 16x16 product is split into four 16x4 rows (stage 1), two 24-bit
-  // halves (stage 2) and the 32-bit sum (stage 3).
-  logic signed [19:0] m1_row [4];
+  // The 16x16 product is split into eight 16x2 rows (stage 1), four 20-bit
+  // pairs (stage 2) and two 24-bit halves (stage 3). Their sum is formed in
+  // two parts split at bit 17: the low part in stage 4 and the high part,
+  // with the registered carry, in stage 5.
+  logic signed [17:0] m1_row [8];
   logic [3:0]         m1_step;
   logic [3:0]         m1_element;
-  logic signed [23:0] m2_low;
-  logic signed [23:0] m2_high;
+  logic signed [19:0] m2_pair [4];
   logic [3:0]         m2_step;
   logic [3:0]         m2_element;
-  logic signed [31:0] m3_product;
+  logic signed [23:0] m3_low;
+  logic signed [23:0] m3_high;
   logic [3:0]         m3_step;
   logic [3:0]         m3_element;
-  logic signed [32:0] m4_sum;
+  logic [17:0]        m4_product_low;
+  logic [6:0]         m4_low_top;
+  logic [14:0]        m4_high_top;
   logic [3:0]         m4_step;
   logic [3:0]         m4_element;
 
   always_ff @(posedge control_clk) begin
-    m1_row[0]  <= 20'(m0_a) * 20'(signed'({1'b0, m0_b[3:0]}));
-    m1_row[1]  <= 20'(m0_a) * 20'(signed'({1'b0, m0_b[7:4]}));
-    m1_row[2]  <= 20'(m0_a) * 20'(signed'({1'b0, m0_b[11:8]}));
-    m1_row[3]  <= 20'(m0_a) * 20'(signed'(m0_b[15:12]));
+    for (int row = 0; row < 7; row++) begin
+      m1_row[row] <= 18'(m0_a) * 18'(signed'({1'b0, m0_b[2*row +: 2]}));
+    end
+    m1_row[7]  <= 18'(m0_a) * 18'(signed'(m0_b[15:14]));
     m1_step    <= m0_step;
     m1_element <= m0_element;
 
-    m2_low     <= 24'(m1_row[0]) + (24'(m1_row[1]) <<< 4);
-    m2_high    <= 24'(m1_row[2]) + (24'(m1_row[3]) <<< 4);
+    for (int pair = 0; pair < 4; pair++) begin
+      m2_pair[pair] <= 20'(m1_row[2*pair]) + (20'(m1_row[2*pair+1]) <<< 2);
+    end
     m2_step    <= m1_step;
     m2_element <= m1_element;
 
-    m3_product <= 32'(m2_low) + (32'(m2_high) <<< 8);
+    m3_low     <= 24'(m2_pair[0]) + (24'(m2_pair[1]) <<< 4);
+    m3_high    <= 24'(m2_pair[2]) + (24'(m2_pair[3]) <<< 4);
     m3_step    <= m2_step;
     m3_element <= m2_element;
+
+    m4_product_low <= {1'b0, m3_low[16:0]} + {1'b0, m3_high[8:0], 8'd0};
+    m4_low_top     <= m3_low[23:17];
+    m4_high_top    <= m3_high[23:9];
+    m4_step        <= m3_step;
+    m4_element     <= m3_element;
   end
 
   // ==========================================================================
   // Accumulate, round and saturate
   // ==========================================================================
-  logic               m3_first;
-  logic               m3_negate;
-  logic signed [32:0] sum_base;
-  logic signed [32:0] sum_term;
-  logic signed [32:0] sum_carry;
+  logic               m4_first;
+  logic               m4_negate;
+  logic [16:0]        base_low;
+  logic [15:0]        base_high;
+  logic [17:0]        m5_low;
+  logic [14:0]        m5_product_high;
+  logic               m5_first;
+  logic               m5_negate;
+  logic [3:0]         m5_step;
+  logic [3:0]         m5_element;
+  logic [15:0]        term_high;
+  logic [1:0]         m6_low;
+  logic [15:0]        m6_high;
+  logic [3:0]         m6_step;
+  logic [3:0]         m6_element;
   logic signed [17:0] sum_shifted;
   logic [15:0]        rounded;
 
-  // re = sI*tI - sQ*tQ, im = sI*tQ + sQ*tI, each started at 2^14 for rounding
-  assign m3_first  = ~m3_step[0];
-  assign m3_negate = (m3_step[1:0] == 2'd1);
-  assign sum_base  = m3_first ? 33'sd16384 : m4_sum;
-  assign sum_term  = 33'(m3_product) ^ {33{m3_negate}};
-  assign sum_carry = {32'd0, m3_negate};
+  // {carry, sum} of two 17-bit words and a carry in. The carry enters through
+  // an extra low bit to keep a two-operand adder, which maps to a prefix tree
+  // where a three-operand sum would map to a ripple of full adders.
+  function automatic logic [17:0] add_carry(input logic [17:0] x,
+                                            input logic [17:0] y,
+                                            input logic        carry_in);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [19:0] total;
+    /* verilator lint_on UNUSEDSIGNAL */
+    total = {1'b0, x, 1'b1} + {1'b0, y, carry_in};
+    return total[18:1];
+  endfunction
+
+  // re = sI*tI - sQ*tQ, im = sI*tQ + sQ*tI, each started at 2^14 for rounding.
+  // The 33-bit sum is split at bit 17 like the product: the low part is
+  // accumulated in stage 5 and the high part, with the registered carry, in
+  // stage 6. A negated product is added inverted with a carry in of 1.
+  assign m4_first  = ~m4_step[0];
+  assign m4_negate = (m4_step[1:0] == 2'd1);
+  assign base_low  = m4_first ? 17'd16384 : m5_low[16:0];
+  assign base_high = m5_first ? 16'd0 : m6_high;
+  assign term_high = {m5_product_high[14], m5_product_high} ^ {16{m5_negate}};
 
   always_ff @(posedge control_clk) begin
-    m4_sum     <= sum_base + sum_term + sum_carry;
-    m4_step    <= m3_step;
-    m4_element <= m3_element;
+    m5_low          <= add_carry({1'b0, base_low}, {1'b0, m4_product_low[16:0] ^ {17{m4_negate}}}, m4_negate);
+    m5_product_high <= 15'(add_carry({{11{m4_low_top[6]}}, m4_low_top}, {3'd0, m4_high_top}, m4_product_low[17]));
+    m5_first        <= m4_first;
+    m5_negate       <= m4_negate;
+    m5_step         <= m4_step;
+    m5_element      <= m4_element;
+
+    m6_low          <= m5_low[16:15];
+    m6_high         <= 16'(add_carry({2'd0, base_high}, {2'd0, term_high}, m5_low[17]));
+    m6_step         <= m5_step;
+    m6_element      <= m5_element;
   end
 
-  assign sum_shifted = m4_sum[32:15];
+  assign sum_shifted = {m6_high, m6_low};
   assign rounded     = (sum_shifted > 18'sd32767)  ? 16'h7fff
                      : (sum_shifted < -18'sd32768) ? 16'h8000
                      : sum_shifted[15:0];
@@ -384,19 +430,19 @@ module bf_weight_ctrl (
   logic result_re;
   logic result_im;
 
-  assign result_re      = stage_valid[4] & (m4_step[1:0] == 2'd1);
-  assign result_im      = stage_valid[4] & (m4_step[1:0] == 2'd3);
+  assign result_re      = stage_valid[6] & (m6_step[1:0] == 2'd1);
+  assign result_im      = stage_valid[6] & (m6_step[1:0] == 2'd3);
   assign result_overrun = result_im & hold_valid & ~hold_issue;
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 5'd0;
+      stage_valid <= 7'd0;
       hold_valid  <= 1'b0;
     end else if (restart) begin
-      stage_valid <= 5'd0;
+      stage_valid <= 7'd0;
       hold_valid  <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[3:0], state == STATE_MULTIPLY};
+      stage_valid <= {stage_valid[5:0], state == STATE_MULTIPLY};
       if (result_im) begin
         hold_valid <= 1'b1;
       end else if (hold_issue) begin
@@ -411,8 +457,8 @@ module bf_weight_ctrl (
     end
     if (result_im) begin
       hold_weight  <= {weight_re, rounded};
-      hold_beam    <= m4_step[3:2];
-      hold_element <= m4_element;
+      hold_beam    <= m6_step[3:2];
+      hold_element <= m6_element;
     end
   end
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module malawi_bf #(
-  parameter int COMPLEX_MACS = 4
+  parameter int COMPLEX_MACS = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -130,6 +130,7 @@ module malawi_bf #(
   logic         window_closed;
   logic         closed_half;
   logic         closed_has_symbol;
+  logic [15:0]  closed_loading;
 
   // Solver
   logic         solver_read_enable;
@@ -400,6 +401,7 @@ module malawi_bf #(
     .slot_symbol_take     (slot_symbol_take),
     .slot_symbol          (slot_symbol),
     .snapshot             (snapshot),
+    .loading              (loading),
     .solver_read_enable   (solver_read_enable),
     .solver_read_address  (solver_read_address),
     .cov_re_p1_read_data  (cov_re_p1_read_data),
@@ -420,7 +422,8 @@ module malawi_bf #(
     .cov_im_p1_address    (cov_im_p1_address),
     .window_closed        (window_closed),
     .closed_half          (closed_half),
-    .closed_has_symbol    (closed_has_symbol)
+    .closed_has_symbol    (closed_has_symbol),
+    .closed_loading       (closed_loading)
   );
 
   // ==========================================================================
@@ -434,7 +437,7 @@ module malawi_bf #(
     .window_closed             (window_closed),
     .closed_half               (closed_half),
     .closed_has_symbol         (closed_has_symbol),
-    .loading                   (loading),
+    .loading                   (closed_loading),
     .cov_re_data               (cov_re_p1_read_data),
     .cov_im_data               (cov_im_p1_read_data),
     .mmse_page                 (mmse_page),

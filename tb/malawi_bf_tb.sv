@@ -2,6 +2,12 @@
 // malawi_bf_tb.sv : Self-checking top-level testbench for Malawi-BF
 // ============================================================================
 
+// The bench cannot read the top's parameter, so it is built for the same
+// value through this macro (2 or 4)
+`ifndef COMPLEX_MACS
+`define COMPLEX_MACS 2
+`endif
+
 module malawi_bf_tb;
 
   // ==========================================================================
@@ -11,8 +17,11 @@ module malawi_bf_tb;
   localparam int  ELEMENTS          = 16;
   localparam int  DIRECTIONS        = 64;
   localparam int  WINDOW_SLOTS      = 1024;
-  localparam int  BEAM_LATENCY      = 6;
-  localparam int  COMPLEX_MACS      = 4;
+  localparam int  COMPLEX_MACS      = `COMPLEX_MACS;
+  localparam int  WORD_CYCLES       = COMPLEX_MACS == 2 ? 2 : 1;
+  localparam int  SLOT_CYCLES       = ELEMENTS * WORD_CYCLES;
+  localparam int  WINDOW_CYCLES     = WINDOW_SLOTS * SLOT_CYCLES;
+  localparam int  BEAM_LATENCY      = COMPLEX_MACS == 2 ? 7 : 6;
   localparam int  GENERATION_CYCLES = 512;
   localparam real DRIVE_SKEW        = 1.0;
   localparam real SAMPLE_SKEW       = 0.5;
@@ -22,16 +31,19 @@ module malawi_bf_tb;
   localparam int  TYPE_MODE         = 4;
 
   // The interface bounds neither the command crossing nor the monopulse
-  // processing time, so both allowances are generous.
+  // processing time, so both allowances are generous. Allowances given in
+  // slots follow the slot length of the build.
   localparam int  CROSSING_CYCLES   = 96;
-  localparam int  REPORT_CYCLES     = 160;
+  localparam int  REPORT_CYCLES     = 10 * SLOT_CYCLES;
   localparam int  FLAG_MARGIN       = 12;
+  localparam int  SWAP_MARGIN       = 3 * SLOT_CYCLES;
+  localparam int  GENERATION_MARGIN = 4 * SLOT_CYCLES;
+  localparam int  FLAG_LEAD         = 5 * SLOT_CYCLES / 2;
 
   // Runs with short dropped slots keep the slots that the covariance
   // engine takes (captures and taken symbols) as far apart in time as at
-  // full rate, because the interface gives no closer spacing that the
-  // engine must accept.
-  localparam int  SLOT_CYCLES       = 16;
+  // full rate (SLOT_CYCLES per slot), because the interface gives no closer
+  // spacing that the engine must accept.
 
   // ==========================================================================
   // Ports and design
@@ -255,6 +267,7 @@ module malawi_bf_tb;
   longint order_events [$];
   bit     order_doubt [$];
   int     doubtful_words;
+  longint last_word_edge;
 
   // Beam expectations and sum, azimuth, elevation pages
   Snapshot  beam_queue [$];
@@ -376,6 +389,7 @@ module malawi_bf_tb;
     config_word_count       = 0;
     order_event_count       = 0;
     doubtful_words          = 0;
+    last_word_edge          = -WORD_CYCLES;
     set_serial              = 0;
     bench_direction         = -1;
     previous_direction      = -1;
@@ -598,11 +612,11 @@ module malawi_bf_tb;
       end
     end
     beam_sets.push_back(set);
-    generation_busy_until = core_edge + allowance + GENERATION_CYCLES + 64;
+    generation_busy_until = core_edge + allowance + GENERATION_CYCLES + GENERATION_MARGIN;
   endfunction
 
   function automatic longint set_deadline(WeightSet set);
-    return set.trigger_edge + set.allowance + GENERATION_CYCLES + 48 + (config_word_count - set.config_words);
+    return set.trigger_edge + set.allowance + GENERATION_CYCLES + SWAP_MARGIN + (config_word_count - set.config_words);
   endfunction
 
   // A write that a running generation may or may not read leaves an
@@ -663,7 +677,7 @@ module malawi_bf_tb;
     for (int k = 0; k < found; k++) begin
       void'(beam_sets.pop_front());
     end
-    note_transition(beams_valid_history, previous_beam_edge - 40, core_edge, was_valid, beam_sets[0].valid);
+    note_transition(beams_valid_history, previous_beam_edge - FLAG_LEAD, core_edge, was_valid, beam_sets[0].valid);
     if (beam_sets[0].serial > beam_wild_serial)
       beam_wild = 1'b0;
 
@@ -717,7 +731,7 @@ module malawi_bf_tb;
     for (int k = 0; k < found; k++) begin
       void'(mmse_sets.pop_front());
     end
-    note_transition(mmse_valid_history, previous_beam_edge - 40, core_edge, was_valid, mmse_sets[0].valid);
+    note_transition(mmse_valid_history, previous_beam_edge - FLAG_LEAD, core_edge, was_valid, mmse_sets[0].valid);
     settle_fault(mmse_sets[0].window);
     if (window_close_edge.exists(mmse_sets[0].window)) begin
       longint update = core_edge - window_close_edge[mmse_sets[0].window];
@@ -737,7 +751,7 @@ module malawi_bf_tb;
     while (mmse_sets.size() > 1 && mmse_sets[1].window <= window && !mmse_sets[1].maybe) begin
       void'(mmse_sets.pop_front());
     end
-    note_transition(mmse_valid_history, core_edge - 16384, core_edge, was_valid, mmse_sets[0].valid);
+    note_transition(mmse_valid_history, core_edge - WINDOW_CYCLES, core_edge, was_valid, mmse_sets[0].valid);
     settle_fault(window);
   endfunction
 
@@ -1092,6 +1106,9 @@ module malawi_bf_tb;
       strobe_pending = 1'b1;
     if (west_valid !== 1'b1)
       return;
+    if (core_edge - last_word_edge < WORD_CYCLES)
+      fail($sformatf("bench drove west words %0d cycles apart", core_edge - last_word_edge));
+    last_word_edge = core_edge;
     if (west_first === 1'b1) begin
       slot_start();
     end else if (!slot_open) begin
@@ -1629,6 +1646,7 @@ module malawi_bf_tb;
   bit          drive_strobe   = 1'b0;
   int          drive_symbol   = -1;
   bit          pending_first  = 1'b0;
+  bit          word_driven    = 1'b0;
 
   // Slots started, counting a first word that is driven but not sampled yet
   function automatic longint slots_started();
@@ -1659,16 +1677,45 @@ module malawi_bf_tb;
     west_q                = word[9:0];
     east_beam_sync_strobe = strobe_request;
     strobe_request        = 1'b0;
+    word_driven           = valid;
   endfunction
 
+  // Idle cycles that keep words WORD_CYCLES apart. A strobe request waits
+  // for the next word or idle cycle of the traffic.
+  task automatic word_spacing();
+    repeat (WORD_CYCLES - 1) begin
+      @(posedge core_clk);
+      #(DRIVE_SKEW);
+      west_valid            = 1'b0;
+      west_first            = 1'($urandom);
+      west_config           = 1'($urandom);
+      west_element          = 4'($urandom);
+      west_i                = 10'($urandom);
+      west_q                = 10'($urandom);
+      east_beam_sync_strobe = 1'b0;
+      word_driven           = 1'b0;
+    end
+  endtask
+
+  // Every word is followed by its spacing, and a word right after noise
+  // words is preceded by it, so random gaps come on top of the spacing
   task automatic west_cycle(bit valid, bit first, bit config_word, int element, logic [19:0] word);
+    if (valid && word_driven)
+      word_spacing();
     @(posedge core_clk);
     #(DRIVE_SKEW);
     west_drive(valid, first, config_word, element, word);
+    if (valid)
+      word_spacing();
   endtask
 
+  // Noise words keep the word spacing too, because those sampled in the
+  // first accepting cycles after a core reset count as words
   function automatic void west_noise_now(bit with_valid);
-    west_drive(with_valid ? 1'($urandom) : 1'b0, 1'($urandom), 1'($urandom), rand_range(0, 15), 20'($urandom));
+    bit valid = with_valid ? 1'($urandom) : 1'b0;
+    if (word_driven && WORD_CYCLES > 1)
+      valid = 1'b0;
+    west_drive(valid, 1'($urandom), 1'($urandom), rand_range(0, 15), 20'($urandom));
     if (with_valid)
       east_beam_sync_strobe = east_beam_sync_strobe | 1'($urandom);
   endfunction
@@ -2205,6 +2252,9 @@ module malawi_bf_tb;
     return 1'b1;
   endfunction
 
+  // The vectors hold one word per cycle. At COMPLEX_MACS 2 every line is
+  // followed by an idle cycle, which changes no beam or report because the
+  // model counts slots and beam words, not cycles.
   task automatic play_line(logic [27:0] line);
     @(posedge core_clk);
     #(DRIVE_SKEW);
@@ -2215,6 +2265,12 @@ module malawi_bf_tb;
     west_i                = line[20:11];
     west_q                = line[10:1];
     east_beam_sync_strobe = line[0];
+    repeat (WORD_CYCLES - 1) begin
+      @(posedge core_clk);
+      #(DRIVE_SKEW);
+      west_valid            = 1'b0;
+      east_beam_sync_strobe = 1'b0;
+    end
   endtask
 
   task automatic test_model();
@@ -2903,8 +2959,8 @@ module malawi_bf_tb;
 
     // Reset start swept over every core cycle of a report transfer
     span = report_latency_max + 8;
-    if (span < 24)
-      span = 24;
+    if (span < SLOT_CYCLES + 8)
+      span = SLOT_CYCLES + 8;
     for (int offset = 0; offset <= span; offset++) begin
       shift_servo_phase();
       wait (report_number > 0);
@@ -2989,7 +3045,10 @@ module malawi_bf_tb;
       core_period = 12.5;
     void'($urandom(seed));
     servo_offset = 2.5 + real'($urandom % 751) / 100.0;
-    $display("malawi_bf_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    $display("malawi_bf_tb: test %s, seed %0d, core period %0.3f ns, COMPLEX_MACS %0d", test_name, seed, core_period,
+             COMPLEX_MACS);
+    if (COMPLEX_MACS != 2 && COMPLEX_MACS != 4)
+      fail($sformatf("COMPLEX_MACS %0d is not a value of the interface (2 or 4)", COMPLEX_MACS));
 
     fork
       run_core_clock();
@@ -2998,7 +3057,7 @@ module malawi_bf_tb;
       servo_monitor();
     join_none
 
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 4.0e6 * WORD_CYCLES;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     fork
       begin

@@ -53,6 +53,8 @@ module covariance_tb;
   logic         window_closed;
   logic         closed_half;
   logic         closed_has_symbol;
+  logic [15:0]  loading = 16'd0;
+  logic [15:0]  closed_loading;
 
   bf_covariance u_covariance (
     .clk                  (clk),
@@ -65,6 +67,7 @@ module covariance_tb;
     .slot_symbol_take     (slot_symbol_take),
     .slot_symbol          (slot_symbol),
     .snapshot             (snapshot),
+    .loading              (loading),
     .solver_read_enable   (solver_read_enable),
     .solver_read_address  (solver_read_address),
     .cov_re_p1_read_data  (cov_re_p1_read_data),
@@ -85,7 +88,8 @@ module covariance_tb;
     .cov_im_p1_address    (cov_im_p1_address),
     .window_closed        (window_closed),
     .closed_half          (closed_half),
-    .closed_has_symbol    (closed_has_symbol)
+    .closed_has_symbol    (closed_has_symbol),
+    .closed_loading       (closed_loading)
   );
 
   bf_sram_512x32 u_cov_re (
@@ -217,6 +221,18 @@ module covariance_tb;
   // Every input is driven and every output sampled on the falling edge, so
   // that no stimulus races the rising edge in either simulator.
   int closed_count = 0;
+  logic [15:0] expected_loading;
+
+  // Loading changes every cycle, and the window takes the value of the
+  // cycle in which slot 1023 is done
+  always @(negedge clk) begin
+    loading <= loading + 16'd1;
+  end
+
+  always @(posedge clk) begin
+    if (slot_done && slot_number == 10'd1023)
+      expected_loading <= loading;
+  end
 
   task automatic read_half(input int window);
     int mismatches;
@@ -250,6 +266,10 @@ module covariance_tb;
       if (window_closed) begin
         if (closed_half !== 1'(closed_count)) begin
           $display("ERROR window %0d closed half %0d", closed_count, closed_half);
+          errors++;
+        end
+        if (closed_loading !== expected_loading) begin
+          $display("ERROR window %0d loading %h, expected %h", closed_count, closed_loading, expected_loading);
           errors++;
         end
         if (model_exact[closed_count] && closed_has_symbol !== model_symbol[closed_count]) begin

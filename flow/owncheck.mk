@@ -1,0 +1,128 @@
+# ==============================================================================
+# owncheck.mk : Project checks beside sign-off, with their self-tests
+# ==============================================================================
+
+.PHONY: own-checks rc-correlation rc-correlation-selftest stage-margins \
+        stage-margins-figures stage-margins-selftest clock-report clock-report-selftest
+
+OWN_RUN        := DESIGN=$(DESIGN) $(OPENROAD)
+OWN_LOG_DIR    := $(DESIGN_DIR)/logs
+OWN_REPORT_DIR := $(DESIGN_DIR)/reports
+OWN_TEST_DIR   := $(BUILD)/checks/owncheck
+OWN_CASES      := tests/cases/owncheck
+OWN_FINAL_DIR  := $(DESIGN_DIR)/final
+
+# ------------------------------------------------------------------------------
+# All project checks on the final layout and netlist
+# ------------------------------------------------------------------------------
+
+# Every check runs even after one has failed, and the target fails at the end
+OWN_CHECKS := rc-correlation stage-margins clock-report xcheck scan-sim
+
+own-checks:
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    if [ $$check = xcheck ]; then \
+	        $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(OWN_FINAL_DIR)/$(DESIGN).v || failed="$$failed $$check"; \
+	    else \
+	        $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: pass"
+
+# ------------------------------------------------------------------------------
+# RC correlation
+# ------------------------------------------------------------------------------
+
+rc-correlation:
+	mkdir -p $(OWN_LOG_DIR)
+	$(OWN_RUN) scripts/rc_correlation.tcl > $(OWN_LOG_DIR)/rc_correlation.log 2>&1 || \
+	    { cat $(OWN_REPORT_DIR)/correlation/rc.rpt 2>/dev/null || tail -20 $(OWN_LOG_DIR)/rc_correlation.log; \
+	      grep '^FAIL' $(OWN_LOG_DIR)/rc_correlation.log; exit 1; }
+	cat $(OWN_REPORT_DIR)/correlation/rc.rpt
+
+# Extracted capacitance raised by 30% must fail
+RC_BAD := $(OWN_TEST_DIR)/rc_correlation
+
+rc-correlation-selftest:
+	rm -rf $(RC_BAD) && mkdir -p $(RC_BAD)
+	for spef in $(OWN_FINAL_DIR)/$(DESIGN)_ss_*.spef $(OWN_FINAL_DIR)/$(DESIGN)_ff_*.spef; do \
+	    tclsh $(OWN_CASES)/scale_spef.tcl $$spef $(RC_BAD)/$$(basename $$spef) 1.3 || exit 1; \
+	done
+	if SPEF_DIR=$(RC_BAD) REPORT_DIR=$(RC_BAD) $(OWN_RUN) scripts/rc_correlation.tcl \
+	    > $(RC_BAD)/run.log 2>&1; then \
+	    echo "rc-correlation-selftest: the scaled SPEF passed"; exit 1; \
+	fi
+	grep -q '^FAIL  rc_correlation: fewer than' $(RC_BAD)/run.log || \
+	    { tail -20 $(RC_BAD)/run.log; echo "rc-correlation-selftest: no correlation miss reported"; exit 1; }
+	@grep -E 'within|^FAIL' $(RC_BAD)/run.log
+	@echo "rc-correlation-selftest: scaled SPEF fails as expected"
+
+# ------------------------------------------------------------------------------
+# Stage margins
+# ------------------------------------------------------------------------------
+
+MARGIN_DIR    := $(OWN_REPORT_DIR)/margins
+MARGIN_STAGES := place cts global_route detail_route signoff
+
+# One session for each stage database
+stage-margins-figures:
+	mkdir -p $(OWN_LOG_DIR)
+	for stage in $(MARGIN_STAGES); do \
+	    STAGE=$$stage $(OWN_RUN) scripts/stage_margins.tcl > $(OWN_LOG_DIR)/stage_margins_$$stage.log 2>&1 || \
+	        { tail -20 $(OWN_LOG_DIR)/stage_margins_$$stage.log; exit 1; }; \
+	    grep '^stage_margins:' $(OWN_LOG_DIR)/stage_margins_$$stage.log; \
+	done
+
+stage-margins: stage-margins-figures
+	$(OWN_RUN) scripts/stage_margins.tcl 2>&1 | tee $(OWN_LOG_DIR)/stage_margins.log
+
+# Negative margins in picoseconds must fail on every stage
+MARGIN_BAD := $(OWN_TEST_DIR)/stage_margins
+
+stage-margins-selftest: stage-margins-figures
+	rm -rf $(MARGIN_BAD) && mkdir -p $(MARGIN_BAD)
+	cp $(MARGIN_DIR)/*.wns $(MARGIN_BAD)/
+	if MARGINS=$(OWN_CASES)/margins.tcl REPORT_DIR=$(MARGIN_BAD) $(OWN_RUN) scripts/stage_margins.tcl \
+	    > $(MARGIN_BAD)/run.log 2>&1; then \
+	    echo "stage-margins-selftest: the bad margins passed"; exit 1; \
+	fi
+	for stage in place cts global_route detail_route; do \
+	    grep -q "^$$stage .* FAIL$$" $(MARGIN_BAD)/run.log || \
+	        { cat $(MARGIN_BAD)/run.log; echo "stage-margins-selftest: $$stage not failed"; exit 1; }; \
+	done
+	@grep -E 'FAIL' $(MARGIN_BAD)/run.log
+	@echo "stage-margins-selftest: bad margins fail as expected"
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+
+# One session for each corner and mode
+clock-report:
+	mkdir -p $(OWN_LOG_DIR)
+	failed=0; \
+	for corner in slow typical fast; do \
+	    for mode in func shift; do \
+	        CORNER=$$corner MODE=$$mode $(OWN_RUN) scripts/clock_report.tcl \
+	            > $(OWN_LOG_DIR)/clock_report_$${mode}_$$corner.log 2>&1 || failed=1; \
+	        grep -E '^(SRAM|sram|u_|FAIL|clock_report)' $(OWN_LOG_DIR)/clock_report_$${mode}_$$corner.log || \
+	            tail -20 $(OWN_LOG_DIR)/clock_report_$${mode}_$$corner.log; \
+	    done; \
+	done; \
+	exit $$failed
+
+# An SRAM clock pin left open must fail
+CLOCK_BAD := $(OWN_TEST_DIR)/clock_report
+
+clock-report-selftest:
+	rm -rf $(CLOCK_BAD) && mkdir -p $(CLOCK_BAD)
+	if CORNER=slow MODE=func CLOCK_EDIT=$(OWN_CASES)/sram_clock_open.tcl REPORT_DIR=$(CLOCK_BAD) \
+	    $(OWN_RUN) scripts/clock_report.tcl > $(CLOCK_BAD)/run.log 2>&1; then \
+	    echo "clock-report-selftest: the open SRAM clock pin passed"; exit 1; \
+	fi
+	grep -q '^FAIL  no clock at .*/clk0' $(CLOCK_BAD)/run.log || \
+	    { tail -20 $(CLOCK_BAD)/run.log; echo "clock-report-selftest: open pin not named"; exit 1; }
+	@grep '^FAIL' $(CLOCK_BAD)/run.log
+	@echo "clock-report-selftest: open SRAM clock pin fails as expected"
