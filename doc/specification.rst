@@ -29,7 +29,8 @@ Target                         Value
 Core clock                     80 MHz at ss_100C_1v60 with 5% OCV, hold also at ff_n40C_1v95
 Servo clock                    20 MHz, asynchronous to the core
 Uncertainty                    375 ps setup, 50 ps hold, both clocks, both modes
-Throughput                     one snapshot per 16 cycles (5 Msps per element)
+Throughput                     64 / COMPLEX_MACS cycles per snapshot (built at 2:
+                               32 cycles, 2.5 Msps per element)
 Latency                        at most 7 core cycles, west port to east port
 Weight update                  new MMSE weights in use before the next window closes
 Outline                        46% starting utilization, about 1.6:1, long west to east
@@ -68,6 +69,35 @@ Wrappers              ``bf_sram_256x32``,             SRAM macros with registere
                       ``bf_reset_sync``
 ===================== =============================== =====================================================
 
+2.1 Size
+--------
+
+The requirements plan about 36,000 cells with ``COMPLEX_MACS`` = 4 and accept
+2 to 4. The first synthesis gave 50,800 cells at 4 and 42,600 at 2, so the
+block is built at 2, the value nearest the plan. Timing closure then added
+carry-save and divider registers. The synthesized cells per unit at 2, from
+the hierarchical count of the synthesis script (commit 7f353b3), are listed
+below against the plan's estimates at 4.
+
+===================== ========== ========= =====================
+Unit                  Cells      Flops     Plan estimate at 4
+===================== ========== ========= =====================
+Cholesky solver       18,450     3,083     9,000
+Covariance engine     7,464      1,641     4,500
+Beamformer (2 lanes)  10,802     1,002     11,000
+Monopulse unit        5,358      1,087     3,500
+Weight controller     3,126      751       1,500
+Input unit            1,278      839       2,500
+Servo interface       308        159       800
+Wrappers, top         745        668       1,000
+Total                 47,573     9,082     36,000
+===================== ========== ========= =====================
+
+The flat netlist has 47,100 cells (0.462 mm2). The solver is twice its
+estimate because its shared MAC works on 24-bit operands in carry-save form
+to meet 12.5 ns at the slow corner, and the covariance engine holds a second
+320-bit capture register and 16 running cross-correlation sums.
+
 3 Beam pipeline
 ===============
 
@@ -90,35 +120,34 @@ Stage Register Place         Content
 6     O        East edge     Rounded and saturated beams, ``east_beam_valid``
 ===== ======== ============= =========================================================
 
-Element 15 of a snapshot is sampled into E0 at edge n and the beams leave O
-after edge n+6, so the latency is 6 cycles against the limit of 7. The
-seventh cycle is held in reserve for the long wires of the beam bus.
+The weight SRAM is addressed with the element index held in E0, so the
+element waits one cycle in a copy register beside the lane while its weight
+is read. Element 15 of a snapshot is sampled into E0 at edge n and the beams
+leave O after edge n+6, so the latency is 6 cycles at ``COMPLEX_MACS`` = 4
+against the limit of 7.
 
 3.2 Weight prefetch
 -------------------
 
-The weight SRAMs are read on port 1 every cycle. The address is
-``{page, prefetch_element}``, where ``prefetch_element`` is the index of the
-element expected next. It is updated at the edge that samples an element, so
-the SRAM samples the address of element e+1 at the edge that loads element
-e+1 into E0, and the wrapper register holds the weight one cycle later, in
-step with the element's copy in L. Because elements arrive in index order the
-prefetch is always right for a good snapshot, and a snapshot whose order
-breaks is dropped.
+The weight SRAMs are read on port 1 every cycle at ``{page, element}``, with
+the element index of the word in E0. A prefetch from the expected index would
+save the copy cycle, but a first word that arrives inside an open slot starts
+a new good slot whose element 0 would then be weighted with the old slot's
+next weight.
 
-The page bits change only at an edge where the prefetch index returns to 0
-at the end of a slot, or while no slot is open and no word arrives. A swap
-requested by the weight controller or the solver therefore takes effect
-between two slots and every snapshot uses one page for all 16 elements.
+The page bits change only at an edge where a slot ends. A swap requested by
+the weight controller or the solver therefore takes effect between two slots
+and every snapshot uses one page for all 16 elements. A request made while
+the port is idle waits for the end of the next slot.
 
 3.3 Two MACs
 ------------
 
-At ``COMPLEX_MACS`` = 2 the words of a slot arrive at most every second
-cycle. Lane 0 serves the sum and azimuth beams and lane 1 the elevation and
-MMSE beams, one beam each cycle, so the second beam of the last element
-finishes one cycle later and the latency is exactly 7 cycles, with no
-reserve.
+The block is built at ``COMPLEX_MACS`` = 2. The words of a slot arrive at
+most every second cycle. Lane 0 serves the sum and azimuth beams and lane 1
+the elevation and MMSE beams, one beam each cycle, so the second beam of the
+last element finishes one cycle later and the latency is exactly 7 cycles,
+the limit, with no reserve. The testbench measures 7 (run ``workload``).
 
 4 Memories
 ==========
@@ -324,7 +353,9 @@ positive. Otherwise it forms::
     m  = (d << 2e) >>> 22
     mu = rsqrt(m)
 
-where rsqrt is a radix-2 digit recurrence of 23 steps that needs only adders.
+where rsqrt is a radix-2 digit recurrence of 23 digits that needs only
+adders. Each digit takes two cycles: the first forms the trial difference and
+both bound updates in 17-bit pieces, the second only selects.
 The pair (mu, e) replaces A_jj in the factor SRAM. Each element of the column,
 row 16 included, and each back-substitution result is then::
 
@@ -343,21 +374,24 @@ the real part in bits 31 to 16. When M is 0 the solver reports a fault.
 
 The solver runs the steps below after ``window_closed``. Each inner product
 issues its reads back to back and waits for the pipeline before the next
-starts.
+starts. The multipliers, the term and the accumulators stay in carry-save
+form modulo 2^50 and are resolved in two cycles, which changes no result.
 
 ==================== ================================================ ==============
 Step                 Work                                             Cycles
 ==================== ================================================ ==============
 Copy                 152 covariance reads, one per cycle, loading      about 160
                      added to the diagonal
-Factorization        16 pivots, 136 elements of L and 16 of conj(y)    about 5,000
+Factorization        16 pivots, 136 elements of L and 16 of conj(y)    about 5,700
 Back substitution    16 elements of conj(w)                            about 600
 Output               16 page writes                                    about 200
 ==================== ================================================ ==============
 
-A solution takes 5,924 to 5,943 cycles from ``window_closed`` to the swap
-request, about 36% of the shortest window (16,384 cycles). The covariance
-read port is used only in the first 154 cycles.
+A solution takes 6,666 to 6,685 cycles from ``window_closed`` to the swap
+request, 20% of the window at ``COMPLEX_MACS`` = 2 (32,768 cycles) and 41% at
+4. The testbench measures 6,727 cycles from the close to the first beam with
+the new weights (run ``workload``). The covariance read port is used only in
+the first 155 cycles.
 
 7.7 Read latency
 ----------------
@@ -366,9 +400,9 @@ A factor SRAM read request leaves a flop at rising edge n, and its data is
 used in the cycle after edge n + 2. A covariance read passes the covariance
 engine's port multiplexer, which registers the request once more because the
 SRAM enables must come straight from flip-flops, so its data is used in the
-cycle after edge n + 3. The copy therefore ends 155 cycles after
+cycle after edge n + 3. The copy's reads therefore end 155 cycles after
 ``window_closed``, inside the 160 cycles for which the engine leaves the read
-port to the solver.
+port to the solver, and its factor SRAM writes two cycles later.
 
 7.8 Accuracy
 ------------
