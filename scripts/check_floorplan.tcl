@@ -81,9 +81,9 @@ set sram_plan {
 
 # Region heights between the rows, in um
 set stack_plan {
-    north_strip  40.0
-    beam_band    110.0
-    channel      60.0
+    north_strip  34.0
+    beam_band    92.0
+    channel      87.0
     south_strip  20.0
 }
 

@@ -15,7 +15,7 @@ load_design $build_dir/synth/$design_name.v
 replace_scan_flops scan_enable
 
 # ------------------------------------------------------------------------------
-# Outline, macros, pins and blockages
+# Outline, macros and pins
 # ------------------------------------------------------------------------------
 
 source flow/$design_name/floorplan.tcl

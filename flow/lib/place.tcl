@@ -33,7 +33,10 @@ proc box_list {box} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Target density 0.1 above the density of the rows outside soft blockages
+# Target density 0.25 above the density of every free row, gaps included.
+# Opening the gaps to cells gave less overflow than keeping them free. A lower
+# target spread each unit further, and on these narrow regions the longer
+# wires cost more routing than the lower density saved (0.60 to 0.80 tried).
 set rows {}
 foreach row [$block getRows] {
     lappend rows [box_list [$row getBBox]]
@@ -41,11 +44,6 @@ foreach row [$block getRows] {
 set free_area 0.0
 foreach row $rows {
     set free_area [expr {$free_area + [overlap $row $row]}]
-    foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} {
-            set free_area [expr {$free_area - [overlap $row [box_list [$blockage getBBox]]]}]
-        }
-    }
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -54,25 +52,30 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
 }
-set density [expr {min(0.95, ceil(100 * ($cell_area / $free_area + 0.1)) / 100)}]
+set density [expr {min(0.95, ceil(100 * ($cell_area / $free_area + 0.25)) / 100)}]
 utl::report [format "Free row area %.0f um2, cell area %.0f um2, target density %.2f" \
     [expr {$free_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}] $density]
 
-# Routability mode reads the SRAMs' met1 to met4 blockage as overflow on every
-# net that crosses one, and inflates cells everywhere. The soft blockages keep
-# the row gaps free for routing instead. Timing-driven mode is left off
-# because each of its repair_design passes takes over ten minutes on the
-# solver's operand nets.
+# Routability mode gave more overflow here, because it inflates cells in the
+# band and the channel whose congestion comes from the SRAM buses. Timing-driven
+# mode is left off because each of its repair_design passes takes over ten
+# minutes on the solver's operand nets.
 global_placement -density $density
 
 # ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
 
+# The function constraints hold scan_enable and scan_mode at 0 by case
+# analysis, so repair_design would leave their nets unbuffered (7,000 scan
+# enable pins). Both are freed for this pass, and the constraints are read
+# again afterwards.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_enable scan_mode}]
 set start [clock seconds]
 repair_design -slew_margin 20 -cap_margin 20
 utl::report "repair_design took [expr {[clock seconds] - $start}] s"
+read_sdc $sdc_files($flow_mode)
 
 # ------------------------------------------------------------------------------
 # Detailed placement
@@ -164,13 +167,15 @@ close $file
 
 # Adjustments follow the kit's experience on met1 to met4. They are set only
 # here, because the placer would read them as cell inflation. Nets above 1,000
-# pins (the clocks and the unbuffered scan enable) are left out, because with
-# them the router stops on an edge usage beyond 65,535 (GRT-0229).
+# pins (the ideal clocks, which the tree replaces) are left out, because with
+# them the router can stop on an edge usage beyond 65,535 (GRT-0229). The extra
+# iterations stop at 10, because on this layout more of them raised the
+# overflow (34,000 at 10 and 112,000 at 20 on one placement).
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
-global_route -allow_congestion -congestion_iterations 20 -skip_large_fanout_nets 1000 -verbose \
+global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 1000 -verbose \
     -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_tns -max -digits 3 > $report_dir/timing_groute.rpt

@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.tcl : Malawi-BF outline, SRAM rows, pins and blockages
+# floorplan.tcl : Malawi-BF outline, SRAM rows and pins
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -25,10 +25,13 @@ proc snap {value grid {origin 0} {direction up}} {
 # ------------------------------------------------------------------------------
 
 # Row stack from north to south, heights in um. Macro rows take the height of
-# their SRAMs.
-set north_strip        40.0
-set beam_band          110.0
-set channel            60.0
+# their SRAMs. The channel is taller than the first plan (60 um), because the
+# port-0 buses of six SRAMs meet there and its horizontal tracks overflowed
+# first in global routing. The band and the north strip give up the height,
+# and the band still holds the beam port at one track.
+set north_strip        34.0
+set beam_band          92.0
+set channel            87.0
 set south_strip        20.0
 
 set row_n_macros       {u_weight_sum u_weight_az u_weight_el u_weight_mmse}
@@ -198,24 +201,6 @@ place_sram u_chol_im [[$sram(u_chol_re) getBBox] xMin] \
 set east_zone_x0 [[$sram(u_chol_re) getBBox] xMax]
 if {$west_zone_x1 - $core_x0 < [um 60] || $core_x1 - $east_zone_x0 < [um 60]} {
     error "floorplan: the rows leave no room for the west or east zone"
-}
-
-# ------------------------------------------------------------------------------
-# Channel blockages
-# ------------------------------------------------------------------------------
-
-# The row gaps carry the buses between the band, the channel and the strips.
-# Soft blockages keep global placement out of them and leave room for repair
-# buffers.
-set halo [um $macro_halo]
-foreach row [list $row_n_macros $row_m_macros $row_s_macros] {
-    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
-        set west_box [$sram($west) getBBox]
-        set east_box [$sram($east) getBBox]
-        create_blockage -soft -region [list \
-            [microns [expr {[$west_box xMax] + $halo}]] [microns [$west_box yMin]] \
-            [microns [expr {[$east_box xMin] - $halo}]] [microns [$west_box yMax]]]
-    }
 }
 
 # ------------------------------------------------------------------------------
