@@ -13,49 +13,104 @@ The architecture plan was reviewed against the requirements before any RTL
 was written, by reading only. Each finding gives a case that fails on the
 plan as it stood, its severity, the change made and the test or run that
 covers it. Findings R14 to R16 come from a second reading of the plan. The
-last column names a bench run (``+test=NAME``) of the top-level testbench, a
-flow stage or a check script. A cover marked *open* has no test or run yet.
+last column names a run (``+test=NAME``) of the top-level testbench, a flow
+stage, a check script or a run record in runs/. A cover marked open has not
+passed yet.
 
 2 Findings
 ==========
 
 The findings and their cover are listed below.
 
-===== ============================================================ ======== ============================================================ ==================================
-No.   Failing case                                                 Severity Change                                                       Cover
-===== ============================================================ ======== ============================================================ ==================================
-R1    The row stack (1,440.6 um) did not fit a 1.6:1 core of 46%   Serious  Core height from the stack, width from 46% of the synthesized  Floorplan check, first placement
-      (1,430 um high)                                                       area (specification 6)
-R2    Solver, covariance engine and weight controller did not fit  Serious  Solver in the east zone beside the factor SRAMs; region load  Region utilization report at
-      the channel (0.18 mm2 of cells in 0.11 to 0.16 mm2)                   table                                                        placement
-R3    25 um gaps in row M carried more nets than their tracks      Serious  60 um gaps in rows M and S and one in row N; crossing table  Global-route overflow (open until
-                                                                            per gap                                                      the first routed run)
-R4    A reset of one domain alone raised a false transfer, sent    Serious  Resets synchronized into both domains, both crossing ends    ``reset_cross``, ``servo``
-      direction 0 or lost commands                                          held clear, direction held and resent, commands refused
-R5    The active page was undefined after a reset, and a reset     Serious  Valid flag per page, invalid beams sent as 0 with status,    ``reset_core``, gate-level runs
-      could cut a write short                                               SRAM selects and writes from synchronously reset flops       from random starts
-R6    p summed alternate windows since power-up when a window's    Serious  The first interval of a window writes all 152 entries;       ``solver``, ``model``
-      first capture carried no symbol                                       symbol flag per half; zero p or w keeps the old weights
-R7    A pattern on snapshots 3 to 9 never met a capture, so the    Serious  Second capture register taken on symbol slots 0, 10, 20 and  ``frame_sync``
-      weights never updated                                                 so on of the pattern
-R8    The first element after a swap was weighted from the old     Serious  Page bits switched only between slots, with the prefetch     ``swap``, ``workload``
-      page                                                                  address
-R9    The monopulse unit divided averages instead of averaging     Serious  Division per snapshot, then averaging, with a power floor    ``monopulse``, ``model``
-      ratios
-R10   At ``COMPLEX_MACS`` = 2 the latency is already 7 cycles      Minor    Stated: at 2 no reserve stage exists                         ``workload`` (FIGURE latency_cycles)
-R11   SRAM pin sides were misstated; row S read ports faced the    Minor    Pin sides corrected; steering and factor SRAMs use port 0    Floorplan check (orientation)
-      south strip                                                           only, port 1 tied
-R12   Two users of weight SRAM port 0 lost or mixed taper words    Minor    Weight controller owns port 0, packets have priority, an     ``config``
-                                                                            affected generation restarts
-R13   130 beam pins at two-track spacing needed 177 um of a 110 um Minor    One-track spacing centred on the band                        Floorplan check (pin sides)
-      band edge
-R14   A packet inside the frame-sync pattern left the pattern one  Serious  The pattern advances once per slot, whatever the slot holds  ``frame_sync``, ``model``
-      symbol behind for the rest of the sequence
-R15   A servo reset alone resent direction 0 and steered the beams Serious  The held direction has a valid bit; only a valid direction   ``reset_servo``
-      away; at power-up a generation ran from unwritten SRAMs               is resent, and no generation runs before a command
-R16   One symbol capture register was overwritten before its 16    Serious  Cross-correlation runs first in each interval, and an extra  ``frame_sync``
-      operations had run (symbols 1011 and 1021, or 9 and 19)               group runs after slot 1020
-===== ============================================================ ======== ============================================================ ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Change
+     - Cover
+   * - R1
+     - The row stack (1,440.6 um) did not fit a 1.6:1 core of 46% (1,430 um high).
+     - Serious
+     - Core height from the stack, width from 46% of the synthesized cell area (specification 9).
+     - Floorplan check (outline, utilization), run R02
+   * - R2
+     - Solver, covariance engine and weight controller did not fit the channel (0.18 mm2 of cells in 0.11 to 0.16 mm2).
+     - Serious
+     - Solver in the east zone beside the factor SRAMs, region loads reported at placement.
+     - Region report of the placement stage, runs R02 and R04 (band and channel still above 60%: open)
+   * - R3
+     - 25 um gaps in row M carried more nets than their tracks.
+     - Serious
+     - 60 um gaps in rows M and S and one in row N, channel raised to 87 um.
+     - Global-route overflow, run R04 (41,221: open)
+   * - R4
+     - A reset of one domain alone raised a false transfer, sent direction 0 or lost commands.
+     - Serious
+     - Resets synchronized into both domains, every crossing register at both ends held clear while either reset is asserted, direction held and resent, commands refused during a core reset.
+     - ``sweep_core``, ``sweep_servo``, ``servo``
+   * - R5
+     - The active page was undefined after a reset, and a reset could cut a write short.
+     - Serious
+     - Valid flag per page, invalid beams sent as 0 with status, SRAM selects and writes from synchronously reset flops.
+     - ``resets``; gate-level runs from random starts not run yet (open)
+   * - R6
+     - p summed alternate windows since power-up when a window's first capture carried no symbol.
+     - Serious
+     - The first job of a window writes all 152 entries, symbol flag per half, zero p or w keeps the old weights.
+     - ``solver``, ``symbols``
+   * - R7
+     - A pattern on snapshots 3 to 9 never met a capture, so the weights never updated.
+     - Serious
+     - Taken symbol slots are copied and accumulated into running sums, independent of the capture grid.
+     - ``symbols``
+   * - R8
+     - The first element after a swap was weighted from the old page.
+     - Serious
+     - Page bits change only where a slot ends, and the weight is read with the index of the element in E0.
+     - ``workload``, ``packets``
+   * - R9
+     - The monopulse unit divided averages instead of averaging ratios.
+     - Serious
+     - Division per snapshot, then averaging, with a power floor.
+     - ``model``, ``workload``
+   * - R10
+     - At COMPLEX_MACS = 2 the latency is already 7 cycles.
+     - Minor
+     - Stated: at 2 no reserve stage exists. The block is built at 2.
+     - ``workload`` (FIGURE latency_cycles 7)
+   * - R11
+     - SRAM pin sides were misstated and row S read ports faced the south strip.
+     - Minor
+     - Pin sides corrected, steering and factor SRAMs use port 0 only with port 1 tied.
+     - Floorplan check (orientation)
+   * - R12
+     - Two users of weight SRAM port 0 lost or mixed taper words.
+     - Minor
+     - Weight controller owns port 0, packets have priority, an affected generation restarts.
+     - ``packets``
+   * - R13
+     - 130 beam pins at two-track spacing needed 177 um of a 110 um band edge.
+     - Minor
+     - One-track spacing centred on the band.
+     - Floorplan check (pin sides)
+   * - R14
+     - A packet inside the frame-sync pattern left the pattern one symbol behind for the rest of the sequence.
+     - Serious
+     - The pattern advances once per slot, whatever the slot holds.
+     - ``symbols``, ``model``
+   * - R15
+     - A servo reset alone resent direction 0 and steered the beams away, and at power-up a generation ran from unwritten SRAMs.
+     - Serious
+     - The held direction has a valid bit, only a valid direction is resent, and no generation runs before a command.
+     - ``servo``
+   * - R16
+     - One symbol capture register was overwritten before its 16 operations had run (symbols 1011 and 1021, or 9 and 19).
+     - Serious
+     - Each taken symbol is added into 16 running sums within 16 cycles, and an update after slot 1020 writes them before the window closes.
+     - ``symbols``, covariance unit bench
 
 The SRAM views are typical only. The plan's macros are timed by that view
 with a 10% derate, and every figure that depends on an SRAM path is marked

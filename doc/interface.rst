@@ -32,34 +32,34 @@ gives the differences at 2.
 
 The ports are listed by interface in the table below.
 
-========================== ===== ====== ======= ==================================================
-Port                       Dir   Width  Clock   Function
-========================== ===== ====== ======= ==================================================
-``core_clk``               in    1      .       Core clock, 80 MHz
-``core_rst_n``             in    1      async   Core reset, active low
-``servo_clk``              in    1      .       Servo clock, 20 MHz, asynchronous to the core
-``servo_rst_n``            in    1      async   Servo reset, active low
-``west_valid``             in    1      core    Word present
-``west_first``             in    1      core    First word of a slot (element 0)
-``west_config``            in    1      core    Word belongs to a configuration packet
-``west_element``           in    4      core    Element index of the word
-``west_i``                 in    10     core    In-phase sample, or upper payload bits
-``west_q``                 in    10     core    Quadrature sample, or lower payload bits
-``east_beam_valid``        out   1      core    Beam word valid, one cycle per snapshot
-``east_beam_data``         out   128    core    Sum, azimuth, elevation and MMSE beams
-``east_beam_sync_strobe``  in    1      core    Frame-sync strobe from the demodulator
-``east_servo_valid``       out   1      servo   New report, one cycle
-``east_servo_azimuth``     out   16     servo   Averaged azimuth error, Q2.13
-``east_servo_elevation``   out   16     servo   Averaged elevation error, Q2.13
-``east_servo_level``       out   16     servo   Averaged sum-beam power, unsigned
-``east_servo_status``      out   8      servo   Status bits (section 7.3)
-``east_servo_direction``   in    6      servo   Commanded direction, 0 to 63
-``east_servo_direction_valid`` in 1     servo   Direction command strobe, one cycle
-``scan_enable``            in    1      .       Scan shift enable, 0 in function
-``scan_mode``              in    1      .       Test mode, 0 in function
-``scan_in``                in    K      .       Scan chain inputs
-``scan_out``               out   K      .       Scan chain outputs
-========================== ===== ====== ======= ==================================================
+================================ ===== ====== ======= ==================================================
+Port                             Dir   Width  Clock   Function
+================================ ===== ====== ======= ==================================================
+``core_clk``                     in    1      .       Core clock, 80 MHz
+``core_rst_n``                   in    1      async   Core reset, active low
+``servo_clk``                    in    1      .       Servo clock, 20 MHz, asynchronous to the core
+``servo_rst_n``                  in    1      async   Servo reset, active low
+``west_valid``                   in    1      core    Word present
+``west_first``                   in    1      core    First word of a slot (element 0)
+``west_config``                  in    1      core    Word belongs to a configuration packet
+``west_element``                 in    4      core    Element index of the word
+``west_i``                       in    10     core    In-phase sample, or upper payload bits
+``west_q``                       in    10     core    Quadrature sample, or lower payload bits
+``east_beam_valid``              out   1      core    Beam word valid, one cycle per snapshot
+``east_beam_data``               out   128    core    Sum, azimuth, elevation and MMSE beams
+``east_beam_sync_strobe``        in    1      core    Frame-sync strobe from the demodulator
+``east_servo_valid``             out   1      servo   New report, one cycle
+``east_servo_azimuth``           out   16     servo   Averaged azimuth error, Q2.13
+``east_servo_elevation``         out   16     servo   Averaged elevation error, Q2.13
+``east_servo_level``             out   16     servo   Averaged sum-beam power, unsigned
+``east_servo_status``            out   8      servo   Status bits (section 7.3)
+``east_servo_direction``         in    6      servo   Commanded direction, 0 to 63
+``east_servo_direction_valid``   in    1      servo   Direction command strobe, one cycle
+``scan_enable``                  in    1      .       Scan shift enable, 0 in function
+``scan_mode``                    in    1      .       Test mode, 0 in function
+``scan_in``                      in    K      .       Scan chain inputs
+``scan_out``                     out   K      .       Scan chain outputs
+================================ ===== ====== ======= ==================================================
 
 K, the number of scan chains, is 8 (section 8). Every output is driven by a
 flip-flop. During a core reset every core-domain output is 0, and during a
