@@ -10,7 +10,7 @@ load_design $build_dir/scan.odb
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock $min_routing_layer-$max_routing_layer
+    -clock met3-$max_routing_layer
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 set report_dir $build_dir/reports/cts
@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 
 # The tree builder puts SRAMs on a macro tree of their own that is not
 # balanced with the registers. Their clock pins are taken off the clock and
-# hung on the leaf nets of their read registers once the tree stands.
+# hung on leaf nets of the free clock once the tree stands.
 set sram_clock_nets {}
 foreach sram [srams] {
     foreach {clock_pin data_prefix} $sram_ports {
@@ -40,9 +40,8 @@ foreach sram [srams] {
 # Clock gate drive
 # ------------------------------------------------------------------------------
 
-# Each clock gate drives the root of its branch's tree. At drive 1 the branch
-# root slewed by 1 ns at the slow corner, so every gate takes its strongest
-# variant from the clock cell list.
+# Each clock gate drives the roots of its trunk copy, so every gate takes its
+# strongest variant from the clock cell list.
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni $clock_gate_cells} {
@@ -56,49 +55,69 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Clock trees
+# Clock trunk
 # ------------------------------------------------------------------------------
 
 repair_clock_inverters
-clock_tree_synthesis {*}$clock_tree_args
+set trunk_taps [build_clock_trunk core_clk]
+utl::report "Clock trunk: [llength $::trunk_nets] nets, [llength $trunk_taps] taps"
 
-# ------------------------------------------------------------------------------
-# SRAM clock pins on their read registers' leaf nets
-# ------------------------------------------------------------------------------
-
-set hookup [open $report_dir/sram_clock_nets.rpt w]
-dict for {name pins} $sram_clock_nets {
-    set sram [$block findInst $name]
-    set nets {}
-    foreach {clock_pin data_prefix} $sram_ports {
-        if {[dict exists $pins $clock_pin]} {
-            dict set nets $clock_pin [common_clock_net [read_registers $sram $data_prefix]]
-        }
-    }
-
-    # A port without read registers takes the nearest register leaf net, and
-    # the original clock net only where there is none
-    dict for {clock_pin net} $nets {
-        if {$net eq "NULL"} {
-            set net [nearest_clock_net [$sram findITerm $clock_pin]]
-        }
-        if {$net eq "NULL"} {
-            utl::warn FLW 201 "cts: no register leaf net for $name/$clock_pin, which stays on the clock root"
-            set net [$block findNet [dict get $pins $clock_pin]]
-        }
-        [$sram findITerm $clock_pin] connect $net
-        puts $hookup [format "%-30s %-5s %s" $name $clock_pin [$net getName]]
-    }
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $::trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
-close $hookup
+
+# ------------------------------------------------------------------------------
+# Clock trees below the taps
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis -clk_nets [concat $trunk_taps servo_clk] {*}$clock_tree_args
+set trunk_taps [merge_tap_drivers $trunk_taps]
+
+set_propagated_clock [all_clocks]
+set split_buffers [split_clock_leaves]
+utl::report "Leaf split: $split_buffers clock buffers added"
+
+set tap_buffers [balance_clock_taps $trunk_taps]
+utl::report "Tap balance: $tap_buffers clock buffers added"
 
 # ------------------------------------------------------------------------------
 # Leaf balance
 # ------------------------------------------------------------------------------
 
-set_propagated_clock [all_clocks]
 set balance_buffers [balance_clock_leaves]
 utl::report "Leaf balance: $balance_buffers clock buffers added"
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the free clock
+# ------------------------------------------------------------------------------
+
+# Each pin is driven at the level of the nearest free leaf net. Every leaf is
+# balanced by now, so the pin arrives with its read registers.
+set free_nets [free_clock_nets core_clk]
+set hookup [open $report_dir/sram_clock_nets.rpt w]
+dict for {name pins} $sram_clock_nets {
+    set sram [$block findInst $name]
+    foreach {clock_pin data_prefix} $sram_ports {
+        if {![dict exists $pins $clock_pin]} {
+            continue
+        }
+        set iterm [$sram findITerm $clock_pin]
+        set net [nearest_clock_net $iterm $free_nets]
+        if {$net eq "NULL"} {
+            utl::warn FLW 201 "cts: no free leaf net for $name/$clock_pin, which stays on the clock root"
+            $iterm connect [$block findNet [dict get $pins $clock_pin]]
+            continue
+        }
+        set net [sram_clock_buffer clock_sram_[string map {. _} $name]_$clock_pin $iterm $net]
+        puts $hookup [format "%-30s %-5s %s" $name $clock_pin [$net getName]]
+    }
+}
+close $hookup
+
+# Leaf balance and the SRAM buffers change leaf loads, so the slew is checked again
+set split_buffers [split_clock_leaves]
+utl::report "Leaf split after balance: $split_buffers clock buffers added"
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -123,6 +142,10 @@ report_tns -digits 3 >> $report_dir/before_repair.rpt
 # ------------------------------------------------------------------------------
 
 set hold_margin 0.05
+
+# The clock gates now stand at the trunk's centre, up to 1.2 mm from their
+# enable logic, and placement left those nets unbuffered
+repair_design
 
 repair_timing -setup -setup_margin $setup_margin(cts)
 repair_timing -hold -hold_margin $hold_margin

@@ -6,20 +6,464 @@
 # Tree settings
 # ------------------------------------------------------------------------------
 
-# The trees' root nets keep the default rule, because the tree's non-default
-# rules stopped later repair (ODB-0445, GRT-0183).
-set clock_root_buffer   ${cell_prefix}clkbuf_8
+# Below the trunk's taps the tree builder makes clusters of at most 16
+# registers within 50 um. Its own rules stay off, because they stopped later
+# repair (ODB-0445, GRT-0183). The trunk carries a rule of its own.
 set clock_tree_args [list \
     -buf_list                     [lrange $clock_tree_buffers 1 end] \
-    -root_buf                     $clock_root_buffer \
+    -root_buf                     ${cell_prefix}clkbuf_8 \
     -sink_clustering_enable \
     -sink_clustering_size         16 \
     -sink_clustering_max_diameter 50 \
-    -repair_clock_nets \
     -apply_ndr                    none]
+set clock_root_buffer   ${cell_prefix}clkbuf_8
 
 # Clock-pin slew reported against the sign-off limit at the typical corner
 set clock_slew_limit    0.150
+
+# ------------------------------------------------------------------------------
+# Clock trunk
+# ------------------------------------------------------------------------------
+
+# The core clock reaches every region through a trunk of clock buffers laid out
+# here, and the tree builder works only below the trunk's taps. Every clock
+# gate sits at the trunk's centre and drives a copy of the trunk of its own, so
+# that gated and free registers pass the same number of stages. The gates'
+# enable paths grow by the distance to the centre, up to about 1.2 mm. Trunk
+# points that fall on a macro move to the nearest free edge, because the
+# macros block met1 to met4. Segments are in um.
+set trunk_buffer        ${cell_prefix}clkbuf_8
+set trunk_levels        3
+set trunk_max_segment   650
+set trunk_macro_margin  10
+set spine_max_segment   700
+
+# Nearest point, in um, that lies outside every macro and inside the core
+proc free_point {x y} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set core   [$block getCoreArea]
+    set margin $::trunk_macro_margin
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x0 [expr {[$box xMin] / double($dbu) - $margin}]
+            set y0 [expr {[$box yMin] / double($dbu) - $margin}]
+            set x1 [expr {[$box xMax] / double($dbu) + $margin}]
+            set y1 [expr {[$box yMax] / double($dbu) + $margin}]
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+                continue
+            }
+            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            set inside {}
+            foreach move $moves {
+                lassign $move distance mx my
+                if {$mx > [$core xMin] / double($dbu) && $mx < [$core xMax] / double($dbu) &&
+                    $my > [$core yMin] / double($dbu) && $my < [$core yMax] / double($dbu)} {
+                    lappend inside $move
+                }
+            }
+            lassign [lindex [lsort -real -index 0 $inside] 0] distance x y
+            set moved 1
+        }
+        if {!$moved} {
+            break
+        }
+    }
+    set x [expr {min(max($x, [$core xMin] / double($dbu) + 5), [$core xMax] / double($dbu) - 5)}]
+    set y [expr {min(max($y, [$core yMin] / double($dbu) + 5), [$core yMax] / double($dbu) - 5)}]
+    return [list $x $y]
+}
+
+proc place_clock_cell {inst x y} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc clock_buffer {name x y input} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::trunk_buffer]
+    set inst   [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    lassign [free_point $x $y] x y
+    place_clock_cell $inst $x $y
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    [$inst findITerm VPWR] connect [$block findNet $::power_net]
+    [$inst findITerm VGND] connect [$block findNet $::ground_net]
+    lappend ::trunk_nets $net
+    return $net
+}
+
+# Repeaters along an L-shaped path, whose corner is taken in free space where
+# possible. Returns the net at the far end.
+proc clock_path {name x0 y0 x1 y1 repeaters input} {
+    set corner_x $x1
+    set corner_y $y0
+    if {[free_point $x1 $y0] ne [list $x1 $y0]} {
+        set corner_x $x0
+        set corner_y $y1
+    }
+    set first  [expr {abs($corner_x - $x0) + abs($corner_y - $y0)}]
+    set length [expr {$first + abs($x1 - $corner_x) + abs($y1 - $corner_y)}]
+    set net $input
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set along [expr {$length * $index / double($repeaters + 1)}]
+        if {$along <= $first && $first > 0} {
+            set fraction [expr {$along / $first}]
+            set x [expr {$x0 + ($corner_x - $x0) * $fraction}]
+            set y [expr {$y0 + ($corner_y - $y0) * $fraction}]
+        } else {
+            set fraction [expr {($along - $first) / max($length - $first, 1e-6)}]
+            set x [expr {$corner_x + ($x1 - $corner_x) * $fraction}]
+            set y [expr {$corner_y + ($y1 - $corner_y) * $fraction}]
+        }
+        set net [clock_buffer ${name}_repeater_$index $x $y $net]
+    }
+    return $net
+}
+
+proc iterm_location {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# One trunk copy, split in x first and then in quarters. A buffer at each node
+# drives the wire to one child node, so that no buffer drives more than one
+# branch, and a branch longer than the segment limit gets repeaters. The
+# taps are balanced once the tree below them stands.
+proc trunk_branch {name sinks box level input} {
+    lassign $box x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    if {$level == $::trunk_levels} {
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        lappend ::trunk_taps [$input getName]
+        return
+    }
+    if {$level == 0} {
+        set children [list [list $x0 $y0 $x $y1] [list $x $y0 $x1 $y1]]
+        set length   [expr {($x1 - $x0) / 4.0}]
+    } else {
+        set children [list [list $x0 $y0 $x $y] [list $x $y0 $x1 $y] \
+                           [list $x0 $y $x $y1] [list $x $y $x1 $y1]]
+        set length   [expr {($x1 - $x0 + $y1 - $y0) / 4.0}]
+    }
+    lassign [free_point $x $y] node_x node_y
+    set side 0
+    foreach child $children {
+        lassign $child cx0 cy0 cx1 cy1
+        set inside {}
+        foreach iterm $sinks {
+            lassign [iterm_location $iterm] sx sy
+            if {$sx >= $cx0 && $sx < $cx1 && $sy >= $cy0 && $sy < $cy1} {
+                lappend inside $iterm
+            }
+        }
+        if {[llength $inside]} {
+            lassign [free_point [expr {($cx0 + $cx1) / 2.0}] [expr {($cy0 + $cy1) / 2.0}]] child_x child_y
+            set distance  [expr {abs($child_x - $node_x) + abs($child_y - $node_y)}]
+            set repeaters [expr {max(int(ceil($distance / $::trunk_max_segment)) - 1, 0)}]
+            set net [clock_buffer ${name}$side $node_x $node_y $input]
+            set net [clock_path ${name}$side $node_x $node_y $child_x $child_y $repeaters $net]
+            trunk_branch ${name}$side $inside $child [expr {$level + 1}] $net
+        }
+        incr side
+    }
+}
+
+# Builds the core clock's trunk from its port and returns the tap nets
+proc build_clock_trunk {port} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set box   [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+                    [expr {[$core xMax] / double($dbu) + 1}] [expr {[$core yMax] / double($dbu) + 1}]]
+    set ::trunk_nets {}
+    set ::trunk_taps {}
+
+    set root_net [[$block findBTerm $port] getNet]
+    set gates {}
+    set free_sinks {}
+    foreach iterm [$root_net getITerms] {
+        if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+            lappend gates [$iterm getInst]
+        } else {
+            lappend free_sinks $iterm
+        }
+    }
+
+    # Spine from the port to the centre
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    lassign [free_point [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}] \
+                        [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]] centre_x centre_y
+    set spine_length [expr {abs($centre_x - $port_x) + abs($centre_y - $port_y)}]
+    set spine_net [odb::dbNet_create $block clock_trunk_port_net]
+    $spine_net setSigType CLOCK
+    foreach iterm [$root_net getITerms] {
+        $iterm disconnect
+    }
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] clock_trunk_root]
+    lassign [free_point $port_x $port_y] x y
+    place_clock_cell $root $x $y
+    [$root findITerm A] connect $root_net
+    [$root findITerm X] connect $spine_net
+    [$root findITerm VPWR] connect [$block findNet $::power_net]
+    [$root findITerm VGND] connect [$block findNet $::ground_net]
+    lappend ::trunk_nets $spine_net
+    set repeaters [expr {int(ceil($spine_length / $::spine_max_segment)) - 1}]
+    set centre_net [clock_path clock_trunk_spine $x $y $centre_x $centre_y $repeaters $spine_net]
+
+    # Free registers behind a buffer, gated ones behind their gate, all at the
+    # centre. The spine ends in a buffer there, which keeps the gates' clock
+    # pins under the slew limit.
+    set centre_net [clock_buffer clock_trunk_centre $centre_x $centre_y $centre_net]
+    set free_net [clock_buffer clock_trunk_free $centre_x $centre_y $centre_net]
+    trunk_branch clock_trunk_free_ $free_sinks $box 0 $free_net
+    set index 0
+    foreach gate $gates {
+        [$gate findITerm CLK] connect $centre_net
+        place_clock_cell $gate $centre_x $centre_y
+        set gated_net [[$gate findITerm GCLK] getNet]
+        $gated_net setSigType CLOCK
+        set sinks [$gated_net getITerms]
+        set sinks [lsearch -all -inline -not -exact $sinks [$gate findITerm GCLK]]
+        foreach iterm $sinks {
+            $iterm disconnect
+        }
+        lappend ::trunk_nets $gated_net
+        trunk_branch clock_trunk_gated_${index}_ $sinks $box 0 $gated_net
+        incr index
+    }
+    return $::trunk_taps
+}
+
+# Registers and macro clock pins below a clock net, through clock buffers
+proc clock_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $::clock_tree_buffers} {
+                if {[[$inst findITerm X] getNet] ne "NULL"} {
+                    lappend nets [[$inst findITerm X] getNet]
+                }
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# Taps whose sinks are early by more than half a buffer get one more buffer
+# beside their loads in each round, until they reach the latest tap of the
+# first round. Arrivals are the slow corner's late ones.
+set tap_balance_rounds 12
+set tap_balance_step   0.18
+
+proc balance_clock_taps {taps} {
+    set block [ord::get_db_block]
+    set count 0
+    for {set round 0} {$round < $::tap_balance_rounds} {incr round} {
+        estimate_parasitics -placement
+        set means {}
+        foreach tap $taps {
+            set arrivals {}
+            foreach iterm [clock_sinks [$block findNet $tap]] {
+                lappend arrivals [get_property [iterm_pin $iterm] arrival_max_rise]
+            }
+            dict set means $tap [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+        }
+        if {$round == 0} {
+            set target [tcl::mathfunc::max {*}[dict values $means]]
+        }
+        set inserted 0
+        dict for {tap mean} $means {
+            if {$target - $mean <= $::tap_balance_step} {
+                continue
+            }
+            set net    [$block findNet $tap]
+            set pins   {}
+            set loads  {}
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                } else {
+                    lappend loads $iterm
+                    lappend pins [iterm_pin $iterm]
+                }
+            }
+            set x 0.0
+            set y 0.0
+            foreach iterm $loads {
+                lassign [iterm_location $iterm] load_x load_y
+                set x [expr {$x + $load_x / [llength $loads]}]
+                set y [expr {$y + $load_y / [llength $loads]}]
+            }
+            incr count
+            insert_buffer -buffer_cell $::trunk_buffer -net $tap -load_pins $pins -location [list $x $y] \
+                -buffer_name clock_tap_balance_$count -net_name clock_tap_balance_net_$count
+            set new_tap [[[lindex $loads 0] getNet] getName]
+            [$block findNet $new_tap] setSigType CLOCK
+            set taps [lreplace $taps [lsearch -exact $taps $tap] [lsearch -exact $taps $tap] $new_tap]
+            incr inserted
+        }
+        utl::report "Tap balance round $round: $inserted buffers, target [format %.3f $target]"
+        if {!$inserted} {
+            break
+        }
+    }
+    return $count
+}
+
+# Where the tree builder puts its root buffer beside the tap's driver, the
+# driver only adds a stage. It is removed and the root buffer takes its input.
+proc merge_tap_drivers {taps} {
+    set block  [ord::get_db_block]
+    set merged {}
+    foreach tap $taps {
+        set net    [$block findNet $tap]
+        set driver ""
+        set loads  {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        set root [[lindex $loads 0] getInst]
+        lassign [iterm_location [$driver findITerm X]] driver_x driver_y
+        lassign [iterm_location [lindex $loads 0]] root_x root_y
+        if {[llength $loads] != 1 || [[$root getMaster] getName] ni $::clock_tree_buffers ||
+            abs($driver_x - $root_x) + abs($driver_y - $root_y) > 30} {
+            lappend merged $tap
+            continue
+        }
+        set input [[$driver findITerm A] getNet]
+        [$root findITerm A] disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        [$root findITerm A] connect $input
+        lappend merged [[[$root findITerm X] getNet] getName]
+    }
+    return $merged
+}
+
+# A leaf net whose slowest clock pin is over the limit at the slow corner is
+# split in two halves along its longer side. The far half gets a copy of the
+# driver beside it, on the driver's input, so that no stage is added.
+set leaf_slew_limit  0.22
+set leaf_split_rounds 3
+
+proc split_clock_leaves {} {
+    set block [ord::get_db_block]
+    set count 0
+    for {set round 0} {$round < $::leaf_split_rounds} {incr round} {
+        estimate_parasitics -placement
+        set inserted 0
+        foreach leaf [clock_leaves] {
+            lassign $leaf net driver loads registers
+            set driver_inst [$driver getInst]
+            if {[[$driver_inst getMaster] getName] ni $::clock_tree_buffers} {
+                continue
+            }
+            set worst 0.0
+            foreach iterm $loads {
+                set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
+            }
+            if {$worst <= $::leaf_slew_limit || [llength $loads] < 2} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach iterm $loads {
+                lassign [iterm_location $iterm] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set order [lsort -real -indices [expr {$axis ? $ys : $xs}]]
+            set half  [expr {[llength $order] / 2}]
+            set near  [lrange $order 0 [expr {$half - 1}]]
+            set far   [lrange $order $half end]
+            lassign [iterm_location $driver] driver_x driver_y
+            if {($axis ? $driver_y : $driver_x) > [lindex [expr {$axis ? $ys : $xs}] [lindex $order $half]]} {
+                lassign [list $far $near] near far
+            }
+            set x 0.0
+            set y 0.0
+            foreach index $far {
+                set x [expr {$x + [lindex $xs $index]}]
+                set y [expr {$y + [lindex $ys $index]}]
+            }
+            incr count
+            set input [[$driver_inst findITerm A] getNet]
+            set copy  [odb::dbInst_create $block [$driver_inst getMaster] clock_split_$count]
+            set split [odb::dbNet_create $block clock_split_net_$count]
+            $split setSigType CLOCK
+            lassign [free_point [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]] x y
+            place_clock_cell $copy $x $y
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $split
+            [$copy findITerm VPWR] connect [$block findNet $::power_net]
+            [$copy findITerm VGND] connect [$block findNet $::ground_net]
+            foreach index $far {
+                set iterm [lindex $loads $index]
+                $iterm disconnect
+                $iterm connect $split
+            }
+            incr inserted
+        }
+        utl::report "Leaf split round $round: $inserted nets split"
+        if {!$inserted} {
+            break
+        }
+    }
+    return $count
+}
+
+# An SRAM clock pin gets a buffer of its own halfway to a free leaf net's
+# buffer, driven from that buffer's input, so that it sits at that leaf's level
+proc sram_clock_buffer {name iterm leaf_net} {
+    set block  [ord::get_db_block]
+    set driver ""
+    foreach load [$leaf_net getITerms] {
+        if {[$load isOutputSignal]} {
+            set driver [$load getInst]
+        }
+    }
+    set input [[$driver findITerm A] getNet]
+    $iterm disconnect
+    lassign [iterm_location [$driver findITerm X]] driver_x driver_y
+    lassign [iterm_location $iterm] pin_x pin_y
+    set net [clock_buffer $name [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}] $input]
+    $iterm connect $net
+    return $net
+}
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins and their read registers
@@ -64,29 +508,33 @@ proc read_registers {sram data_prefix} {
     return [lsort -unique $registers]
 }
 
-# The clock net that reaches most of the registers
-proc common_clock_net {registers} {
-    set count {}
-    foreach register $registers {
-        set net [[$register findITerm CLK] getNet]
-        if {$net ne "NULL"} {
-            dict incr count [$net getName]
+# Nets that a clock port reaches through clock buffers alone, without a gate
+proc free_clock_nets {port} {
+    set found {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        dict set found [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] && [[$inst getMaster] getName] in $::clock_tree_buffers &&
+                [[$inst findITerm X] getNet] ne "NULL"} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
         }
     }
-    if {![dict size $count]} {
-        return "NULL"
-    }
-    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
-    return [[ord::get_db_block] findNet $best]
+    return $found
 }
 
-# The register leaf net whose buffer lies nearest to a pin
-proc nearest_clock_net {iterm} {
+# The free register leaf net whose buffer lies nearest to a pin. An SRAM
+# clock pin stays on the free clock, since its port serves more than one unit.
+proc nearest_clock_net {iterm free_nets} {
     lassign [$iterm getAvgXY] found x y
     set best "NULL"
     set best_distance ""
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+        if {![dict exists $free_nets [$net getName]]} {
             continue
         }
         set driver ""
@@ -155,12 +603,12 @@ proc iterm_pin {iterm} {
 }
 
 proc balance_clock_leaves {} {
-    set block [ord::get_db_block]
-    set count 0
+    set block   [ord::get_db_block]
+    set count   0
+    set targets {}
     for {set round 0} {$round < $::leaf_balance_rounds} {incr round} {
         estimate_parasitics -placement
         set leaves {}
-        set targets {}
         foreach leaf [clock_leaves] {
             lassign $leaf net driver loads registers
             set arrivals {}
@@ -170,7 +618,7 @@ proc balance_clock_leaves {} {
             set mean  [lindex [spread $arrivals] 2]
             set clock [get_property [lindex [get_property [iterm_pin [lindex $registers 0]] clocks] 0] name]
             lappend leaves [list $leaf $mean $clock]
-            if {![dict exists $targets $clock] || [dict get $targets $clock] < $mean} {
+            if {$round == 0 && (![dict exists $targets $clock] || [dict get $targets $clock] < $mean)} {
                 dict set targets $clock $mean
             }
         }
