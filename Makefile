@@ -94,7 +94,7 @@ early: place
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --early $(DESIGN_DIR)/place.odb --out $(CI_DIR)/early
 
 ci:
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/bench
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/bench
 	$(MAKE) early
 	$(MAKE) check-floorplan
 

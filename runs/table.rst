@@ -16,8 +16,12 @@ Run   Commit       Stage reached    WNS (ns)   TNS (ns)   Hold (ns)  Overflow   
 ===== ============ ================ ========== ========== ========== ========== ====== ============ ==============================
 R01   bb9a86b      synthesis        -14.01     -5,684     .          .          .      0.405        ``r01_synthesis_target.rst``
 R02   68fa716      global route     -10.72     -3,602     +0.029     111,570    .      0.449        ``r02_first_placement.rst``
+R03   7f353b3      synthesis        -1.67      .          .          .          .      0.462        ``r03_rtl_pipelining.rst``
+R04   67b84a6      global route     -4.75      -1,057     +0.035     41,221     .      0.538        ``r04_routability.rst``
+R05   0fa7b3d      clock tree       -4.95      .          clean (ff) .          .      .            ``r05_clock_tree.rst``
 ===== ============ ================ ========== ========== ========== ========== ====== ============ ==============================
 
-R01 is timed on the synthesized netlist after buffering, with ideal clocks
-and no wires. R02's WNS and TNS are placed figures. Its overflow comes from
+R01 and R03 are timed on the synthesized netlist after buffering, with ideal
+clocks and no wires (R03's WNS is the beam lanes'; the weight controller
+varies between +0.5 and +2.1 ns from run to run). R02's WNS and TNS are placed figures. Its overflow comes from
 a global route with congestion allowed.
