@@ -42,8 +42,8 @@ module malawi_bf_tb;
 
   // Runs with short dropped slots keep the slots that the covariance
   // engine takes (captures and taken symbols) as far apart in time as at
-  // full rate (SLOT_CYCLES per slot), because the interface gives no closer
-  // spacing that the engine must accept.
+  // full rate (SLOT_CYCLES per slot), because the interface lets a capture
+  // slot that ends within 160 cycles of the previous one be lost.
 
   // ==========================================================================
   // Ports and design
@@ -2420,6 +2420,23 @@ module malawi_bf_tb;
     snapshots(48);
     expect_direction(c, "generation restarted by packets");
 
+    // Steering writes for another direction all through a generation, so
+    // that weight writes of every beam wait behind configuration writes
+    for (int k = 0; k < 4; k++) begin
+      fork
+        command(k % 2 ? c : a);
+      join_none
+      core_idle(2 * k + 1);
+      for (int n = 0; n < 18; n++) begin
+        random_values(1'b0);
+        send_steering(d, n % 4);
+      end
+      snapshots(24);
+      expect_direction(k % 2 ? c : a, "steering writes for another direction during a generation");
+    end
+    command(c);
+    snapshots(48);
+
     // Direction command while a swap is pending
     random_values(1'b0);
     send_taper(0, 2);
@@ -2497,7 +2514,10 @@ module malawi_bf_tb;
 
     // Window 0 has no symbol
     advance_to(1000);
-    snapshots(12);
+    repeat (12) begin
+      pace_engine_slot();
+      snapshots(1);
+    end
 
     $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
     // Window 1: zero captures, symbols with data and no loading, so the
@@ -2544,7 +2564,10 @@ module malawi_bf_tb;
     for (int phase = 0; phase < 10; phase++) begin
       strobe_at(5 + 90 * phase + phase);
       if (phase == 4) begin
-        snapshots(10);
+        repeat (10) begin
+          pace_engine_slot();
+          snapshots(1);
+        end
         send_unknown(9, 0);
       end
     end
@@ -2560,6 +2583,26 @@ module malawi_bf_tb;
 
     $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
     // Window 5 shows the weights of window 4
+    for (int n = 0; n < 300; n++) begin
+      snapshots(1);
+    end
+
+    $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+    // Window 5: sequences in slots 1010, 1015 and 1021 with short slots
+    // between them, so the capture of slot 1010 is still accumulating when
+    // slot 1021 ends. The symbol of slot 1021 belongs to window 6 only.
+    strobe_at(1010);
+    strobe_at(1015);
+    snapshots(1);
+    advance_to(1021);
+    strobe_request = 1'b1;
+    snapshots(1);
+    advance_to(0);
+
+    $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+    // Window 6 holds only the symbol of slot 1021, and window 7 shows its weights
+    advance_to(1023);
+    snapshots(1);
     for (int n = 0; n < 300; n++) begin
       snapshots(1);
     end
@@ -2666,6 +2709,16 @@ module malawi_bf_tb;
           west_cycle(1'b1, e == 0, 1'b0, e, tx_words[e]);
       end
       snapshots(3);
+
+      // Element out of place, then the rest of the slot in order
+      for (int e = 0; e < 6 + round; e++) begin
+        west_cycle(1'b1, e == 0, 1'b0, e, tx_words[e]);
+      end
+      west_cycle(1'b1, 1'b0, 1'b0, 12 - round, tx_words[12 - round]);
+      for (int e = 6 + round; e < ELEMENTS; e++) begin
+        west_cycle(1'b1, 1'b0, 1'b0, e, tx_words[e]);
+      end
+      snapshots(2);
 
       // Element repeated
       for (int e = 0; e < 10; e++) begin

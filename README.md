@@ -35,7 +35,7 @@ run that gave it.
 | Static IR drop | 3% per rail | not measured on a routed layout | . |
 | RC correlation | 90% of nets within 10% | not measured on this design | . |
 | Stage margins | cover the WNS shift | not measured on this design | . |
-| Mutants | 85% and 70% | 23 of 30, 18 of 20 | sign-off, `mutants` |
+| Mutants | 85% and 70% | 23 of 30, 18 of 20 (before the last bench cases) | sign-off, `mutants` |
 | Sign-off | SIGNOFF PASS | not run past placement | . |
 
 ## Closed and open
@@ -46,14 +46,18 @@ Closed:
 - Full RTL of every unit at COMPLEX_MACS 2 (4 also builds and passes its
   unit benches).
 - Top-level testbench: all eleven runs pass in sign-off (`lock`, `design`,
-  `bench`), in 7 s of simulation.
+  `bench`).
 - Technology set-up, synthesis, constraints for both modes, floorplan, power
   grid, scan replacement and placement from make, with the floorplan check,
   the four-state reset check, the scan shift simulation and the RC,
   stage-margin and SRAM clock reports, each seen to fail on a bad input.
 
-Open (each stands in `signoff/pending`):
-- Mutants: seven survivors need better tests.
+Open (the first four stand in `signoff/pending` with their figures):
+- Mutants: at the last run 23 of 30 were caught over all modules and 18 of
+  20 in control logic. The testbench has since gained cases for three of
+  the survivors, and of the other six, five cannot reach a port by analysis
+  (four lost resets of registers that are reloaded before use, one
+  unreachable power bit).
 - Placed timing: -4.75 ns, mostly the synchronous-reset fanout into the
   covariance engine, the weight controller's multiplier rows and the beam
   lanes' first multiply stage.
@@ -62,9 +66,6 @@ Open (each stands in `signoff/pending`):
 - Clock tree: 0.57 ns skew at ss and three clock-gate enable checks.
 - Detailed routing, GDS, the full sign-off run, IR drop, RC correlation and
   stage margins have not run on this design. The RTL is not frozen.
-- Weakness found by a probe: the solver run with seed 22 sends capture
-  slots closer than the interface allows (section 5.1), which the testbench
-  must pace. The design behaves as specified there.
 
 ## Build and test
 
@@ -79,9 +80,9 @@ The test command, which CI runs, is
 
 It runs the sign-off tool on the lock, the design description, the
 testbench and the mutants, the flow through placement, the early sign-off
-check of the placed database, and the floorplan check. It takes about 80
-minutes, most of it in the testbench's C++ build, the mutant runs and
-`repair_design`, against a 20-minute aim.
+check of the placed database, and the floorplan check. It takes about 100
+minutes, most of it in the testbench's C++ build (about 29 minutes on one
+core), the mutant runs and `repair_design`, against a 20-minute aim.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and runs
 the whole sign-off and the project's own checks. `make views` writes the
