@@ -39,11 +39,13 @@ module malawi_bf_tb;
   localparam int  SWAP_MARGIN       = 3 * SLOT_CYCLES;
   localparam int  GENERATION_MARGIN = 4 * SLOT_CYCLES;
   localparam int  FLAG_LEAD         = 5 * SLOT_CYCLES / 2;
+  localparam int  CAPTURE_SPACING   = 160;
 
   // Runs with short dropped slots keep the slots that the covariance
   // engine takes (captures and taken symbols) as far apart in time as at
-  // full rate (SLOT_CYCLES per slot), because the interface lets a capture
-  // slot that ends within 160 cycles of the previous one be lost.
+  // full rate (SLOT_CYCLES per slot), except where a test sets the spacing
+  // itself. Every capture slot ends at least CAPTURE_SPACING cycles after
+  // the previous one, because the interface lets an earlier one be lost.
 
   // ==========================================================================
   // Ports and design
@@ -119,12 +121,9 @@ module malawi_bf_tb;
 
   class MmseSet;
     bit     valid = 0;
-    bit     any_value = 0;
-    bit     maybe = 0;
     int     window = 0;
-    int     variants = 0;
-    int     wi[2][ELEMENTS];
-    int     wq[2][ELEMENTS];
+    int     wi[ELEMENTS];
+    int     wq[ELEMENTS];
   endclass
 
   class Snapshot;
@@ -220,10 +219,6 @@ module malawi_bf_tb;
     return value < 0.0 ? -value : value;
   endfunction
 
-  function automatic int abs_int(int value);
-    return value < 0 ? -value : value;
-  endfunction
-
   // ==========================================================================
   // Reference state of the block
   // ==========================================================================
@@ -268,6 +263,9 @@ module malawi_bf_tb;
   bit     order_doubt [$];
   int     doubtful_words;
   longint last_word_edge;
+  longint engine_slot;
+  longint engine_edge;
+  longint capture_edge;
 
   // Beam expectations and sum, azimuth, elevation pages
   Snapshot  beam_queue [$];
@@ -302,7 +300,7 @@ module malawi_bf_tb;
   Transition mmse_valid_history [$];
   Transition fault_history [$];
   bit     fault_state;
-  bit     fault_doubt;
+  int     accuracy_worst;
   int     solutions;
   int     faults;
   longint update_max;
@@ -399,6 +397,7 @@ module malawi_bf_tb;
     beams_unchecked         = 0;
     windows_closed          = 0;
     solutions               = 0;
+    accuracy_worst          = 0;
     faults                  = 0;
     update_max              = -1;
     update_count            = 0;
@@ -461,6 +460,9 @@ module malawi_bf_tb;
     slot_symbol           = -1;
     strobe_pending        = 1'b0;
     sequence_k            = -1;
+    engine_slot           = 0;
+    engine_edge           = core_edge;
+    capture_edge          = core_edge - CAPTURE_SPACING;
     order_events.delete();
     order_doubt.delete();
     beam_queue.delete();
@@ -490,7 +492,6 @@ module malawi_bf_tb;
     force_slot            = 0;
     window_close_edge.delete();
     fault_state           = 1'b0;
-    fault_doubt           = 1'b0;
     beams_valid_history.delete();
     mmse_valid_history.delete();
     fault_history.delete();
@@ -551,41 +552,16 @@ module malawi_bf_tb;
     return {set_beam(set, 0, snap), set_beam(set, 1, snap), set_beam(set, 2, snap)};
   endfunction
 
-  function automatic logic [31:0] mmse_beam(MmseSet set, int variant, Snapshot snap);
+  function automatic logic [31:0] mmse_beam(MmseSet set, Snapshot snap);
     longint acc_i = 0;
     longint acc_q = 0;
     if (!set.valid)
       return 32'd0;
     for (int e = 0; e < ELEMENTS; e++) begin
-      acc_i += longint'(set.wi[variant][e]) * snap.xi[e] - longint'(set.wq[variant][e]) * snap.xq[e];
-      acc_q += longint'(set.wi[variant][e]) * snap.xq[e] + longint'(set.wq[variant][e]) * snap.xi[e];
+      acc_i += longint'(set.wi[e]) * snap.xi[e] - longint'(set.wq[e]) * snap.xq[e];
+      acc_q += longint'(set.wi[e]) * snap.xq[e] + longint'(set.wq[e]) * snap.xi[e];
     end
     return round_beam(acc_i, acc_q);
-  endfunction
-
-  // Each weight part may be 64 LSB off, so a beam part may be off by the
-  // weighted input magnitude plus the rounding step.
-  function automatic int mmse_tolerance(Snapshot snap);
-    longint magnitude = 0;
-    for (int e = 0; e < ELEMENTS; e++) begin
-      magnitude += abs_int(snap.xi[e]) + abs_int(snap.xq[e]);
-    end
-    return int'((64 * magnitude) / 16384) + 2;
-  endfunction
-
-  function automatic bit mmse_match(MmseSet set, Snapshot snap, logic [31:0] observed);
-    logic [31:0] expected;
-    int          tolerance;
-    if (!set.valid)
-      return observed == 32'd0;
-    tolerance = mmse_tolerance(snap);
-    for (int v = 0; v < set.variants; v++) begin
-      expected = mmse_beam(set, v, snap);
-      if (abs_int(signed16(expected[31:16]) - signed16(observed[31:16])) <= tolerance &&
-          abs_int(signed16(expected[15:0]) - signed16(observed[15:0])) <= tolerance)
-        return 1'b1;
-    end
-    return 1'b0;
   endfunction
 
   // ==========================================================================
@@ -700,7 +676,6 @@ module malawi_bf_tb;
 
   function automatic void check_mmse_page(Snapshot snap, logic [127:0] data);
     int found = -1;
-    bit any_open = 1'b0;
     bit was_valid;
     logic [31:0] expected;
     if (force_window >= 0 && snap.slot >= force_slot) begin
@@ -708,21 +683,15 @@ module malawi_bf_tb;
       force_window = -1;
     end
     foreach (mmse_sets[i]) begin
-      if (mmse_sets[i].any_value) begin
-        any_open = 1'b1;
-        continue;
-      end
-      if (mmse_match(mmse_sets[i], snap, data[31:0])) begin
+      if (mmse_beam(mmse_sets[i], snap) == data[31:0]) begin
         found = i;
         break;
       end
     end
-    if (found < 0 && any_open)
-      return;
     if (found < 0) begin
-      expected = mmse_beam(mmse_sets[$], 0, snap);
-      fail($sformatf("MMSE beam of snapshot (slot %0d): got %h, expected %h within %0d (window %0d weights) or an earlier set",
-                     snap.slot, data[31:0], expected, mmse_tolerance(snap), mmse_sets[$].window));
+      expected = mmse_beam(mmse_sets[$], snap);
+      fail($sformatf("MMSE beam of snapshot (slot %0d): got %h, expected %h (window %0d weights) or an earlier set",
+                     snap.slot, data[31:0], expected, mmse_sets[$].window));
       return;
     end
     if (found == 0)
@@ -748,7 +717,7 @@ module malawi_bf_tb;
   // The weights of a window must be in use once the following window closes
   function automatic void force_mmse(int window);
     bit was_valid = mmse_sets[0].valid;
-    while (mmse_sets.size() > 1 && mmse_sets[1].window <= window && !mmse_sets[1].maybe) begin
+    while (mmse_sets.size() > 1 && mmse_sets[1].window <= window) begin
       void'(mmse_sets.pop_front());
     end
     note_transition(mmse_valid_history, core_edge - WINDOW_CYCLES, core_edge, was_valid, mmse_sets[0].valid);
@@ -763,156 +732,309 @@ module malawi_bf_tb;
   endfunction
 
   // ==========================================================================
+  // MMSE solution in fixed point
+  // ==========================================================================
+
+  localparam longint OPERAND_LIMIT = (longint'(1) << 23) - 1;
+  localparam int     ACC_BITS      = 50;
+  localparam int     ACCURACY_LSB  = 64;
+
+  function automatic longint wrap_bits(longint value, int bits);
+    longint modulus = longint'(1) << bits;
+    value = value & (modulus - 1);
+    if (value >= modulus / 2)
+      value = value - modulus;
+    return value;
+  endfunction
+
+  function automatic longint sat24(longint value);
+    if (value > OPERAND_LIMIT)
+      return OPERAND_LIMIT;
+    if (value < -OPERAND_LIMIT)
+      return -OPERAND_LIMIT;
+    return value;
+  endfunction
+
+  function automatic int bit_length(longint value);
+    int length = 0;
+    while (value > 0) begin
+      length++;
+      value = value >> 1;
+    end
+    return length;
+  endfunction
+
+  function automatic longint abs_long(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // Largest mu below 2^23 with mu^2 * m <= 2^68, found bit by bit
+  function automatic longint reciprocal_root(longint mantissa);
+    logic [127:0] product;
+    longint       root = 0;
+    longint       trial;
+    for (int b = 22; b >= 0; b--) begin
+      trial   = root | (longint'(1) << b);
+      product = 128'(trial) * 128'(trial) * 128'(mantissa);
+      if (product <= (128'd1 << 68))
+        root = trial;
+    end
+    return root;
+  endfunction
+
+  function automatic longint scale_term(longint term, longint root, int exponent);
+    int     shift      = 23 - exponent;
+    longint normalized = sat24((term + (longint'(1) << (shift - 1))) >>> shift);
+    return sat24((normalized * root + (longint'(1) << 21)) >>> 22);
+  endfunction
+
+  // Returns 0 where the solver keeps the previous weights. Row 16 of the
+  // factor holds conj(p), then conj(y) and finally conj(w), the page value.
+  // The solvers take the window as arguments and are kept out of line,
+  // because Verilator would otherwise unroll them at every call site.
+  function automatic bit fixed_solution(input longint r_re [ELEMENTS][ELEMENTS], input longint r_im [ELEMENTS][ELEMENTS],
+                                        input longint p_re [ELEMENTS], input longint p_im [ELEMENTS],
+                                        input int loading, output int page_i [ELEMENTS], output int page_q [ELEMENTS]);
+    /*verilator no_inline_task*/
+    longint a_re [ELEMENTS + 1][ELEMENTS];
+    longint a_im [ELEMENTS + 1][ELEMENTS];
+    longint root [ELEMENTS];
+    int     exponent [ELEMENTS];
+    longint diagonal_max = 0;
+    longint vector_max   = 0;
+    longint largest      = 0;
+    longint term_re;
+    longint term_im;
+    longint part;
+    int     matrix_shift;
+    int     back_shift;
+    int     vector_shift;
+    int     shift;
+
+    // Copy with loading, A[i][j] = conj(R[j][i])
+    for (int j = 0; j < ELEMENTS; j++) begin
+      for (int i = j; i < ELEMENTS; i++) begin
+        a_re[i][j] = wrap_bits(r_re[j][i], 32);
+        a_im[i][j] = wrap_bits(-r_im[j][i], 32);
+      end
+      a_re[j][j]        = wrap_bits(a_re[j][j] + 4096 * longint'(loading), 32);
+      a_re[ELEMENTS][j] = wrap_bits(p_re[j], 32);
+      a_im[ELEMENTS][j] = wrap_bits(-p_im[j], 32);
+      if (a_re[j][j] > diagonal_max)
+        diagonal_max = a_re[j][j];
+      if (abs_long(a_re[ELEMENTS][j]) > vector_max)
+        vector_max = abs_long(a_re[ELEMENTS][j]);
+      if (abs_long(a_im[ELEMENTS][j]) > vector_max)
+        vector_max = abs_long(a_im[ELEMENTS][j]);
+    end
+    if (vector_max == 0)
+      return 1'b0;
+
+    // Block shifts
+    matrix_shift = 46 - bit_length(diagonal_max);
+    back_shift   = (11 + (loading == 0 ? 1 : bit_length(loading)) + matrix_shift) >>> 1;
+    vector_shift = 20 + back_shift - bit_length(vector_max);
+    if (vector_shift < 0)
+      vector_shift = 0;
+
+    // Factorization and forward substitution
+    for (int j = 0; j < ELEMENTS; j++) begin
+      term_re = wrap_bits(a_re[j][j] << matrix_shift, ACC_BITS);
+      for (int k = 0; k < j; k++) begin
+        term_re = wrap_bits(term_re - (a_re[j][k] * a_re[j][k] + a_im[j][k] * a_im[j][k]), ACC_BITS);
+      end
+      if (term_re <= 0)
+        return 1'b0;
+      exponent[j] = (46 - bit_length(term_re)) >>> 1;
+      root[j]     = reciprocal_root((term_re << (2 * exponent[j])) >>> 22);
+      for (int i = j + 1; i <= ELEMENTS; i++) begin
+        shift   = i == ELEMENTS ? vector_shift : matrix_shift;
+        term_re = wrap_bits(a_re[i][j] << shift, ACC_BITS);
+        term_im = wrap_bits(a_im[i][j] << shift, ACC_BITS);
+        for (int k = 0; k < j; k++) begin
+          term_re = wrap_bits(term_re - (a_re[i][k] * a_re[j][k] + a_im[i][k] * a_im[j][k]), ACC_BITS);
+          term_im = wrap_bits(term_im - (a_im[i][k] * a_re[j][k] - a_re[i][k] * a_im[j][k]), ACC_BITS);
+        end
+        a_re[i][j] = scale_term(term_re, root[j], exponent[j]);
+        a_im[i][j] = scale_term(term_im, root[j], exponent[j]);
+      end
+    end
+
+    // Back substitution
+    for (int i = ELEMENTS - 1; i >= 0; i--) begin
+      term_re = wrap_bits(a_re[ELEMENTS][i] << back_shift, ACC_BITS);
+      term_im = wrap_bits(a_im[ELEMENTS][i] << back_shift, ACC_BITS);
+      for (int k = i + 1; k < ELEMENTS; k++) begin
+        term_re = wrap_bits(term_re - (a_re[k][i] * a_re[ELEMENTS][k] - a_im[k][i] * a_im[ELEMENTS][k]), ACC_BITS);
+        term_im = wrap_bits(term_im - (a_im[k][i] * a_re[ELEMENTS][k] + a_re[k][i] * a_im[ELEMENTS][k]), ACC_BITS);
+      end
+      a_re[ELEMENTS][i] = scale_term(term_re, root[i], exponent[i]);
+      a_im[ELEMENTS][i] = scale_term(term_im, root[i], exponent[i]);
+      if (abs_long(a_re[ELEMENTS][i]) > largest)
+        largest = abs_long(a_re[ELEMENTS][i]);
+      if (abs_long(a_im[ELEMENTS][i]) > largest)
+        largest = abs_long(a_im[ELEMENTS][i]);
+    end
+    if (largest == 0)
+      return 1'b0;
+
+    // Normalization to 16 bits
+    shift = 14 - bit_length(largest);
+    for (int e = 0; e < ELEMENTS; e++) begin
+      for (int part_index = 0; part_index < 2; part_index++) begin
+        part = part_index == 0 ? a_re[ELEMENTS][e] : a_im[ELEMENTS][e];
+        if (shift >= 0)
+          part = part << shift;
+        else
+          part = (part + (longint'(1) << (-shift - 1))) >>> -shift;
+        if (part_index == 0)
+          page_i[e] = signed16(16'(part));
+        else
+          page_q[e] = signed16(16'(part));
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
   // MMSE solution in double precision
   // ==========================================================================
 
-  function automatic void solve_window(int window);
-    int     index = window % 2;
-    real    ar [ELEMENTS][ELEMENTS];
-    real    ai [ELEMENTS][ELEMENTS];
-    real    lr [ELEMENTS][ELEMENTS];
-    real    li [ELEMENTS][ELEMENTS];
-    real    yr [ELEMENTS];
-    real    yi [ELEMENTS];
-    real    wr [ELEMENTS];
-    real    wi [ELEMENTS];
-    real    sum_r;
-    real    sum_i;
-    real    pivot;
-    real    largest;
-    real    scaled;
-    bit     fault = 1'b0;
-    bit     doubt = 1'b0;
-    bit     cross_zero = 1'b1;
-    int     shift;
-    int     shifts [2];
-    int     count;
-    MmseSet set;
-
-    for (int i = 0; i < ELEMENTS; i++) begin
-      if (cross_re[index][i] != 0 || cross_im[index][i] != 0)
-        cross_zero = 1'b0;
-    end
-    if (symbol_count[index] == 0 || cross_zero)
-      fault = 1'b1;
+  // Returns the largest part difference in LSB between the page and the
+  // double-precision conj(w) under the same normalization, or -1 where the
+  // double-precision factorization fails
+  function automatic int accuracy_lsb(input longint r_re [ELEMENTS][ELEMENTS], input longint r_im [ELEMENTS][ELEMENTS],
+                                      input longint p_re [ELEMENTS], input longint p_im [ELEMENTS],
+                                      input int loading, input int page_i [ELEMENTS], input int page_q [ELEMENTS]);
+    /*verilator no_inline_task*/
+    real ar [ELEMENTS][ELEMENTS];
+    real ai [ELEMENTS][ELEMENTS];
+    real lr [ELEMENTS][ELEMENTS];
+    real li [ELEMENTS][ELEMENTS];
+    real yr [ELEMENTS];
+    real yi [ELEMENTS];
+    real wr [ELEMENTS];
+    real wi [ELEMENTS];
+    real sum_r;
+    real sum_i;
+    real pivot;
+    real largest = 0.0;
+    real page_largest = 0.0;
+    real worst = 0.0;
+    int  shift;
 
     // Loaded covariance, Hermitian
     for (int i = 0; i < ELEMENTS; i++) begin
       for (int j = i; j < ELEMENTS; j++) begin
-        ar[i][j] = real'(cov_re[index][i][j]);
-        ai[i][j] = real'(cov_im[index][i][j]);
+        ar[i][j] = real'(r_re[i][j]);
+        ai[i][j] = real'(r_im[i][j]);
         ar[j][i] = ar[i][j];
         ai[j][i] = -ai[i][j];
       end
-      ar[i][i] = ar[i][i] + 4096.0 * real'(mode_loading);
+      ar[i][i] = ar[i][i] + 4096.0 * real'(loading);
       ai[i][i] = 0.0;
     end
 
     // Cholesky factor
-    for (int j = 0; j < ELEMENTS && !fault; j++) begin
+    for (int j = 0; j < ELEMENTS; j++) begin
       pivot = ar[j][j];
       for (int k = 0; k < j; k++) begin
         pivot = pivot - (lr[j][k] * lr[j][k] + li[j][k] * li[j][k]);
       end
-      if (pivot <= 0.0) begin
-        fault = 1'b1;
-        if (ar[j][j] != 0.0)
-          doubt = 1'b1;
-      end else begin
-        if (pivot < 1.0e-6 * ar[j][j])
-          doubt = 1'b1;
-        lr[j][j] = $sqrt(pivot);
-        li[j][j] = 0.0;
-        for (int i = j + 1; i < ELEMENTS; i++) begin
-          sum_r = ar[i][j];
-          sum_i = ai[i][j];
-          for (int k = 0; k < j; k++) begin
-            sum_r = sum_r - (lr[i][k] * lr[j][k] + li[i][k] * li[j][k]);
-            sum_i = sum_i - (li[i][k] * lr[j][k] - lr[i][k] * li[j][k]);
-          end
-          lr[i][j] = sum_r / lr[j][j];
-          li[i][j] = sum_i / lr[j][j];
+      if (pivot <= 0.0)
+        return -1;
+      lr[j][j] = $sqrt(pivot);
+      li[j][j] = 0.0;
+      for (int i = j + 1; i < ELEMENTS; i++) begin
+        sum_r = ar[i][j];
+        sum_i = ai[i][j];
+        for (int k = 0; k < j; k++) begin
+          sum_r = sum_r - (lr[i][k] * lr[j][k] + li[i][k] * li[j][k]);
+          sum_i = sum_i - (li[i][k] * lr[j][k] - lr[i][k] * li[j][k]);
         end
+        lr[i][j] = sum_r / lr[j][j];
+        li[i][j] = sum_i / lr[j][j];
       end
     end
 
-    if (!fault) begin
-      // Forward and back substitution
-      for (int i = 0; i < ELEMENTS; i++) begin
-        sum_r = real'(cross_re[index][i]);
-        sum_i = real'(cross_im[index][i]);
-        for (int k = 0; k < i; k++) begin
-          sum_r = sum_r - (lr[i][k] * yr[k] - li[i][k] * yi[k]);
-          sum_i = sum_i - (lr[i][k] * yi[k] + li[i][k] * yr[k]);
-        end
-        yr[i] = sum_r / lr[i][i];
-        yi[i] = sum_i / lr[i][i];
+    // Forward and back substitution
+    for (int i = 0; i < ELEMENTS; i++) begin
+      sum_r = real'(p_re[i]);
+      sum_i = real'(p_im[i]);
+      for (int k = 0; k < i; k++) begin
+        sum_r = sum_r - (lr[i][k] * yr[k] - li[i][k] * yi[k]);
+        sum_i = sum_i - (lr[i][k] * yi[k] + li[i][k] * yr[k]);
       end
-      for (int i = ELEMENTS - 1; i >= 0; i--) begin
-        sum_r = yr[i];
-        sum_i = yi[i];
-        for (int k = i + 1; k < ELEMENTS; k++) begin
-          sum_r = sum_r - (lr[k][i] * wr[k] + li[k][i] * wi[k]);
-          sum_i = sum_i - (lr[k][i] * wi[k] - li[k][i] * wr[k]);
-        end
-        wr[i] = sum_r / lr[i][i];
-        wi[i] = sum_i / lr[i][i];
+      yr[i] = sum_r / lr[i][i];
+      yi[i] = sum_i / lr[i][i];
+    end
+    for (int i = ELEMENTS - 1; i >= 0; i--) begin
+      sum_r = yr[i];
+      sum_i = yi[i];
+      for (int k = i + 1; k < ELEMENTS; k++) begin
+        sum_r = sum_r - (lr[k][i] * wr[k] + li[k][i] * wi[k]);
+        sum_i = sum_i - (lr[k][i] * wi[k] - li[k][i] * wr[k]);
       end
-      largest = 0.0;
-      for (int i = 0; i < ELEMENTS; i++) begin
-        if (abs_real(wr[i]) > largest) largest = abs_real(wr[i]);
-        if (abs_real(wi[i]) > largest) largest = abs_real(wi[i]);
-      end
-      if (largest == 0.0)
-        fault = 1'b1;
+      wr[i] = sum_r / lr[i][i];
+      wi[i] = sum_i / lr[i][i];
     end
 
+    // Scale by the octave of the page, so that a largest part next to an
+    // octave boundary is compared at the normalization the block chose
+    for (int i = 0; i < ELEMENTS; i++) begin
+      if (abs_real(wr[i]) > largest) largest = abs_real(wr[i]);
+      if (abs_real(wi[i]) > largest) largest = abs_real(wi[i]);
+      if (abs_real(real'(page_i[i])) > page_largest) page_largest = abs_real(real'(page_i[i]));
+      if (abs_real(real'(page_q[i])) > page_largest) page_largest = abs_real(real'(page_q[i]));
+    end
+    if (largest == 0.0)
+      return -1;
+    shift = $rtoi($floor($ln(page_largest / largest) / $ln(2.0) + 0.5));
+    for (int i = 0; i < ELEMENTS; i++) begin
+      if (abs_real(real'(page_i[i]) - wr[i] * (2.0 ** shift)) > worst)
+        worst = abs_real(real'(page_i[i]) - wr[i] * (2.0 ** shift));
+      if (abs_real(real'(page_q[i]) + wi[i] * (2.0 ** shift)) > worst)
+        worst = abs_real(real'(page_q[i]) + wi[i] * (2.0 ** shift));
+    end
+    return $rtoi($ceil(worst));
+  endfunction
+
+  // A window is solved when it closes, with the loading of that moment, and
+  // its page is compared exactly
+  function automatic void solve_window(int window);
+    int     index = window % 2;
+    int     page_i [ELEMENTS];
+    int     page_q [ELEMENTS];
+    int     error_lsb;
+    bit     fault;
+    MmseSet set;
+
+    fault = symbol_count[index] == 0 ||
+            !fixed_solution(cov_re[index], cov_im[index], cross_re[index], cross_im[index], mode_loading, page_i, page_q);
     note_transition(fault_history, core_edge, 64'h7fff_ffff_ffff_ffff, fault_state, fault);
     if (fault_state != fault)
       fault_history[$].window = window;
     fault_state = fault;
-    fault_doubt = doubt;
     windows_closed++;
     if (fault) begin
       faults++;
-      if (doubt) begin
-        $display("[%0.1f ns] note: window %0d solution is near singular, either outcome is accepted", $realtime, window);
-        set          = new();
-        set.valid    = 1'b1;
-        set.any_value = 1'b1;
-        set.maybe    = 1'b1;
-        set.window   = window;
-        mmse_sets.push_back(set);
-      end
       return;
     end
 
-    // Normalization into 2^13 .. 2^14-1, both shifts near a boundary
-    shift = 13 - $rtoi($floor($ln(largest) / $ln(2.0)));
-    while (largest * (2.0 ** shift) >= 16384.0) shift--;
-    while (largest * (2.0 ** shift) < 8192.0) shift++;
-    scaled    = largest * (2.0 ** shift);
-    shifts[0] = shift;
-    count     = 1;
-    if (scaled < 8192.0 * 1.01) begin
-      shifts[1] = shift + 1;
-      count     = 2;
-    end else if (scaled > 16384.0 * 0.99) begin
-      shifts[1] = shift - 1;
-      count     = 2;
-    end
+    // Accuracy against double precision, which the interface bounds for
+    // loading of at least 0x0010
+    error_lsb = accuracy_lsb(cov_re[index], cov_im[index], cross_re[index], cross_im[index], mode_loading, page_i, page_q);
+    if (error_lsb > accuracy_worst)
+      accuracy_worst = error_lsb;
+    if (mode_loading >= 16'h0010 && (error_lsb < 0 || error_lsb > ACCURACY_LSB))
+      fail($sformatf("window %0d weights are %0d LSB from the double-precision solution, %0d allowed",
+                     window, error_lsb, ACCURACY_LSB));
 
-    set          = new();
-    set.valid    = 1'b1;
-    set.maybe    = doubt;
-    set.window   = window;
-    set.variants = count;
-    for (int v = 0; v < count; v++) begin
-      for (int i = 0; i < ELEMENTS; i++) begin
-        set.wi[v][i] = round_real(wr[i] * (2.0 ** shifts[v]));
-        set.wq[v][i] = -round_real(wi[i] * (2.0 ** shifts[v]));
-      end
-    end
+    set        = new();
+    set.valid  = 1'b1;
+    set.window = window;
+    set.wi     = page_i;
+    set.wq     = page_q;
     mmse_sets.push_back(set);
     solutions++;
   endfunction
@@ -934,8 +1056,11 @@ module malawi_bf_tb;
   function automatic void slot_end(bit good);
     if (!good)
       order_event(1'b0);
-    if (slot_position == WINDOW_SLOTS - 1)
+    if (slot_position == WINDOW_SLOTS - 1) begin
       window_close_edge[slot_window] = core_edge;
+      solve_window(slot_window);
+      clear_window(slot_window % 2);
+    end
   endfunction
 
   function automatic void symbol_value(int k, output int re, output int im);
@@ -961,6 +1086,10 @@ module malawi_bf_tb;
 
     // Covariance capture
     if (slot_position % 10 == 0 && slot_position <= 1010) begin
+      if (core_edge - capture_edge < CAPTURE_SPACING)
+        fail($sformatf("bench ended capture slot %0d only %0d cycles after the previous capture", snap.slot,
+                       core_edge - capture_edge));
+      capture_edge = core_edge;
       for (int i = 0; i < ELEMENTS; i++) begin
         for (int j = i; j < ELEMENTS; j++) begin
           cov_re[slot_window % 2][i][j] += longint'(snap.xi[i]) * snap.xi[j] + longint'(snap.xq[i]) * snap.xq[j];
@@ -1077,10 +1206,6 @@ module malawi_bf_tb;
         force_slot   = slot_count - 1;
       end
     end
-    if (slot_position == 1021) begin
-      solve_window(slot_window);
-      clear_window(slot_window % 2);
-    end
     if (strobe_pending) begin
       sequence_k     = 0;
       strobe_pending = 1'b0;
@@ -1090,6 +1215,10 @@ module malawi_bf_tb;
     if (sequence_k >= pattern_length)
       sequence_k = -1;
     slot_symbol = sequence_k;
+    if ((slot_position % 10 == 0 && slot_position <= 1010) || (slot_symbol >= 0 && slot_symbol % 10 == 0)) begin
+      engine_slot = slot_count - 1;
+      engine_edge = core_edge;
+    end
     slot_open   = 1'b1;
     slot_config = west_config;
     slot_next   = 0;
@@ -1404,7 +1533,7 @@ module malawi_bf_tb;
     if (ambiguous || mmse_sets.size() > 1)
       mask[3] = 1'b0;
     expected[4] = history_value(fault_history, fault_state, low, high, ambiguous);
-    if (ambiguous || fault_doubt)
+    if (ambiguous)
       mask[4] = 1'b0;
 
     // Order errors between the previous report and this one
@@ -1743,11 +1872,19 @@ module malawi_bf_tb;
     end
   endtask
 
+  // A capture slot is held back until it ends CAPTURE_SPACING cycles after
+  // the previous capture
   task automatic send_snapshot();
+    int position = int'(slots_started() % WINDOW_SLOTS);
     for (int e = 0; e < ELEMENTS; e++) begin
       tx_words[e] = {10'(gen_xi[e]), 10'(gen_xq[e])};
     end
     gaps();
+    if (position % 10 == 0 && position <= 1010) begin
+      while (core_edge + SLOT_CYCLES < capture_edge + CAPTURE_SPACING) begin
+        core_idle(1);
+      end
+    end
     send_slot(1'b0);
   endtask
 
@@ -2472,15 +2609,10 @@ module malawi_bf_tb;
 
   // Advances to a window position with one-word slots in place of every
   // slot that carries neither a capture nor a taken symbol
-  longint engine_slot  = 0;
-  longint engine_edge  = 0;
-
   task automatic pace_engine_slot();
     while (core_edge < engine_edge + SLOT_CYCLES * (slots_started() - engine_slot)) begin
       core_idle(1);
     end
-    engine_slot = slots_started();
-    engine_edge = core_edge;
   endtask
 
   task automatic advance_to(int position, bit good_all = 1'b0);
@@ -2600,9 +2732,38 @@ module malawi_bf_tb;
     advance_to(0);
 
     $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
-    // Window 6 holds only the symbol of slot 1021, and window 7 shows its weights
-    advance_to(1023);
+    // Window 6 opens with a capture that ends exactly CAPTURE_SPACING cycles
+    // after the capture of slot 1010, whose job the update after slot 1020
+    // has lengthened. Symbols follow in slots 5 and 15 with short slots
+    // 10 and 20, so that both updates fall while the solver copies.
     snapshots(1);
+    repeat (4) send_stub_slot();
+    strobe_request = 1'b1;
+    snapshots(1);
+    repeat (9) send_stub_slot();
+    strobe_request = 1'b1;
+    snapshots(1);
+    repeat (5) send_stub_slot();
+
+    // Window 6 ends with symbols in slots 995, 1005 and 1015 around the
+    // capture of slot 1000, all within one capture job, so that the update
+    // requests of slots 1010 and 1020 meet while the update of slot 1000
+    // waits for that job
+    advance_to(995);
+    strobe_request = 1'b1;
+    snapshots(1);
+    advance_to(1000);
+    snapshots(1);
+    repeat (4) send_stub_slot();
+    strobe_request = 1'b1;
+    snapshots(1);
+    repeat (9) send_stub_slot();
+    strobe_request = 1'b1;
+    snapshots(1);
+    advance_to(0);
+
+    $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+    // Window 7 shows the weights of window 6
     for (int n = 0; n < 300; n++) begin
       snapshots(1);
     end
@@ -2737,6 +2898,12 @@ module malawi_bf_tb;
       end
       snapshots(2);
 
+      // First word with a nonzero element inside an open slot, so that two
+      // slots end together
+      send_slot(1'b0, 4 + round);
+      west_cycle(1'b1, 1'b1, 1'b0, 1 + round, tx_words[1]);
+      snapshots(2);
+
       // First word with a nonzero element, then stray words
       west_cycle(1'b1, 1'b1, 1'b0, 3 + round, tx_words[0]);
       for (int e = 4; e < 9; e++) begin
@@ -2773,12 +2940,17 @@ module malawi_bf_tb;
         pace_engine_slot();
         snapshots(1);
       end else begin
-        case ($urandom % 4)
+        case ($urandom % 5)
           0: send_stub_slot();
           1: begin make_snapshot(-1); send_snapshot(); end
           2: begin
             make_snapshot(-1);
             for (int e = 0; e < 5; e++) west_cycle(1'b1, e == 0, 1'b0, e == 3 ? 4 : e, {10'(gen_xi[e]), 10'(gen_xq[e])});
+          end
+          3: begin
+            make_snapshot(-1);
+            for (int e = 0; e < 3; e++) west_cycle(1'b1, e == 0, 1'b0, e, {10'(gen_xi[e]), 10'(gen_xq[e])});
+            west_cycle(1'b1, 1'b1, 1'b0, rand_range(1, 15), {10'(gen_xi[3]), 10'(gen_xq[3])});
           end
           default: send_unknown(12, 0);
         endcase
@@ -3121,17 +3293,20 @@ module malawi_bf_tb;
       end
     join_none
 
+    // Each run is started in a process of its own, so that Verilator emits
+    // it as a separate function. With every run inlined into one function
+    // the C++ compiler took about 30 minutes on this file.
     case (test_name)
-      "workload":    test_workload();
-      "model":       test_model();
-      "packets":     test_packets();
-      "solver":      test_solver();
-      "symbols":     test_symbols();
-      "order":       test_order();
-      "servo":       test_servo();
-      "resets":      test_resets();
-      "sweep_core":  test_sweep(1'b1);
-      "sweep_servo": test_sweep(1'b0);
+      "workload":    fork test_workload(); join
+      "model":       fork test_model(); join
+      "packets":     fork test_packets(); join
+      "solver":      fork test_solver(); join
+      "symbols":     fork test_symbols(); join
+      "order":       fork test_order(); join
+      "servo":       fork test_servo(); join
+      "resets":      fork test_resets(); join
+      "sweep_core":  fork test_sweep(1'b1); join
+      "sweep_servo": fork test_sweep(1'b0); join
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     core_idle(50);
@@ -3145,6 +3320,7 @@ module malawi_bf_tb;
     $display("reports with status bits 0 to 7 set: %0d %0d %0d %0d %0d %0d %0d %0d",
              status_seen[0], status_seen[1], status_seen[2], status_seen[3],
              status_seen[4], status_seen[5], status_seen[6], status_seen[7]);
+    $display("MMSE pages up to %0d LSB from the double-precision solution", accuracy_worst);
     $display("summary: %0d beams checked exactly, %0d unchecked, %0d reports (%0d empty), %0d solutions, %0d faults, %0d commands accepted, %0d refused, %0d core edges",
              beams_checked, beams_unchecked, reports_arrived, reports_empty, solutions, faults,
              commands_accepted, commands_refused, core_edge);

@@ -378,6 +378,9 @@ proc merge_tap_drivers {taps} {
 set leaf_slew_limit  0.22
 set leaf_split_rounds 3
 
+# Names stay unique over every call, since the split runs again after the SRAM hookup
+set clock_split_serial 0
+
 proc split_clock_leaves {} {
     set block [ord::get_db_block]
     set count 0
@@ -421,9 +424,10 @@ proc split_clock_leaves {} {
                 set y [expr {$y + [lindex $ys $index]}]
             }
             incr count
+            incr ::clock_split_serial
             set input [[$driver_inst findITerm A] getNet]
-            set copy  [odb::dbInst_create $block [$driver_inst getMaster] clock_split_$count]
-            set split [odb::dbNet_create $block clock_split_net_$count]
+            set copy  [odb::dbInst_create $block [$driver_inst getMaster] clock_split_$::clock_split_serial]
+            set split [odb::dbNet_create $block clock_split_net_$::clock_split_serial]
             $split setSigType CLOCK
             lassign [free_point [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]] x y
             place_clock_cell $copy $x $y
