@@ -94,7 +94,7 @@ early: place
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --early $(DESIGN_DIR)/place.odb --out $(CI_DIR)/early
 
 ci:
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/bench
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
@@ -102,10 +102,13 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Runs every stage that the flow has and then the whole sign-off, which fails
-# while the routed database and GDS are missing.
-signoff: place
-	signoff run $(SIGNOFF_CFG) -j $(THREADS)
+# Every stage to GDS and the views, then the whole sign-off and the project's
+# own checks. Both run to the end, and the target fails if either failed.
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(TECH_DIR) $(DESIGN_DIR) $(CI_DIR)

@@ -6,10 +6,8 @@ module bf_beamformer #(
   parameter int COMPLEX_MACS = 4
 ) (
   input  logic         clk,
-  // The reset is also used synchronously for the read enable
-  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_n,
-  /* verilator lint_on SYNCASYNCNET */
+  input  logic         read_rst_n,
   input  logic         sample_valid,
   input  logic [3:0]   sample_element,
   input  logic [9:0]   sample_i,
@@ -105,8 +103,11 @@ module bf_beamformer #(
   end
 
   // Weight read port
+  // The read enable has a reset of its own that is released with the input
+  // unit, one cycle ahead of rst_n, so that the weight of the first word
+  // after a reset is read in the cycle after the word enters E0.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!read_rst_n) begin
       weight_read_enable <= 1'b0;
     end else begin
       weight_read_enable <= 1'b1;

@@ -97,6 +97,7 @@ module bf_covariance (
   logic         flush_urgent;
   logic [3:0]   flush_index;
   logic [3:0]   stage_index;
+  logic [15:0]  stage_select;
   logic [3:0]   contrib_index;
   logic [319:0] capture_snapshot;
   logic [319:0] symbol_snapshot;
@@ -105,6 +106,80 @@ module bf_covariance (
   logic signed [11:0] contrib_im;
   logic signed [15:0] pending_re [16];
   logic signed [15:0] pending_im [16];
+  logic [15:0]        pending_valid;
+
+  // ==========================================================================
+  // Prefix adders
+  // ==========================================================================
+
+  // The adders of the symbol terms, the pending sums, the product and the
+  // write data are Kogge-Stone trees whose levels are kept as nets of their
+  // own, so that the mapper cannot fold them back into a ripple of majority
+  // cells, which takes about 0.9 ns a bit at the slow corner. No operand bit
+  // may be a constant, or a kept net would become one. The carry in is
+  // folded into the generate of bit 0, and no carry out is formed.
+  localparam int TERM_RE_ADDER    = 0;
+  localparam int TERM_IM_ADDER    = 1;
+  localparam int PENDING_RE_ADDER = 2;
+  localparam int PENDING_IM_ADDER = 3;
+  localparam int PRODUCT_RE_ADDER = 4;
+  localparam int PRODUCT_IM_ADDER = 5;
+  localparam int WRITE_RE_ADDER   = 6;
+  localparam int WRITE_IM_ADDER   = 7;
+  localparam int ADDERS           = 8;
+  localparam int ADDER_MAX        = 33;
+
+  function automatic int adder_width(input int adder);
+    case (adder)
+      TERM_RE_ADDER, TERM_IM_ADDER:       return 12;
+      PENDING_RE_ADDER, PENDING_IM_ADDER: return 16;
+      PRODUCT_RE_ADDER, PRODUCT_IM_ADDER: return 18;
+      default:                            return 32;
+    endcase
+  endfunction
+
+  logic [ADDER_MAX-2:0] adder_a [ADDERS];
+  logic [ADDER_MAX-2:0] adder_b [ADDERS];
+  logic                 adder_carry_in [ADDERS];
+  // verilator lint_off UNUSEDSIGNAL
+  logic [ADDER_MAX-1:0] adder_sum [ADDERS];
+  // verilator lint_on UNUSEDSIGNAL
+
+  for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
+    localparam int WIDTH  = adder_width(adder);
+    localparam int PREFIX = WIDTH - 1;
+    localparam int LEVELS = $clog2(PREFIX);
+
+    logic [PREFIX-1:0] generate_view [LEVELS+1];
+    logic [PREFIX-1:0] propagate_view [LEVELS];
+    (* keep *) logic [WIDTH-1:0]  bit_propagate;
+    (* keep *) logic [PREFIX-1:0] bit_generate;
+
+    assign bit_propagate     = adder_a[adder][WIDTH-1:0] ^ adder_b[adder][WIDTH-1:0];
+    assign bit_generate      = (adder_a[adder][PREFIX-1:0] & adder_b[adder][PREFIX-1:0])
+                             | PREFIX'(bit_propagate[0] & adder_carry_in[adder]);
+    assign generate_view[0]  = bit_generate;
+    assign propagate_view[0] = bit_propagate[PREFIX-1:0];
+
+    for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+
+      (* keep *) logic [PREFIX-1:SPAN] group_generate;
+
+      assign group_generate       = generate_view[level-1][PREFIX-1:SPAN]
+                                  | (propagate_view[level-1][PREFIX-1:SPAN] & generate_view[level-1][PREFIX-1-SPAN:0]);
+      assign generate_view[level] = {group_generate, generate_view[level-1][SPAN-1:0]};
+
+      if (level < LEVELS) begin : g_propagate
+        (* keep *) logic [PREFIX-1:2*SPAN] group_propagate;
+
+        assign group_propagate       = propagate_view[level-1][PREFIX-1:2*SPAN] & propagate_view[level-1][PREFIX-1-SPAN:SPAN];
+        assign propagate_view[level] = {group_propagate, (2*SPAN)'(0)};
+      end
+    end
+
+    assign adder_sum[adder] = ADDER_MAX'({generate_view[LEVELS], adder_carry_in[adder]} ^ {1'b0, bit_propagate});
+  end
 
   // ==========================================================================
   // Clock gate
@@ -473,45 +548,106 @@ module bf_covariance (
   // ==========================================================================
   // Capture registers
   // ==========================================================================
-  always_ff @(posedge engine_clk) begin
-    if (capture_load) begin
-      capture_snapshot <= snapshot;
-    end
+
+  // Each capture register has a clock gate of its own, so that the load
+  // decision drives one gate and not 320 enables.
+  logic capture_clk;
+  logic symbol_clk;
+
+  bf_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_load),
+    .test_enable (scan_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  bf_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_load),
+    .test_enable (scan_enable),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_snapshot <= snapshot;
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (symbol_load) begin
-      symbol_snapshot <= snapshot;
-      symbol_bits     <= slot_symbol;
-    end
+  always_ff @(posedge symbol_clk) begin
+    symbol_snapshot <= snapshot;
+    symbol_bits     <= slot_symbol;
   end
 
+  // The stage index is also kept one-hot, so that the symbol element is
+  // selected by an AND-OR of 20 loads per select and not by a decoded index.
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_index <= 4'd0;
+      stage_index  <= 4'd0;
+      stage_select <= 16'd0;
     end else if (symbol_load) begin
-      stage_index <= 4'd0;
+      stage_index  <= 4'd0;
+      stage_select <= 16'd1;
     end else if (stage_active) begin
-      stage_index <= stage_index + 4'd1;
+      stage_index  <= stage_index + 4'd1;
+      stage_select <= {stage_select[14:0], 1'b0};
     end
   end
 
   // ==========================================================================
   // Symbol terms
   // ==========================================================================
-  logic [19:0]        symbol_element;
-  logic signed [11:0] symbol_i;
-  logic signed [11:0] symbol_q;
-  logic signed [11:0] term_re;
-  logic signed [11:0] term_im;
 
   // x * conj(s) with s = (+-1) + j(+-1): bit 0 negates the real part of s,
-  // bit 1 the imaginary part
-  assign symbol_element = symbol_snapshot[20*stage_index +: 20];
-  assign symbol_i       = 12'(signed'(symbol_element[19:10]));
-  assign symbol_q       = 12'(signed'(symbol_element[9:0]));
-  assign term_re        = (symbol_bits[0] ? -symbol_i : symbol_i) + (symbol_bits[1] ? -symbol_q : symbol_q);
-  assign term_im        = (symbol_bits[0] ? -symbol_q : symbol_q) + (symbol_bits[1] ? symbol_i : -symbol_i);
+  // bit 1 the imaginary part. Each term is the sum of two parts that are
+  // inverted where negated, and their two +1 bits are taken by a compressor
+  // and the free low bit of its carry row, so a single two-operand add
+  // remains.
+  logic [19:0] symbol_element;
+  logic [11:0] symbol_i;
+  logic [11:0] symbol_q;
+  logic [11:0] re_first;
+  logic [11:0] re_second;
+  logic [11:0] im_first;
+  logic [11:0] im_second;
+  logic        im_second_negate;
+  logic [11:0] re_sum;
+  logic [11:0] re_carry;
+  logic [11:0] im_sum;
+  logic [11:0] im_carry;
+  logic [11:0] term_re;
+  logic [11:0] term_im;
+
+  // One-hot element select
+  always_comb begin
+    symbol_element = 20'd0;
+    for (int element = 0; element < 16; element++) begin
+      symbol_element = symbol_element | ({20{stage_select[element]}} & symbol_snapshot[20*element +: 20]);
+    end
+  end
+
+  assign symbol_i         = {{2{symbol_element[19]}}, symbol_element[19:10]};
+  assign symbol_q         = {{2{symbol_element[9]}}, symbol_element[9:0]};
+  assign im_second_negate = ~symbol_bits[1];
+
+  assign re_first  = symbol_i ^ {12{symbol_bits[0]}};
+  assign re_second = symbol_q ^ {12{symbol_bits[1]}};
+  assign im_first  = symbol_q ^ {12{symbol_bits[0]}};
+  assign im_second = symbol_i ^ {12{im_second_negate}};
+
+  assign re_sum    = re_first ^ re_second ^ {11'd0, symbol_bits[0]};
+  assign re_carry  = {(re_first[10:0] & re_second[10:0]) | ((re_first[10:0] ^ re_second[10:0]) & {10'd0, symbol_bits[0]}),
+                      symbol_bits[1]};
+  assign im_sum    = im_first ^ im_second ^ {11'd0, symbol_bits[0]};
+  assign im_carry  = {(im_first[10:0] & im_second[10:0]) | ((im_first[10:0] ^ im_second[10:0]) & {10'd0, symbol_bits[0]}),
+                      im_second_negate};
+
+  assign adder_a[TERM_RE_ADDER]        = 32'(re_sum);
+  assign adder_b[TERM_RE_ADDER]        = 32'(re_carry);
+  assign adder_carry_in[TERM_RE_ADDER] = 1'b0;
+  assign adder_a[TERM_IM_ADDER]        = 32'(im_sum);
+  assign adder_b[TERM_IM_ADDER]        = 32'(im_carry);
+  assign adder_carry_in[TERM_IM_ADDER] = 1'b0;
+  assign term_re                       = adder_sum[TERM_RE_ADDER][11:0];
+  assign term_im                       = adder_sum[TERM_IM_ADDER][11:0];
 
   always_ff @(posedge engine_clk) begin
     contrib_re    <= term_re;
@@ -522,14 +658,35 @@ module bf_covariance (
   // ==========================================================================
   // Pending cross-correlation sums
   // ==========================================================================
+  logic signed [15:0] pending_pick_re;
+  logic signed [15:0] pending_pick_im;
+  logic               pick_clear;
   logic signed [15:0] pending_sum_re;
   logic signed [15:0] pending_sum_im;
 
-  assign pending_sum_re = pending_re[contrib_index] + 16'(contrib_re);
-  assign pending_sum_im = pending_im[contrib_index] + 16'(contrib_im);
+  // The sum that a term adds to is picked a cycle ahead, at the stage index
+  // that becomes the term's index. A flush of that entry in the same cycle
+  // clears it. No term is added to that entry in the same cycle, because two
+  // symbol loads are at least 16 cycles apart.
+  assign pick_clear = issue_flush & (flush_index == stage_index);
+
+  always_ff @(posedge engine_clk) begin
+    pending_pick_re <= (pick_clear | ~pending_valid[stage_index]) ? 16'sd0 : pending_re[stage_index];
+    pending_pick_im <= (pick_clear | ~pending_valid[stage_index]) ? 16'sd0 : pending_im[stage_index];
+  end
+
+  assign adder_a[PENDING_RE_ADDER]        = 32'(pending_pick_re);
+  assign adder_b[PENDING_RE_ADDER]        = 32'(16'(contrib_re));
+  assign adder_carry_in[PENDING_RE_ADDER] = 1'b0;
+  assign adder_a[PENDING_IM_ADDER]        = 32'(pending_pick_im);
+  assign adder_b[PENDING_IM_ADDER]        = 32'(16'(contrib_im));
+  assign adder_carry_in[PENDING_IM_ADDER] = 1'b0;
+  assign pending_sum_re                   = adder_sum[PENDING_RE_ADDER][15:0];
+  assign pending_sum_im                   = adder_sum[PENDING_IM_ADDER][15:0];
 
   // A flush takes the sum and clears the entry. A term added in the same
-  // cycle stays for the next flush.
+  // cycle stays for the next flush. An entry that is not valid reads as
+  // zero, so only its valid bit needs a reset.
   for (genvar element = 0; element < 16; element++) begin : g_pending
     logic flush_hit;
     logic add_hit;
@@ -539,14 +696,18 @@ module bf_covariance (
 
     always_ff @(posedge engine_clk or negedge rst_n) begin
       if (!rst_n) begin
-        pending_re[element] <= 16'sd0;
-        pending_im[element] <= 16'sd0;
-      end else if (flush_hit && add_hit) begin
+        pending_valid[element] <= 1'b0;
+      end else if (add_hit) begin
+        pending_valid[element] <= 1'b1;
+      end else if (flush_hit) begin
+        pending_valid[element] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge engine_clk) begin
+      if (flush_hit && add_hit) begin
         pending_re[element] <= 16'(contrib_re);
         pending_im[element] <= 16'(contrib_im);
-      end else if (flush_hit) begin
-        pending_re[element] <= 16'sd0;
-        pending_im[element] <= 16'sd0;
       end else if (add_hit) begin
         pending_re[element] <= pending_sum_re;
         pending_im[element] <= pending_sum_im;
@@ -555,26 +716,81 @@ module bf_covariance (
   end
 
   // ==========================================================================
+  // Arithmetic helpers
+  // ==========================================================================
+
+  // 3:2 carry-save compressor, returns {carry, sum}
+  function automatic logic [41:0] compress(input logic [20:0] x,
+                                           input logic [20:0] y,
+                                           input logic [20:0] z);
+    logic [20:0] sum_bits;
+    logic [20:0] carry_bits;
+    sum_bits   = x ^ y ^ z;
+    carry_bits = {(x[19:0] & y[19:0]) | (x[19:0] & z[19:0]) | (y[19:0] & z[19:0]), 1'b0};
+    return {carry_bits, sum_bits};
+  endfunction
+
+  // Radix-4 Booth digit of three element bits, returns {negative, two, one}.
+  // The digit 0 from bits 111 comes out as a negative zero, which the row
+  // and its carry-in bit still add up to zero.
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic one;
+    logic two;
+    one = bits[1] ^ bits[0];
+    two = (bits == 3'b100) | (bits == 3'b011);
+    return {bits[2], two, one};
+  endfunction
+
+  // Partial product row of an element part and a digit, 12 bits with the
+  // sign bit inverted. A negative digit inverts the row, and its +1 is added
+  // as a separate bit.
+  function automatic logic [11:0] product_row(input logic [9:0] value,
+                                              input logic [2:0] digit);
+    logic [11:0] value_wide;
+    logic [11:0] magnitude;
+    logic [11:0] signed_row;
+    value_wide = {{2{value[9]}}, value};
+    magnitude  = ({12{digit[0]}} & value_wide) | ({12{digit[1]}} & {value_wide[10:0], 1'b0});
+    signed_row = magnitude ^ {12{digit[2]}};
+    return {~signed_row[11], signed_row[10:0]};
+  endfunction
+
+  // ==========================================================================
   // Operand stage
   // ==========================================================================
-  logic [19:0]  element_row;
-  logic [19:0]  element_column;
-  logic [8:0]   issue_address;
-  logic [19:0]  op_a;
-  logic [19:0]  op_b;
-  logic [31:0]  op_value;
-  logic         op_flush;
-  logic         op_init;
 
-  assign element_row    = capture_snapshot[20*row +: 20];
-  assign element_column = capture_snapshot[20*column +: 20];
-  assign issue_address  = issue_flush ? {flush_half, CROSS_BASE + {4'd0, flush_index}}
-                                      : {run_half, entry};
+  // The column element is held as five Booth digits per part
+  logic [19:0]      element_row;
+  logic [19:0]      element_column;
+  logic [10:0]      column_i_extended;
+  logic [10:0]      column_q_extended;
+  logic [4:0][2:0]  column_digit_i;
+  logic [4:0][2:0]  column_digit_q;
+  logic [8:0]       issue_address;
+  logic [19:0]      op_a;
+  logic [4:0][2:0]  op_digit_i;
+  logic [4:0][2:0]  op_digit_q;
+  logic [31:0]      op_value;
+  logic             op_flush;
+  logic             op_init;
+
+  assign element_row       = capture_snapshot[20*row +: 20];
+  assign element_column    = capture_snapshot[20*column +: 20];
+  assign column_i_extended = {element_column[19:10], 1'b0};
+  assign column_q_extended = {element_column[9:0], 1'b0};
+  assign issue_address     = issue_flush ? {flush_half, CROSS_BASE + {4'd0, flush_index}}
+                                         : {run_half, entry};
+
+  for (genvar digit = 0; digit < 5; digit++) begin : g_encode
+    assign column_digit_i[digit] = booth_digit(column_i_extended[2*digit +: 3]);
+    assign column_digit_q[digit] = booth_digit(column_q_extended[2*digit +: 3]);
+  end
 
   always_ff @(posedge engine_clk) begin
     op_a       <= run_cov ? element_row : 20'd0;
-    op_b       <= element_column;
-    op_value   <= {pending_re[flush_index], pending_im[flush_index]};
+    op_digit_i <= column_digit_i;
+    op_digit_q <= column_digit_q;
+    op_value   <= pending_valid[flush_index] ? {pending_re[flush_index], pending_im[flush_index]} : 32'd0;
     op_flush   <= issue_flush;
     op_init    <= issue_flush ? flush_init : run_init;
     op_address <= issue_address;
@@ -583,47 +799,83 @@ module bf_covariance (
   // ==========================================================================
   // Partial products
   // ==========================================================================
-  logic signed [9:0]  a_i;
-  logic signed [9:0]  a_q;
-  logic signed [9:0]  b_i;
-  logic signed [9:0]  b_q;
-  logic signed [14:0] b_i_low;
-  logic signed [14:0] b_q_low;
-  logic signed [14:0] b_i_high;
-  logic signed [14:0] b_q_high;
 
-  // Each 10x10 product is split at bit 5 of the second operand, so a stage
-  // holds a 10x5 product only.
-  assign a_i      = signed'(op_a[19:10]);
-  assign a_q      = signed'(op_a[9:0]);
-  assign b_i      = signed'(op_b[19:10]);
-  assign b_q      = signed'(op_b[9:0]);
-  assign b_i_low  = 15'(signed'({1'b0, b_i[4:0]}));
-  assign b_q_low  = 15'(signed'({1'b0, b_q[4:0]}));
-  assign b_i_high = 15'(signed'(b_i[9:5]));
-  assign b_q_high = 15'(signed'(b_q[9:5]));
+  // x_i * conj(x_j): re = ai*bi + aq*bq and im = aq*bi + ai*(-bq), each as
+  // ten Booth rows, the carry-in bits of the negative rows and the sign
+  // correction. Four levels of 3:2 compressors leave three rows.
+  localparam logic [20:0] SIGN_CORRECTION = 21'(-(2 * 341 * (1 << 11)));
 
-  logic signed [14:0] partial_ii_low;
-  logic signed [14:0] partial_ii_high;
-  logic signed [14:0] partial_qq_low;
-  logic signed [14:0] partial_qq_high;
-  logic signed [14:0] partial_qi_low;
-  logic signed [14:0] partial_qi_high;
-  logic signed [14:0] partial_iq_low;
-  logic signed [14:0] partial_iq_high;
-  logic [31:0]        partial_value;
-  logic               partial_flush;
-  logic               partial_init;
+  logic [9:0]       a_i;
+  logic [9:0]       a_q;
+  logic [4:0][2:0]  op_digit_q_negated;
+  logic [20:0]      partial [2][3];
+  logic [31:0]      partial_value;
+  logic             partial_flush;
+  logic             partial_init;
+
+  assign a_i = op_a[19:10];
+  assign a_q = op_a[9:0];
+
+  // -bq has the digits of bq with the sign inverted, a negative zero included
+  for (genvar digit = 0; digit < 5; digit++) begin : g_negate
+    assign op_digit_q_negated[digit] = {~op_digit_q[digit][2], op_digit_q[digit][1:0]};
+  end
+
+  // Part 0 real and part 1 imaginary
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    logic [9:0]       value_a;
+    logic [9:0]       value_b;
+    logic [4:0][2:0]  digit_a;
+    logic [4:0][2:0]  digit_b;
+    logic [20:0]      row_a [5];
+    logic [20:0]      row_b [5];
+    logic [20:0]      row_correction;
+    logic [41:0]      level1_a;
+    logic [41:0]      level1_b;
+    logic [41:0]      level1_c;
+    logic [41:0]      level2_a;
+    logic [41:0]      level2_b;
+    logic [41:0]      level3_a;
+    logic [41:0]      level3_b;
+    logic [41:0]      level4;
+
+    assign value_a = (part == 0) ? a_i : a_q;
+    assign value_b = (part == 0) ? a_q : a_i;
+    assign digit_a = op_digit_i;
+    assign digit_b = (part == 0) ? op_digit_q : op_digit_q_negated;
+
+    // The carry-in bit of row k sits in the free low bits of row k+1. Those
+    // of the top rows are added with the correction.
+    for (genvar row_number = 0; row_number < 5; row_number++) begin : g_row
+      if (row_number == 0) begin : g_first
+        assign row_a[row_number] = 21'(product_row(value_a, digit_a[row_number]));
+        assign row_b[row_number] = 21'(product_row(value_b, digit_b[row_number]));
+      end else begin : g_next
+        assign row_a[row_number] = 21'({product_row(value_a, digit_a[row_number]), 1'b0, digit_a[row_number-1][2]}) << (2 * row_number - 2);
+        assign row_b[row_number] = 21'({product_row(value_b, digit_b[row_number]), 1'b0, digit_b[row_number-1][2]}) << (2 * row_number - 2);
+      end
+    end
+
+    assign row_correction = SIGN_CORRECTION
+                          | {11'd0, digit_a[4][2] & digit_b[4][2], digit_a[4][2] ^ digit_b[4][2], 8'd0};
+
+    assign level1_a = compress(row_a[0], row_a[1], row_a[2]);
+    assign level1_b = compress(row_a[3], row_a[4], row_b[0]);
+    assign level1_c = compress(row_b[1], row_b[2], row_b[3]);
+    assign level2_a = compress(level1_a[20:0], level1_a[41:21], level1_b[20:0]);
+    assign level2_b = compress(level1_b[41:21], level1_c[20:0], level1_c[41:21]);
+    assign level3_a = compress(level2_a[20:0], level2_a[41:21], level2_b[20:0]);
+    assign level3_b = compress(level2_b[41:21], row_b[4], row_correction);
+    assign level4   = compress(level3_a[20:0], level3_a[41:21], level3_b[20:0]);
+
+    always_ff @(posedge engine_clk) begin
+      partial[part][0] <= level4[20:0];
+      partial[part][1] <= level4[41:21];
+      partial[part][2] <= level3_b[41:21];
+    end
+  end
 
   always_ff @(posedge engine_clk) begin
-    partial_ii_low  <= 15'(a_i) * b_i_low;
-    partial_ii_high <= 15'(a_i) * b_i_high;
-    partial_qq_low  <= 15'(a_q) * b_q_low;
-    partial_qq_high <= 15'(a_q) * b_q_high;
-    partial_qi_low  <= 15'(a_q) * b_i_low;
-    partial_qi_high <= 15'(a_q) * b_i_high;
-    partial_iq_low  <= 15'(a_i) * b_q_low;
-    partial_iq_high <= 15'(a_i) * b_q_high;
     partial_value   <= op_value;
     partial_flush   <= op_flush;
     partial_init    <= op_init;
@@ -633,18 +885,21 @@ module bf_covariance (
   // ==========================================================================
   // Complex product
   // ==========================================================================
-  logic signed [20:0] sum_re;
-  logic signed [20:0] sum_im;
-  logic signed [20:0] product_re;
-  logic signed [20:0] product_im;
-  logic               product_init;
 
-  // x_i * conj(x_j): re = ai*bi + aq*bq, im = aq*bi - ai*bq
-  always_comb begin
-    sum_re = ((21'(partial_ii_high) + 21'(partial_qq_high)) <<< 5)
-           + 21'(partial_ii_low) + 21'(partial_qq_low);
-    sum_im = ((21'(partial_qi_high) - 21'(partial_iq_high)) <<< 5)
-           + 21'(partial_qi_low) - 21'(partial_iq_low);
+  // The last compressor leaves a sum and a carry row, and the carry row is
+  // zero in bits 2:0 for every input, so the adder takes bits 20:3 only.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [41:0] level5 [2];
+  // verilator lint_on UNUSEDSIGNAL
+  logic [20:0] product_re;
+  logic [20:0] product_im;
+  logic        product_init;
+
+  for (genvar part = 0; part < 2; part++) begin : g_product
+    assign level5[part]                            = compress(partial[part][0], partial[part][1], partial[part][2]);
+    assign adder_a[PRODUCT_RE_ADDER + part]        = 32'(level5[part][20:3]);
+    assign adder_b[PRODUCT_RE_ADDER + part]        = 32'(level5[part][41:24]);
+    assign adder_carry_in[PRODUCT_RE_ADDER + part] = 1'b0;
   end
 
   always_ff @(posedge engine_clk) begin
@@ -652,8 +907,8 @@ module bf_covariance (
       product_re <= 21'(signed'(partial_value[31:16]));
       product_im <= 21'(signed'(partial_value[15:0]));
     end else begin
-      product_re <= sum_re;
-      product_im <= sum_im;
+      product_re <= {adder_sum[PRODUCT_RE_ADDER][17:0], level5[0][2:0]};
+      product_im <= {adder_sum[PRODUCT_IM_ADDER][17:0], level5[1][2:0]};
     end
     product_init    <= partial_init;
     product_address <= partial_address;
@@ -662,21 +917,24 @@ module bf_covariance (
   // ==========================================================================
   // Accumulate and write
   // ==========================================================================
-  logic [31:0] old_re;
-  logic [31:0] old_im;
+
+  // The word read three cycles earlier is in the wrapper register now. The
+  // first job of a window issues no read, so the old value is forced to zero.
   logic [8:0]  write_address;
   logic [31:0] write_re;
   logic [31:0] write_im;
 
-  // The word read three cycles earlier is in the wrapper register now. The
-  // first job of a window issues no read, so the old value is forced to zero.
-  assign old_re = product_init ? 32'd0 : cov_re_p1_read_data;
-  assign old_im = product_init ? 32'd0 : cov_im_p1_read_data;
+  assign adder_a[WRITE_RE_ADDER]        = product_init ? 32'd0 : cov_re_p1_read_data;
+  assign adder_b[WRITE_RE_ADDER]        = 32'(signed'(product_re));
+  assign adder_carry_in[WRITE_RE_ADDER] = 1'b0;
+  assign adder_a[WRITE_IM_ADDER]        = product_init ? 32'd0 : cov_im_p1_read_data;
+  assign adder_b[WRITE_IM_ADDER]        = 32'(signed'(product_im));
+  assign adder_carry_in[WRITE_IM_ADDER] = 1'b0;
 
   always_ff @(posedge engine_clk) begin
     write_address <= product_address;
-    write_re      <= old_re + 32'(product_re);
-    write_im      <= old_im + 32'(product_im);
+    write_re      <= adder_sum[WRITE_RE_ADDER][31:0];
+    write_im      <= adder_sum[WRITE_IM_ADDER][31:0];
   end
 
   // SRAM enables, synchronous reset

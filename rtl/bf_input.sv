@@ -320,11 +320,22 @@ module bf_input (
   assign sequence_armed = strobe_event & (pattern_present | pattern_commit);
   assign symbol_valid   = sequence_armed | (sequence_active & ~pattern_commit);
   assign symbol_index   = sequence_armed ? 6'd0 : sequence_index;
-  assign symbol_bits    = pattern[{symbol_index, 1'b0} +: 2];
+
+  // A slot start and the end of a packet are never in E0 together, so the
+  // start terms leave out pattern_commit, which also loads the 128 pattern
+  // bits.
+  logic       start_armed;
+  logic       start_valid;
+  logic [5:0] start_index;
+
+  assign start_armed = strobe_event & pattern_present;
+  assign start_valid = start_armed | sequence_active;
+  assign start_index = start_armed ? 6'd0 : sequence_index;
+  assign symbol_bits = pattern[{start_index, 1'b0} +: 2];
 
   always_comb begin
-    case (symbol_index)
-      6'd0, 6'd10, 6'd20, 6'd30, 6'd40, 6'd50, 6'd60: symbol_capture = symbol_valid;
+    case (start_index)
+      6'd0, 6'd10, 6'd20, 6'd30, 6'd40, 6'd50, 6'd60: symbol_capture = start_valid;
       default:                                       symbol_capture = 1'b0;
     endcase
   end
@@ -338,8 +349,8 @@ module bf_input (
       open_symbol_capture <= 1'b0;
       open_symbol_bits    <= 2'd0;
     end else if (start_event) begin
-      sequence_active     <= symbol_valid & (symbol_index != pattern_last);
-      sequence_index      <= symbol_index + 6'd1;
+      sequence_active     <= start_valid & (start_index != pattern_last);
+      sequence_index      <= start_index + 6'd1;
       slot_count          <= slot_count + 11'd1;
       open_slot_count     <= slot_count;
       open_symbol_capture <= symbol_capture;

@@ -70,6 +70,78 @@ module bf_monopulse (
   endfunction
 
   // ==========================================================================
+  // Prefix adders
+  // ==========================================================================
+
+  // The adders of the product, accumulation and averaging stages are
+  // Kogge-Stone trees whose levels are kept as nets of their own, so that
+  // the mapper cannot fold them back into a ripple of majority cells, which
+  // takes about 0.9 ns a bit at the slow corner. No operand bit may be a
+  // constant, or a kept net would become one. The carry in is folded into
+  // the generate of bit 0.
+  localparam int PRODUCT_ADDER   = 0;
+  localparam int LOW_ADDER       = 1;
+  localparam int HIGH_ADDER      = 2;
+  localparam int AZIMUTH_ADDER   = 3;
+  localparam int ELEVATION_ADDER = 4;
+  localparam int ADDERS          = 5;
+  localparam int ADDER_MAX       = 27;
+
+  function automatic int adder_width(input int adder);
+    case (adder)
+      PRODUCT_ADDER: return 19;
+      LOW_ADDER:     return 17;
+      HIGH_ADDER:    return 16;
+      default:       return 26;
+    endcase
+  endfunction
+
+  function automatic bit adder_carry_out(input int adder);
+    return adder == LOW_ADDER;
+  endfunction
+
+  logic [ADDER_MAX-2:0] adder_a [ADDERS];
+  logic [ADDER_MAX-2:0] adder_b [ADDERS];
+  logic                 adder_carry_in [ADDERS];
+  logic [ADDER_MAX-1:0] adder_sum [ADDERS];
+
+  for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
+    localparam int WIDTH  = adder_width(adder);
+    localparam int PREFIX = adder_carry_out(adder) ? WIDTH : WIDTH - 1;
+    localparam int LEVELS = $clog2(PREFIX);
+
+    logic [PREFIX-1:0] generate_view [LEVELS+1];
+    logic [PREFIX-1:0] propagate_view [LEVELS];
+    (* keep *) logic [WIDTH-1:0]  bit_propagate;
+    (* keep *) logic [PREFIX-1:0] bit_generate;
+
+    assign bit_propagate     = adder_a[adder][WIDTH-1:0] ^ adder_b[adder][WIDTH-1:0];
+    assign bit_generate      = (adder_a[adder][PREFIX-1:0] & adder_b[adder][PREFIX-1:0])
+                             | PREFIX'(bit_propagate[0] & adder_carry_in[adder]);
+    assign generate_view[0]  = bit_generate;
+    assign propagate_view[0] = bit_propagate[PREFIX-1:0];
+
+    for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+
+      (* keep *) logic [PREFIX-1:SPAN] group_generate;
+
+      assign group_generate       = generate_view[level-1][PREFIX-1:SPAN]
+                                  | (propagate_view[level-1][PREFIX-1:SPAN] & generate_view[level-1][PREFIX-1-SPAN:0]);
+      assign generate_view[level] = {group_generate, generate_view[level-1][SPAN-1:0]};
+
+      if (level < LEVELS) begin : g_propagate
+        (* keep *) logic [PREFIX-1:2*SPAN] group_propagate;
+
+        assign group_propagate       = propagate_view[level-1][PREFIX-1:2*SPAN] & propagate_view[level-1][PREFIX-1-SPAN:SPAN];
+        assign propagate_view[level] = {group_propagate, (2*SPAN)'(0)};
+      end
+    end
+
+    assign adder_sum[adder] = ADDER_MAX'({generate_view[LEVELS], adder_carry_in[adder]} ^ {1'b0, bit_propagate});
+  end
+
+  // ==========================================================================
   // Clock gate
   // ==========================================================================
 
@@ -211,7 +283,10 @@ module bf_monopulse (
   assign level4   = compress(level3[23:0], level3[47:24], level2_b[47:24]);
 
   logic [23:0] partial_sum;
+  // The carry row is zero in bits 4:0
+  // verilator lint_off UNUSEDSIGNAL
   logic [23:0] partial_carry;
+  // verilator lint_on UNUSEDSIGNAL
   logic [3:0]  partial_index;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -233,13 +308,11 @@ module bf_monopulse (
 
   logic [23:0] product;
   logic [3:0]  product_index;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [33:0] product_sum;
-  // verilator lint_on UNUSEDSIGNAL
 
-  assign product_sum = fast_add({{9{partial_sum[23]}}, partial_sum},
-                                {{9{partial_carry[23]}}, partial_carry},
-                                1'b0);
+  // The adder takes bits 23:5, because the carry row is zero below
+  assign adder_a[PRODUCT_ADDER]        = 26'(partial_sum[23:5]);
+  assign adder_b[PRODUCT_ADDER]        = 26'(partial_carry[23:5]);
+  assign adder_carry_in[PRODUCT_ADDER] = 1'b0;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n)
@@ -249,7 +322,7 @@ module bf_monopulse (
   end
 
   always_ff @(posedge gated_clk) begin
-    product       <= product_sum[23:0];
+    product       <= {adder_sum[PRODUCT_ADDER][18:0], partial_sum[4:0]};
     product_index <= partial_index;
   end
 
@@ -267,21 +340,19 @@ module bf_monopulse (
   logic [3:0]  low_index;
   logic [32:0] accumulator;
   logic [32:0] accumulator_next;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [33:0] low_sum;
-  logic [33:0] high_sum;
-  // verilator lint_on UNUSEDSIGNAL
   logic [31:0] power_hold;
   logic [32:0] azimuth_hold;
 
   assign product_term     = product_index[0] ? {product[23], product, 8'd0}
                                              : {{9{product[23]}}, product};
   assign product_first    = (product_index[1:0] == 2'd0);
-  assign low_sum          = fast_add({16'd0, product_first ? 17'd0 : accumulator_low[16:0]},
-                                     {16'd0, product_term[16:0]}, 1'b0);
-  assign high_sum         = fast_add({17'd0, low_first ? 16'd0 : accumulator[32:17]},
-                                     {17'd0, low_term_high}, accumulator_low[17]);
-  assign accumulator_next = {high_sum[15:0], accumulator_low[16:0]};
+  assign adder_a[LOW_ADDER]         = 26'(product_first ? 17'd0 : accumulator_low[16:0]);
+  assign adder_b[LOW_ADDER]         = 26'(product_term[16:0]);
+  assign adder_carry_in[LOW_ADDER]  = 1'b0;
+  assign adder_a[HIGH_ADDER]        = 26'(low_first ? 16'd0 : accumulator[32:17]);
+  assign adder_b[HIGH_ADDER]        = 26'(low_term_high);
+  assign adder_carry_in[HIGH_ADDER] = accumulator_low[17];
+  assign accumulator_next           = {adder_sum[HIGH_ADDER][15:0], accumulator_low[16:0]};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,7 +366,7 @@ module bf_monopulse (
 
   always_ff @(posedge gated_clk) begin
     if (product_valid) begin
-      accumulator_low <= low_sum[17:0];
+      accumulator_low <= adder_sum[LOW_ADDER][17:0];
       low_term_high   <= product_term[32:17];
       low_first       <= product_first;
       low_index       <= product_index;
@@ -378,6 +449,13 @@ module bf_monopulse (
   logic [31:0] dividend [2][2];
   logic [16:0] difference_low [2][2];
   logic [16:0] difference_high [2][2][2];
+  logic [16:0] trial_low [2][2];
+  logic [16:0] trial_high [2][2][2];
+
+  // The trial differences use prefix adders whose levels are kept as nets
+  // of their own, so that the mapper cannot fold them back into a ripple of
+  // majority cells, which takes about 0.9 ns a bit at the slow corner.
+  localparam int DIVIDE_LEVELS = 4;
   logic [16:0] high_selected [2][2];
   logic        quotient_bit [2][2];
   logic [30:0] remainder_next [2][2];
@@ -395,6 +473,78 @@ module bf_monopulse (
     assign divide_last[divider] = divide_active[divider] && divide_select[divider] && divide_count[divider] == 4'd15;
 
     for (genvar ratio = 0; ratio < 2; ratio++) begin : g_ratio
+      logic [15:0] low_a;
+      logic [15:0] low_b;
+      logic [15:0] high_a;
+      logic [15:0] high_b;
+
+      assign low_a  = dividend[divider][ratio][15:0];
+      assign low_b  = ~divide_divisor[divider][15:0];
+      assign high_a = dividend[divider][ratio][31:16];
+      assign high_b = ~divide_divisor[divider][31:16];
+
+      // Low half with a carry in of 1, which folds into the generate of bit 0
+      logic [15:0] low_generate_view [DIVIDE_LEVELS+1];
+      logic [15:0] low_propagate_view [DIVIDE_LEVELS];
+      (* keep *) logic [15:0] low_bit_propagate;
+      (* keep *) logic [15:0] low_bit_generate;
+
+      assign low_bit_propagate     = low_a ^ low_b;
+      assign low_bit_generate      = (low_a & low_b) | {15'd0, low_a[0] | low_b[0]};
+      assign low_generate_view[0]  = low_bit_generate;
+      assign low_propagate_view[0] = low_bit_propagate;
+
+      for (genvar level = 1; level <= DIVIDE_LEVELS; level++) begin : g_low_level
+        localparam int SPAN = 1 << (level - 1);
+
+        (* keep *) logic [15:SPAN] group_generate;
+
+        assign group_generate           = low_generate_view[level-1][15:SPAN]
+                                        | (low_propagate_view[level-1][15:SPAN] & low_generate_view[level-1][15-SPAN:0]);
+        assign low_generate_view[level] = {group_generate, low_generate_view[level-1][SPAN-1:0]};
+
+        if (level < DIVIDE_LEVELS) begin : g_propagate
+          (* keep *) logic [15:2*SPAN] group_propagate;
+
+          assign group_propagate           = low_propagate_view[level-1][15:2*SPAN] & low_propagate_view[level-1][15-SPAN:SPAN];
+          assign low_propagate_view[level] = {group_propagate, (2*SPAN)'(0)};
+        end
+      end
+
+      assign trial_low[divider][ratio] = {low_generate_view[DIVIDE_LEVELS][15],
+                                          low_bit_propagate ^ {low_generate_view[DIVIDE_LEVELS][14:0], 1'b1}};
+
+      // High half for both carries in, from one tree that also keeps the
+      // propagate of every bit down to bit 0
+      logic [15:0] high_generate_view [DIVIDE_LEVELS+1];
+      logic [15:0] high_propagate_view [DIVIDE_LEVELS+1];
+      (* keep *) logic [15:0] high_bit_propagate;
+      (* keep *) logic [15:0] high_bit_generate;
+
+      assign high_bit_propagate     = high_a ^ high_b;
+      assign high_bit_generate      = high_a & high_b;
+      assign high_generate_view[0]  = high_bit_generate;
+      assign high_propagate_view[0] = high_bit_propagate;
+
+      for (genvar level = 1; level <= DIVIDE_LEVELS; level++) begin : g_high_level
+        localparam int SPAN = 1 << (level - 1);
+
+        (* keep *) logic [15:SPAN] group_generate;
+        (* keep *) logic [15:SPAN] group_propagate;
+
+        assign group_generate             = high_generate_view[level-1][15:SPAN]
+                                          | (high_propagate_view[level-1][15:SPAN] & high_generate_view[level-1][15-SPAN:0]);
+        assign group_propagate            = high_propagate_view[level-1][15:SPAN] & high_propagate_view[level-1][15-SPAN:0];
+        assign high_generate_view[level]  = {group_generate, high_generate_view[level-1][SPAN-1:0]};
+        assign high_propagate_view[level] = {group_propagate, high_propagate_view[level-1][SPAN-1:0]};
+      end
+
+      assign trial_high[divider][ratio][0] = {high_generate_view[DIVIDE_LEVELS][15],
+                                              high_bit_propagate ^ {high_generate_view[DIVIDE_LEVELS][14:0], 1'b0}};
+      assign trial_high[divider][ratio][1] = {high_generate_view[DIVIDE_LEVELS][15] | high_propagate_view[DIVIDE_LEVELS][15],
+                                              high_bit_propagate ^ {high_generate_view[DIVIDE_LEVELS][14:0]
+                                                                    | high_propagate_view[DIVIDE_LEVELS][14:0], 1'b1}};
+
       assign high_selected[divider][ratio]  = difference_high[divider][ratio][difference_low[divider][ratio][16]];
       assign quotient_bit[divider][ratio]   = high_selected[divider][ratio][16];
       assign remainder_next[divider][ratio] = quotient_bit[divider][ratio]
@@ -449,12 +599,9 @@ module bf_monopulse (
         divide_level[divider]              <= power_word[31:16];
       end else if (divide_active[divider] && !divide_select[divider]) begin
         for (int ratio = 0; ratio < 2; ratio++) begin
-          difference_low[divider][ratio] <= 17'(fast_add({17'd0, dividend[divider][ratio][15:0]},
-                                                         {17'd0, ~divide_divisor[divider][15:0]}, 1'b1));
-          for (int carry = 0; carry < 2; carry++) begin
-            difference_high[divider][ratio][carry] <= 17'(fast_add({17'd0, dividend[divider][ratio][31:16]},
-                                                                   {17'd0, ~divide_divisor[divider][31:16]}, 1'(carry)));
-          end
+          difference_low[divider][ratio]     <= trial_low[divider][ratio];
+          difference_high[divider][ratio][0] <= trial_high[divider][ratio][0];
+          difference_high[divider][ratio][1] <= trial_high[divider][ratio][1];
         end
       end else if (divide_active[divider]) begin
         azimuth_remainder[divider]    <= remainder_next[divider][0];
@@ -520,18 +667,16 @@ module bf_monopulse (
   logic        order_seen;
 
   // verilator lint_off UNUSEDSIGNAL
-  logic [33:0] azimuth_total;
-  logic [33:0] elevation_total;
   logic [33:0] level_total;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign azimuth_total   = fast_add({{7{sum_azimuth[25]}}, sum_azimuth},
-                                    {{17{ratio_azimuth[15]}}, ratio_azimuth},
-                                    1'b0);
-  assign elevation_total = fast_add({{7{sum_elevation[25]}}, sum_elevation},
-                                    {{17{ratio_elevation[15]}}, ratio_elevation},
-                                    1'b0);
-  assign level_total     = fast_add({7'd0, sum_level}, {17'd0, ratio_level}, 1'b0);
+  assign adder_a[AZIMUTH_ADDER]          = sum_azimuth;
+  assign adder_b[AZIMUTH_ADDER]          = 26'(signed'(ratio_azimuth));
+  assign adder_carry_in[AZIMUTH_ADDER]   = 1'b0;
+  assign adder_a[ELEVATION_ADDER]        = sum_elevation;
+  assign adder_b[ELEVATION_ADDER]        = 26'(signed'(ratio_elevation));
+  assign adder_carry_in[ELEVATION_ADDER] = 1'b0;
+  assign level_total                     = fast_add({7'd0, sum_level}, {17'd0, ratio_level}, 1'b0);
 
   assign included_next  = included_count + 11'd1;
   assign snapshot_next  = snapshot_count + 13'd1;
@@ -563,8 +708,8 @@ module bf_monopulse (
       report_pending <= report_full || (snapshot_next >= empty_length);
       report_empty   <= !report_full && (snapshot_next >= empty_length);
       if (ratio_include) begin
-        sum_azimuth    <= azimuth_total[25:0];
-        sum_elevation  <= elevation_total[25:0];
+        sum_azimuth    <= adder_sum[AZIMUTH_ADDER][25:0];
+        sum_elevation  <= adder_sum[ELEVATION_ADDER][25:0];
         sum_level      <= level_total[25:0];
         included_count <= included_next;
       end else begin

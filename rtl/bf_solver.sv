@@ -116,19 +116,6 @@ module bf_solver (
     return {carry_bits, 1'b0, sum_bits};
   endfunction
 
-  // {carry, sum} of two words and a carry in. The carry enters through an
-  // extra low bit to keep a two-operand adder, which maps to a prefix tree
-  // where a three-operand sum would map to a ripple of full adders.
-  function automatic logic [25:0] add_carry(input logic [24:0] x,
-                                            input logic [24:0] y,
-                                            input logic        carry_in);
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [26:0] total;
-    /* verilator lint_on UNUSEDSIGNAL */
-    total = {1'b0, x, 1'b1} + {1'b0, y, carry_in};
-    return total[26:1];
-  endfunction
-
   function automatic logic signed [23:0] saturate(input logic signed [25:0] value);
     if (value > 26'sd8388607) begin
       saturate = OPERAND_MAX;
@@ -1005,15 +992,92 @@ module bf_solver (
   // acc_done waits for them. A scale product needs only bits 47 to 22, so
   // its low bits give just their carry, and the rest is added in two
   // 13-bit steps.
+  //
+  // These adders are Kogge-Stone trees whose levels are kept as nets of
+  // their own, so that the mapper cannot fold them back into a ripple of
+  // majority cells, which takes about 0.9 ns a bit at the slow corner. No
+  // operand bit may be a constant, or a kept net would become one. The carry
+  // in is folded into the generate of bit 0.
+  localparam int RESOLVE_ADDER = 0;
+  localparam int HIGH_ADDER    = 2;
+  localparam int MIDDLE_ADDER  = 4;
+  localparam int TOP_ADDER     = 6;
+  localparam int ADDERS        = 8;
+  localparam int ADDER_MAX     = 26;
+
+  function automatic int adder_width(input int adder);
+    return (adder < MIDDLE_ADDER) ? 25 : 13;
+  endfunction
+
+  function automatic bit adder_carry_out(input int adder);
+    return (adder < HIGH_ADDER) || ((adder >= MIDDLE_ADDER) && (adder < TOP_ADDER));
+  endfunction
+
+  logic [ADDER_MAX-2:0] adder_a [ADDERS];
+  logic [ADDER_MAX-2:0] adder_b [ADDERS];
+  logic                 adder_carry_in [ADDERS];
+  // verilator lint_off UNUSEDSIGNAL
+  logic [ADDER_MAX-1:0] adder_sum [ADDERS];
+  // verilator lint_on UNUSEDSIGNAL
+
+  for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
+    localparam int WIDTH  = adder_width(adder);
+    localparam int PREFIX = adder_carry_out(adder) ? WIDTH : WIDTH - 1;
+    localparam int LEVELS = $clog2(PREFIX);
+
+    logic [PREFIX-1:0] generate_view [LEVELS+1];
+    logic [PREFIX-1:0] propagate_view [LEVELS];
+    (* keep *) logic [WIDTH-1:0]  bit_propagate;
+    (* keep *) logic [PREFIX-1:0] bit_generate;
+
+    assign bit_propagate     = adder_a[adder][WIDTH-1:0] ^ adder_b[adder][WIDTH-1:0];
+    assign bit_generate      = (adder_a[adder][PREFIX-1:0] & adder_b[adder][PREFIX-1:0])
+                             | PREFIX'(bit_propagate[0] & adder_carry_in[adder]);
+    assign generate_view[0]  = bit_generate;
+    assign propagate_view[0] = bit_propagate[PREFIX-1:0];
+
+    for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+
+      (* keep *) logic [PREFIX-1:SPAN] group_generate;
+
+      assign group_generate       = generate_view[level-1][PREFIX-1:SPAN]
+                                  | (propagate_view[level-1][PREFIX-1:SPAN] & generate_view[level-1][PREFIX-1-SPAN:0]);
+      assign generate_view[level] = {group_generate, generate_view[level-1][SPAN-1:0]};
+
+      if (level < LEVELS) begin : g_propagate
+        (* keep *) logic [PREFIX-1:2*SPAN] group_propagate;
+
+        assign group_propagate       = propagate_view[level-1][PREFIX-1:2*SPAN] & propagate_view[level-1][PREFIX-1-SPAN:SPAN];
+        assign propagate_view[level] = {group_propagate, (2*SPAN)'(0)};
+      end
+    end
+
+    assign adder_sum[adder] = ADDER_MAX'({generate_view[LEVELS], adder_carry_in[adder]} ^ {1'b0, bit_propagate});
+  end
+
   logic [22:0] round_low [2];
 
-  for (genvar part = 0; part < 2; part++) begin : g_round_low
+  for (genvar part = 0; part < 2; part++) begin : g_halves
     assign round_low[part] = {1'b0, product_sum[part][21:0]} + {1'b0, product_carry[part][21:0]};
+
+    assign adder_a[RESOLVE_ADDER + part]        = acc_sum[part][24:0];
+    assign adder_b[RESOLVE_ADDER + part]        = acc_carry[part][24:0];
+    assign adder_carry_in[RESOLVE_ADDER + part] = 1'b0;
+    assign adder_a[HIGH_ADDER + part]           = resolve_high_sum[part];
+    assign adder_b[HIGH_ADDER + part]           = resolve_high_carry[part];
+    assign adder_carry_in[HIGH_ADDER + part]    = resolve_low[part][25];
+    assign adder_a[MIDDLE_ADDER + part]         = 25'(round_high_sum[part][12:0]);
+    assign adder_b[MIDDLE_ADDER + part]         = 25'(round_high_carry[part][12:0]);
+    assign adder_carry_in[MIDDLE_ADDER + part]  = round_carry[part];
+    assign adder_a[TOP_ADDER + part]            = 25'(round_top_sum[part]);
+    assign adder_b[TOP_ADDER + part]            = 25'(round_top_carry[part]);
+    assign adder_carry_in[TOP_ADDER + part]     = round_middle[part][13];
   end
 
   always_ff @(posedge gated_clk) begin
     for (int part = 0; part < 2; part++) begin
-      resolve_low[part]        <= {1'b0, acc_sum[part][24:0]} + {1'b0, acc_carry[part][24:0]};
+      resolve_low[part]        <= adder_sum[RESOLVE_ADDER + part];
       resolve_high_sum[part]   <= acc_sum[part][49:25];
       resolve_high_carry[part] <= acc_carry[part][49:25];
 
@@ -1021,16 +1085,16 @@ module bf_solver (
       round_high_sum[part]   <= product_sum[part][47:22];
       round_high_carry[part] <= product_carry[part][47:22];
 
-      round_middle[part]    <= 14'(add_carry({12'd0, round_high_sum[part][12:0]}, {12'd0, round_high_carry[part][12:0]}, round_carry[part]));
+      round_middle[part]    <= adder_sum[MIDDLE_ADDER + part][13:0];
       round_top_sum[part]   <= round_high_sum[part][25:13];
       round_top_carry[part] <= round_high_carry[part][25:13];
     end
 
-    acc_re <= {25'(add_carry(resolve_high_sum[0], resolve_high_carry[0], resolve_low[0][25])), resolve_low[0][24:0]};
-    acc_im <= {25'(add_carry(resolve_high_sum[1], resolve_high_carry[1], resolve_low[1][25])), resolve_low[1][24:0]};
+    acc_re <= {adder_sum[HIGH_ADDER][24:0], resolve_low[0][24:0]};
+    acc_im <= {adder_sum[HIGH_ADDER + 1][24:0], resolve_low[1][24:0]};
 
-    round_re <= {13'(add_carry({12'd0, round_top_sum[0]}, {12'd0, round_top_carry[0]}, round_middle[0][13])), round_middle[0][12:0]};
-    round_im <= {13'(add_carry({12'd0, round_top_sum[1]}, {12'd0, round_top_carry[1]}, round_middle[1][13])), round_middle[1][12:0]};
+    round_re <= {adder_sum[TOP_ADDER][12:0], round_middle[0][12:0]};
+    round_im <= {adder_sum[TOP_ADDER + 1][12:0], round_middle[1][12:0]};
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -282,6 +282,59 @@ module bf_weight_ctrl (
   end
 
   // ==========================================================================
+  // Arithmetic helpers
+  // ==========================================================================
+
+  // {carry, sum} of two 17-bit words and a carry in. The carry enters through
+  // an extra low bit to keep a two-operand adder, which maps to a prefix tree
+  // where a three-operand sum would map to a ripple of full adders.
+  function automatic logic [17:0] add_carry(input logic [17:0] x,
+                                            input logic [17:0] y,
+                                            input logic        carry_in);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [19:0] total;
+    /* verilator lint_on UNUSEDSIGNAL */
+    total = {1'b0, x, 1'b1} + {1'b0, y, carry_in};
+    return total[18:1];
+  endfunction
+
+  // 3:2 carry-save compressor, returns {carry, sum}
+  function automatic logic [63:0] compress(input logic [31:0] x,
+                                           input logic [31:0] y,
+                                           input logic [31:0] z);
+    logic [31:0] sum_bits;
+    logic [31:0] carry_bits;
+    sum_bits   = x ^ y ^ z;
+    carry_bits = {(x[30:0] & y[30:0]) | (x[30:0] & z[30:0]) | (y[30:0] & z[30:0]), 1'b0};
+    return {carry_bits, sum_bits};
+  endfunction
+
+  // Radix-4 Booth digit of three multiplier bits, returns {negative, two,
+  // one}. The digit 0 from bits 111 comes out as a negative zero, which the
+  // row and its carry-in bit still add up to zero.
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic one;
+    logic two;
+    one = bits[1] ^ bits[0];
+    two = (bits == 3'b100) | (bits == 3'b011);
+    return {bits[2], two, one};
+  endfunction
+
+  // Partial product row of the multiplicand and a digit, 18 bits with the
+  // sign bit inverted. A negative digit inverts the row, and its +1 is added
+  // as a separate bit.
+  function automatic logic [17:0] product_row(input logic [15:0] value,
+                                              input logic [2:0]  digit);
+    logic [17:0] value_wide;
+    logic [17:0] magnitude;
+    logic [17:0] signed_row;
+    value_wide = {{2{value[15]}}, value};
+    magnitude  = ({18{digit[0]}} & value_wide) | ({18{digit[1]}} & {value_wide[16:0], 1'b0});
+    signed_row = magnitude ^ {18{digit[2]}};
+    return {~signed_row[17], signed_row[16:0]};
+  endfunction
+
+  // ==========================================================================
   // Multiplier issue
   // ==========================================================================
   // Steps 4b to 4b+3 form beam b: sI*tI, sQ*tQ, sI*tQ, sQ*tI
@@ -297,17 +350,24 @@ module bf_weight_ctrl (
                       : (issue_beam == 2'd1) ? taper_value[1]
                       : taper_value[2];
 
-  logic signed [15:0] m0_a;
-  logic signed [15:0] m0_b;
-  logic [3:0]         m0_step;
-  logic [3:0]         m0_element;
+  logic [15:0]     m0_a;
+  logic [7:0][2:0] m0_digit;
+  logic [3:0]      m0_step;
+  logic [3:0]      m0_element;
+  logic [16:0]     multiplier_extended;
+  logic [7:0][2:0] multiplier_digit;
 
-  assign multiplicand = signed'((issue_part == 2'd0 || issue_part == 2'd2) ? steer_value[31:16] : steer_value[15:0]);
-  assign multiplier   = signed'((issue_part == 2'd0 || issue_part == 2'd3) ? issue_taper[31:16] : issue_taper[15:0]);
+  assign multiplicand        = signed'((issue_part == 2'd0 || issue_part == 2'd2) ? steer_value[31:16] : steer_value[15:0]);
+  assign multiplier          = signed'((issue_part == 2'd0 || issue_part == 2'd3) ? issue_taper[31:16] : issue_taper[15:0]);
+  assign multiplier_extended = {multiplier, 1'b0};
+
+  for (genvar digit = 0; digit < 8; digit++) begin : g_encode
+    assign multiplier_digit[digit] = booth_digit(multiplier_extended[2*digit +: 3]);
+  end
 
   always_ff @(posedge control_clk) begin
     m0_a       <= multiplicand;
-    m0_b       <= multiplier;
+    m0_digit   <= multiplier_digit;
     m0_step    <= step;
     m0_element <= element;
   end
@@ -315,50 +375,83 @@ module bf_weight_ctrl (
   // ==========================================================================
   // Multiplier pipeline
   // ==========================================================================
-  // The 16x16 product is split into eight 16x2 rows (stage 1), four 20-bit
-  // pairs (stage 2) and two 24-bit halves (stage 3). Their sum is formed in
-  // two parts split at bit 17: the low part in stage 4 and the high part,
-  // with the registered carry, in stage 5.
-  logic signed [17:0] m1_row [8];
-  logic [3:0]         m1_step;
-  logic [3:0]         m1_element;
-  logic signed [19:0] m2_pair [4];
-  logic [3:0]         m2_step;
-  logic [3:0]         m2_element;
-  logic signed [23:0] m3_low;
-  logic signed [23:0] m3_high;
-  logic [3:0]         m3_step;
-  logic [3:0]         m3_element;
-  logic [17:0]        m4_product_low;
-  logic [6:0]         m4_low_top;
-  logic [14:0]        m4_high_top;
-  logic [3:0]         m4_step;
-  logic [3:0]         m4_element;
+
+  // The 16x16 product is formed from eight Booth rows, the carry-in bits of
+  // the negative rows and the sign correction. Stage 1 compresses them to
+  // four rows and stage 2 to a sum and a carry row. The carry-propagate add
+  // is split at bit 17: the low part in stage 3 and the high part, with the
+  // registered carry, in stage 4.
+  localparam logic [31:0] SIGN_CORRECTION = 32'(-(64'd21845 << 17));
+
+  logic [31:0]      row [8];
+  logic [31:0]      row_correction;
+  logic [63:0]      level1_a;
+  logic [63:0]      level1_b;
+  logic [63:0]      level1_c;
+  logic [63:0]      level2_a;
+  logic [63:0]      level2_b;
+  logic [31:0]      m1_row [4];
+  logic [3:0]       m1_step;
+  logic [3:0]       m1_element;
+  logic [63:0]      level3;
+  logic [63:0]      level4;
+  logic [31:0]      m2_sum;
+  logic [31:0]      m2_carry;
+  logic [3:0]       m2_step;
+  logic [3:0]       m2_element;
+  logic [17:0]      m3_low;
+  logic [14:0]      m3_sum_high;
+  logic [14:0]      m3_carry_high;
+  logic [3:0]       m3_step;
+  logic [3:0]       m3_element;
+  logic [16:0]      m4_product_low;
+  logic [14:0]      m4_product_high;
+  logic [3:0]       m4_step;
+  logic [3:0]       m4_element;
+
+  // The carry-in bit of row k sits in the free low bits of row k+1. That of
+  // the top row is added with the correction.
+  for (genvar row_number = 0; row_number < 8; row_number++) begin : g_row
+    if (row_number == 0) begin : g_first
+      assign row[row_number] = 32'(product_row(m0_a, m0_digit[row_number]));
+    end else begin : g_next
+      assign row[row_number] = 32'({product_row(m0_a, m0_digit[row_number]), 1'b0, m0_digit[row_number-1][2]}) << (2 * row_number - 2);
+    end
+  end
+
+  assign row_correction = SIGN_CORRECTION | {17'd0, m0_digit[7][2], 14'd0};
+
+  assign level1_a = compress(row[0], row[1], row[2]);
+  assign level1_b = compress(row[3], row[4], row[5]);
+  assign level1_c = compress(row[6], row[7], row_correction);
+  assign level2_a = compress(level1_a[31:0], level1_a[63:32], level1_b[31:0]);
+  assign level2_b = compress(level1_b[63:32], level1_c[31:0], level1_c[63:32]);
+  assign level3   = compress(m1_row[0], m1_row[1], m1_row[2]);
+  assign level4   = compress(level3[31:0], level3[63:32], m1_row[3]);
 
   always_ff @(posedge control_clk) begin
-    for (int row = 0; row < 7; row++) begin
-      m1_row[row] <= 18'(m0_a) * 18'(signed'({1'b0, m0_b[2*row +: 2]}));
-    end
-    m1_row[7]  <= 18'(m0_a) * 18'(signed'(m0_b[15:14]));
+    m1_row[0]  <= level2_a[31:0];
+    m1_row[1]  <= level2_a[63:32];
+    m1_row[2]  <= level2_b[31:0];
+    m1_row[3]  <= level2_b[63:32];
     m1_step    <= m0_step;
     m1_element <= m0_element;
 
-    for (int pair = 0; pair < 4; pair++) begin
-      m2_pair[pair] <= 20'(m1_row[2*pair]) + (20'(m1_row[2*pair+1]) <<< 2);
-    end
+    m2_sum     <= level4[31:0];
+    m2_carry   <= level4[63:32];
     m2_step    <= m1_step;
     m2_element <= m1_element;
 
-    m3_low     <= 24'(m2_pair[0]) + (24'(m2_pair[1]) <<< 4);
-    m3_high    <= 24'(m2_pair[2]) + (24'(m2_pair[3]) <<< 4);
-    m3_step    <= m2_step;
-    m3_element <= m2_element;
+    m3_low        <= {1'b0, m2_sum[16:0]} + {1'b0, m2_carry[16:0]};
+    m3_sum_high   <= m2_sum[31:17];
+    m3_carry_high <= m2_carry[31:17];
+    m3_step       <= m2_step;
+    m3_element    <= m2_element;
 
-    m4_product_low <= {1'b0, m3_low[16:0]} + {1'b0, m3_high[8:0], 8'd0};
-    m4_low_top     <= m3_low[23:17];
-    m4_high_top    <= m3_high[23:9];
-    m4_step        <= m3_step;
-    m4_element     <= m3_element;
+    m4_product_low  <= m3_low[16:0];
+    m4_product_high <= 15'(add_carry({3'd0, m3_sum_high}, {3'd0, m3_carry_high}, m3_low[17]));
+    m4_step         <= m3_step;
+    m4_element      <= m3_element;
   end
 
   // ==========================================================================
@@ -382,19 +475,6 @@ module bf_weight_ctrl (
   logic signed [17:0] sum_shifted;
   logic [15:0]        rounded;
 
-  // {carry, sum} of two 17-bit words and a carry in. The carry enters through
-  // an extra low bit to keep a two-operand adder, which maps to a prefix tree
-  // where a three-operand sum would map to a ripple of full adders.
-  function automatic logic [17:0] add_carry(input logic [17:0] x,
-                                            input logic [17:0] y,
-                                            input logic        carry_in);
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [19:0] total;
-    /* verilator lint_on UNUSEDSIGNAL */
-    total = {1'b0, x, 1'b1} + {1'b0, y, carry_in};
-    return total[18:1];
-  endfunction
-
   // re = sI*tI - sQ*tQ, im = sI*tQ + sQ*tI, each started at 2^14 for rounding.
   // The 33-bit sum is split at bit 17 like the product: the low part is
   // accumulated in stage 5 and the high part, with the registered carry, in
@@ -406,8 +486,8 @@ module bf_weight_ctrl (
   assign term_high = {m5_product_high[14], m5_product_high} ^ {16{m5_negate}};
 
   always_ff @(posedge control_clk) begin
-    m5_low          <= add_carry({1'b0, base_low}, {1'b0, m4_product_low[16:0] ^ {17{m4_negate}}}, m4_negate);
-    m5_product_high <= 15'(add_carry({{11{m4_low_top[6]}}, m4_low_top}, {3'd0, m4_high_top}, m4_product_low[17]));
+    m5_low          <= add_carry({1'b0, base_low}, {1'b0, m4_product_low ^ {17{m4_negate}}}, m4_negate);
+    m5_product_high <= m4_product_high;
     m5_first        <= m4_first;
     m5_negate       <= m4_negate;
     m5_step         <= m4_step;

@@ -40,37 +40,66 @@ module malawi_bf #(
   // Reset synchronizers
   // ==========================================================================
 
-  logic core_reset_n;
-  logic servo_reset_n;
-  logic core_reset_servo_n;
-  logic servo_reset_core_n;
+  // The input unit, the weight read enable and the core side of the servo
+  // interface take the synchronizer output, so that the first west word
+  // after a reset is the one sampled at the third rising edge and its weight
+  // is read in the next cycle. Every other core unit takes its own copy,
+  // released one cycle later, before any output of the input unit can reach
+  // it.
+  localparam int BEAMFORMER_RESET = 0;
+  localparam int WEIGHT_RESET     = 1;
+  localparam int COVARIANCE_RESET = 2;
+  localparam int SOLVER_RESET     = 3;
+  localparam int MONOPULSE_RESET  = 4;
 
-  bf_reset_sync u_core_reset (
+  // The synchronizer output is also used synchronously for the read enable
+  /* verilator lint_off SYNCASYNCNET */
+  logic       core_reset_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic [4:0] unit_reset_n;
+  logic       servo_reset_n;
+  logic       core_reset_servo_n;
+  logic       servo_reset_core_n;
+
+  // Only the core synchronizer has unit copies
+  // verilator lint_off UNUSEDSIGNAL
+  logic       servo_reset_copy_n;
+  logic       core_reset_servo_copy_n;
+  logic       servo_reset_core_copy_n;
+  // verilator lint_on UNUSEDSIGNAL
+
+  bf_reset_sync #(
+    .COPIES (5)
+  ) u_core_reset (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
     .scan_mode   (scan_mode),
-    .rst_n       (core_reset_n)
+    .rst_n       (core_reset_n),
+    .copy_rst_n  (unit_reset_n)
   );
 
   bf_reset_sync u_servo_reset (
     .clk         (servo_clk),
     .async_rst_n (servo_rst_n),
     .scan_mode   (scan_mode),
-    .rst_n       (servo_reset_n)
+    .rst_n       (servo_reset_n),
+    .copy_rst_n  (servo_reset_copy_n)
   );
 
   bf_reset_sync u_core_reset_servo (
     .clk         (servo_clk),
     .async_rst_n (core_rst_n),
     .scan_mode   (scan_mode),
-    .rst_n       (core_reset_servo_n)
+    .rst_n       (core_reset_servo_n),
+    .copy_rst_n  (core_reset_servo_copy_n)
   );
 
   bf_reset_sync u_servo_reset_core (
     .clk         (core_clk),
     .async_rst_n (servo_rst_n),
     .scan_mode   (scan_mode),
-    .rst_n       (servo_reset_core_n)
+    .rst_n       (servo_reset_core_n),
+    .copy_rst_n  (servo_reset_core_copy_n)
   );
 
   // ==========================================================================
@@ -301,7 +330,8 @@ module malawi_bf #(
     .COMPLEX_MACS (COMPLEX_MACS)
   ) u_beamformer (
     .clk                 (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (unit_reset_n[BEAMFORMER_RESET]),
+    .read_rst_n          (core_reset_n),
     .sample_valid        (sample_valid),
     .sample_element      (sample_element),
     .sample_i            (sample_i),
@@ -337,7 +367,7 @@ module malawi_bf #(
 
   bf_weight_ctrl u_weight_ctrl (
     .clk                      (core_clk),
-    .rst_n                    (core_reset_n),
+    .rst_n                    (unit_reset_n[WEIGHT_RESET]),
     .scan_enable              (scan_enable),
     .config_write             (config_write),
     .config_steer             (config_steer),
@@ -392,7 +422,7 @@ module malawi_bf #(
 
   bf_covariance u_covariance (
     .clk                  (core_clk),
-    .rst_n                (core_reset_n),
+    .rst_n                (unit_reset_n[COVARIANCE_RESET]),
     .scan_enable          (scan_enable),
     .slot_done            (slot_done),
     .slot_number          (slot_number),
@@ -432,7 +462,7 @@ module malawi_bf #(
 
   bf_solver u_solver (
     .clk                       (core_clk),
-    .rst_n                     (core_reset_n),
+    .rst_n                     (unit_reset_n[SOLVER_RESET]),
     .scan_enable               (scan_enable),
     .window_closed             (window_closed),
     .closed_half               (closed_half),
@@ -472,7 +502,7 @@ module malawi_bf #(
 
   bf_monopulse u_monopulse (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (unit_reset_n[MONOPULSE_RESET]),
     .scan_enable      (scan_enable),
     .east_beam_valid  (east_beam_valid),
     .east_beam_data   (east_beam_data),

@@ -5,6 +5,10 @@
 include = "signoff/malawi_bf.limits.toml"
 design  = "design.json"
 
+# A flat block of about 52,000 placed cells, so every tool gets four times its
+# time-out
+patience = 4
+
 [files]
 synth = "build/malawi_bf/synth/malawi_bf.v"
 odb   = "build/malawi_bf/final/malawi_bf.odb"

@@ -52,18 +52,19 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
 }
-set density [expr {min(0.95, ceil(100 * ($cell_area / $free_area + 0.25)) / 100)}]
+# The target leaves 12 points of room above the mean row density, so that
+# timing repair can upsize and buffer in the band and the channel without the
+# legalizer pushing cells far (run R07)
+set density [expr {min(0.95, ceil(100 * ($cell_area / $free_area + 0.12)) / 100)}]
 utl::report [format "Free row area %.0f um2, cell area %.0f um2, target density %.2f" \
     [expr {$free_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}] $density]
 
 # Routability mode gave more overflow here, because it inflates cells in the
-# band and the channel whose congestion comes from the SRAM buses. Timing-driven
-# mode is left off because each of its repair_design passes takes over ten
-# minutes on the solver's operand nets.
-global_placement -density $density
+# band and the channel whose congestion comes from the SRAM buses
+global_placement -density $density -timing_driven
 
 # ------------------------------------------------------------------------------
-# Electrical repair
+# Electrical and timing repair
 # ------------------------------------------------------------------------------
 
 # The function constraints hold scan_enable and scan_mode at 0 by case
@@ -76,6 +77,11 @@ set start [clock seconds]
 repair_design -slew_margin 20 -cap_margin 20
 utl::report "repair_design took [expr {[clock seconds] - $start}] s"
 read_sdc $sdc_files($flow_mode)
+
+# Setup is repaired here, ahead of legalization, so that the clock stage
+# starts near closure. Half of the negative slack is the aim.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin(place) -repair_tns 50
 
 # ------------------------------------------------------------------------------
 # Detailed placement

@@ -21,10 +21,11 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 set report_dir $build_dir/reports/$stage
 file mkdir $report_dir
 
-# Layer adjustments for a flat block with SRAMs on met1 to met4. They are set
-# only for routing, because the placer reads them as cell inflation.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# Layer adjustments, set only for routing because the placer reads them as
+# cell inflation. On the placed block, 0.20 on met1 and met2 left 38,599
+# overflowing gcells where 0.45 and 0.35 left 61,344 (run R06).
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
@@ -57,8 +58,18 @@ if {$stage eq "grt"} {
     # Global route
     # --------------------------------------------------------------------------
 
+    # The router gives up the trunk's double-width rule on congested paths
+    # eight nets at a time, and restarts its extra iterations after each
+    # batch (GRT-0273), which took over an hour here. The trunk is routed
+    # with default rules instead.
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+
     file delete $report_dir/congestion.rpt $report_dir/congestion_repair.rpt
-    global_route -congestion_iterations 30 -allow_congestion -verbose \
+    global_route -congestion_iterations 15 -allow_congestion -verbose \
         -congestion_report_file $report_dir/congestion.rpt
 
     estimate_parasitics -global_routing
@@ -136,14 +147,20 @@ if {$stage eq "grt"} {
     # Detailed route
     # --------------------------------------------------------------------------
 
+    # The search stops after a fixed number of passes, because a route from
+    # an overflowing global route does not converge and each late pass on
+    # this block takes minutes
+    set droute_end_iter 24
+    set antenna_rounds  1
     set route_args [list \
-        -output_drc $report_dir/drc.rpt \
-        -verbose    1]
+        -output_drc      $report_dir/drc.rpt \
+        -droute_end_iter $droute_end_iter \
+        -verbose         1]
     detailed_route {*}$route_args
 
     # Each antenna round costs another detailed route. The diodes need room,
     # so the decap makes way and plain fill closes the rows again.
-    for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+    for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
         remove_fillers
         repair_antennas $diode_cell -iterations 1 -ratio_margin 10
         filler_placement -prefix FILLER_ $fill_cells

@@ -123,6 +123,7 @@ module datapath_tb;
   bf_beamformer #(.COMPLEX_MACS(COMPLEX_MACS)) u_beamformer (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .read_rst_n          (rst_n),
     .sample_valid        (sample_valid),
     .sample_element      (sample_element),
     .sample_i            (sample_i),
