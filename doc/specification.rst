@@ -75,28 +75,34 @@ Wrappers              ``bf_sram_256x32``,             SRAM macros with registere
 The requirements plan about 36,000 cells with ``COMPLEX_MACS`` = 4 and accept
 2 to 4. The first synthesis gave 50,800 cells at 4 and 42,600 at 2, so the
 block is built at 2, the value nearest the plan. Timing closure then added
-carry-save and divider registers. The synthesized cells per unit at 2, from
-the hierarchical count of the synthesis script (commit 7f353b3), are listed
-below against the plan's estimates at 4.
+carry-save and divider registers, and later rebuilt the slow arithmetic with
+radix-4 Booth multipliers and 3:2 compressor trees (beam lanes, covariance
+engine, weight controller) and with prefix adders. The cells per unit at 2
+are listed below. They come from the hierarchical run of the synthesis script
+on the RTL of commit 37b15e6, which uses the same cell mapping as the flat
+run. The plan's estimates in the last column were made at 4.
 
 ===================== ========== ========= =====================
 Unit                  Cells      Flops     Plan estimate at 4
 ===================== ========== ========= =====================
-Cholesky solver       18,450     3,083     9,000
-Covariance engine     7,464      1,641     4,500
-Beamformer (2 lanes)  10,802     1,002     11,000
-Monopulse unit        5,358      1,087     3,500
-Weight controller     3,126      751       1,500
-Input unit            1,278      839       2,500
+Cholesky solver       19,634     3,123     9,000
+Covariance engine     8,180      1,700     4,500
+Beamformer (2 lanes)  8,079      956       11,000
+Monopulse unit        6,693      1,087     3,500
+Weight controller     2,360      678       1,500
+Input unit            1,288      839       2,500
 Servo interface       308        159       800
-Wrappers, top         745        668       1,000
-Total                 47,573     9,082     36,000
+Wrappers, top         797        525       1,000
+Total                 47,339     9,067     36,000
 ===================== ========== ========= =====================
 
-The flat netlist has 47,100 cells (0.462 mm2). The solver is twice its
-estimate because its shared MAC works on 24-bit operands in carry-save form
-to meet 12.5 ns at the slow corner, and the covariance engine holds a second
-320-bit capture register and 16 running cross-correlation sums.
+Each beam lane has 3,709 cells, and the beamformer's address generator, page
+bits and output stage take the other 661. The flat netlist has 47,456 cells,
+8,970 of them flip-flops, and 0.451 mm2 of standard cells before scan
+replacement. The solver is twice its estimate because its shared MAC works on
+24-bit operands in carry-save form to meet 12.5 ns at the slow corner, and
+the covariance engine holds a second 320-bit capture register and 16 running
+cross-correlation sums.
 
 3 Beam pipeline
 ===============
@@ -113,18 +119,21 @@ to the east port has six register stages, listed below.
 Stage Register Place         Content
 ===== ======== ============= =========================================================
 1     E0       West edge     Element, index and flags from the west port
-2     L        Each lane     Element copy and the weight from the SRAM's read register
-3     M1       Each lane     Partial products of the complex multiply
-4     M2       Each lane     Complex product
-5     A        Each lane     Beam accumulator
+2     L        Each lane     Element as five Booth digits per part, weight in the
+                             SRAM's read register
+3     M1       Each lane     Booth rows of each part compressed to three carry-save
+                             rows by four levels of 3:2 compressors
+4     M2       Each lane     Complex product, resolved by a prefix adder per part
+5     A        Each lane     Beam accumulators, added by a prefix adder per part
 6     O        East edge     Rounded and saturated beams, ``east_beam_valid``
 ===== ======== ============= =========================================================
 
 The weight SRAM is addressed with the element index held in E0, so the
 element waits one cycle in a copy register beside the lane while its weight
-is read. Element 15 of a snapshot is sampled into E0 at edge n and the beams
-leave O after edge n+6, so the latency is 6 cycles at ``COMPLEX_MACS`` = 4
-against the limit of 7.
+is read. The element is Booth-encoded on its way from the copy register into
+L, because it is known a cycle before its weight. Element 15 of a snapshot is
+sampled into E0 at edge n and the beams leave O after edge n+6, so the
+latency is 6 cycles at ``COMPLEX_MACS`` = 4 against the limit of 7.
 
 3.2 Weight prefetch
 -------------------
@@ -148,6 +157,9 @@ most every second cycle. Lane 0 serves the sum and azimuth beams and lane 1
 the elevation and MMSE beams, one beam each cycle, so the second beam of the
 last element finishes one cycle later and the latency is exactly 7 cycles,
 the limit, with no reserve. The testbench measures 7 (run ``workload``).
+Both beams of a lane use its one multiplier and one accumulator adder per
+part, and the accumulator of the beam in turn is selected in front of the
+adder.
 
 4 Memories
 ==========
@@ -212,10 +224,15 @@ Lane product                27 bits     exact complex product
 Beam accumulator            31 bits     exact sum of 16 products
 Beam word                   16 bits     accumulator rounded at bit 14 and saturated
 Covariance entry            32 bits     at most 102 x 2 x 512^2 < 2^26 in magnitude
-Cross-correlation entry     32 bits     at most 7 symbol captures per window
+Cross-correlation entry     32 bits     at most 1,024 x 2 x 512 = 2^20 in magnitude
 Monopulse ratio             Q2.13       truncated toward zero, saturated
 Sum-beam power              32 bits     unsigned, level and floor use bits 31 to 16
 =========================== =========== ==================================================
+
+One pattern gives at most 7 symbol captures (symbols 0, 10, ..., 60), but a
+strobe that restarts the pattern starts a new capture at its symbol 0. The
+cross-correlation bound therefore counts one symbol capture per slot, 1,024
+per window.
 
 6 Covariance and frame-sync schedule
 ====================================
@@ -239,9 +256,12 @@ Job start                         n+1
 16 cross-correlation writes       n+138 to n+153
 ================================= ==================================
 
-Each operation reads its entry on port 1 at cycle t, forms the partial
-products at t+1 and the complex product and sum at t+2, and writes port 0 at
-t+3. The same entry is read again at the earliest 160 cycles later, so a read
+Each operation reads its entry on port 1 at cycle t, while its operand
+registers hold the row element and the column element as five Booth digits
+per part. Four levels of 3:2 compressors reduce the Booth rows to three
+carry-save rows by t+1, a prefix adder resolves the complex product by t+2
+and a second one adds it to the entry read, and port 0 is written at t+3.
+The same entry is read again at the earliest 160 cycles later, so a read
 never meets a write of the same address. At 16 cycles per slot a job has at
 least 160 cycles before the next capture.
 
@@ -262,12 +282,15 @@ A taken symbol slot is copied into a second 320-bit register with its symbol,
 and in the next 16 cycles its 16 products are added, one element each cycle,
 into 16 running sums. A symbol is therefore accumulated before the next one
 can be taken (at least 16 cycles later), even when a new strobe restarts the
-pattern. The running sums are written into the p entries by the 16
-cross-correlation writes of each job and cleared. After slot 1020 an extra
-update writes them once more, so the symbols of slots 1011 to 1020 count in
-their own window. Symbols of slots 1021 to 1023 are written by the first job
-of the next window. A flag per half records whether any symbol was written
-into it.
+pattern. The running sum that a term adds to is selected a cycle ahead, at the
+element index that the term will have. The 512 flip-flops of the running sums
+have no reset. Each sum has a valid bit instead, which the core reset and a
+flush clear, and a sum that is not valid reads as zero. The running sums are
+written into the p entries by the 16 cross-correlation writes of each job and
+cleared. After slot 1020 an extra update writes them once more, so the symbols
+of slots 1011 to 1020 count in their own window. Symbols of slots 1021 to 1023
+are written by the first job of the next window. A flag per half records
+whether any symbol was written into it.
 
 6.3 Solver copy
 ---------------
@@ -354,8 +377,10 @@ positive. Otherwise it forms::
     mu = rsqrt(m)
 
 where rsqrt is a radix-2 digit recurrence of 23 digits that needs only
-adders. Each digit takes two cycles: the first forms the trial difference and
-both bound updates in 17-bit pieces, the second only selects.
+adders. Each digit takes two cycles. The first forms the trial difference and
+both bound updates of 49 bits in six pieces (five of 9 bits and a top piece
+of 4 bits), each upper piece for both carries in. The second only selects
+the pieces, passing the carry from piece to piece.
 The pair (mu, e) replaces A_jj in the factor SRAM. Each element of the column,
 row 16 included, and each back-substitution result is then::
 
@@ -375,7 +400,8 @@ the real part in bits 31 to 16. When M is 0 the solver reports a fault.
 The solver runs the steps below after ``window_closed``. Each inner product
 issues its reads back to back and waits for the pipeline before the next
 starts. The multipliers, the term and the accumulators stay in carry-save
-form modulo 2^50 and are resolved in two cycles, which changes no result.
+form modulo 2^50 and are resolved by prefix adders in two cycles, which
+changes no result.
 
 ==================== ================================================ ==============
 Step                 Work                                             Cycles
@@ -493,6 +519,38 @@ neither raise a false transfer nor repeat one. A transfer in flight is lost,
 and the servo interface restores the direction by resending it when both
 resets have ended.
 
+The core synchronizer (``u_core_reset``, ``bf_reset_sync`` with ``COPIES`` =
+5) also has five third-stage flip-flops, the unit copies. Each is asserted
+with the synchronizer, released one cycle after its output and clears one unit
+only. The release is a timed path to every flip-flop that it reaches, as a
+recovery check or as data where the reset is used synchronously, and a single
+net to every flip-flop of the core domain would span the die. The copies are
+equal, so each carries a keep attribute to stop synthesis from merging them.
+With ``scan_mode`` = 1 they follow ``core_rst_n`` directly, like the
+synchronizer output. The core reset nets and what each clears are listed
+below.
+
+================================ =================================================
+Reset net                        Clears
+================================ =================================================
+Synchronizer output              Input unit, weight read enable of the
+                                 beamformer, core side of the servo interface
+Copy 0                           Beamformer (address generator, lanes, output
+                                 stage)
+Copy 1                           Weight controller
+Copy 2                           Covariance engine
+Copy 3                           Cholesky solver
+Copy 4                           Monopulse unit
+================================ =================================================
+
+The input unit takes the synchronizer output, so that the first west word
+after a core reset is accepted at the edge that the interface specification
+gives (section 8). The weight read enable takes it too, because the weight of
+that word is read in the next cycle. The other units leave reset one cycle
+later, before any output of the input unit can reach them. The copies are
+asserted together with the synchronizer and add nothing to the minimum lengths
+below.
+
 The minimum low time of each reset is set by what it must clear, as listed
 below.
 
@@ -556,11 +614,13 @@ servo interface.
 12 Scan and clock gating
 ========================
 
-Every flip-flop is a scan flip-flop. The chains are stitched by placement,
-one clock domain per chain, so no lockup latch is needed, and no chain ends
-on the first stage of a synchronizer. Chains 0 to 6 hold the core domain and
-chain 7 the servo domain. The solver, the covariance engine, the monopulse
-unit, the weight controller and the configuration registers are clock gated
-when idle, by ``bf_clock_gate`` instances around sky130_fd_sc_hd__sdlclkp
-with the test enable on ``scan_enable``. With ``scan_mode`` = 1 the reset
-ports reach the flip-flops directly.
+Every flip-flop is a scan flip-flop. The chains are stitched by placement, one
+clock domain per chain, so no lockup latch is needed, and no chain ends on the
+first stage of a synchronizer. Chains 0 to 6 hold the core domain and chain 7
+the servo domain. The solver, the covariance engine, the monopulse unit, the
+weight controller and the configuration registers are clock gated when idle,
+by ``bf_clock_gate`` instances around sky130_fd_sc_hd__sdlclkp with the test
+enable on ``scan_enable``. The capture register and the symbol register of the
+covariance engine have gates of their own, enabled by their load decision, so
+that this decision drives one gate and not 320 enables. With ``scan_mode`` = 1
+the reset ports reach the flip-flops directly.
