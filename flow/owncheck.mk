@@ -56,7 +56,7 @@ rc-correlation-selftest:
 	fi
 	grep -q '^FAIL  rc_correlation: fewer than' $(RC_BAD)/run.log || \
 	    { tail -20 $(RC_BAD)/run.log; echo "rc-correlation-selftest: no correlation miss reported"; exit 1; }
-	@grep -E 'within|^FAIL' $(RC_BAD)/run.log
+	@grep -E '^  (global-route|placement) estimate|^FAIL' $(RC_BAD)/run.log
 	@echo "rc-correlation-selftest: scaled SPEF fails as expected"
 
 # ------------------------------------------------------------------------------
@@ -78,7 +78,8 @@ stage-margins-figures:
 stage-margins: stage-margins-figures
 	$(OWN_RUN) scripts/stage_margins.tcl 2>&1 | tee $(OWN_LOG_DIR)/stage_margins.log
 
-# Negative margins in picoseconds must fail on every stage
+# Negative margins in picoseconds must fail on every stage, and a figure
+# older than its database must fail
 MARGIN_BAD := $(OWN_TEST_DIR)/stage_margins
 
 stage-margins-selftest: stage-margins-figures
@@ -94,6 +95,16 @@ stage-margins-selftest: stage-margins-figures
 	done
 	@grep -E 'FAIL' $(MARGIN_BAD)/run.log
 	@echo "stage-margins-selftest: bad margins fail as expected"
+	mkdir -p $(MARGIN_BAD)/stale
+	cp $(MARGIN_DIR)/*.wns $(MARGIN_BAD)/stale/
+	touch -d @0 $(MARGIN_BAD)/stale/cts.wns
+	if REPORT_DIR=$(MARGIN_BAD)/stale $(OWN_RUN) scripts/stage_margins.tcl > $(MARGIN_BAD)/stale/run.log 2>&1; then \
+	    echo "stage-margins-selftest: the stale figure passed"; exit 1; \
+	fi
+	grep -q '^FAIL  stage_margins: .*cts.wns is older than' $(MARGIN_BAD)/stale/run.log || \
+	    { cat $(MARGIN_BAD)/stale/run.log; echo "stage-margins-selftest: stale figure not named"; exit 1; }
+	@grep '^FAIL' $(MARGIN_BAD)/stale/run.log
+	@echo "stage-margins-selftest: stale figure fails as expected"
 
 # ------------------------------------------------------------------------------
 # Clock report

@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # The routed database still holds its global-route guides, which give the
-# pre-route estimate. SPEF_DIR and REPORT_DIR serve the script's own bad case.
+# global-route estimate, and its placement gives the Steiner estimate. SPEF_DIR
+# and REPORT_DIR serve the script's own bad case.
 
 set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "malawi_bf"}]
 source flow/$design/setup.tcl
@@ -46,28 +47,62 @@ foreach file $inputs {
 file mkdir $report_dir
 load_design $routed_db
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 
 # ------------------------------------------------------------------------------
 # Routed length
 # ------------------------------------------------------------------------------
 
-set length_file $report_dir/wire_length.csv
-report_wire_length -net * -detailed_route -file $length_file
+# Total and per-layer length of each detailed route. Names are taken as
+# written, since escaped bus names must stay escaped.
+proc read_lengths {file} {
+    set lengths {}
+    set columns {}
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {[lindex $line 0] eq "tool"} {
+            set columns $line
+            continue
+        }
+        if {![regexp {^(?:drt|grt): } $line]} {
+            continue
+        }
+        set row {}
+        foreach column $columns value [regexp -all -inline {\S+} $line] {
+            dict set row $column $value
+        }
+        dict set lengths [dict get $row net] $row
+    }
+    close $channel
+    return $lengths
+}
+
+set route_file $report_dir/wire_length.csv
+report_wire_length -net * -detailed_route -verbose -file $route_file
+set routes [read_lengths $route_file]
+
+set routing_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [dict size $routes] &&
+        [dict exists [lindex [dict values $routes] 0] [$layer getName]_wl]} {
+        lappend routing_layers $layer
+    }
+}
+
+if {![llength $routing_layers]} {
+    puts "FAIL  rc_correlation: $route_file has no per-layer lengths"
+    exit 1
+}
 
 set long_nets {}
-set channel [open $length_file r]
-# Names are taken as written, since escaped bus names must stay escaped
-while {[gets $channel line] >= 0} {
-    if {![regexp {^drt: (\S+) (\S+) } $line -> name length]} {
-        continue
-    }
+dict for {name row} $routes {
     set net [$block findNet $name]
+    set length [dict get $row total_wl]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $length <= $min_length} {
         continue
     }
     dict set long_nets $name $length
 }
-close $channel
 
 if {![dict size $long_nets]} {
     puts "FAIL  rc_correlation: no routed net is longer than $min_length um"
@@ -75,15 +110,42 @@ if {![dict size $long_nets]} {
 }
 
 # ------------------------------------------------------------------------------
-# Global-route estimate
+# Estimates
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
+proc wire_capacitances {} {
+    global corners long_nets
+    set values {}
+    foreach {corner role} $corners {
+        set scene [sta::find_scene $corner]
+        dict for {name length} $long_nets {
+            dict set values $corner $name [[sta::find_net $name] wire_capacitance $scene max]
+        }
+    }
+    return $values
+}
 
+estimate_parasitics -placement
+dict set estimate placement [wire_capacitances]
+
+estimate_parasitics -global_routing
+dict set estimate global [wire_capacitances]
+
+set global_file $report_dir/global_length.csv
+report_wire_length -net * -global_route -file $global_file
+set global_routes [read_lengths $global_file]
+
+# The same layer table on the detailed-route lengths, which separates the
+# global route's extra length from the table's own error
 foreach {corner role} $corners {
     set scene [sta::find_scene $corner]
     dict for {name length} $long_nets {
-        dict set estimate $corner $name [[sta::find_net $name] wire_capacitance $scene max]
+        set capacitance 0.0
+        foreach layer $routing_layers {
+            set layer_length [dict get $routes $name [$layer getName]_wl]
+            set capacitance [expr {$capacitance + 1e-6 * $layer_length * [est::layer_capacitance $layer $scene]}]
+        }
+        dict set on_route $corner $name $capacitance
     }
 }
 
@@ -141,6 +203,9 @@ foreach {corner role} $corners {
 proc median {values} {
     set sorted [lsort -real $values]
     set count  [llength $sorted]
+    if {!$count} {
+        return 0.0
+    }
     if {$count % 2} {
         return [lindex $sorted [expr {$count / 2}]]
     }
@@ -153,57 +218,89 @@ proc show {line} {
     puts $::report $line
 }
 
-show "Global-route estimate against extracted wire capacitance, $routed_db"
+show "Pre-route estimates against extracted wire capacitance, $routed_db"
 show [format "Signal nets longer than %.0f um: %d" $min_length [dict size $long_nets]]
 
+set estimate_names {global "global-route estimate" placement "placement estimate"}
 set failed 0
 set summary {}
 foreach {corner role} $corners {
-    set errors {}
-    set rows {}
-    set within 0
-    set bare {}
-    dict for {name length} $long_nets {
-        set before [dict get $estimate $corner $name]
-        set after  [dict get $extracted $corner $name]
-        if {$after <= 0} {
-            lappend bare $name
-            continue
-        }
-        set error [expr {($before - $after) / $after}]
-        if {abs($error) <= $tolerance} {
-            incr within
-        }
-        lappend errors $error
-        lappend rows [list $name $length $before $after $error [expr {abs($error)}]]
-    }
-
-    # A net without extracted capacitance counts as a miss
-    set count  [dict size $long_nets]
-    set share  [expr {double($within) / $count}]
-    set middle [expr {[llength $errors] ? [median $errors] : 0.0}]
-    set status [expr {$share >= $required_share ? "pass" : "FAIL"}]
-    if {$status ne "pass"} {
-        set failed 1
-    }
-
     show ""
     show [format "Corner %s (%s), %s" $corner $corner_names($role) [file tail $spef($corner)]]
-    show [format "  within %.0f%%    %d of %d nets, %.1f%% (target %.0f%%)  %s" \
-        [expr {100 * $tolerance}] $within $count [expr {100 * $share}] [expr {100 * $required_share}] $status]
-    show [format "  median error  %+.1f%%" [expr {100 * $middle}]]
-    if {[llength $bare]} {
-        show "  without extracted capacitance: [llength $bare] nets, first [lindex $bare 0]"
-    }
-    show "  worst nets"
-    show [format "    %-48s %9s %10s %10s %8s" net length_um estimate_ff extract_ff error]
-    foreach row [lrange [lsort -real -decreasing -index 5 $rows] 0 9] {
-        lassign $row name length before after error
-        show [format "    %-48s %9.1f %10.2f %10.2f %+7.1f%%" $name $length \
-            [expr {$before * 1e15}] [expr {$after * 1e15}] [expr {100 * $error}]]
+    show [format "  %-22s %8s %8s %8s %8s  %s" estimate nets within share median status]
+
+    foreach {kind title} $estimate_names {
+        set errors {}
+        set rows {}
+        set within 0
+        set bare {}
+        dict for {name length} $long_nets {
+            set before [dict get $estimate $kind $corner $name]
+            set after  [dict get $extracted $corner $name]
+            if {$after <= 0} {
+                lappend bare $name
+                continue
+            }
+            set error [expr {($before - $after) / $after}]
+            if {abs($error) <= $tolerance} {
+                incr within
+            }
+            lappend errors $error
+            set global_length [expr {[dict exists $global_routes $name] ? [dict get $global_routes $name total_wl] : 0.0}]
+            lappend rows [list $name $length $global_length $before $after $error [expr {abs($error)}]]
+        }
+
+        # A net without extracted capacitance counts as a miss
+        set count  [dict size $long_nets]
+        set share  [expr {double($within) / $count}]
+        set middle [median $errors]
+        set status [expr {$share >= $required_share ? "pass" : "FAIL"}]
+        if {$status ne "pass"} {
+            set failed 1
+        }
+        show [format "  %-22s %8d %8d %7.1f%% %+7.1f%%  %s" $title $count $within [expr {100 * $share}] [expr {100 * $middle}] $status]
+        if {[llength $bare]} {
+            show "    without extracted capacitance: [llength $bare] nets, first [lindex $bare 0]"
+        }
+        lappend summary $corner $kind $count $within $share $middle $status
+        set worst($corner,$kind) [lrange [lsort -real -decreasing -index 6 $rows] 0 9]
     }
 
-    lappend summary $corner $count $within $share $middle $status
+    # The global route's extra length over the detailed route, and the share
+    # that the same table would reach on detailed-route lengths
+    set excess {}
+    dict for {name length} $long_nets {
+        set routed [dict get $on_route $corner $name]
+        if {$routed > 0} {
+            lappend excess [expr {[dict get $estimate global $corner $name] / $routed - 1.0}]
+        }
+    }
+    set middle [median $excess]
+    set mean   [expr {[llength $excess] ? [tcl::mathop::+ {*}$excess] / [llength $excess] : 0.0}]
+    set errors {}
+    set within 0
+    dict for {name length} $long_nets {
+        set after [dict get $extracted $corner $name]
+        if {$after > 0} {
+            set error [expr {(1.0 + $middle) * [dict get $on_route $corner $name] / $after - 1.0}]
+            lappend errors $error
+            if {abs($error) <= $tolerance} {
+                incr within
+            }
+        }
+    }
+    show [format "  global-route length over detailed route   mean %+.1f%%, median %+.1f%%" \
+        [expr {100 * $mean}] [expr {100 * $middle}]]
+    show [format "  table on detailed-route lengths           %.1f%% within %.0f%%, median %+.1f%%" \
+        [expr {100.0 * $within / [dict size $long_nets]}] [expr {100 * $tolerance}] [expr {100 * [median $errors]}]]
+
+    show "  worst nets, global-route estimate"
+    show [format "    %-44s %9s %9s %10s %10s %8s" net route_um global_um estimate_ff extract_ff error]
+    foreach row $worst($corner,global) {
+        lassign $row name length global_length before after error
+        show [format "    %-44s %9.1f %9.1f %10.2f %10.2f %+7.1f%%" $name $length $global_length \
+            [expr {$before * 1e15}] [expr {$after * 1e15}] [expr {100 * $error}]]
+    }
 }
 close $report
 
@@ -211,22 +308,23 @@ close $report
 # Run record
 # ------------------------------------------------------------------------------
 
-# One line per run, so that the figure can be followed from run to run
+# One line per corner and estimate each run, so that the figure can be
+# followed from run to run
 set record_file $report_dir/rc_record.txt
 set new_record  [expr {![file exists $record_file]}]
 set record [open $record_file a]
 if {$new_record} {
-    puts $record "# Generated by scripts/rc_correlation.tcl, one line per run"
-    puts $record [format "%-19s %-10s %-7s %6s %6s %7s %8s %s" \
-        date commit corner nets within share median status]
+    puts $record "# Generated by scripts/rc_correlation.tcl, one line per corner and estimate each run"
+    puts $record [format "%-19s %-10s %-7s %-10s %6s %6s %7s %8s %s" \
+        date commit corner estimate nets within share median status]
 }
 if {[catch {exec git rev-parse --short HEAD} commit]} {
     set commit none
 }
 set date [clock format [clock seconds] -format "%Y-%m-%dT%H:%M:%S"]
-foreach {corner count within share middle status} $summary {
-    puts $record [format "%-19s %-10s %-7s %6d %6d %6.1f%% %+7.1f%% %s" \
-        $date $commit $corner $count $within [expr {100 * $share}] [expr {100 * $middle}] $status]
+foreach {corner kind count within share middle status} $summary {
+    puts $record [format "%-19s %-10s %-7s %-10s %6d %6d %6.1f%% %+7.1f%% %s" \
+        $date $commit $corner $kind $count $within [expr {100 * $share}] [expr {100 * $middle}] $status]
 }
 close $record
 

@@ -103,7 +103,8 @@ puts "clock cells: [llength $buffers] buffers, [llength $inverters] inverters, [
 # Layer RC
 # ------------------------------------------------------------------------------
 
-# Pitch and width of each routing layer and resistance of each cut layer
+# Pitch, width and direction of each routing layer and resistance of each cut
+# layer
 set layer ""
 foreach line [split [read_text $tech_lef] "\n"] {
     if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
@@ -120,6 +121,8 @@ foreach line [split [read_text $tech_lef] "\n"] {
         set pitch($layer) $value
     } elseif {[regexp {^\s*WIDTH\s+([0-9.]+)\s*;} $line -> value] && ![info exists width($layer)]} {
         set width($layer) $value
+    } elseif {[regexp {^\s*DIRECTION\s+(HORIZONTAL|VERTICAL)\s*;} $line -> value]} {
+        set direction($layer) $value
     } elseif {[regexp {^\s*RESISTANCE\s+([0-9.Ee+-]+)\s*;} $line -> value]} {
         set cut_resistance($layer) $value
     }
@@ -159,6 +162,28 @@ proc at_spacing {rows spacing} {
     return [lrange [lindex $rows end] 1 2]
 }
 
+# Expected coupling and fringe of one side of a wire whose neighbouring tracks
+# are each occupied with the given probability. The nearest occupied track
+# sets the side's capacitance, and the table's last row is the free side.
+proc side_capacitance {rows pitch width occupancy} {
+    lassign [lindex $rows end] last_distance free_coupling free_fringe
+    set total     0.0
+    set remaining 1.0
+    for {set track 1} {$track * $pitch - $width < $last_distance} {incr track} {
+        lassign [at_spacing $rows [expr {$track * $pitch - $width}]] coupling fringe
+        set total     [expr {$total + $remaining * $occupancy * ($coupling + $fringe)}]
+        set remaining [expr {$remaining * (1.0 - $occupancy)}]
+    }
+    return [expr {$total + $remaining * ($free_coupling + $free_fringe)}]
+}
+
+proc rules_table {rules rc context} {
+    if {![dict exists $rules $context]} {
+        error "$rc rules have no table $context"
+    }
+    return [dict get $rules $context]
+}
+
 # The rules number li1 as Metal 1, so met1 is Metal 2 and so on
 set rule_layers {li1 met1 met2 met3 met4 met5}
 set metal_layers {met1 met2 met3 met4 met5}
@@ -167,65 +192,109 @@ foreach rc $rc_corners {
     set rules($rc) [read_rules $rules_dir/rules.openrcx.sky130A.$rc.calibre]
 }
 
-# A wire of minimum width is taken with a neighbour one free track away on
-# each side, over the next layer down and with nothing above. The rules give
-# coupling and fringe for one side of the wire.
+# A minimum-width wire is taken with each neighbouring track occupied at 55%,
+# and with half its length over the next layer down and half over the
+# substrate. In this context the table is within 2% of sign-off extraction
+# per micron of detailed route at both corners, in the median of nets over
+# 100 um.
+set track_occupancy   0.55
+set share_over_lower  0.5
 foreach layer $metal_layers {
     set index [expr {[lsearch $rule_layers $layer] + 1}]
-    set spacing($layer) [expr {2.0 * $pitch($layer) - $width($layer)}]
     foreach rc $rc_corners {
-        set context "$index,OVER [expr {$index - 1}]"
-        if {![dict exists $rules($rc) $context]} {
-            error "$rc rules have no table $context"
-        }
-        lassign [at_spacing [dict get $rules($rc) $context] $spacing($layer)] coupling fringe
-        set capacitance($layer,$rc) [expr {2.0 * ($coupling + $fringe)}]
-        set resistance($layer,$rc) [lindex [dict get $rules($rc) "$index,RESOVER 0"] 0 3]
+        set over_lower [rules_table $rules($rc) $rc "$index,OVER [expr {$index - 1}]"]
+        set over_substrate [rules_table $rules($rc) $rc "$index,OVER 0"]
+        set side [expr {$share_over_lower * [side_capacitance $over_lower $pitch($layer) $width($layer) $track_occupancy] +
+                        (1.0 - $share_over_lower) * [side_capacitance $over_substrate $pitch($layer) $width($layer) $track_occupancy]}]
+        set capacitance($layer,$rc) [expr {2.0 * $side}]
+        set resistance($layer,$rc) [lindex [rules_table $rules($rc) $rc "$index,RESOVER 0"] 0 3]
+    }
+}
+
+# Global routes of nets over 100 um run about 10% longer than their detailed
+# routes on average, so the global-route capacitance is divided by that
+# excess. The resistance is not, because the detailed route's vias add about
+# as much.
+set global_route_excess 1.10
+foreach layer $metal_layers {
+    foreach rc $rc_corners {
+        set global_capacitance($layer,$rc) [expr {$capacitance($layer,$rc) / $global_route_excess}]
     }
 }
 
 # Vias take the technology LEF's resistance per cut, as extraction does
 set vias {}
-foreach cut {via via2 via3 via4} {
+foreach cut {mcon via via2 via3 via4} {
     if {![info exists cut_resistance($cut)]} {
         error "$cut has no resistance in $tech_lef"
     }
     lappend vias $cut
 }
 
+# Placement has no layers, so each direction takes the mean of its signal
+# layers, met1 and met3 across and met2 and met4 up.
+set signal_layers {met1 met2 met3 met4}
+foreach rc $rc_corners {
+    foreach way {HORIZONTAL VERTICAL} {
+        set layers {}
+        foreach layer $signal_layers {
+            if {$direction($layer) eq $way} {
+                lappend layers $layer
+            }
+        }
+        if {![llength $layers]} {
+            error "no $way signal layer in $tech_lef"
+        }
+        set wire_resistance($way,$rc) 0.0
+        set wire_capacitance($way,$rc) 0.0
+        foreach layer $layers {
+            set wire_resistance($way,$rc) [expr {$wire_resistance($way,$rc) + $resistance($layer,$rc) / [llength $layers]}]
+            set wire_capacitance($way,$rc) [expr {$wire_capacitance($way,$rc) + $capacitance($layer,$rc) / [llength $layers]}]
+        }
+    }
+}
+
 set table "# $generator\n"
-append table "# Wire RC per um of a minimum-width wire, neighbours one free track away, over the next layer down.\n"
-append table "# Capacitance in pF/um, resistance in kOhm/um, from the kit's calibre extraction rules.\n"
-append table [format "%-6s %6s %6s %7s %11s %11s %11s %11s %11s %11s\n" \
-    layer width pitch spacing c_min c_nom c_max r_min r_nom r_max]
+append table "# Wire RC per um of a minimum-width wire from the kit's calibre extraction rules, with\n"
+append table "# neighbouring tracks occupied at $track_occupancy and $share_over_lower of the length over the next layer down.\n"
+append table "# Capacitance in pF/um, resistance in kOhm/um. Global routing takes the capacitance divided by $global_route_excess.\n"
+append table [format "%-6s %6s %6s %-10s %11s %11s %11s %11s %11s %11s\n" \
+    layer width pitch direction c_min c_nom c_max r_min r_nom r_max]
 foreach layer $metal_layers {
-    append table [format "%-6s %6.3f %6.3f %7.3f %11.4e %11.4e %11.4e %11.4e %11.4e %11.4e\n" \
-        $layer $width($layer) $pitch($layer) $spacing($layer) \
+    append table [format "%-6s %6.3f %6.3f %-10s %11.4e %11.4e %11.4e %11.4e %11.4e %11.4e\n" \
+        $layer $width($layer) $pitch($layer) [string tolower $direction($layer)] \
         $capacitance($layer,min) $capacitance($layer,nom) $capacitance($layer,max) \
         $resistance($layer,min) $resistance($layer,nom) $resistance($layer,max)]
+}
+append table "\n# Placement wire RC, the mean of the signal layers in each direction\n"
+foreach way {HORIZONTAL VERTICAL} {
+    append table [format "%-10s %11.4e %11.4e %11.4e %11.4e %11.4e %11.4e\n" [string tolower $way] \
+        $wire_capacitance($way,min) $wire_capacitance($way,nom) $wire_capacitance($way,max) \
+        $wire_resistance($way,min) $wire_resistance($way,nom) $wire_resistance($way,max)]
 }
 append table "\n# Via resistance per cut in kOhm, from the technology LEF\n"
 foreach cut $vias {
     append table [format "%-6s %11.4e\n" $cut [expr {$cut_resistance($cut) / 1000.0}]]
 }
 write_text $out_dir/layer_rc.txt $table
-puts -nonewline [join [lrange [split $table \n] 2 end] \n]
+puts -nonewline [join [lrange [split $table \n] 4 end] \n]
 
-# The slow corner takes the maximum rules and the fast corner the minimum,
-# as sign-off extraction does.
+# The slow corner takes the maximum rules and the fast corner the minimum, as
+# sign-off extraction does. The clock tree is built on met3 and met4.
 set text "# $generator\n"
 foreach {corner rc} {ss max ff min} {
     append text "\n# Corner $corner, $rc rules\n"
     foreach layer $metal_layers {
         append text [format "set_layer_rc -corner %s -layer %-4s -resistance %.4e -capacitance %.4e\n" \
-            $corner $layer $resistance($layer,$rc) $capacitance($layer,$rc)]
+            $corner $layer $resistance($layer,$rc) $global_capacitance($layer,$rc)]
     }
     foreach cut $vias {
         append text [format "set_layer_rc -corner %s -via   %-4s -resistance %.4e\n" \
             $corner $cut [expr {$cut_resistance($cut) / 1000.0}]]
     }
     append text [format "set_wire_rc  -corner %s -signal -h_resistance %.4e -h_capacitance %.4e -v_resistance %.4e -v_capacitance %.4e\n" \
-        $corner $resistance(met3,$rc) $capacitance(met3,$rc) $resistance(met2,$rc) $capacitance(met2,$rc)]
+        $corner $wire_resistance(HORIZONTAL,$rc) $wire_capacitance(HORIZONTAL,$rc) \
+        $wire_resistance(VERTICAL,$rc) $wire_capacitance(VERTICAL,$rc)]
     append text [format "set_wire_rc  -corner %s -clock  -h_resistance %.4e -h_capacitance %.4e -v_resistance %.4e -v_capacitance %.4e\n" \
         $corner $resistance(met3,$rc) $capacitance(met3,$rc) $resistance(met4,$rc) $capacitance(met4,$rc)]
 }
