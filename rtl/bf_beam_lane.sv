@@ -18,10 +18,10 @@ module bf_beam_lane #(
   input  logic [31:0]        weight_second,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic               result_valid,
-  output logic signed [29:0] result_first_i,
-  output logic signed [29:0] result_first_q,
-  output logic signed [29:0] result_second_i,
-  output logic signed [29:0] result_second_q
+  output logic signed [30:0] result_first_i,
+  output logic signed [30:0] result_first_q,
+  output logic signed [30:0] result_second_i,
+  output logic signed [30:0] result_second_q
 );
 
   // ==========================================================================
@@ -31,21 +31,21 @@ module bf_beam_lane #(
   // Each partial product row is an 18-bit signed value whose sign bit is
   // inverted, which adds 2^17 to it. The ten rows of one complex part add
   // 2^17 * 4^k twice for k = 0 to 4, and this constant takes it back modulo
-  // 2^26.
-  localparam logic [25:0] SIGN_CORRECTION = 26'(-(2 * 341 * (1 << 17)));
+  // 2^27.
+  localparam logic [26:0] SIGN_CORRECTION = 27'(-(2 * 341 * (1 << 17)));
 
   // ==========================================================================
   // Arithmetic helpers
   // ==========================================================================
 
   // 3:2 carry-save compressor, returns {carry, sum}
-  function automatic logic [51:0] compress(input logic [25:0] x,
-                                           input logic [25:0] y,
-                                           input logic [25:0] z);
-    logic [25:0] sum_bits;
-    logic [25:0] carry_bits;
+  function automatic logic [53:0] compress(input logic [26:0] x,
+                                           input logic [26:0] y,
+                                           input logic [26:0] z);
+    logic [26:0] sum_bits;
+    logic [26:0] carry_bits;
     sum_bits   = x ^ y ^ z;
-    carry_bits = {(x[24:0] & y[24:0]) | (x[24:0] & z[24:0]) | (y[24:0] & z[24:0]), 1'b0};
+    carry_bits = {(x[25:0] & y[25:0]) | (x[25:0] & z[25:0]) | (y[25:0] & z[25:0]), 1'b0};
     return {carry_bits, sum_bits};
   endfunction
 
@@ -205,22 +205,22 @@ module bf_beam_lane #(
   end
 
   // Rows and compressors, part 0 real and part 1 imaginary
-  logic [25:0] partial [2][3];
+  logic [26:0] partial [2][3];
 
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic [4:0][2:0] digit_a;
     logic [4:0][2:0] digit_b;
-    logic [25:0]     row_a [5];
-    logic [25:0]     row_b [5];
-    logic [25:0]     row_correction;
-    logic [51:0]     level1_a;
-    logic [51:0]     level1_b;
-    logic [51:0]     level1_c;
-    logic [51:0]     level2_a;
-    logic [51:0]     level2_b;
-    logic [51:0]     level3_a;
-    logic [51:0]     level3_b;
-    logic [51:0]     level4;
+    logic [26:0]     row_a [5];
+    logic [26:0]     row_b [5];
+    logic [26:0]     row_correction;
+    logic [53:0]     level1_a;
+    logic [53:0]     level1_b;
+    logic [53:0]     level1_c;
+    logic [53:0]     level2_a;
+    logic [53:0]     level2_b;
+    logic [53:0]     level3_a;
+    logic [53:0]     level3_b;
+    logic [53:0]     level4;
 
     // Rows A take weight I and rows B weight Q
     assign digit_a = (part == 0) ? digit_i : digit_q;
@@ -230,30 +230,30 @@ module bf_beam_lane #(
     // of the top rows are added with the correction.
     for (genvar row = 0; row < 5; row++) begin : g_row
       if (row == 0) begin : g_first
-        assign row_a[row] = 26'(product_row(weight_i, digit_a[row]));
-        assign row_b[row] = 26'(product_row(weight_q, digit_b[row]));
+        assign row_a[row] = 27'(product_row(weight_i, digit_a[row]));
+        assign row_b[row] = 27'(product_row(weight_q, digit_b[row]));
       end else begin : g_next
-        assign row_a[row] = 26'({product_row(weight_i, digit_a[row]), 1'b0, digit_a[row-1][2]}) << (2 * row - 2);
-        assign row_b[row] = 26'({product_row(weight_q, digit_b[row]), 1'b0, digit_b[row-1][2]}) << (2 * row - 2);
+        assign row_a[row] = 27'({product_row(weight_i, digit_a[row]), 1'b0, digit_a[row-1][2]}) << (2 * row - 2);
+        assign row_b[row] = 27'({product_row(weight_q, digit_b[row]), 1'b0, digit_b[row-1][2]}) << (2 * row - 2);
       end
     end
 
     assign row_correction = SIGN_CORRECTION
-                          | {16'd0, digit_a[4][2] & digit_b[4][2], digit_a[4][2] ^ digit_b[4][2], 8'd0};
+                          | {17'd0, digit_a[4][2] & digit_b[4][2], digit_a[4][2] ^ digit_b[4][2], 8'd0};
 
     assign level1_a = compress(row_a[0], row_a[1], row_a[2]);
     assign level1_b = compress(row_a[3], row_a[4], row_b[0]);
     assign level1_c = compress(row_b[1], row_b[2], row_b[3]);
-    assign level2_a = compress(level1_a[25:0], level1_a[51:26], level1_b[25:0]);
-    assign level2_b = compress(level1_b[51:26], level1_c[25:0], level1_c[51:26]);
-    assign level3_a = compress(level2_a[25:0], level2_a[51:26], level2_b[25:0]);
-    assign level3_b = compress(level2_b[51:26], row_b[4], row_correction);
-    assign level4   = compress(level3_a[25:0], level3_a[51:26], level3_b[25:0]);
+    assign level2_a = compress(level1_a[26:0], level1_a[53:27], level1_b[26:0]);
+    assign level2_b = compress(level1_b[53:27], level1_c[26:0], level1_c[53:27]);
+    assign level3_a = compress(level2_a[26:0], level2_a[53:27], level2_b[26:0]);
+    assign level3_b = compress(level2_b[53:27], row_b[4], row_correction);
+    assign level4   = compress(level3_a[26:0], level3_a[53:27], level3_b[26:0]);
 
     always_ff @(posedge clk) begin
-      partial[part][0] <= level4[25:0];
-      partial[part][1] <= level4[51:26];
-      partial[part][2] <= level3_b[51:26];
+      partial[part][0] <= level4[26:0];
+      partial[part][1] <= level4[53:27];
+      partial[part][2] <= level3_b[53:27];
     end
   end
 
@@ -262,16 +262,16 @@ module bf_beam_lane #(
   // ==========================================================================
 
   // The last compressor leaves a sum and a carry row, and the carry row is
-  // zero in bits 2:0 for every input. The prefix adder takes bits 25:3 only,
+  // zero in bits 2:0 for every input. The prefix adder takes bits 26:3 only,
   // so that no kept net is a constant.
-  localparam int PRODUCT_WIDTH  = 23;
+  localparam int PRODUCT_WIDTH  = 24;
   localparam int PRODUCT_LEVELS = $clog2(PRODUCT_WIDTH - 1);
 
   logic               product_valid;
   logic               product_start;
   logic               product_last;
   logic               product_second;
-  logic signed [25:0] product [2];
+  logic signed [26:0] product [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,7 +293,7 @@ module bf_beam_lane #(
   for (genvar part = 0; part < 2; part++) begin : g_product
     // The carry row's low bits are zero and unused
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [51:0]               level5;
+    logic [53:0]               level5;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [PRODUCT_WIDTH-1:0]  add_a;
     logic [PRODUCT_WIDTH-1:0]  add_b;
@@ -303,8 +303,8 @@ module bf_beam_lane #(
     (* keep *) logic [PRODUCT_WIDTH-2:0] bit_generate;
 
     assign level5 = compress(partial[part][0], partial[part][1], partial[part][2]);
-    assign add_a  = level5[25:3];
-    assign add_b  = level5[51:29];
+    assign add_a  = level5[26:3];
+    assign add_b  = level5[53:30];
 
     assign bit_propagate     = add_a ^ add_b;
     assign bit_generate      = add_a[PRODUCT_WIDTH-2:0] & add_b[PRODUCT_WIDTH-2:0];
@@ -341,12 +341,12 @@ module bf_beam_lane #(
 
   // One adder per part serves both accumulators, and the second beam's
   // accumulator is selected in front of it.
-  localparam int ACCUMULATOR_WIDTH  = 30;
+  localparam int ACCUMULATOR_WIDTH  = 31;
   localparam int ACCUMULATOR_LEVELS = $clog2(ACCUMULATOR_WIDTH - 1);
 
   logic        accumulate_first;
-  logic [29:0] accumulator_base [2];
-  logic [29:0] accumulator_sum [2];
+  logic [30:0] accumulator_base [2];
+  logic [30:0] accumulator_sum [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -359,11 +359,11 @@ module bf_beam_lane #(
   assign accumulate_first = product_valid & ~product_second;
 
   if (BEAMS == 2) begin : g_second_base
-    assign accumulator_base[0] = product_start ? 30'd0 : product_second ? result_second_i : result_first_i;
-    assign accumulator_base[1] = product_start ? 30'd0 : product_second ? result_second_q : result_first_q;
+    assign accumulator_base[0] = product_start ? 31'd0 : product_second ? result_second_i : result_first_i;
+    assign accumulator_base[1] = product_start ? 31'd0 : product_second ? result_second_q : result_first_q;
   end else begin : g_first_base
-    assign accumulator_base[0] = product_start ? 30'd0 : result_first_i;
-    assign accumulator_base[1] = product_start ? 30'd0 : result_first_q;
+    assign accumulator_base[0] = product_start ? 31'd0 : result_first_i;
+    assign accumulator_base[1] = product_start ? 31'd0 : result_first_q;
   end
 
   for (genvar part = 0; part < 2; part++) begin : g_accumulator
@@ -375,7 +375,7 @@ module bf_beam_lane #(
     (* keep *) logic [ACCUMULATOR_WIDTH-2:0] bit_generate;
 
     assign add_a = accumulator_base[part];
-    assign add_b = 30'(product[part]);
+    assign add_b = 31'(product[part]);
 
     assign bit_propagate     = add_a ^ add_b;
     assign bit_generate      = add_a[ACCUMULATOR_WIDTH-2:0] & add_b[ACCUMULATOR_WIDTH-2:0];
@@ -423,8 +423,8 @@ module bf_beam_lane #(
       end
     end
   end else begin : g_no_second_accumulator
-    assign result_second_i = 30'sd0;
-    assign result_second_q = 30'sd0;
+    assign result_second_i = 31'sd0;
+    assign result_second_q = 31'sd0;
   end
 
 endmodule

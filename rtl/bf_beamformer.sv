@@ -138,18 +138,18 @@ module bf_beamformer #(
   // ==========================================================================
 
   logic [3:0]         result_valid;
-  logic signed [29:0] sum_i;
-  logic signed [29:0] sum_q;
-  logic signed [29:0] az_i;
-  logic signed [29:0] az_q;
-  logic signed [29:0] el_i;
-  logic signed [29:0] el_q;
-  logic signed [29:0] mmse_i;
-  logic signed [29:0] mmse_q;
+  logic signed [30:0] sum_i;
+  logic signed [30:0] sum_q;
+  logic signed [30:0] az_i;
+  logic signed [30:0] az_q;
+  logic signed [30:0] el_i;
+  logic signed [30:0] el_q;
+  logic signed [30:0] mmse_i;
+  logic signed [30:0] mmse_q;
 
   if (COMPLEX_MACS == 4) begin : g_four_lanes
-    logic signed [29:0] unused_i [4];
-    logic signed [29:0] unused_q [4];
+    logic signed [30:0] unused_i [4];
+    logic signed [30:0] unused_q [4];
 
     bf_beam_lane #(.BEAMS(1)) u_lane_sum (
       .clk             (clk),
@@ -264,12 +264,12 @@ module bf_beamformer #(
 
   // Rounding adds bit 13 to the value shifted right by 14
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [15:0] round_saturate(input logic signed [29:0] value);
-    logic signed [16:0] rounded;
-    rounded = 17'($signed(value[29:14])) + 17'(value[13]);
-    if (rounded > 17'sd32767) begin
+  function automatic logic [15:0] round_saturate(input logic signed [30:0] value);
+    logic signed [17:0] rounded;
+    rounded = 18'($signed(value[30:14])) + 18'(value[13]);
+    if (rounded > 18'sd32767) begin
       return 16'h7fff;
-    end else if (rounded < -17'sd32768) begin
+    end else if (rounded < -18'sd32768) begin
       return 16'h8000;
     end else begin
       return rounded[15:0];

@@ -578,6 +578,31 @@ module datapath_tb;
     snapshot_good(0, 1'b1, 0, 1'b1);
     idle(20);
 
+    // Extreme weights and elements
+    // The weights are rewritten in the pages in use between snapshots, so that
+    // each beam takes all four extreme weights without a swap. Weight {-32768,
+    // -32768} with element {-512, -512} gives the largest product, 2^25.
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int beam = 0; beam < 4; beam++) begin
+        int weight_choice;
+        weight_choice = (beam + turn) % 4;
+        for (int e = 0; e < 16; e++) begin
+          write_weight(beam, 0, e, (weight_choice & 2) ? 32767 : -32768,
+                       (weight_choice & 1) ? 32767 : -32768);
+        end
+      end
+      idle(1);
+      for (int element_choice = 0; element_choice < 4; element_choice++) begin
+        snapshot_good(0, 1'b1, 0, 1'b1, 0, 1'b0, -1, -1, (element_choice & 2) ? 511 : -512,
+                      (element_choice & 1) ? 511 : -512);
+      end
+      idle(10);
+    end
+    if (steer_page !== 1'b0 || mmse_page !== 1'b0) begin
+      $display("ERROR: extreme weights written outside the pages in use");
+      errors++;
+    end
+
     // Summary
     if (expected_beams.size() != 0 || expected_slots.size() != 0 || expected_writes.size() != 0
         || expected_ends.size() != 0) begin
