@@ -2455,6 +2455,69 @@ module malawi_bf_tb;
   // Run: packets
   // ==========================================================================
 
+  function automatic void uniform_values(int value_i, int value_q);
+    for (int n = 0; n < 4; n++) begin
+      tx_value_i[n] = value_i;
+      tx_value_q[n] = value_q;
+    end
+  endfunction
+
+  // Kinds 0 and 1 are all {-512, -512} and all {511, 511}, kind 2 alternates
+  // the two by element, and kind 3 alternates {-512, 511} and {511, -512}
+  function automatic void full_scale_snapshot(int kind);
+    for (int e = 0; e < ELEMENTS; e++) begin
+      case (kind)
+        0:       begin gen_xi[e] = -512; gen_xq[e] = -512; end
+        1:       begin gen_xi[e] = 511; gen_xq[e] = 511; end
+        2:       begin gen_xi[e] = e % 2 ? 511 : -512; gen_xq[e] = gen_xi[e]; end
+        default: begin gen_xi[e] = e % 2 ? 511 : -512; gen_xq[e] = e % 2 ? -512 : 511; end
+      endcase
+    end
+  endfunction
+
+  // Sets one taper value for every element of each beam and sends full-scale
+  // snapshots. The weights that the pages must hold are given as well, so
+  // that a change in the bench's weight model cannot weaken the case.
+  task automatic full_scale_beams(int direction, int taper_value_i [3], int taper_value_q [3],
+                                  int weight_i [3], int weight_q [3], string where);
+    longint checked;
+    longint unchecked;
+
+    // Tapers and settled pages
+    for (int beam = 0; beam < 3; beam++) begin
+      for (int g = 0; g < 4; g++) begin
+        uniform_values(taper_value_i[beam], taper_value_q[beam]);
+        send_taper(beam, g);
+      end
+    end
+    snapshots(40);
+    core_idle(2 * BEAM_LATENCY);
+    expect_direction(direction, where);
+    for (int beam = 0; beam < 3; beam++) begin
+      for (int e = 0; e < ELEMENTS; e++) begin
+        if (beam_sets[0].wi[beam][e] != weight_i[beam] || beam_sets[0].wq[beam][e] != weight_q[beam]) begin
+          fail($sformatf("%s: beam %0d element %0d weight {%0d, %0d}, the case needs {%0d, %0d}", where, beam, e,
+                         beam_sets[0].wi[beam][e], beam_sets[0].wq[beam][e], weight_i[beam], weight_q[beam]));
+          break;
+        end
+      end
+    end
+
+    // Full-scale snapshots
+    checked   = beams_checked;
+    unchecked = beams_unchecked;
+    for (int kind = 0; kind < 4; kind++) begin
+      repeat (2) begin
+        full_scale_snapshot(kind);
+        send_snapshot();
+      end
+    end
+    core_idle(2 * BEAM_LATENCY);
+    if (beams_checked - checked != 8 || beams_unchecked != unchecked)
+      fail($sformatf("%s: %0d of 8 full-scale beam words matched the reference exactly, %0d unchecked", where,
+                     beams_checked - checked, beams_unchecked - unchecked));
+  endtask
+
   task automatic test_packets();
     int a = 27;
     int b = 36;
@@ -2495,6 +2558,32 @@ module malawi_bf_tb;
       end
     end
     snapshots(40);
+
+    // Full-scale weights and samples
+    // The interface's weight rounding cannot give -32768 in both parts, which
+    // would need a factor of +1.0, so all pages first hold {-32767, -32767}.
+    // Then the azimuth pages hold {-32768, 32767}, the largest lane product,
+    // and the elevation pages both parts saturated to 32767.
+    for (int g = 0; g < 4; g++) begin
+      uniform_values(-32768, -32768);
+      send_steering(a, g);
+    end
+    full_scale_beams(a, '{32767, 32767, 32767}, '{0, 0, 0}, '{-32767, -32767, -32767}, '{-32767, -32767, -32767},
+                     "most negative weights");
+    full_scale_beams(a, '{32767, 0, -32768}, '{0, -32768, 0}, '{-32767, -32768, 32767}, '{-32767, 32767, 32767},
+                     "largest lane products");
+    for (int g = 0; g < 4; g++) begin
+      default_steering(a, g);
+      send_steering(a, g);
+    end
+    for (int beam = 0; beam < 3; beam++) begin
+      for (int g = 0; g < 4; g++) begin
+        default_taper(beam, g);
+        send_taper(beam, g);
+      end
+    end
+    snapshots(40);
+    expect_direction(a, "default tables after full-scale weights");
 
     // Taper with beam 3 and unknown packet types change nothing
     random_values(1'b0);
