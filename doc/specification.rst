@@ -571,45 +571,342 @@ servo_rst_n    4 servo_clk cycles                  Two synchronizer cycles of th
 9.1 Outline
 -----------
 
-The ten macros are placed in three rows, each with routing on both sides,
-because the weight and covariance SRAMs use both ports every cycle and port
-1's address pins lie near port 0. The core height follows from the row stack
-below, listed from north to south.
+The ten SRAMs stand in three rows, and every row has routing on both sides,
+because the weight and covariance SRAMs use both ports every cycle and the
+port-1 address pins lie near port 0. The SRAMs block met1 to met4, and every
+signal between units passes through a strip, the band, the channel, a gap or
+a zone at the end of a row. The core height is the sum of the row stack, and
+the core width follows from the starting utilization. The outline is derived
+again from each synthesis until RTL freeze, and is fixed from then on.
 
-================ =========== ===============================================================
-Region           Height (um) Contents
-================ =========== ===============================================================
-North strip      40          Port-0 bus of the weight SRAMs, taps
-Row N            397.50      West zone (input unit), ``u_weight_sum``, ``_az``, ``_el``,
-                             ``_mmse``, orientation MX so port-1 data faces south
-Beam band        110         One lane under each weight SRAM, output stage at the east end
-Row M            416.54      ``u_cov_re``, ``u_cov_im``, ``u_chol_re``, orientation R0
-Channel          60          Covariance engine, weight controller, monopulse unit
-Row S            416.54      ``u_steer_0``, ``u_steer_1``, ``u_chol_im``, orientation MX
-South strip      20          Ties of the unused port 1, taps
-================ =========== ===============================================================
+The row stack is listed below from north to south. The floorplan script sets
+the height of each strip, the band and the channel. The built heights differ
+from these because every SRAM top edge is placed at k x 6.9 um + 0.8 um and
+the core top on the 2.72 um row grid. That offset routed on this kit, while
+offsets of 2.5 um and 3.6 um overflowed in global routing.
 
-The stack is 1,461 um high. The core width follows from a starting
-utilization of 46%, which is the standard-cell area at the floorplan (scan
-flip-flops in, taps out) over the core area less the macro footprints of
-2.282 mm2.
+============ ========== =========== ===================================================
+Region       Set (um)   Built (um)  SRAMs and orientation
+============ ========== =========== ===================================================
+North strip  34         34.06
+Row N        397.50     397.50      ``u_weight_sum``, ``_az``, ``_el``, ``_mmse`` in MX,
+                                    with port-1 data facing the band
+Beam band    92         92.40
+Row M        416.54     416.54      ``u_cov_re``, ``u_cov_im``, ``u_chol_re`` in R0,
+                                    with covariance port 1 facing the band
+Channel      87         87.16
+Row S        416.54     416.54      ``u_steer_0``, ``u_steer_1``, ``u_chol_im`` in MX,
+                                    with port 0 facing the channel
+South strip  20         21.88
+Core height  1,463.58   1,466.08
+============ ========== =========== ===================================================
+
+The plan had a north strip of 40 um, a band of 110 um, a channel of 60 um and
+a south strip of 20 um. In the first placements the channel's horizontal
+tracks overflowed first in global routing, because the port-0 buses of six
+SRAMs meet there (run R04). The channel was raised to 87 um, and the band and
+the north strip gave up the height. The band still holds the 130 beam pins at
+one met3 track, which span 87.72 um.
+
+The SRAMs are placed as listed below, with the lower-left corner of each
+outline in die coordinates.
+
+=================== ===== ============ ========== ==========
+Instance            Row   Orientation  x (um)     y (um)
+=================== ===== ============ ========== ==========
+``u_weight_sum``    N     MX           262.66     1,045.40
+``u_weight_az``     N     MX           802.70     1,045.40
+``u_weight_el``     N     MX           1,322.50   1,045.40
+``u_weight_mmse``   N     MX           1,842.30   1,045.40
+``u_cov_re``        M     R0           50.14      536.46
+``u_cov_im``        M     R0           793.50     536.46
+``u_chol_re``       M     R0           1,536.86   541.70
+``u_steer_0``       S     MX           50.14      32.76
+``u_steer_1``       S     MX           793.50     32.76
+``u_chol_im``       S     MX           1,536.86   51.80
+=================== ===== ============ ========== ==========
+
+Row N ends at the core's east edge, and its west zone takes the remainder.
+Rows M and S start 40 um in from the west edge, because the port-0 address
+pins of ``u_cov_re`` and ``u_steer_0`` face west. ``u_chol_im`` stands under
+``u_chol_re``, and these shorter SRAMs keep their port-0 edges on the channel
+side of their rows. Every gap is rounded up to the 0.46 um site grid. The
+openings of each row are listed below from west to east.
+
+================= =================================================== ========= ===========
+Opening           Between                                             Set (um)  Built (um)
+================= =================================================== ========= ===========
+Row N west zone   Core edge and ``u_weight_sum``                      .         252.54
+Row N gap 1       ``u_weight_sum`` and ``u_weight_az``                60        60.26
+Row N gap 2       ``u_weight_az`` and ``u_weight_el``                 40        40.02
+Row N gap 3       ``u_weight_el`` and ``u_weight_mmse``               40        40.02
+West margin       Core edge and ``u_cov_re``, ``u_steer_0``           40        40.02
+Gap 1 of M and S  ``u_cov_re`` and ``u_cov_im``, ``u_steer_0`` and    60        60.26
+                  ``u_steer_1``
+Gap 2 of M and S  ``u_cov_im`` and ``u_chol_re``, ``u_steer_1`` and   60        60.26
+                  ``u_chol_im``
+East zone         Factor SRAMs and core edge                          .         305.44
+================= =================================================== ========= ===========
+
+The wide gap of row N was sized for the weight write bus, and the gaps of
+rows M and S for the covariance read data, the covariance write buses and the
+weight controller's bus. The east zone is 305 um wide, against about 220 um in
+the plan, because the core came out wider while the rows kept their SRAMs.
+Each SRAM has a keep-out of 5 um, the rows are cut around it, and taps stand
+every 14 um in the rows that remain.
+
+Starting utilization is the standard-cell area at the floorplan (scan
+flip-flops in, taps out) over the core area less the SRAM footprints. The
+core width W follows from the built height H, the cell area A_cells of the
+netlist of run R07, the SRAM area A_sram and the target U of 46%::
+
+    W = (A_cells / U + A_sram) / H
+      = (509,059 um2 / 0.46 + 2,282,429 um2) / 1,466.08 um
+      = (1,106,650 um2 + 2,282,429 um2) / 1,466.08 um
+      = 2,311.66 um
+
+Rounded up to the site grid, the core is 2,311.96 x 1,466.08 um. Its area is
+3,389,518 um2 and its aspect ratio 1.577, inside the allowed 1.5 to 1.6, and
+the starting utilization is 509,059 / (3,389,518 - 2,282,429) = 46.0%. The
+SRAMs take 67.3% of the core. A margin of 10.12 um (22 sites) on the west and
+east and 10.88 um (4 rows) on the south and north gives a die of 2,332.20 x
+1,487.84 um, or 3,469,940 um2.
+
+The ports are placed by query along the edges listed below. Pins on the west
+and east edges are on met3 and those on the south edge on met2.
+
+================ ============================================== ====== ========= ===============================
+Group            Ports                                          Edge   Spacing   Centred on
+================ ============================================== ====== ========= ===============================
+West             ``core_clk``, ``core_rst_n``, ``west_*``       West   2.72 um   Band and row N (y 1,197.95 um)
+Beam             ``east_beam_valid``,                           East   0.68 um   Band (y 999.20 um)
+                 ``east_beam_sync_strobe``,
+                 ``east_beam_data[127:0]``
+Servo            ``servo_clk``, ``servo_rst_n``,                East   2.72 um   Rows M and S (y 492.88 um)
+                 ``east_servo_*``
+Scan             ``scan_enable``, ``scan_mode``, ``scan_in*``,  South  4.60 um   Core (x 1,166.10 um)
+                 ``scan_out*``
+================ ============================================== ====== ========= ===============================
+
+9.2 Region loads
+----------------
+
+The load of a region is its placed standard-cell area, taps out, over its
+free row area, which is the row area left outside the SRAM keep-outs. The
+loads below are measured on the placed database of run R07, after placement
+and its timing repair, which raised the cell area from 509,059 um2 at the
+floorplan to 563,682 um2. The free rows total 992,653 um2, so the mean load
+was 51.3% at the floorplan and is 56.8% after placement. The band includes
+the rows above ``u_chol_re``, the channel those below it, and the south strip
+those below ``u_chol_im``.
+
+=========================== ============ ============= =======
+Region                      Rows (um2)   Cells (um2)   Load
+=========================== ============ ============= =======
+North strip                 65,802       25,698        39.1%
+Row N west zone             98,279       45,889        46.7%
+Row N gap 1                 19,912       12,807        64.3%
+Row N gap 2                 11,874       7,149         60.2%
+Row N gap 3                 11,874       6,598         55.6%
+Beam band                   194,474      128,667       66.2%
+Row M west margin           14,549       8,806         60.5%
+Row M gap 1                 20,866       13,010        62.3%
+Row M gap 2                 20,894       13,597        65.1%
+Channel                     178,380      118,436       66.4%
+East zone, rows M and S     250,109      153,562       61.4%
+Row S west margin           14,549       3,407         23.4%
+Row S gap 1                 20,866       4,203         20.1%
+Row S gap 2                 20,935       11,295        54.0%
+South strip                 49,291       10,558        21.4%
+All rows                    992,653      563,682       56.8%
+=========================== ============ ============= =======
+
+The plan aims at every region under 60% at the start. After placement the
+band (66.2%), the channel (66.4%) and the east zone (61.4%) are above 60%, and
+so are gaps 1 and 2 of row N, the west margin of row M and both gaps of row M.
+The west zone, the strips and row S are below it.
+
+No unit is fenced. Judged by the cells that keep their unit's name (43% of
+the cell area), the input unit and most of the beamformer lie in the band, the
+covariance engine in the west zone and the channel, the solver across the
+channel and the east zone, the monopulse unit in the east zone of row S, and
+the weight controller in the north strip and the first gaps of row N. The plan
+had the input unit in the west zone and the monopulse unit in the east part
+of the channel.
+
+9.3 Crossings
+-------------
+
+A signal net is counted at a macro row when it has pins on both sides of the
+row's centre line, and it is given to the opening of that row that needs the
+shortest detour from its nearest pin on each side, with ties going to the
+opening nearest the mean position of its pins. The pins are taken at their
+placed positions on the database of run R07, where the clock nets are still
+ideal and are left out. A vertical opening offers the met2 tracks at 0.46 um
+and the met4 tracks at 0.92 um within its width. Each met4 strap pair of the
+power grid takes 5 met4 tracks, and the met2 pads of its via stacks, which
+repeat at every rail, take up to 8 met2 tracks. Two pairs in a 60 um gap
+therefore take 15% of its met4 tracks and 12% of its met2 tracks. The
+crossings are listed below, with the free tracks after the straps in
+parentheses.
+
+=================== =========== ====== ============ ============ ===========
+Opening             Width (um)  Nets   met2         met4         Nets/free
+=================== =========== ====== ============ ============ ===========
+Row N west zone     252.54      173    549 (485)    275 (235)    24%
+Row N gap 1         60.26       83     131 (115)    66 (56)      49%
+Row N gap 2         40.02       26     87 (79)      44 (39)      22%
+Row N gap 3         40.02       96     87 (79)      44 (39)      81%
+Row M west margin   40.02       100    87 (79)      44 (39)      85%
+Row M gap 1         60.26       193    131 (123)    66 (59)      106%
+Row M gap 2         60.26       125    131 (115)    66 (56)      73%
+Row M east zone     305.44      243    664 (580)    332 (280)    28%
+Row S west margin   40.02       0      87 (79)      44 (39)      0%
+Row S gap 1         60.26       1      131 (123)    66 (59)      1%
+Row S gap 2         60.26       80     131 (115)    66 (56)      47%
+Row S east zone     305.44      239    664 (580)    332 (280)    28%
+=================== =========== ====== ============ ============ ===========
+
+Gap 1 of row M carries more crossing nets than it has free vertical tracks,
+and the west margin of row M and gap 3 of row N are above 80%. Row N has no
+east opening, and at least 37 of the nets in its gap 3 end on
+``u_weight_mmse``. The counts are a lower bound, because a net with pins
+spread along a row can cross it more than once, and the cells placed in a gap
+and the SRAM pins on its sides also need its tracks.
+
+For the strips, the band and the channel, a net is counted at a cut through
+the middle of a neighbouring SRAM when it has pins on both sides of the cut
+within the region, which reaches to the centre lines of the rows around it or
+to the core edge. The horizontal tracks are those of met3 at 0.68 um and met1
+at 0.34 um between the SRAM outlines at the cut. The met1 layer also carries
+the followpin rails and the connections within the rows, and met3 is the
+layer left for long nets. The cuts are listed below.
+
+============ =================================== ============ ====== ====== ======
+Region       Cut through                         Height (um)  Nets   met3   met1
+============ =================================== ============ ====== ====== ======
+North strip  ``u_weight_sum``                    34.06        49     50     100
+North strip  ``u_weight_az``                     34.06        163    50     100
+North strip  ``u_weight_el``                     34.06        52     50     100
+North strip  ``u_weight_mmse``                   34.06        30     50     100
+Beam band    ``u_cov_re``                        92.40        140    136    272
+Beam band    ``u_weight_sum``                    92.40        165    136    272
+Beam band    ``u_weight_az``                     92.40        224    136    272
+Beam band    ``u_cov_im``                        92.40        227    136    272
+Beam band    ``u_weight_el``                     106.20       203    156    313
+Beam band    ``u_chol_re``                       106.20       190    156    313
+Channel      ``u_cov_re`` and ``u_steer_0``      87.16        191    128    257
+Channel      ``u_cov_im`` and ``u_steer_1``      87.16        196    128    257
+Channel      ``u_chol_re`` and ``u_chol_im``     92.40        278    136    272
+South strip  ``u_steer_0``                       21.88        0      32     64
+South strip  ``u_steer_1``                       21.88        43     32     64
+South strip  ``u_chol_im``                       40.92        17     60     120
+============ =================================== ============ ====== ====== ======
+
+Where a cut carries more nets than met3 tracks, the rest must use met1
+between the cells or jog on the vertical layers. This is the case in the north
+strip at ``u_weight_az`` (163 nets on 50 tracks), in the band from
+``u_weight_az`` eastwards (up to 227 nets on 136 tracks) and in the whole
+channel (up to 278 nets on 136 tracks). The global-route estimate of run R07
+also overflows mostly on met1 and met2. A gap or region that cannot close
+must be widened, or its units moved, before RTL freeze, and the outline is
+then derived again.
 
 10 Power grid
 =============
 
-Followpin rails run on met1, straps run vertically on met4 between the
-macros and horizontally on met5 over the whole core, and the met5 straps join
-each SRAM's met4 supply pins through a macro grid.
+The grid is built on met1, met4 and met5, and the block's supply pins are its
+met5 straps. Followpin rails run on met1, straps run vertically on met4 in
+the free regions and horizontally on met5 over the whole core, and the met5
+straps join each SRAM's met4 supply pins (``vccd1``, ``vssd1``) through a
+macro grid. The layers are listed below.
+
+======= ================ =========== ============== =========== ==========================================
+Layer   Shape            Width (um)  Pair gap (um)  Pitch (um)  Extent
+======= ================ =========== ============== =========== ==========================================
+met1    Rail             0.48        .              2.72        Every row, cut at the SRAM keep-outs
+met4    VPWR, VGND pair  1.6         1.7            29.44       Vertical in the free regions, 2 um clear
+                                                                of every SRAM
+met5    VPWR, VGND pair  3.2         1.6            27.2        Horizontal over the whole core, first
+                                                                pair in the south strip
+======= ================ =========== ============== =========== ==========================================
+
+The met4 pitch is 32 met4 tracks and the met5 pitch 8 met5 tracks. The rails
+join the met4 straps through via stacks at every crossing, and the met4
+straps join the met5 straps.
+
+Static drop must stay within 3% of the 1.8 V supply, 54 mV, on each rail.
+The load is taken as 120 mW, or 67 mA per rail. The ten SRAMs take 6 mW
+each, and the standard cells are estimated at 60 mW for about 9,000
+flip-flops at 80 MHz with the clock tree. The cell figure is an estimate and
+not the result of a power analysis.
+
+For met5 the worst case is a strap pair fed only at the east and west edges,
+with its current drawn evenly along it. The drop in its middle is::
+
+    dV5 = J * P5 * (R5 / W5) * L^2 / 8
+
+with the current density J = 67 mA / 3.39 mm2 = 1.98e-8 A/um2, the met5
+sheet resistance R5 = 0.0285 ohm/sq, the strap width W5, the pair pitch P5
+and the core width L = 2,312 um. This gives dV5 = 3.8e-4 V x P5 / W5. Half
+of the budget (27 mV) allows P5 / W5 up to 71, and the built 27.2 / 3.2 = 8.5
+gives 3.2 mV.
+
+The met4 straps between met5 pairs and the met1 rails between met4 pairs are
+checked in the same way, with the cell current (33 mA) at twice its average
+density over the free rows, J2 = 6.7e-8 A/um2::
+
+    dV4 = J2 * P4 * (R4 / W4) * P5^2 / 8            R4 = 0.047 ohm/sq
+    dV1 = J2 * 2.72 um * (R1 / 0.48 um) * P4^2 / 8  R1 = 0.125 ohm/sq
+
+Both stay below 1 mV for pitches up to 100 um, and the built pitches give
+under 0.01 mV each. The estimated drop is therefore about 3.2 mV, or 0.2% of
+the supply, and it does not set the pitches.
+
+The pitches are set by the floorplan instead. The SRAMs block met1 to met4
+and cut the rails and met4 straps into short segments, and every gap and
+strip needs a VPWR and VGND pair of its own. A 40 um gap leaves 36 um between
+the 2 um grid halos, which always holds one whole met4 pair at a pitch of
+29.44 um, because the pitch and one pair take 34.34 um. A 60 um gap holds two
+pairs, except gap 1 of rows M and S, where the halo leaves one pair and a
+single strap. The first met5 pair is centred in the south strip, and the
+north strip holds one pair as built. The share of the gap tracks that the
+straps take is given in section 9.3. Static drop has not been measured on a
+routed layout.
 
 11 Clock structure
 ==================
 
-``core_clk`` enters at the west edge. Its tree is built from clock buffers,
-clock inverters and clock gates only. The twenty SRAM clock pins are balanced
-with the registers that capture their read data, because the read data
-arrives after the falling edge and SRAM clock skew comes straight out of that
-half-period path. ``servo_clk`` enters at the east edge and serves only the
-servo interface.
+``core_clk`` enters at the west edge beside the west zone, and its tree is
+built from clock buffers, clock inverters and clock gates only. A root buffer
+beside the port drives a spine of sky130_fd_sc_hd__clkbuf_8 repeaters, at most
+700 um apart, to a buffer at the free point nearest the core centre. The seven clock gates
+(three in the covariance engine and one each in the input unit, the
+monopulse unit, the solver and the weight controller) are placed at that
+point with their strongest drive, and one buffer there serves the ungated
+registers. Each of these eight drives a copy of the trunk of its own, and
+gated and ungated registers pass the same number of stages. A trunk copy
+splits the core into west and east halves and then twice into quarters, with
+one clkbuf_8 per branch at each node and repeaters on branches longer than
+650 um. Nodes that fall on an SRAM move to the nearest point 10 um outside
+it.
+
+Below each tap, the tree builder clusters at most 16 sinks within 50 um.
+Leaf nets whose clock-pin slew at the slow corner is above 0.22 ns are split
+in two, and the taps and then the leaves are balanced with added clock
+buffers to the latest one. The twenty SRAM clock pins are taken off the clock
+before the tree is built, because the builder would give them a tree of
+their own that is not balanced with the registers. Once the leaves are
+balanced, each pin is hung on the nearest ungated leaf net through a buffer
+of its own, placed halfway to that leaf's driver and fed from the driver's
+input. The pin then arrives with the registers that capture its read data.
+This matters because the weight read data arrives after the falling edge,
+and SRAM clock skew comes straight out of that half-period path.
+
+``servo_clk`` enters at the east edge and serves only the servo interface.
+Its tree is built by the tree builder alone, with the same clustering.
+Insertion delay, skew and clock-pin slew are reported by the clock stage of
+each run.
 
 12 Scan and clock gating
 ========================

@@ -2,9 +2,9 @@
 .. r07_timing_driven_placement.rst : Re-pipelined RTL and timing-driven placement
 .. ============================================================================
 
-===============================================
+================================================
 R07 Re-pipelined RTL and timing-driven placement
-===============================================
+================================================
 
 1 Run
 =====

@@ -1,0 +1,88 @@
+.. ============================================================================
+.. r08_clock_and_global_route.rst : Clock tree and global route on R07
+.. ============================================================================
+
+======================================
+R08 Clock tree and global route on R07
+======================================
+
+1 Run
+=====
+
+``make cts grt`` (8 threads) took the R07 placement through scan stitching,
+the clock stage and global routing at commit 7d23d8b. Timing is at
+ss_100C_1v60 and ff_n40C_1v95 in mode func with placement parasitics after
+the tree and global-route parasitics after routing.
+
+2 Clock tree
+============
+
+The stage ended in 6 minutes. Setup repair left one endpoint, and hold
+repair inserted 374 buffers::
+
+    [INFO RSZ-0094] Found 8 endpoints with setup violations.
+        final |  1 |  31 |  6 |  0 |  6 |  +0.0% |  -0.118 | ... | u_covariance.u_capture_gate.u_cell/GATE
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 374 hold buffers.
+    max displacement          140.4 u
+    delta HPWL                    0 %
+
+With room left by the placement, the last legalization raised the wire
+length by less than 1%, where R06 lost 13%. The table gives the tree's
+figures from the stage's own report.
+
+============================================= ==========================
+Figure                                        Value
+============================================= ==========================
+Setup WNS / TNS, ss                           -0.192 / -0.192 ns
+Hold WNS, ss / ff                             +0.049 / +0.217 ns
+core_clk insertion, ss                        1.98 to 6.96 ns
+Worst SRAM clock pin against its read flops   0.350 ns
+Port registers, largest distance from mean    0.264 ns (ss), 0.093 ns (ff)
+Worst clock-pin slew, ss                      0.732 ns (trunk buffer input)
+Covariance clock gate, setup skew             4.92 ns
+============================================= ==========================
+
+The only setup miss is the enable of the covariance engine's capture clock
+gate. Each gate stands at the trunk centre and drives its own copy of the
+H-tree, so its clock pin sees 1.9 ns of insertion while the registers that
+form its enable see 6.6 ns. The flops at 2.0 ns are the SRAM wrappers'
+write registers on short gated branches. The skew is covered by repair at
+this stage, but it costs hold buffers and leaves the gate enables with
+7.6 ns of the period.
+
+3 Global route
+==============
+
+With the trunk's non-default rule removed and 15 iterations, the router
+ended in 6 minutes::
+
+    met1            248673        162965           65.53%             5 /  1 / 10320
+    met2            239790        168012           70.07%             1 /  5 / 14171
+    met3            206170        101950           49.45%             4 /  1 / 2688
+    met4            128840         38208           29.66%             1 /  4 / 1998
+    Total           823473        471135           57.21%            11 / 11 / 29177
+    [INFO GRT-0018] Total wirelength: 4603038 um
+
+Global-route parasitics gave setup WNS -1.209 ns (TNS -4.46 ns, the same
+clock-gate enable) and hold WNS -0.601 ns (TNS -53.9 ns). Neither was
+repaired, because the stage repairs only a route without overflow, and
+antenna repair was skipped for the same reason (689 nets, 792 pins before
+repair).
+
+The overflow map shows straight runs across the SRAM rows, where met1 to
+met4 have no capacity: nets between the west zone, the band, the channel
+and the east zone are given paths through the macros once the strips are
+full. The strips and the band themselves overflow little. The cause is the
+total horizontal demand along the thin strips, which the placement
+densities alone do not change.
+
+4 Decision
+==========
+
+Detailed routing was started from this route, because the overflow target
+has now been missed by R02, R04, R06 and this run, and a routed database is
+needed to learn the classes of violation. Next fixes, to be judged at
+global route: the solver's buses to the covariance and MMSE SRAMs, which
+cross the block from the east zone, and the clock gates placed at their
+registers with the tree balanced through them.
