@@ -11,9 +11,30 @@ the servo controller on its own 20 MHz clock. It is built flat as one level,
 
 ![Placed layout](runs/layout.png)
 
-The block is **not signed off**, and it does not route yet. The figures
-below come from commit 67b84a6 (RTL 7f353b3) and the runs named, recorded
-in `runs/`.
+The block is **not signed off**. Placement meets setup, but global routing
+still overflows, and no routed database, GDS or full sign-off run exists
+yet. The figures below come from the runs named, recorded in `runs/`:
+R07 (placement) from commit e0447b1, R08 (clock tree and global route)
+from commit 7d23d8b, which has the same RTL and flow, and the testbench,
+coverage and mutant figures from sign-off on commit 7efada6.
+
+## RTL freeze
+
+The RTL of commit e0447b1 carries every change that the placed reports, the
+review findings and the tests have called for, but the freeze is not yet
+declared. The plan moves units or gaps and derives the outline again before
+the freeze when a region or gap cannot close, and the global route still
+overflows (row M's first gap carries 193 crossing nets for 182 free tracks,
+and the strips and the channel carry more nets than their met3 tracks). The
+outline of the current floorplan, derived in the floorplan section of the
+specification, is given below.
+
+| Outline | Value |
+|---|---|
+| Die | 2,332.20 x 1,487.84 um, 3,469,940 um2 |
+| Core | 2,311.96 x 1,466.08 um, 3,389,518 um2 |
+| Starting utilization | 46.0% (509,059 um2 of cells, SRAMs 2,282,429 um2) |
+| Aspect ratio | 1.577 : 1 |
 
 ## Targets and results
 
@@ -26,46 +47,54 @@ run that gave it.
 | COMPLEX_MACS | 2 to 4 | 2 | bench `workload` |
 | Latency, west to east | at most 7 cycles | 7 | bench `workload` |
 | Weight update | under one window | 6,727 of 32,768 cycles | bench `workload` |
-| Size | about 36,000 cells | 47,100 synthesized | R03 |
-| Starting utilization | 46% | 46.0% (core 2,325.76 x 1,466.08 um, 1.586:1) | R04 |
-| Setup at ss_100C_1v60, func | 0 ns (placement aim -0.63 ns) | -4.751 ns placed | R04 |
-| Hold | 0 ns | +0.035 ns placed (ss) | R04 |
-| Global-route overflow | 0 | 41,221 | R04 |
-| Clock-pin slew at tt | 150 ps | 143 ps (first placement) | R05 |
+| Size | about 36,000 cells | 47,559 synthesized, 54,088 placed | R07 |
+| Starting utilization | 46% | 46.0% | R07 |
+| Setup at ss_100C_1v60, func | 0 ns (placement aim -0.63 ns) | +0.135 ns placed, -0.192 ns after the tree, -1.209 ns at global route | R07, R08 |
+| Hold, ss and ff | 0 ns | +0.049 and +0.217 ns after the tree, -0.601 ns at global route (not repaired) | R08 |
+| Global-route overflow | 0 | 29,177 | R08 |
+| SRAM clock pin against its read registers | balanced | 0.350 ns worst (ss) | R08 |
 | Static IR drop | 3% per rail | not measured on a routed layout | . |
-| RC correlation | 90% of nets within 10% | not measured on this design | . |
+| RC correlation | 90% of nets within 10% | not measured on this design (56.4% on a small routed trial) | . |
 | Stage margins | cover the WNS shift | not measured on this design | . |
-| Mutants | 85% and 70% | 23 of 30, 18 of 20 (before the last bench cases) | sign-off, `mutants` |
-| Sign-off | SIGNOFF PASS | not run past placement | . |
+| Coverage | 90% lines and branches | 99.37% lines, 98.76% branches | sign-off, `coverage` |
+| Mutants | 85% and 70% | 26 of 30, 19 of 20 in control logic | sign-off, `mutants` |
+| Sign-off | SIGNOFF PASS | `lock`, `design`, `bench`, `coverage`, `mutants` and the early checks pass; the rest not run | sign-off |
 
 ## Closed and open
 
 Closed:
-- Interface and design specification, reference model with its tests, and
-  the review record.
+- Interface and design specification with the outline, region loads and
+  gap crossings, reference model with its tests, and the review record.
 - Full RTL of every unit at COMPLEX_MACS 2 (4 also builds and passes its
-  unit benches).
-- Top-level testbench: all eleven runs pass in sign-off (`lock`, `design`,
-  `bench`).
+  unit benches), with the changes that the placed reports called for.
+- Top-level testbench: all eleven runs pass in sign-off, with MMSE beams
+  compared bit-exactly and the beam words checked at full scale. Coverage
+  and mutants pass and run in CI.
 - Technology set-up, synthesis, constraints for both modes, floorplan, power
-  grid, scan replacement and placement from make, with the floorplan check,
-  the four-state reset check, the scan shift simulation and the RC,
+  grid, scan replacement, timing-driven placement with setup met, scan
+  stitching, clock tree and global route from make, with the floorplan
+  check, the four-state reset check, the scan shift simulation and the RC,
   stage-margin and SRAM clock reports, each seen to fail on a bad input.
 
-Open (the first four stand in `signoff/pending` with their figures):
-- Mutants: at the last run 23 of 30 were caught over all modules and 18 of
-  20 in control logic. The testbench has since gained cases for three of
-  the survivors, and of the other six, five cannot reach a port by analysis
-  (four lost resets of registers that are reloaded before use, one
-  unreachable power bit).
-- Placed timing: -4.75 ns, mostly the synchronous-reset fanout into the
-  covariance engine, the weight controller's multiplier rows and the beam
-  lanes' first multiply stage.
-- Routing: 41,221 global-route overflow. The band and channel are loaded
-  above 80% while the west zone and the strips are nearly empty.
-- Clock tree: 0.57 ns skew at ss and three clock-gate enable checks.
-- Detailed routing, GDS, the full sign-off run, IR drop, RC correlation and
-  stage margins have not run on this design. The RTL is not frozen.
+Open (each miss stands in `signoff/pending` with its figure):
+- Routing: 29,177 global-route overflow, mostly nets that the router sends
+  across the SRAM rows once the strips are full. Detailed routing was
+  started from this route and has not finished, so DRC, LVS, antenna, IR
+  drop, power, extracted timing and the full sign-off run are not known.
+- Clock tree: the clock gates stand at the trunk centre, so insertion runs
+  from 1.98 to 6.96 ns at ss, one gate enable misses setup by 0.192 ns and
+  the worst clock-pin slew is 0.732 ns.
+- RC correlation: a per-layer table leaves 90% of nets within about 25% on
+  the small routed trial, not 10%.
+- CI takes about 60 minutes against a 20-minute aim, most of it in the
+  flow through placement (about 30 minutes from a clean checkout) and the
+  bench, coverage and mutant runs (about 26 minutes at 4 threads).
+- RTL freeze: waits for a floorplan whose gaps and strips close, as above.
+- Known weaknesses: mutant survivors 4, 9 and 101 are resets of registers
+  that are reloaded before use, 29 is bit 31 of the monopulse sum power,
+  which no input reaches, and 11 is `scan_mode` stuck at 0 in the reset
+  copies, which only the scan shift simulation on the netlist exercises. The band and the
+  channel are loaded to 66% after placement against the plan's 60%.
 
 ## Build and test
 
@@ -79,14 +108,14 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off tool on the lock, the design description, the
-testbench and the mutants, the flow through placement, the early sign-off
-check of the placed database, and the floorplan check. It takes about 100
-minutes, most of it in the testbench's C++ build (about 29 minutes on one
-core), the mutant runs and `repair_design`, against a 20-minute aim.
+testbench, coverage and mutants, the flow through placement, the early
+sign-off check of the placed database, and the floorplan check.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and runs
-the whole sign-off and the project's own checks. `make views` writes the
-hand-off views.
+`make signoff` rebuilds every stage from a clean checkout to GDS and the
+hand-off views, then runs the whole sign-off and the project's own checks,
+and fails if either fails. `make views` writes the hand-off views (GDS, LEF,
+Liberty per corner in a session each, netlist, SPEF per corner, SDC per
+mode).
 
 ## Documents
 
