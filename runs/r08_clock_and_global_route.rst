@@ -77,12 +77,36 @@ full. The strips and the band themselves overflow little. The cause is the
 total horizontal demand along the thin strips, which the placement
 densities alone do not change.
 
-4 Decision
-==========
+4 Detailed route
+================
 
-Detailed routing was started from this route, because the overflow target
-has now been missed by R02, R04, R06 and this run, and a routed database is
-needed to learn the classes of violation. Next fixes, to be judged at
-global route: the solver's buses to the covariance and MMSE SRAMs, which
-cross the block from the east zone, and the clock gates placed at their
-registers with the tree balanced through them.
+Detailed routing was started from this route (8 threads), because the
+overflow target has now been missed by R02, R04, R06 and this run, and a
+routed database is needed to learn the classes of violation. It did not
+converge and was stopped after its second pass::
+
+    [INFO DRT-0199]   Number of violations = 141236.
+    [INFO DRT-0199]   Number of violations = 115368.
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+    Metal Spacing        0  12659      0   2694      0   5214      0   3061
+    Short                0  56642     24  17904     38  11484    101   5109
+
+Each pass took 14 to 16 minutes and removed 18% of the violations, almost
+all of them shorts on met1 to met3 where the global route overflowed. No
+routed database, GDS or sign-off run came out of it.
+
+5 Next fixes
+============
+
+The strips carry more nets along their length than they have horizontal
+tracks (the specification's crossing table: the north strip up to 163 nets
+for 50 met3 tracks, the band up to 227 for 156, the channel up to 278 for
+136), and row M's first gap carries 193 nets for 182 free tracks. The
+largest contributors found in the overflow report are the weight SRAMs'
+shared port-0 bus along the north strip, the covariance engine, which sits
+in the channel while its read port faces the band, and the solver's copy
+and weight paths between the east zone and the covariance and MMSE SRAMs.
+The floorplan must therefore change before the RTL freeze: taller strips
+where the buses run, SRAM orientations that put each unit's read and write
+ports on its own side, and the clock gates placed at their registers with
+the tree balanced through them. Each is judged at global route.

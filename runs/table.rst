@@ -11,23 +11,24 @@ Slacks are at ss_100C_1v60 in mode func (hold also at ff_n40C_1v95 where a
 tree exists). Overflow is the global router's total, DRC the router's
 violation count, and area the standard-cell area without taps.
 
-===== ============ ================ ========== ========== ========== ========== ====== ============ =====================================
-Run   Commit       Stage reached    WNS (ns)   TNS (ns)   Hold (ns)  Overflow   DRC    Area (mm2)   Record
-===== ============ ================ ========== ========== ========== ========== ====== ============ =====================================
-R01   bb9a86b      synthesis        -14.01     -5,684     .          .          .      0.405        ``r01_synthesis_target.rst``
-R02   68fa716      global route     -10.72     -3,602     +0.029     111,570    .      0.449        ``r02_first_placement.rst``
-R03   7f353b3      synthesis        -1.67      .          .          .          .      0.462        ``r03_rtl_pipelining.rst``
-R04   67b84a6      global route     -4.75      -1,057     +0.035     41,221     .      0.538        ``r04_routability.rst``
-R05   0fa7b3d      clock tree       -4.95      .          clean (ff) .          .      .            ``r05_clock_tree.rst``
-R06   2aa1ef5      global route     -11.35     -810       +0.040     116,046    .      .            ``r06_clock_and_global_route.rst``
-R07   e0447b1      placement        +0.135     0          +0.029     35,457     .      0.564        ``r07_timing_driven_placement.rst``
-R08   7d23d8b      global route     -1.209     -4.46      -0.601     29,177     .      .            ``r08_clock_and_global_route.rst``
-===== ============ ================ ========== ========== ========== ========== ====== ============ =====================================
+===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
+Run   Commit       Stage reached    WNS (ns)   TNS (ns)   Hold (ns)  Overflow   DRC     Area (mm2)   Record
+===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
+R01   bb9a86b      synthesis        -14.01     -5,684     .          .          .       0.405        ``r01_synthesis_target.rst``
+R02   68fa716      global route     -10.72     -3,602     +0.029     111,570    .       0.449        ``r02_first_placement.rst``
+R03   7f353b3      synthesis        -1.67      .          .          .          .       0.462        ``r03_rtl_pipelining.rst``
+R04   67b84a6      global route     -4.75      -1,057     +0.035     41,221     .       0.538        ``r04_routability.rst``
+R05   0fa7b3d      clock tree       -4.95      .          clean (ff) .          .       .            ``r05_clock_tree.rst``
+R06   2aa1ef5      global route     -11.35     -810       +0.040     116,046    .       .            ``r06_clock_and_global_route.rst``
+R07   e0447b1      placement        +0.135     0          +0.029     35,457     .       0.564        ``r07_timing_driven_placement.rst``
+R08   7d23d8b      detailed route   -1.209     -4.46      -0.601     29,177     115,368 .            ``r08_clock_and_global_route.rst``
+===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
 
 R06's WNS and TNS are those of its clock stage, and its overflow that of a
 global route with the trunk's rule removed. R07's overflow is the
 placement stage's estimate without the clocks. R08's slacks are on
-global-route parasitics before any repair at that stage.
+global-route parasitics before any repair at that stage, and its DRC count
+is the detailed router's after its second pass, when it was stopped.
 
 R01 and R03 are timed on the synthesized netlist after buffering, with ideal
 clocks and no wires (R03's WNS is the beam lanes'; the weight controller

@@ -52,6 +52,7 @@ run that gave it.
 | Setup at ss_100C_1v60, func | 0 ns (placement aim -0.63 ns) | +0.135 ns placed, -0.192 ns after the tree, -1.209 ns at global route | R07, R08 |
 | Hold, ss and ff | 0 ns | +0.049 and +0.217 ns after the tree, -0.601 ns at global route (not repaired) | R08 |
 | Global-route overflow | 0 | 29,177 | R08 |
+| Detailed-route violations | 0 | 115,368 after two passes, stopped | R08 |
 | SRAM clock pin against its read registers | balanced | 0.350 ns worst (ss) | R08 |
 | Static IR drop | 3% per rail | not measured on a routed layout | . |
 | RC correlation | 90% of nets within 10% | not measured on this design (56.4% on a small routed trial) | . |
@@ -78,9 +79,11 @@ Closed:
 
 Open (each miss stands in `signoff/pending` with its figure):
 - Routing: 29,177 global-route overflow, mostly nets that the router sends
-  across the SRAM rows once the strips are full. Detailed routing was
-  started from this route and has not finished, so DRC, LVS, antenna, IR
-  drop, power, extracted timing and the full sign-off run are not known.
+  across the SRAM rows once the strips are full. Detailed routing from this
+  route did not converge (141,236 and then 115,368 violations in its first
+  two passes, R08) and was stopped, so DRC, LVS, antenna, IR drop, power,
+  extracted timing and the full sign-off run are not known. The floorplan
+  must change first (R08 lists the causes).
 - Clock tree: the clock gates stand at the trunk centre, so insertion runs
   from 1.98 to 6.96 ns at ss, one gate enable misses setup by 0.192 ns and
   the worst clock-pin slew is 0.732 ns.
