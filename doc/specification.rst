@@ -79,7 +79,7 @@ carry-save and divider registers, and later rebuilt the slow arithmetic with
 radix-4 Booth multipliers and 3:2 compressor trees (beam lanes, covariance
 engine, weight controller) and with prefix adders. The cells per unit at 2
 are listed below. They come from the hierarchical run of the synthesis script
-on the RTL of commit 37b15e6, which uses the same cell mapping as the flat
+on the RTL of commit e0447b1, which uses the same cell mapping as the flat
 run. The plan's estimates in the last column were made at 4.
 
 ===================== ========== ========= =====================
@@ -87,18 +87,18 @@ Unit                  Cells      Flops     Plan estimate at 4
 ===================== ========== ========= =====================
 Cholesky solver       19,634     3,123     9,000
 Covariance engine     8,180      1,700     4,500
-Beamformer (2 lanes)  8,079      956       11,000
+Beamformer (2 lanes)  8,314      976       11,000
 Monopulse unit        6,693      1,087     3,500
 Weight controller     2,360      678       1,500
 Input unit            1,288      839       2,500
 Servo interface       308        159       800
 Wrappers, top         797        525       1,000
-Total                 47,339     9,067     36,000
+Total                 47,574     9,087     36,000
 ===================== ========== ========= =====================
 
-Each beam lane has 3,709 cells, and the beamformer's address generator, page
-bits and output stage take the other 661. The flat netlist has 47,456 cells,
-8,970 of them flip-flops, and 0.451 mm2 of standard cells before scan
+Each beam lane has 3,801 cells, and the beamformer's address generator, page
+bits and output stage take the other 712. The flat netlist has 47,549 cells,
+8,990 of them flip-flops, and 0.453 mm2 of standard cells before scan
 replacement. The solver is twice its estimate because its shared MAC works on
 24-bit operands in carry-save form to meet 12.5 ns at the slow corner, and
 the covariance engine holds a second 320-bit capture register and 16 running

@@ -51,7 +51,7 @@ commit 7f353b3 (the floorplan and settings of R04, 8 threads).
 =================================== ============== ==============
 Figure                              7f353b3        R07
 =================================== ============== ==============
-Flat synthesized cells              47,110         47,559
+Flat synthesized cells              47,110         47,549
 Placed cells (no taps)              .              54,088
 Cell area at the floorplan (um2)    518,507        509,059
 Placed cell area (um2, no taps)     .              563,682

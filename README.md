@@ -47,7 +47,7 @@ run that gave it.
 | COMPLEX_MACS | 2 to 4 | 2 | bench `workload` |
 | Latency, west to east | at most 7 cycles | 7 | bench `workload` |
 | Weight update | under one window | 6,727 of 32,768 cycles | bench `workload` |
-| Size | about 36,000 cells | 47,559 synthesized, 54,088 placed | R07 |
+| Size | about 36,000 cells | 47,549 synthesized, 54,088 placed | R07 |
 | Starting utilization | 46% | 46.0% | R07 |
 | Setup at ss_100C_1v60, func | 0 ns (placement aim -0.63 ns) | +0.135 ns placed, -0.192 ns after the tree, -1.209 ns at global route | R07, R08 |
 | Hold, ss and ff | 0 ns | +0.049 and +0.217 ns after the tree, -0.601 ns at global route (not repaired) | R08 |
