@@ -40,12 +40,12 @@ The findings and their cover are listed below.
      - Solver, covariance engine and weight controller did not fit the channel (0.18 mm2 of cells in 0.11 to 0.16 mm2).
      - Serious
      - Solver in the east zone beside the factor SRAMs, region loads reported at placement.
-     - Region report of the placement stage, runs R02 and R04 (band and channel still above 60%: open)
+     - Region report of the placement stage, runs R02, R04 and R07 (band and channel at 66% in R07: open)
    * - R3
      - 25 um gaps in row M carried more nets than their tracks.
      - Serious
      - 60 um gaps in rows M and S and one in row N, channel raised to 87 um.
-     - Global-route overflow, run R04 (41,221: open)
+     - Global-route overflow and the crossing table of specification 9.3, runs R04 and R08 (29,177 overflow, row M's first gap at 193 nets for 182 tracks: open)
    * - R4
      - A reset of one domain alone raised a false transfer, sent direction 0 or lost commands.
      - Serious
