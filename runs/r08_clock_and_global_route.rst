@@ -106,7 +106,8 @@ largest contributors found in the overflow report are the weight SRAMs'
 shared port-0 bus along the north strip, the covariance engine, which sits
 in the channel while its read port faces the band, and the solver's copy
 and weight paths between the east zone and the covariance and MMSE SRAMs.
-The floorplan must therefore change before the RTL freeze: taller strips
-where the buses run, SRAM orientations that put each unit's read and write
-ports on its own side, and the clock gates placed at their registers with
-the tree balanced through them. Each is judged at global route.
+The floorplan must therefore change before the RTL freeze: lower cell
+density in the band and the channel, SRAM orientations that put each unit's
+read and write ports on its own side, and the clock gates placed at their
+registers with the tree balanced through them. Each is judged at global
+route. Taller strips alone were tried in R09 and did not help.

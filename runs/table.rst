@@ -22,11 +22,13 @@ R05   0fa7b3d      clock tree       -4.95      .          clean (ff) .          
 R06   2aa1ef5      global route     -11.35     -810       +0.040     116,046    .       .            ``r06_clock_and_global_route.rst``
 R07   e0447b1      placement        +0.135     0          +0.029     35,457     .       0.564        ``r07_timing_driven_placement.rst``
 R08   7d23d8b      detailed route   -1.209     -4.46      -0.601     29,177     115,368 .            ``r08_clock_and_global_route.rst``
+R09   e760ff2      placement        +0.137     0          +0.029     34,215     .       .            ``r09_taller_strips.rst``
 ===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
 
 R06's WNS and TNS are those of its clock stage, and its overflow that of a
 global route with the trunk's rule removed. R07's overflow is the
-placement stage's estimate without the clocks. R08's slacks are on
+placement stage's estimate without the clocks, as is R09's (a trial of
+taller strips whose floorplan was not kept). R08's slacks are on
 global-route parasitics before any repair at that stage, and its DRC count
 is the detailed router's after its second pass, when it was stopped.
 

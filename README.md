@@ -83,7 +83,8 @@ Open (each miss stands in `signoff/pending` with its figure):
   route did not converge (141,236 and then 115,368 violations in its first
   two passes, R08) and was stopped, so DRC, LVS, antenna, IR drop, power,
   extracted timing and the full sign-off run are not known. The floorplan
-  must change first (R08 lists the causes).
+  must change first (R08 lists the causes; taller strips alone did not
+  help, R09).
 - Clock tree: the clock gates stand at the trunk centre, so insertion runs
   from 1.98 to 6.96 ns at ss, one gate enable misses setup by 0.192 ns and
   the worst clock-pin slew is 0.732 ns.
