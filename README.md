@@ -9,7 +9,7 @@ fixed-point Cholesky solver, and reports averaged monopulse angle errors to
 the servo controller on its own 20 MHz clock. It is built flat as one level,
 `malawi_bf`, on sky130hd with ten kit SRAMs at an 80 MHz core clock.
 
-![Placed layout](runs/layout.png)
+![Placed layout, run R07](runs/layout.png)
 
 The block is **not signed off**. Placement meets setup, but global routing
 still overflows, and no routed database, GDS or full sign-off run exists
