@@ -9,8 +9,9 @@ SHELL        := /bin/bash
 DESIGN       := malawi_bf
 THREADS      ?= 4
 COMPLEX_MACS ?= 2
+OUTLINE      ?= base
 PDK_ROOT     ?= /opt/pdk
-export THREADS COMPLEX_MACS PDK_ROOT
+export THREADS COMPLEX_MACS OUTLINE PDK_ROOT
 
 BUILD        := build
 TECH_DIR     := $(BUILD)/tech

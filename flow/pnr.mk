@@ -22,7 +22,7 @@ PNR_RUN       := DESIGN=$(DESIGN) $(OPENROAD)
 
 $(DESIGN_DIR)/floorplan.md5: FORCE $(SYNTH_NETLIST)
 	@$(call stamp,$@,$(SYNTH_NETLIST) $(PNR_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl \
-	    flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl,)
+	    flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl,OUTLINE=$(OUTLINE))
 
 $(FLOORPLAN_ODB): $(DESIGN_DIR)/floorplan.md5
 	mkdir -p $(LOG_DIR)

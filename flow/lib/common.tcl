@@ -92,24 +92,12 @@ proc row_boxes {} {
     return $rows
 }
 
-# Target density 12 points above the mean row density, so that timing repair
-# can upsize and buffer without the legalizer pushing cells far (run R07).
-# The placer spreads each fence's cells over its outline at the same target,
-# so the target also clears the fullest fence by 8 points.
-proc placement_density {} {
+# Each fence gets its own target density, its load over its free area plus
+# one point ("uniform" mode of the global placer), so that a sparse unit is
+# spread along its whole strip instead of being packed at one end to the
+# density that the fullest fence needs (run R13). This reports the loads.
+proc report_fence_loads {} {
     set block [ord::get_db_block]
-    set free_area 0.0
-    foreach row [row_boxes] {
-        set free_area [expr {$free_area + [overlap $row $row]}]
-    }
-    set cell_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock]} {
-            set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-        }
-    }
-    set density [expr {$cell_area / $free_area + 0.12}]
     foreach region [$block getRegions] {
         set box  [box_list [lindex [$region getBoundaries] 0]]
         set area 0.0
@@ -119,69 +107,12 @@ proc placement_density {} {
                 set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
             }
         }
-        utl::report [format "Fence %-12s load %.3f of its outline" [$region getName] \
-            [expr {$area / [overlap $box $box]}]]
-        set density [expr {max($density, $area / [overlap $box $box] + 0.08)}]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set density [expr {min(0.95, ceil(100 * $density) / 100)}]
-    utl::report [format "Free row area %.0f um2, cell area %.0f um2, target density %.2f" \
-        [expr {$free_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}] $density]
-    return $density
-}
-
-# Cells of no fence (repair buffers, tie cells) join the fence that they stand
-# in, or the nearest one, so that the legalizer keeps every cell in a fence
-# and spreads a packed unit along its own strip (run R13)
-proc adopt_into_fences {} {
-    set block [ord::get_db_block]
-    set regions [$block getRegions]
-    if {![llength $regions]} {
-        return 0
-    }
-    set adopted 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} {
-            continue
+        set free 0.0
+        foreach row [row_boxes] {
+            set free [expr {$free + [overlap $row $box]}]
         }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set nearest ""
-        foreach region $regions {
-            set fence [lindex [$region getBoundaries] 0]
-            set distance [expr {hypot(max([$fence xMin] - $x, 0, $x - [$fence xMax]),
-                                      max([$fence yMin] - $y, 0, $y - [$fence yMax]))}]
-            if {$nearest eq "" || $distance < $nearest_distance} {
-                set nearest $region
-                set nearest_distance $distance
-            }
-        }
-        [lindex [$nearest getGroups] 0] addInst $inst
-        incr adopted
-    }
-    utl::report "$adopted cells join the fence they stand in"
-    return $adopted
-}
-
-# Design repair removes buffers, and a removed cell left in a group stops the
-# legalizer in its group pass (signal 11 in checkPadding), so the fences are
-# released before repair and built again from their names, boxes and members
-# for legalization
-proc restore_fences {fences} {
-    set block [ord::get_db_block]
-    foreach fence $fences {
-        lassign $fence name box members
-        set region [odb::dbRegion_create $block $name]
-        $region setRegionType INCLUSIVE
-        odb::dbBox_create $region {*}$box
-        set group [odb::dbGroup_create $region $name]
-        foreach member $members {
-            set inst [$block findInst $member]
-            if {$inst ne "NULL"} {
-                $group addInst $inst
-            }
-        }
+        utl::report [format "Fence %-12s load %.3f of its outline, %.3f of its rows" \
+            [$region getName] [expr {$area / [overlap $box $box]}] [expr {$free > 0 ? $area / $free : 0}]]
     }
 }
 

@@ -13,9 +13,9 @@ set block [ord::get_db_block]
 # Global placement
 # ------------------------------------------------------------------------------
 
-# Same target density and fences as the full placement
-set density [placement_density]
-global_placement -density $density
+# Same fences and target densities as the full placement
+report_fence_loads
+global_placement -density uniform
 release_fences
 
 # ------------------------------------------------------------------------------

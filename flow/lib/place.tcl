@@ -22,16 +22,15 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set rows [row_boxes]
-set density [placement_density]
+report_fence_loads
 
 # Routability mode gave more overflow here, because it inflates cells in the
 # band and the channel whose congestion comes from the SRAM buses. The
 # placement is not timing-driven: with fences its passes may not keep their
 # buffers (a buffer joins no fence, and the placer puts such cells only where
-# no fence lies), and each virtual pass took 25 minutes of single-threaded
-# design repair on this block, while the fences already set where each unit
-# lies. Timing repair follows below (run R13).
-global_placement -density $density
+# no fence lies), while the fences already set where each unit lies. Timing
+# repair follows below (run R13).
+global_placement -density uniform
 set fences [release_fences]
 
 # ------------------------------------------------------------------------------
@@ -45,6 +44,13 @@ set fences [release_fences]
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_enable scan_mode}]
 set start [clock seconds]
+
+# Both nets are buffered first, one net at a time. Left to repair_design, the
+# 8,957-pin scan enable net had its Steiner tree rebuilt after every resized
+# flip-flop, and the pass took 1,605 s instead of 229 s (run R17).
+foreach net {scan_enable scan_mode} {
+    rsz::repair_net_cmd [get_nets $net] 0 20 20
+}
 repair_design -slew_margin 20 -cap_margin 20
 utl::report "repair_design took [expr {[clock seconds] - $start}] s"
 read_sdc $sdc_files($flow_mode)
@@ -58,29 +64,15 @@ repair_timing -setup -setup_margin $setup_margin(place) -repair_tns 50
 # Detailed placement
 # ------------------------------------------------------------------------------
 
-restore_fences $fences
-adopt_into_fences
-
 # conb_1 beside some cells breaks npc.2, so tie cells keep one site on each side
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# With the fences held, a cell may have to travel further than the default
-# 500 sites to the free rows of its own fence (DPL-0017 in run R15). The
-# solver's fence still stopped the legalizer at 2,000 um (run R16), so a
-# failed fenced legalization falls back to legalizing without fences, as in
-# run R13, and says so in the log and the fence report.
-set fenced_legalization 1
-if {[catch {detailed_placement -max_displacement {2000 200}} message]} {
-    utl::warn FLW 310 "place: legalization with fences failed ($message), fences released"
-    set fenced_legalization 0
-    release_fences
-    detailed_placement
-}
+# The fences are not held here. Legalization with them stopped on DPL-0017 in
+# the solver's fence (runs R15 and R16). The openings carry no rows, so a cell
+# can only move along the strip that its unit fills.
+detailed_placement -max_displacement {1000 300}
 optimize_mirroring
 check_placement -verbose
-if {$fenced_legalization} {
-    set fences [release_fences]
-}
 
 save_stage place
 
@@ -116,7 +108,6 @@ proc inside_box {inst box} {
 
 set scale [expr {double($dbu) * $dbu}]
 set file [open $report_dir/regions.rpt w]
-puts $file "legalized with fences: [expr {$fenced_legalization ? "yes" : "no, fenced legalization failed"}]"
 puts $file [format "%-12s %10s %10s %7s %8s %8s" fence rows_um2 cells_um2 load members inside]
 foreach fence $fences {
     lassign $fence name box members

@@ -24,12 +24,9 @@ proc snap {value grid {origin 0} {direction up}} {
 # Plan
 # ------------------------------------------------------------------------------
 
-# Strip heights in um, north to south, from the nets along each strip against
-# its met3 tracks (floorplan section of the specification)
-set north_strip        78.0
-set beam_band          85.0
-set channel            60.0
-set south_strip        12.0
+# Strip heights in um, north to south, from the setup's outline
+lassign $strip_heights($outline) north_strip beam_band channel south_strip
+utl::report "Outline $outline, strips $strip_heights($outline) um"
 
 # SRAMs west to east with their orientations. Rows A and C turn port 0 north,
 # row B turns port 1 north to the band and port 0 south to the channel.
@@ -207,6 +204,70 @@ proc box_of {wrapper} {
     set box [$::sram($wrapper) getBBox]
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+
+# ------------------------------------------------------------------------------
+# Openings without rows
+# ------------------------------------------------------------------------------
+
+# The openings between the SRAMs of a row, row B's west opening and the south
+# strip carry only crossing nets. They get no rows, so that design repair and
+# the legalizer can move a cell only along its own strip, never across an SRAM
+# row into an opening (run R13). Rows are used instead of placement blockages,
+# which the global placer counts against every fence's free area.
+proc remove_rows_in {box} {
+    lassign $box x0 y0 x1 y1
+    foreach row [$::block getRows] {
+        set bbox [$row getBBox]
+        if {[$bbox yMin] < $y0 || [$bbox yMax] > $y1 || [$bbox xMax] <= $x0 || [$bbox xMin] >= $x1} {
+            continue
+        }
+        set site   [$row getSite]
+        set orient [$row getOrient]
+        set name   [$row getName]
+        set y      [$bbox yMin]
+        set parts  [list [list [$bbox xMin] [expr {min($x0, [$bbox xMax])}]] \
+                         [list [expr {max($x1, [$bbox xMin])}] [$bbox xMax]]]
+        odb::dbRow_destroy $row
+        set index 0
+        foreach part $parts {
+            lassign $part start end
+            set start [snap $start $::site_width $::core_x0 up]
+            set sites [expr {($end - $start) / $::site_width}]
+            if {$sites * $::site_width >= [um 14]} {
+                odb::dbRow_create $::block ${name}_$index $site $start $y $orient HORIZONTAL \
+                    $sites $::site_width
+            }
+            incr index
+        }
+    }
+}
+
+proc row_openings {macros} {
+    set boxes {}
+    set previous ""
+    foreach {wrapper orientation} $macros {
+        if {$previous ne ""} {
+            lassign [box_of $previous] -> west_y0 west_x1 west_y1
+            lassign [box_of $wrapper] east_x0 east_y0 -> east_y1
+            lappend boxes [list $west_x1 [expr {min($west_y0, $east_y0)}] \
+                               $east_x0 [expr {max($west_y1, $east_y1)}]]
+        }
+        set previous $wrapper
+    }
+    return $boxes
+}
+
+set crossing_openings [concat [row_openings $row_a] [row_openings $row_b] [row_openings $row_c]]
+lappend crossing_openings [list $core_x0 $y_b [lindex [box_of u_weight_sum] 0] $top_b]
+set row_c_south $y_c
+foreach {wrapper orientation} $row_c {
+    set row_c_south [expr {min($row_c_south, [lindex [box_of $wrapper] 1])}]
+}
+lappend crossing_openings [list $core_x0 $core_y0 [lindex [box_of u_chol_im] 2] $row_c_south]
+foreach box $crossing_openings {
+    remove_rows_in $box
+}
+utl::report "[llength $crossing_openings] crossing openings hold no rows"
 
 set row_a_end [lindex [box_of u_chol_re] 2]
 set row_b_end [lindex [box_of u_weight_mmse] 2]

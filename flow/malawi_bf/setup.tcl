@@ -70,6 +70,15 @@ set flow_mode              func
 # ------------------------------------------------------------------------------
 
 set core_utilization       0.46
+
+# Strip heights north to south in um (north strip, band, channel, south
+# strip). The base outline holds the buses along each strip to 70% of its
+# met3 tracks. The tall outline holds every net at a strip's fullest cut to
+# 70% of met3 and of the met1 that global routing leaves, and its width then
+# follows from the aspect limit (floorplan section of the specification).
+set strip_heights(base)    {78.0 85.0 60.0 12.0}
+set strip_heights(tall)    {102.0 114.0 79.0 12.0}
+set outline                [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
 set min_routing_layer      met1
 set max_routing_layer      met4
 set power_layers           {met4 met5}
