@@ -104,13 +104,13 @@ set row_west_plan {
 }
 set row_west_tolerance  1.0
 
-# Region heights between the rows, in um
-set stack_plan {
-    north_strip  78.0
-    beam_band    85.0
-    channel      60.0
-    south_strip  12.0
-}
+# Region heights between the rows, in um, as the setup's outline sets them
+lassign $strip_heights($outline) north_height band_height channel_height south_height
+set stack_plan [dict create \
+    north_strip  $north_height \
+    beam_band    $band_height \
+    channel      $channel_height \
+    south_strip  $south_height]
 
 # Fences by cell name prefix, and the share of each fence's cells that must
 # lie inside it after placement
@@ -326,6 +326,43 @@ foreach row [$block getRows] {
     }
 }
 check {$short_rows == 0} "$short_rows rows shorter than $min_row_length um"
+
+# The openings between the SRAMs of a row, row B's west opening and the south
+# strip carry crossing nets only and hold no rows
+set openings {}
+set previous ""
+set previous_row ""
+foreach {wrapper row orientation gap} $sram_plan {
+    if {![info exists row_box($wrapper)]} {
+        set previous ""
+        continue
+    }
+    if {$previous ne "" && $previous_row eq $row} {
+        lassign $row_box($previous) -> west_y0 west_x1 west_y1
+        lassign $row_box($wrapper) east_x0 east_y0 -> east_y1
+        lappend openings [list $west_x1 [expr {min($west_y0, $east_y0)}] $east_x0 [expr {max($west_y1, $east_y1)}]]
+    }
+    set previous $wrapper
+    set previous_row $row
+}
+if {[info exists row_box(u_weight_sum)] && [info exists row_box(u_steer_0)] && [info exists row_box(u_chol_im)]} {
+    lassign $row_box(u_weight_sum) west_x0 west_y0 -> west_y1
+    lappend openings [list [$core xMin] $west_y0 $west_x0 $west_y1]
+    lappend openings [list [$core xMin] [$core yMin] [lindex $row_box(u_chol_im) 2] [lindex $row_box(u_steer_0) 1]]
+}
+set opening_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach opening $openings {
+        lassign $opening x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            incr opening_rows
+            break
+        }
+    }
+}
+check {[llength $openings] == 9 && $opening_rows == 0} \
+    "$opening_rows rows in [llength $openings] crossing openings, planned none in 9"
 
 set intruders {}
 foreach inst [$block getInsts] {

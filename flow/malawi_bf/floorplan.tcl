@@ -218,7 +218,7 @@ proc remove_rows_in {box} {
     lassign $box x0 y0 x1 y1
     foreach row [$::block getRows] {
         set bbox [$row getBBox]
-        if {[$bbox yMin] < $y0 || [$bbox yMax] > $y1 || [$bbox xMax] <= $x0 || [$bbox xMin] >= $x1} {
+        if {[$bbox yMax] <= $y0 || [$bbox yMin] >= $y1 || [$bbox xMax] <= $x0 || [$bbox xMin] >= $x1} {
             continue
         }
         set site   [$row getSite]
