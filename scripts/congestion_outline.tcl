@@ -2,12 +2,12 @@
 # congestion_outline.tcl : Die and SRAM outlines for the congestion map
 # ==============================================================================
 
-# Runs in openroad -exit. DATABASE names the database and OUTLINE the file.
+# Runs in openroad -exit. DATABASE names the database and OUTLINE_FILE the file.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set file [open $::env(OUTLINE) w]
+set file [open $::env(OUTLINE_FILE) w]
 set die  [$block getDieArea]
 puts $file [format "die %.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] \
     [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# edit.tcl : Bad floorplan case with a weight SRAM in R0
+# edit.tcl : Bad floorplan case, SRAM turned and row in an opening
 # ==============================================================================
 
 # Row B turns u_weight_az to MY, so that its port-0 address faces the opening
@@ -14,3 +14,17 @@ $inst setPlacementStatus PLACED
 $inst setOrient R0
 $inst setLocation $x $y
 $inst setPlacementStatus FIRM
+
+# A row of 20 sites in the opening between u_weight_sum and u_weight_az
+set block [ord::get_db_block]
+foreach name {u_weight_sum.u_macro u_weight_sum/u_macro} {
+    set west [$block findInst $name]
+    if {$west ne "NULL"} {
+        break
+    }
+}
+set row  [lindex [$block getRows] 0]
+set site [$row getSite]
+set x    [expr {[[$west getBBox] xMax] + 6 * [$site getWidth]}]
+set y    [expr {[[$west getBBox] yMin] + 20 * [$site getHeight]}]
+odb::dbRow_create $block opening_row $site $x $y R0 HORIZONTAL 20 [$site getWidth]
