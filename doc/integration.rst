@@ -38,13 +38,13 @@ the Liberty view gives for each corner.
 ``core_rst_n`` and ``servo_rst_n`` are active low and may be asserted at any
 time without a clock. Each is released inside the block through two
 flip-flops of its own clock. The beamformer, weight controller, covariance
-engine, solver and monopulse unit are released through a third flip-flop per
-unit, one core cycle later, so that no single net carries the release across
-the block. The input unit is released by the two-flip-flop synchronizer
-itself. The minimum low times, the first word accepted after a reset and the
-effect of each reset alone are given in the interface specification (section
-8). The SRAM contents survive a core reset, so configuration packets need to
-be sent again only after power-up.
+engine, solver, monopulse unit and the core side of the servo interface are
+released through a third flip-flop per unit, one core cycle later, so that no
+single net carries the release across the block. The input unit is released
+by the two-flip-flop synchronizer itself. The minimum low times, the first
+word accepted after a reset and the effect of each reset alone are given in
+the interface specification (section 8). The SRAM contents survive a core
+reset, so configuration packets need to be sent again only after power-up.
 
 4 Port timing
 =============

@@ -665,7 +665,7 @@ and the servo interface restores the direction by resending it when both
 resets have ended.
 
 The core synchronizer (``u_core_reset``, ``bf_reset_sync`` with ``COPIES`` =
-5) also has five third-stage flip-flops, the unit copies. Each is asserted
+6) also has six third-stage flip-flops, the unit copies. Each is asserted
 with the synchronizer, released one cycle after its output and clears one unit
 only. The release is a timed path to every flip-flop that it reaches, as a
 recovery check or as data where the reset is used synchronously, and a single
@@ -679,22 +679,29 @@ below.
 Reset net                        Clears
 ================================ =================================================
 Synchronizer output              Input unit, weight read enable of the
-                                 beamformer, core side of the servo interface
+                                 beamformer
 Copy 0                           Beamformer (address generator, lanes, output
                                  stage)
 Copy 1                           Weight controller
 Copy 2                           Covariance engine
 Copy 3                           Cholesky solver
 Copy 4                           Monopulse unit
+Copy 5                           Core side of the servo interface (both crossings,
+                                 direction register)
 ================================ =================================================
 
 The input unit takes the synchronizer output, so that the first west word
 after a core reset is accepted at the edge that the interface specification
 gives (section 8). The weight read enable takes it too, because the weight of
 that word is read in the next cycle. The other units leave reset one cycle
-later, before any output of the input unit can reach them. The copies are
-asserted together with the synchronizer and add nothing to the minimum lengths
-below.
+later, before any output of the input unit can reach them. The core side of
+the servo interface leaves reset on the same edge as the monopulse unit, whose
+reports it carries, and the weight controller, which takes its direction. The
+servo domain sees the end of a core reset at the fourth ``servo_clk`` edge
+after ``core_rst_n`` rises at the earliest and launches no direction transfer
+before the sixth, so a resent direction always finds the core side out of
+reset. The copies are asserted together with the synchronizer and add nothing
+to the minimum lengths below.
 
 The minimum low time of each reset is set by what it must clear, as listed
 below.

@@ -40,23 +40,24 @@ module malawi_bf #(
   // Reset synchronizers
   // ==========================================================================
 
-  // The input unit, the weight read enable and the core side of the servo
-  // interface take the synchronizer output, so that the first west word
-  // after a reset is the one sampled at the third rising edge and its weight
-  // is read in the next cycle. Every other core unit takes its own copy,
-  // released one cycle later, before any output of the input unit can reach
-  // it.
+  // The input unit and the weight read enable take the synchronizer output,
+  // so that the first west word after a reset is the one sampled at the
+  // third rising edge and its weight is read in the next cycle. Every other
+  // core unit, the core side of the servo interface included, takes its own
+  // copy, released one cycle later, before any output of the input unit can
+  // reach it.
   localparam int BEAMFORMER_RESET = 0;
   localparam int WEIGHT_RESET     = 1;
   localparam int COVARIANCE_RESET = 2;
   localparam int SOLVER_RESET     = 3;
   localparam int MONOPULSE_RESET  = 4;
+  localparam int SERVO_RESET      = 5;
 
   // The synchronizer output is also used synchronously for the read enable
   /* verilator lint_off SYNCASYNCNET */
   logic       core_reset_n;
   /* verilator lint_on SYNCASYNCNET */
-  logic [4:0] unit_reset_n;
+  logic [5:0] unit_reset_n;
   logic       servo_reset_n;
   logic       core_reset_servo_n;
   logic       servo_reset_core_n;
@@ -69,7 +70,7 @@ module malawi_bf #(
   // verilator lint_on UNUSEDSIGNAL
 
   bf_reset_sync #(
-    .COPIES (5)
+    .COPIES (6)
   ) u_core_reset (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
@@ -541,7 +542,7 @@ module malawi_bf #(
   bf_servo_if u_servo_if (
     .core_clk                   (core_clk),
     .servo_clk                  (servo_clk),
-    .core_rst_n                 (core_reset_n),
+    .core_rst_n                 (unit_reset_n[SERVO_RESET]),
     .servo_rst_n                (servo_reset_n),
     .core_rst_servo_n           (core_reset_servo_n),
     .servo_rst_core_n           (servo_reset_core_n),

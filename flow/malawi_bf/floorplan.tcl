@@ -522,25 +522,52 @@ foreach inst $unplaced {
     }
     lappend others $inst
 }
-foreach inst $others {
-    set votes [dict create]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 2000} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {[dict exists $fence_of $neighbour]} {
-                dict incr votes [dict get $fence_of $neighbour]
+# The rest join the fence of most of the cells that they drive, or else of
+# most of their other neighbours, in passes, so that a chain of such cells
+# follows its loads. A reset copy joined the band through its clock votes
+# and sent its release across the die. Nets of more than 64 pins, such as
+# clocks, are passed over.
+set remaining $others
+while {[llength $remaining]} {
+    set joined_now {}
+    set waiting {}
+    foreach inst $remaining {
+        set load_votes  [dict create]
+        set other_votes [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || ![dict exists $fence_of $neighbour]} {
+                    continue
+                }
+                if {[$iterm isOutputSignal]} {
+                    dict incr load_votes [dict get $fence_of $neighbour]
+                } else {
+                    dict incr other_votes [dict get $fence_of $neighbour]
+                }
             }
         }
+        set votes [expr {[dict size $load_votes] ? $load_votes : $other_votes}]
+        if {[dict size $votes]} {
+            lappend joined_now $inst [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+        } else {
+            lappend waiting $inst
+        }
     }
-    if {[dict size $votes]} {
-        dict set fence_of $inst [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
-    } else {
-        dict set fence_of $inst [nearest_fence [expr {($core_x0 + $core_x1) / 2}] [expr {($core_y0 + $core_y1) / 2}]]
+    if {![llength $joined_now]} {
+        break
     }
+    foreach {inst fence} $joined_now {
+        dict set fence_of $inst $fence
+    }
+    set remaining $waiting
+}
+foreach inst $remaining {
+    dict set fence_of $inst [nearest_fence [expr {($core_x0 + $core_x1) / 2}] [expr {($core_y0 + $core_y1) / 2}]]
 }
 utl::report "[llength $others] cells outside the units join a fence"
 

@@ -34,8 +34,10 @@ module tb_servo_if;
   logic core_rst_servo_n;
   logic servo_rst_core_n;
 
-  bf_reset_sync u_core_reset (
-    .clk (core_clk), .async_rst_n (core_rst_port), .scan_mode (1'b0), .rst_n (core_rst_n));
+  // Core side on a unit copy, as in the top level
+  bf_reset_sync #(.COPIES (1)) u_core_reset (
+    .clk (core_clk), .async_rst_n (core_rst_port), .scan_mode (1'b0), .rst_n (),
+    .copy_rst_n (core_rst_n));
   bf_reset_sync u_servo_reset (
     .clk (servo_clk), .async_rst_n (servo_rst_port), .scan_mode (1'b0), .rst_n (servo_rst_n));
   bf_reset_sync u_core_reset_servo (
