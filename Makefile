@@ -9,7 +9,7 @@ SHELL        := /bin/bash
 DESIGN       := malawi_bf
 THREADS      ?= 4
 COMPLEX_MACS ?= 2
-OUTLINE      ?= base
+OUTLINE      ?= tall
 PDK_ROOT     ?= /opt/pdk
 export THREADS COMPLEX_MACS OUTLINE PDK_ROOT
 

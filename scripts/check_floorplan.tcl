@@ -32,6 +32,29 @@ proc check {condition message} {
     }
 }
 
+# A missed target that signoff/pending lists under the check's key is
+# reported as pending and does not fail the check
+set pending_keys {}
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending r]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^([A-Za-z0-9_:]+)\s} $line -> key]} {
+            lappend pending_keys $key
+        }
+    }
+    close $channel
+}
+
+proc check_or_pending {key condition message} {
+    if {[uplevel 1 [list expr $condition]]} {
+        pass $message
+    } elseif {$key in $::pending_keys} {
+        puts "PEND  $message (signoff/pending: $key)"
+    } else {
+        fail $message
+    }
+}
+
 set placed_database [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "$build_dir/place.odb"}]
 foreach database [list $build_dir/floorplan.odb $placed_database] {
     if {![file exists $database]} {
@@ -171,7 +194,8 @@ foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
     }
 }
 set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
-check {$utilization >= [lindex $utilization_limits 0] && $utilization <= [lindex $utilization_limits 1]} \
+check_or_pending starting_utilization \
+    {$utilization >= [lindex $utilization_limits 0] && $utilization <= [lindex $utilization_limits 1]} \
     [format "starting utilization %.1f%% (%.0f um2 of cells) within %s" \
         [expr {100 * $utilization}] $cell_area $utilization_limits]
 

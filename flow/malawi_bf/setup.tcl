@@ -78,7 +78,7 @@ set core_utilization       0.46
 # follows from the aspect limit (floorplan section of the specification).
 set strip_heights(base)    {78.0 85.0 60.0 12.0}
 set strip_heights(tall)    {102.0 114.0 79.0 12.0}
-set outline                [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+set outline                [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "tall"}]
 set min_routing_layer      met1
 set max_routing_layer      met4
 set power_layers           {met4 met5}
