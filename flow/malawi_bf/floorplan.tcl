@@ -524,9 +524,10 @@ foreach inst $unplaced {
 }
 # The rest join the fence of most of the cells that they drive, or else of
 # most of their other neighbours, in passes, so that a chain of such cells
-# follows its loads. A reset copy joined the band through its clock votes
-# and sent its release across the die. Nets of more than 64 pins, such as
-# clocks, are passed over.
+# (a reset copy and its scan mux) follows its loads. A reset copy joined the
+# band through its clock pin's votes and sent its release across the die, so
+# input nets of more than 64 pins, such as clocks, are passed over. Driven
+# nets count up to 2,000 pins, so a unit's reset net still votes.
 set remaining $others
 while {[llength $remaining]} {
     set joined_now {}
@@ -536,7 +537,11 @@ while {[llength $remaining]} {
         set other_votes [dict create]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} {
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set limit [expr {[$iterm isOutputSignal] ? 2000 : 64}]
+            if {[$net getITermCount] > $limit} {
                 continue
             }
             foreach other [$net getITerms] {
@@ -570,6 +575,11 @@ foreach inst $remaining {
     dict set fence_of $inst [nearest_fence [expr {($core_x0 + $core_x1) / 2}] [expr {($core_y0 + $core_y1) / 2}]]
 }
 utl::report "[llength $others] cells outside the units join a fence"
+dict for {inst fence} $fence_of {
+    if {[string match "u_core_reset.*" [$inst getName]]} {
+        utl::report "[$inst getName] joins $fence"
+    }
+}
 
 dict for {name box} $fences {
     set region [odb::dbRegion_create $block $name]
