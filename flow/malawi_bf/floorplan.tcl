@@ -522,16 +522,18 @@ foreach inst $unplaced {
     }
     lappend others $inst
 }
-# The rest join the fence of most of the cells that they drive, or else of
-# most of their other neighbours, in passes, so that a chain of such cells
-# (a reset copy and its scan mux) follows its loads. A reset copy joined the
+# The rest join the fence of most of the cells that they drive, in passes, so
+# that a chain of such cells (a reset synchronizer, its copies and their scan
+# muxes) follows its loads. Only when no cell has a placed load does a pass
+# go by the other neighbours. A reset copy joined the
 # band through its clock pin's votes and sent its release across the die, so
 # input nets of more than 64 pins, such as clocks, are passed over. Driven
 # nets count up to 2,000 pins, so a unit's reset net still votes.
 set remaining $others
 while {[llength $remaining]} {
-    set joined_now {}
-    set waiting {}
+    set joined_now   {}
+    set joined_later {}
+    set waiting      {}
     foreach inst $remaining {
         set load_votes  [dict create]
         set other_votes [dict create]
@@ -556,11 +558,22 @@ while {[llength $remaining]} {
                 }
             }
         }
-        set votes [expr {[dict size $load_votes] ? $load_votes : $other_votes}]
-        if {[dict size $votes]} {
-            lappend joined_now $inst [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+        if {[dict size $load_votes]} {
+            lappend joined_now $inst [lindex [lsort -integer -decreasing -stride 2 -index 1 $load_votes] 0]
         } else {
             lappend waiting $inst
+            if {[dict size $other_votes]} {
+                lappend joined_later $inst [lindex [lsort -integer -decreasing -stride 2 -index 1 $other_votes] 0]
+            }
+        }
+    }
+    if {![llength $joined_now]} {
+        set joined_now $joined_later
+        set waiting {}
+        foreach inst $remaining {
+            if {![dict exists $joined_now $inst]} {
+                lappend waiting $inst
+            }
         }
     }
     if {![llength $joined_now]} {
