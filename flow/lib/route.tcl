@@ -106,9 +106,11 @@ if {$stage eq "grt"} {
 
     # The SRAM inputs carry antenna gate area in their run-time LEF copies, so
     # their nets are judged as well. A 30% margin covers the shift from the
-    # global to the detailed route.
+    # global to the detailed route. The repair's own incremental routes stop
+    # on GRT-0232 while any overflow is left (run R18), so they may leave it,
+    # as the full route does.
     if {$overflow < $overflow_limit} {
-        repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+        repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
         check_placement -verbose
     }
     check_antennas -report_file $report_dir/antennas.rpt
@@ -164,7 +166,7 @@ if {$stage eq "grt"} {
     # so the decap makes way and plain fill closes the rows again.
     for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
         remove_fillers
-        repair_antennas $diode_cell -iterations 1 -ratio_margin 10
+        repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
         filler_placement -prefix FILLER_ $fill_cells
         global_connect
         detailed_route {*}$route_args

@@ -151,7 +151,7 @@ detailed_route {*}$route_args
 
 # Rerouted long nets can break antenna rules again
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10
+    repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
     detailed_route {*}$route_args
 }
 
