@@ -728,57 +728,79 @@ one unit. Rows A and C turn port 0 north, and row B turns port 1 north to the
 beam lanes and port 0 south to the weight controller. The SRAMs block met1 to
 met4, so every signal between units runs along a strip, the band or the
 channel, or crosses a row through one of its openings. The nets through an
-opening and the buses along a strip are each held to 70% of the free tracks
-there. The core height is the sum of the row stack, and the core width
-follows from the starting utilization. Both are derived again from each
-synthesis until RTL freeze.
+opening are held to 70% of its free tracks, and every net at a strip's
+fullest cut to 70% of the strip's met3 tracks and of its met1 tracks at
+55%, the share that the placement stage's layer adjustment of 0.45 leaves
+beside the cell pins and rails. The core height is the sum of the row stack,
+and the core width follows from the starting utilization within the aspect
+limits.
 
 This floorplan is for ``COMPLEX_MACS`` = 2. A build at 4 needs four lanes in
 the band and the covariance engine's two-port schedule, which works row A
 from both sides, so it needs a floorplan of its own.
 
-The row stack is listed below from north to south. The floorplan script sets
-each strip height, and every SRAM top edge is then placed at
-k x 6.9 um + 0.8 um, the offset that routed on this kit (offsets of 2.5 um
-and 3.6 um overflowed in global routing), with the core top on the 2.72 um
-row grid. The built heights therefore differ from the set ones by up to
-3 um. The factor SRAMs are 19 um shorter than their rows and stand on the
+The strip heights follow from the cut counts of section 9.4. A cut of
+height h offers 0.7 x (h / 0.68 um + 0.55 x h / 0.34 um) = 2.162 x h nets
+per um, so the fullest cuts set the strips listed below.
+
+============ ====================== ========== ================
+Strip        Fullest cut            Nets       Height (um)
+============ ====================== ========== ================
+North strip  ``u_cov_im``           219        101.3, set 102
+Band         ``u_weight_el``        246        113.8, set 114
+Channel      ``u_weight_az``        169        78.2, set 79
+South strip  ``u_chol_im``          1          set 12 (taps, ties)
+============ ====================== ========== ================
+
+An earlier outline held only the buses along each strip to 70% of met3
+(north strip 78 um, band 85 um, channel 60 um), which gave the 46% starting
+utilization of the requirements. With every unit held on its strip it still
+overflowed in 4,145 gcells at global route after the tree, at those three
+cuts (run R17), while this outline overflowed in 11 (run R18). The script
+keeps both as settings (``OUTLINE`` = ``base`` or ``tall``).
+
+The row stack is listed below from north to south. Every SRAM top edge is
+placed at k x 6.9 um + 0.8 um, the offset that routed on this kit (offsets of
+2.5 um and 3.6 um overflowed in global routing), with the core top on the
+2.72 um row grid. The built heights therefore differ from the set ones by up
+to 3 um. The factor SRAMs are 19 um shorter than their rows and stand on the
 row's south edge, raised to the next top-edge point, so the strip over their
 port-0 data pins is taller.
 
 ============ ========== =========== ===================================================
 Region       Set (um)   Built (um)  Contents
 ============ ========== =========== ===================================================
-North strip  78         78.18       Covariance engine (91.98 um over ``u_chol_re``)
+North strip  102        103.32      Covariance engine (117.12 um over ``u_chol_re``)
 Row A        416.54     416.54      ``u_cov_re`` R180, ``u_cov_im`` MX, ``u_chol_re`` R180
-Band         85         87.16       Beam lanes and output stage (92.40 um under
+Band         114        114.76      Beam lanes and output stage (120.00 um under
                                     ``u_chol_re``)
 Row B        397.50     397.50      ``u_weight_sum`` R0, ``u_weight_az`` MY,
                                     ``u_weight_el`` R0, ``u_weight_mmse`` MY
-Channel      60         57.90       Weight controller (71.70 um over ``u_chol_im``)
+Channel      79         78.60       Weight controller (92.40 um over ``u_chol_im``)
 Row C        416.54     416.54      ``u_steer_0`` R180, ``u_steer_1`` MX, ``u_chol_im`` R180
 South strip  12         14.98       Ties of row C's unused port 1, taps (20.22 um under
                                     ``u_chol_im``)
-Core height  1,465.58   1,468.80
+Core height  1,537.58   1,542.24
 ============ ========== =========== ===================================================
 
 Starting utilization is the standard-cell area at the floorplan (scan
 flip-flops in, taps out) over the core area less the SRAM footprints. The
-core width W follows from the built height H, the cell area A_cells of the
-current netlist (47,639 cells, 8,950 of them scan flip-flops), the SRAM area
-A_sram and the target U of 46%::
+core width W at the target U of 46% follows from the built height H, the
+cell area A_cells of the current netlist (47,651 cells, 8,951 of them scan
+flip-flops) and the SRAM area A_sram::
 
     W = (A_cells / U + A_sram) / H
-      = (511,526 um2 / 0.46 + 2,282,429 um2) / 1,468.80 um
-      = (1,112,012 um2 + 2,282,429 um2) / 1,468.80 um
-      = 2,311.03 um
+      = (511,568 um2 / 0.46 + 2,282,429 um2) / 1,542.24 um
+      = 2,201.04 um
 
-Rounded up to the 0.46 um site grid, the core is 2,311.04 x 1,468.80 um
-(5,024 sites by 540 rows). Its area is 3,394,456 um2 and its aspect ratio
-1.573, inside the allowed 1.5 to 1.6, and the starting utilization is
-511,526 / (3,394,456 - 2,282,429) = 46.0%. The SRAMs take 67.2% of the core.
-A margin of 10.12 um (22 sites) on the west and east and 10.88 um (4 rows) on
-the south and north gives a die of 2,331.28 x 1,490.56 um.
+That width gives an aspect ratio of 1.427, under the allowed 1.5, so the
+width is set by the aspect limit instead: 1.5 x 1,542.24 um = 2,313.36 um,
+rounded up to the 0.46 um site grid. The core is 2,313.80 x 1,542.24 um
+(5,030 sites by 567 rows), its area 3,568,435 um2, and the starting
+utilization is 511,568 / (3,568,435 - 2,282,429) = 39.8%, against the 46% of
+the requirements. The miss is listed as pending. The SRAMs take 64.0% of
+the core. A margin of 10.12 um (22 sites) on the west and east and 10.88 um
+(4 rows) on the south and north gives a die of 2,334.04 x 1,564.00 um.
 
 9.2 SRAM rows
 -------------
@@ -878,21 +900,26 @@ below, in this order.
   rule, the gates of ``u_weight_az`` and ``u_weight_el`` went to the band
   fence, 400 um from their read registers below row B, and this rule took the
   overflow of the quick placement of run R12 from 4,787 to 1,726.
-- The remaining 101 cells (reset synchronizers and top-level cells) join the
-  fence that holds most of the cells on their nets.
+- The remaining 103 cells (reset synchronizers, their unit copies and
+  top-level cells) join, in passes, the fence that holds most of the cells
+  that they drive, so each reset copy and its scan mux stand with the unit
+  that they clear and the synchronizer stages with the input unit. Only
+  when no such cell has a placed load does a pass go by the other cells on
+  their input nets, and input nets of more than 64 pins are passed over,
+  because a clock pin's votes once put every reset copy in the band.
 
 The fences are placed as listed below, in die coordinates.
 
 ============= ============================================ ====================================== ========================================
 Fence         Units                                        Place                                  Box (um)
 ============= ============================================ ====================================== ========================================
-input         ``u_input``, snapshot and capture registers, West opening over row A, with the      10.12, 897.80 to 170.20, 1,479.68
+input         ``u_input``, snapshot and capture registers, West opening over row A, with the      10.12, 918.50 to 170.20, 1,553.12
               element muxes and operand path               corners of the band and north strip
-covariance    ``u_covariance``                             North strip                            170.20, 1,401.50 to 2,071.38, 1,479.68
-beamformer    ``u_beamformer`` (both lanes, output stage)  Band                                   170.20, 897.80 to 2,071.38, 984.96
-weight_ctrl   ``u_weight_ctrl``                            Channel                                10.12, 442.40 to 2,071.38, 500.30
-solver        ``u_solver``                                 East zone, north part                  2,071.38, 320.96 to 2,321.16, 1,479.68
-monopulse     ``u_monopulse``, ``u_servo_if``              East zone, south part, and the corner  1,911.30, 10.88 to 2,321.16, 320.96
+covariance    ``u_covariance``                             North strip                            170.20, 1,449.80 to 2,071.38, 1,553.12
+beamformer    ``u_beamformer`` (both lanes, output stage)  Band                                   170.20, 918.50 to 2,071.38, 1,033.26
+weight_ctrl   ``u_weight_ctrl``                            Channel                                10.12, 442.40 to 2,071.38, 521.00
+solver        ``u_solver``                                 East zone, north part                  2,071.38, 334.56 to 2,323.92, 1,553.12
+monopulse     ``u_monopulse``, ``u_servo_if``              East zone, south part, and the corner  1,911.30, 10.88 to 2,323.92, 334.56
                                                            east of row C
 ============= ============================================ ====================================== ========================================
 
@@ -904,48 +931,44 @@ keep-outs and the taps. The loads are listed below.
 ============= ========= ============ ============ ============ ======
 Fence         Cells     Cells (um2)  Box (um2)    Rows (um2)   Load
 ============= ========= ============ ============ ============ ======
-input         3,033     57,207       93,147       88,828       64.4%
-covariance    6,540     69,523       148,634      135,849      51.2%
-beamformer    8,529     87,165       165,707      145,318      60.0%
-weight_ctrl   2,760     37,604       119,347      98,348       38.2%
-solver        19,622    184,401      289,425      282,542      65.3%
-monopulse     7,155     75,626       127,089      123,462      61.3%
-All rows      47,639    511,526      .            981,643      52.1%
+input         3,036     57,274       101,590      96,989       59.1%
+covariance    6,541     69,554       196,430      185,515      37.5%
+beamformer    8,517     86,900       218,179      194,784      44.6%
+weight_ctrl   2,761     37,635       162,015      136,900      27.5%
+solver        19,623    184,432      307,735      300,581      61.4%
+monopulse     7,163     75,774       133,557      129,793      58.4%
+All rows      47,641    511,568      .            1,070,638    47.8%
 ============= ========= ============ ============ ============ ======
 
-The free rows outside the fences (107,296 um2) lie in the openings between
-neighbouring SRAMs, in row B's west opening, in the south strip and between
-the covariance fence and ``u_chol_re``. No fence reaches into them, so
-their tracks stay free for the nets that cross. They carry no placement
-blockage, because the global placer counts the whole area of every blockage
-against each fence's free area and then stops (GPL-0301). Global placement
-runs at a target density of 0.72, 8 points above the solver fence's 63.7% of
-its box, because the placer spreads every fence's cells over its box at the
-one target.
+The openings between neighbouring SRAMs of a row, row B's west opening and
+the south strip carry only crossing nets and hold no rows, so neither the
+placer nor design repair can put a cell there, and a cell that the
+legalizer moves can only go along its own strip. Rows are removed rather
+than covered with placement blockages, because the global placer counts
+the whole area of every blockage against each fence's free area and then
+stops (GPL-0301). The free rows outside the fences lie between the
+covariance fence and ``u_chol_re`` and beside the east end of row C.
+
+Each fence is placed at its own target density, its load plus one point
+(the global placer's uniform mode), so that the weight controller and the
+covariance engine fill their whole strips. At one target for all fences,
+set by the fullest, the placer packed them into the west parts of the
+channel and the north strip, and design repair grew them there (run R13).
 
 The global placement is not timing-driven. With fences, its timing-driven
 passes may keep none of their buffers, because a buffer joins no fence and
 the global placer puts such cells only where no fence lies, far from their
-nets (run R10), and each of those passes took 25 minutes of single-threaded
-design repair (run R13). The fences hold through legalization. They are released for
-design and timing repair and built again from their names, boxes and
-members before the legalizer runs, and every cell of no fence, which is
-every buffer that repair added, then joins the fence that it stands in or
-the nearest one, so that the legalizer spreads a packed unit along its own
-strip (run R13 removed the fences before repair, and the legalizer moved
-cells across the rows). The legalizer stopped with a segmentation fault in
-its group pass in every trial in which repair ran while the fences were in
-place (runs R10 and R14), and ran through on fences without repair, so the
-cells that repair removes are taken to be the cause. On the built
-floorplan the fenced legalization stopped on solver cells that it could not
-place, with the default search and with one of 2,000 um (runs R15 and R16),
-although the solver's fence held 70% of its rows after repair in run R13.
-The cause is open, and until it is found a failed fenced legalization falls
-back to legalizing without fences, as in run R13, which the placement log
-and the fence report state. The fences end with the placement stage, because the
-clock tree and routing stages add cells of their own. The placement stage
-reports each fence's load after repair and the share of its cells that ended
-inside its box.
+nets (run R10). The fences are released for design and timing repair and
+are not held by the legalizer, which stopped on solver cells that it could
+not place with fences (runs R15 and R16). Since the openings hold no rows,
+the legalizer keeps every unit on its strip without them, and 99.9% to
+100% of each fence's cells ended inside it (run R19). Ahead of design
+repair the scan enable and scan mode nets are buffered on their own,
+because repair rebuilt the scan enable's Steiner tree of 8,957 pins after
+every resized flip-flop and took 1,605 s instead of 203 s (run R17). The
+fences end with the placement stage, because the clock tree and routing
+stages add cells of their own. The placement stage reports each fence's
+load after repair and the share of its cells that ended inside its box.
 
 9.4 Crossings
 -------------
