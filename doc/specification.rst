@@ -1041,7 +1041,13 @@ South strip  ``u_steer_1``              14.98       0      0      22     0%     
 South strip  ``u_chol_im``              20.22       1      1      29     3%         3%
 ============ ========================== =========== ====== ====== ====== ========== ==========
 
-The buses are within 70% of met3 at every cut except two in the north strip.
+The counts and heights above were taken on the base outline (run R12), and
+the fullest cut of each strip sets the tall outline's strip height
+(section 9.1). On the tall outline the north strip, the band and the channel
+offer 151, 168 and 115 met3 tracks at those cuts.
+
+On the base outline the buses are within 70% of met3 at every cut except two
+in the north strip.
 At ``u_cov_im`` (82%) and ``u_chol_re`` (79%) the strip carries the solver's
 copy of the closed window to the east zone. The covariance SRAMs are read on
 port 0 alone, so their read data (64 nets) leaves the wrappers' read
@@ -1081,37 +1087,28 @@ output stage across the solver fence.
 9.6 Global route
 ----------------
 
-The floorplan is judged on the global route of the quick placement of run
-R12 (trial c), the placement of section 9.4, with the route stage's layer
-adjustments (0.20, 0.20, 0.10 and 0.10 on met1 to met4) and without a clock
-tree or repair buffers. It ended with 222 overflow (met1 41, met2 117, met3 37,
-met4 27) and 3.16 m of wire. The router's congestion report lists it in 217
-places, none over by more than 3, with 73 in the north strip, 64 in the
-channel, 47 in the band and 38 elsewhere. These are the strips whose bus
-counts come nearest their tracks in section 9.4.
+The floorplan is judged on the global route after the clock tree, with the
+route stage's layer adjustments (0.20, 0.20, 0.10 and 0.10 on met1 to met4),
+design repair's buffers and the tree's cells in place. The table compares
+the floorplans tried.
 
-The table compares this floorplan with the first plan and with the rows of
-this plan placed without fences. Those two figures are the route stage's
-global routes after the clock tree, with repair buffers, so they do not
-compare exactly.
+=================================== ========== ============== ==========
+Floorplan                           Run        Utilization    Overflow
+=================================== ========== ============== ==========
+First plan, three full rows         R08        46%            29,177
+Second plan, no fences              R11        46%            24,486
+Second plan, fences                 R13        46%            57,196
+Second plan, strips held            R17        46%            4,330
+Second plan, tall outline           R19        39.8%          15
+=================================== ========== ============== ==========
 
-=================================== ========== ==============
-Floorplan                           Run        Overflow
-=================================== ========== ==============
-First plan, three full rows         R08        29,177
-Second plan, no fences              R11        24,486
-Second plan, fences                 R12 (c)    222
-Second plan, full placement         R13        57,196
-=================================== ========== ==============
-
-Zero overflow is the bar for detailed routing. The full placement, with
-design and timing repair and the clock tree, ended at 57,196 overflow (run
-R13). Design repair grew the weight controller and the covariance engine
-inside the packed west parts of the channel and the north strip, and with
-the fences already removed the legalizer moved cells into the openings of
-rows B and C. The placement therefore keeps the fences through repair and
-legalization, and every cell that repair adds joins the fence that it stands
-in.
+At 46% the overflow of run R17 lies where section 9.4 counts the most nets
+for the tracks: in the north strip at ``u_cov_im``, in the band at
+``u_weight_el`` and in the channel at ``u_weight_az`` and ``u_steer_1``.
+The tall outline gives those strips the height of their fullest cut
+(section 9.1). Its first global route after the tree overflowed in 15
+gcells, and 22 after the stage's repair and second route, scattered over
+the block, so the detailed route starts from it.
 
 10 Power grid
 =============
