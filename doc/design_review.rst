@@ -139,13 +139,13 @@ The findings and their cover are listed below.
    * - R22
      - The channel was too small for the weight controller's buses. West of ``u_weight_az``'s read registers a cut carries the read chain, the shared write data and ``u_weight_sum``'s port-0 address, at least 74 nets on 85 met3 tracks (59 at 70%).
      - Serious
-     - None before the first full pass. The count includes nets that can use met1, and the global route of the built floorplan judges it.
-     - Run R13 (global route, congestion map)
+     - The tall outline gives the channel 79 um, sized for every net at its fullest cut (specification 9.1). At 46% the channel still overflowed around ``u_weight_az`` and ``u_steer_1`` (run R17).
+     - Run R19 (global route after the tree: no overflow in the channel)
    * - R23
      - The north strip's east end at ``u_chol_re`` carries the factor SRAM's data, the covariance copy and its address, at least 106 nets on 135 met3 tracks, because the solver fence ends at the east zone and not at the factor SRAM's data pins.
      - Serious
-     - None before the first full pass. Specification 9.4 counts 79% at that cut between fences, and the global route judges it.
-     - Run R13 (global route, congestion map)
+     - The tall outline gives the north strip 102 um (117 um over ``u_chol_re``). The strip's only remaining overflow is over ``u_cov_im``, its fullest cut, and the detailed route cleared it.
+     - Run R19 (global route: none at the east end; detailed route without violations)
    * - R24
      - Two taken symbols around the last capture interval of a window (slots 1011 and 1021, or 1013 and 1023) meet the new window's first capture job and the solver copy on port 0 at the window turn.
      - Serious
@@ -155,17 +155,17 @@ The findings and their cover are listed below.
      - ``u_chol_re`` and ``u_chol_im`` stand 5.24 um above their rows' south edges, not flush, which costs about 8 met3 tracks at the cuts of R23 and at the channel's solver cut.
      - Minor
      - Kept. Every SRAM top edge lies on the 6.9 um grid that routed on this kit (specification 9.1), and the cuts are judged by the global route.
-     - Floorplan check (SRAM positions), run R13
+     - Floorplan check (SRAM positions), run R19
    * - R26
      - ``u_steer_0`` stands at the core's west edge, so the ties of its unused port-1 chip select and address bits, on its west edge, are reached only through the die margin.
      - Minor
-     - Kept for the first full pass. The detailed route, DRC and LVS judge the tie nets.
-     - Run R13 (detailed route), sign-off ``routing``, ``drc``, ``lvs``
+     - Kept. The detailed route reached the tie nets without violations.
+     - Run R19 (detailed route), sign-off ``routing``, ``drc``, ``lvs`` on run R19
    * - R27
      - The 130 beam nets fill 93 to 95% of the met3 tracks at the band's east end and across the east zone at the band's height.
      - Minor
-     - None before the first full pass. Met1 also runs east to west there, and the global route judges it.
-     - Run R13 (global route)
+     - The band is 114 um on the tall outline (168 met3 tracks), and met1 also runs east to west there.
+     - Run R19 (global route: no overflow at the band's east end)
    * - R28
      - The review's fence coordinates mixed die and core frames, so a fence seemed to overlap ``u_cov_re`` or stop 10 um short of the east zone.
      - Minor
