@@ -147,7 +147,19 @@ global_connect
 set route_args [list \
     -output_drc $report_dir/drc.rpt \
     -verbose    1]
-detailed_route {*}$route_args
+
+# The incremental route can stop with DRT-1231 on a pin that no edit touched,
+# whose access the new cells and the kept wires block (run R19). The route
+# then starts again from the guides with every signal wire removed.
+if {[catch {detailed_route {*}$route_args} message]} {
+    puts $log "incremental route stopped: $message, every signal net routed again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route {*}$route_args
+}
 
 # Rerouted long nets can break antenna rules again
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
