@@ -404,6 +404,12 @@ In function mode ``scan_enable`` and ``scan_mode`` are 0. With ``scan_mode``
 6 hold core-domain flip-flops and chain 7 the servo-domain ones. ``scan_out``
 is 0 outside shift mode.
 
+With ``scan_mode`` = 1 and ``scan_enable`` = 0 the block works as in function
+mode, except that a reset ends at its port, without the two synchronizing
+flip-flops. The first west word accepted after ``core_rst_n`` rises is then
+the one sampled at the first rising edge of ``core_clk``, and the same holds
+for ``servo_clk`` and commands.
+
 9 Build parameter
 =================
 

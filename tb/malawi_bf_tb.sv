@@ -1458,7 +1458,7 @@ module malawi_bf_tb;
 
   function automatic void core_output_checks();
     if (scan_out !== 8'd0)
-      fail($sformatf("scan_out is %h in function mode", scan_out));
+      fail($sformatf("scan_out is %h outside shift mode", scan_out));
     if (core_rst_n !== 1'b1) begin
       if (east_beam_valid !== 1'b0 || east_beam_data !== '0)
         fail("core outputs are not 0 during core reset");
@@ -1495,8 +1495,10 @@ module malawi_bf_tb;
           core_in_reset = 1'b0;
           model_core_release();
         end
+        // In test mode the reset port clears the flip-flops directly, so
+        // words are accepted from the first edge after the release
         if (core_accept < 3)
-          core_accept++;
+          core_accept = scan_mode === 1'b1 ? 3 : core_accept + 1;
       end
       if (core_reset_applied) begin
         core_output_checks();
@@ -1741,7 +1743,7 @@ module malawi_bf_tb;
       end else begin
         servo_in_reset = 1'b0;
         if (servo_accept < 3)
-          servo_accept++;
+          servo_accept = scan_mode === 1'b1 ? 3 : servo_accept + 1;
         if (servo_awake < 8)
           servo_awake++;
       end
@@ -1997,6 +1999,7 @@ module malawi_bf_tb;
   real scene_interferer_amp = 170.0;
   real scene_noise          = 12.0;
   bit  scene_zero           = 1'b0;
+  int  scene_element        = -1;
   bit  scene_full_scale     = 1'b0;
 
   function automatic real element_phase(int direction, int element);
@@ -2031,7 +2034,7 @@ module malawi_bf_tb;
     ir = rand_unit();
     ii = rand_unit();
     for (int e = 0; e < ELEMENTS; e++) begin
-      if (scene_zero) begin
+      if (scene_zero || (scene_element >= 0 && e != scene_element)) begin
         gen_xi[e] = 0;
         gen_xq[e] = 0;
       end else if (scene_full_scale) begin
@@ -2709,6 +2712,25 @@ module malawi_bf_tb;
     snapshots(48);
     expect_direction(a, "command burst");
 
+    // Steering packets for the six directions one address bit away from a,
+    // and then from d, must leave the values that a new generation reads
+    for (int i = 0; i < 2; i++) begin
+      int target = i == 0 ? a : d;
+      for (int bit_number = 0; bit_number < 6; bit_number++) begin
+        for (int g = 0; g < 4; g++) begin
+          random_values(1'b0);
+          send_steering(target ^ (1 << bit_number), g);
+        end
+      end
+      command(target);
+      core_idle(40);
+      snapshots(48);
+      expect_direction(target, "steering packets for neighbouring directions");
+    end
+    command(a);
+    snapshots(48);
+    expect_direction(a, "back to the first direction");
+
     // Configuration packets during a generation
     fork
       command(c);
@@ -2996,9 +3018,31 @@ module malawi_bf_tb;
     for (int n = 0; n < 300; n++) begin
       snapshots(1);
     end
+
+    // Windows 7 and 8 each take one symbol slot with data on a single
+    // element, the first and then the last, so p is not all zero and both
+    // must give a solution
+    for (int element = 0; element < ELEMENTS; element += ELEMENTS - 1) begin
+      strobe_at(505);
+      scene_element = element;
+      pace_engine_slot();
+      snapshots(1);
+      scene_element = -1;
+      advance_to(0);
+      $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+    end
+
+    // Window 9 shows the weights of window 8
+    for (int n = 0; n < 300; n++) begin
+      snapshots(1);
+    end
     core_idle(200);
-    if (solutions < 2 || faults < 3)
-      fail($sformatf("expected 3 faults and 2 solutions, the reference has %0d and %0d", faults, solutions));
+    if (solutions < 4 || faults < 3)
+      fail($sformatf("expected at least 3 faults and 4 solutions, the reference has %0d and %0d", faults, solutions));
+    for (int window = 7; window <= 8; window++) begin
+      if (!mmse_used.exists(window))
+        fail($sformatf("the MMSE weights of window %0d were never seen in use", window));
+    end
   endtask
 
   // ==========================================================================
@@ -3365,6 +3409,7 @@ module malawi_bf_tb;
   task automatic test_resets();
     int a = 27;
     int b = 36;
+    int reports;
 
     random_start(40);
     reset_both();
@@ -3433,6 +3478,39 @@ module malawi_bf_tb;
     end
     wait_core(1200);
     stream_stop();
+    core_idle(300);
+
+    // In test mode with scan_enable at 0 the reset ports clear the
+    // flip-flops directly, so the first edge after a release accepts a word.
+    // The word here is ignored, and the first report must show it.
+    scan_mode = 1'b1;
+    command(a);
+    core_idle(700);
+    pulse_core_reset(16);
+    west_drive(1'b1, 1'b0, 1'b0, 5, 20'($urandom));
+    reports = reports_arrived;
+    send_mode(16'h0100, 0, 2);
+    for (int n = 0; n < 80 && reports_arrived == reports; n++) begin
+      snapshots(1);
+    end
+    if (reports_arrived == reports)
+      fail("no report after a core reset in test mode");
+    else if (shown_status[5] !== 1'b1)
+      fail("the word ignored at the first edge after a core reset in test mode is missing from the order-error bit");
+    wait_core(600);
+    expect_direction(a, "core reset in test mode");
+
+    // The first servo edge after a servo reset accepts a command
+    pulse_servo_reset(4);
+    east_servo_direction       = 6'(b);
+    east_servo_direction_valid = 1'b1;
+    @(posedge servo_clk);
+    #(DRIVE_SKEW);
+    east_servo_direction_valid = 1'b0;
+    wait_core(900);
+    snapshots(8);
+    expect_direction(b, "command at the first edge after a servo reset in test mode");
+    scan_mode = 1'b0;
     core_idle(300);
   endtask
 

@@ -22,8 +22,7 @@ GDS or full sign-off run exists yet. The figures below come from the runs
 named, recorded in `runs/`: R13 (placement, clock tree and global route of
 the second floorplan) from commit 0022b43, R12 (quick routability
 placements) from commit bc36e72, and the testbench, coverage and mutant
-figures from sign-off in CI on commit 707e7ad, whose RTL is that of commit
-23cc21c.
+figures from sign-off on the RTL of commit d7e2f81.
 
 ## RTL freeze
 
@@ -66,9 +65,9 @@ run that gave it.
 | Static IR drop | 3% per rail | not measured on a routed layout (estimate 0.27%) | . |
 | RC correlation | 90% of nets within 10% | not measured: no routed block yet | . |
 | Stage margins | cover the WNS shift | not measured on this design | . |
-| Coverage | 90% lines and branches | 99.27% lines, 98.67% branches | sign-off, `coverage` |
-| Mutants | 85% and 70% | 23 of 30 (pending), 19 of 20 in control logic | sign-off, `mutants` |
-| Sign-off | SIGNOFF PASS | `lock`, `design`, `bench`, `coverage` and the early checks pass, `mutants` is pending; the rest not run | sign-off |
+| Coverage | 90% lines and branches | 99.27% lines, 98.97% branches | sign-off, `coverage` |
+| Mutants | 85% and 70% | 26 of 30, 19 of 20 in control logic | sign-off, `mutants` |
+| Sign-off | SIGNOFF PASS | `lock`, `design`, `bench`, `coverage`, `mutants` and the early checks pass; the rest not run | sign-off |
 
 ## Closed and open
 
@@ -87,6 +86,17 @@ Closed:
   that allows one port-0 write per cycle on each shared write data bus, on
   the RTL or a netlist, because sign-off does not let its own bench runs
   reach inside the design.
+- Mutants: 26 of 30 caught, and 19 of 20 in control logic. No survivor
+  changes what the interface specification defines at the ports.
+  `request_cov` (4) is read only while its valid flag is set, and the edge
+  that sets the flag also writes it. `steer_swap_done` (8) and
+  `lane_second` (100) copy registers that the reset clears, so the first
+  clock edge of a reset, which lasts at least 16 cycles, clears them too.
+  Bit 31 of the monopulse sum power (29) needs both sum-beam parts at
+  -32768, but the most negative beam sum, -(2^29 - 8192), rounds to -32767.
+  With the symbol stage left running (27), a window without a symbol faults
+  after the solver's copy, as one whose p is all zero, and the interface
+  leaves that time free.
 - Technology set-up, synthesis with unit-named cells, constraints for both
   modes with a clock-path slew limit, the second floorplan with one fence
   per unit, power grid, scan replacement, placement, scan stitching, clock
@@ -112,15 +122,6 @@ Open (each miss stands in `signoff/pending` with its figure):
   misses recovery by 1.943 ns after the tree (R13).
 - Clock tree: 36 clock pins over the 0.22 ns clock-path limit after the
   tree on the second floorplan (R13).
-- Mutants: 23 of 30 caught on the new RTL (85% needed). Survivors 4, 8 and
-  17 are registers without reset that the edge which sets their valid flag
-  also writes (90 resets in pending requests and swaps showed no effect at
-  the ports), 10 is `scan_mode` stuck at 0 in the reset copies, which only
-  the scan shift simulation exercises, 12 holds a steering SRAM chip select
-  active with no effect at the ports, 27 keeps the covariance symbol stage
-  counting zero terms, which changes only when a no-symbol fault bit rises
-  (the interface leaves that time free), and 29 is bit 31 of the monopulse
-  sum power, which no input reaches.
 - RC correlation and stage margins: not measured, since no routed block
   exists yet.
 - RTL freeze: waits for a routed run, as above.
