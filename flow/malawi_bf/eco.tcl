@@ -75,6 +75,61 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# ------------------------------------------------------------------------------
+# Clock-path slew
+# ------------------------------------------------------------------------------
+
+# A clock pin over its clock-path limit gets a stronger driver, the next size
+# of the same clock cell, while one exists. The tree stage meets the limit on
+# placement parasitics, and the extracted wires of a few long leaf and trunk
+# nets end over it (run R19).
+proc stronger_clock_cell {master} {
+    foreach family [list $::clock_tree_buffers $::clock_tree_inverters $::clock_gate_cells] {
+        set index [lsearch -exact $family $master]
+        if {$index < 0} {
+            continue
+        }
+        set prefix [regsub {_[0-9]+$} $master ""]
+        foreach candidate [lrange $family [expr {$index + 1}] end] {
+            if {[regsub {_[0-9]+$} $candidate ""] eq $prefix} {
+                return $candidate
+            }
+        }
+    }
+    return ""
+}
+
+set clock_limits [clock_path_slew_limits]
+set clock_drivers {}
+foreach pin [clock_network_pins] {
+    set limit ""
+    foreach clock [get_property $pin clocks] {
+        set name [get_property $clock name]
+        if {[dict exists $clock_limits $name] && ($limit eq "" || [dict get $clock_limits $name] < $limit)} {
+            set limit [dict get $clock_limits $name]
+        }
+    }
+    if {$limit eq "" || [get_property $pin slew_max] <= $limit} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set clock_drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+    }
+}
+set resized_clock_cells 0
+dict for {name inst} $clock_drivers {
+    set stronger [stronger_clock_cell [[$inst getMaster] getName]]
+    if {$stronger ne ""} {
+        replace_cell $name $stronger
+        incr resized_clock_cells
+    }
+}
+puts $log "clock drivers over the clock-path limit [dict size $clock_drivers], resized $resized_clock_cells"
+
+
 set eco_hold_margin 0.02
 
 # On a routed database read afresh, any move that rebuilds a net from its
