@@ -203,18 +203,16 @@ set route_args [list \
     -output_drc $report_dir/drc.rpt \
     -verbose    1]
 
-# The incremental route can stop with DRT-1231 on a pin that no edit touched,
-# whose access the new cells and the kept wires block (run R19). The route
-# then starts again from the guides with every signal wire removed.
-if {[catch {detailed_route {*}$route_args} message]} {
-    puts $log "incremental route stopped: $message, every signal net routed again"
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+# The incremental route stopped with DRT-1231 on a pin that no edit touched,
+# whose access the new cells and the kept wires blocked, and a second route in
+# the same session then held 2,380 violations left from the first (run R19).
+# Every signal net is therefore routed again from its guides.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    detailed_route {*}$route_args
 }
+detailed_route {*}$route_args
 
 # Rerouted long nets can break antenna rules again
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
