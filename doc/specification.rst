@@ -1068,21 +1068,21 @@ and east edges are on met3 and those on the south edge on met2.
 Group            Ports                                          Edge   Spacing             Place
 ================ ============================================== ====== =================== ===================================
 West             ``core_clk``, ``core_rst_n``, ``west_*``       West   2.72 um             Centred on row A's south edge
-                                                                                           (y 984.96 um), beside the input
+                                                                                           (y 1,033.26 um), beside the input
                                                                                            fence and the band
 Beam             ``east_beam_valid``,                           East   0.68 or 1.36 um     95 um centred on the band
-                 ``east_beam_sync_strobe``,                                                (y 941.38 um)
+                 ``east_beam_sync_strobe``,                                                (y 975.88 um)
                  ``east_beam_data[127:0]``
 Servo            ``servo_clk``, ``servo_rst_n``,                East   2.72 um             Centred at y 226.64 um, beside the
                  ``east_servo_*``                                                          monopulse fence
 Scan             ``scan_enable``, ``scan_mode``, ``scan_in*``,  South  4.60 um             Centred on the core
-                 ``scan_out*``                                                             (x 1,165.64 um)
+                 ``scan_out*``                                                             (x 1,167.02 um)
 ================ ============================================== ====== =================== ===================================
 
-The 130 beam pins need 88.4 um at one met3 track, more than the band's
-87.16 um, so they are spread over 95 um on the track grid, and no two share a
-track. The east edge beside the band has no SRAM, so the pins reach the
-output stage across the solver fence.
+The 130 beam pins need 88.4 um at one met3 track and are spread over 95 um
+on the track grid, within the band's 114.76 um, so no two share a track.
+The east edge beside the band has no SRAM, so the pins reach the output
+stage across the solver fence.
 
 9.6 Global route
 ----------------
