@@ -46,7 +46,28 @@ word accepted after a reset and the effect of each reset alone are given in
 the interface specification (section 8). The SRAM contents survive a core
 reset, so configuration packets need to be sent again only after power-up.
 
-4 Port timing
+4 Pins
+======
+
+The pins are placed on three edges of the die (2,334.04 x 1,564.00 um), as
+listed below. Pins on the west and east edges are on met3, those on the south
+edge on met2.
+
+================ ============================================ ====== ==================================
+Group            Ports                                        Edge   Place (die coordinates)
+================ ============================================ ====== ==================================
+West             ``core_clk``, ``core_rst_n``, ``west_*``     West   2.72 um apart, centred at
+                                                                     y 1,033.26 um
+Beam             ``east_beam_valid``,                         East   Over 95 um, centred at
+                 ``east_beam_sync_strobe``,                          y 975.88 um
+                 ``east_beam_data[127:0]``
+Servo            ``servo_clk``, ``servo_rst_n``,              East   2.72 um apart, centred at
+                 ``east_servo_*``                                    y 226.64 um
+Scan             ``scan_enable``, ``scan_mode``,              South  4.60 um apart, centred at
+                 ``scan_in*``, ``scan_out*``                         x 1,167.02 um
+================ ============================================ ====== ==================================
+
+5 Port timing
 =============
 
 The port budgets count from the mean clock arrival at the block's port
@@ -65,14 +86,28 @@ Ports                  Mode  Input delay  Output delay  Clock
 The budgets assume a sky130_fd_sc_hd__buf_4 driver and a 20 fF load on every
 port. ``scan_enable`` and ``scan_mode`` must be held at 0 in function mode.
 
-5 Supplies
+6 Supplies
 ==========
 
 The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V, which also
 feeds the SRAMs (their ``vccd1`` and ``vssd1``). The pins are the block's
 met5 straps, and the chip's grid must join every strap.
 
-6 Hand-off views
+7 Scan and SRAM timing
+======================
+
+The block has eight scan chains, which shift on both clocks at 20 MHz while
+``scan_enable`` = 1, with ``scan_mode`` = 1 so that the reset ports drive the
+flip-flops' resets directly (interface specification, section 8). Chains 0 to
+6 hold the core-domain flip-flops (1,264
+or 1,265 each) and chain 7 the 98 servo-domain ones, so a full load takes
+1,265 shift cycles.
+
+The kit's SRAMs have a typical timing view only. The block's timing derates
+that view for the slow and fast corners, so every figure on a path that
+starts or ends at an SRAM pin is an estimate.
+
+8 Hand-off views
 ================
 
 ``make views`` writes the views listed below from the signed-off database.
