@@ -68,10 +68,10 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 RTL_FILES      = $(shell if test -f design.json; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
 
 $(SYNTH_DIR)/inputs.md5: FORCE $(TECH_DONE)
-	@$(call stamp,$@,$(RTL_FILES) flow/synth/synth.tcl flow/synth/cell_table.py flow/malawi_bf/setup.tcl $(TECH_DIR)/dont_use.tcl $(TECH_DIR)/clock_cells.tcl $(TECH_DIR)/lib/*.lib,COMPLEX_MACS=$(COMPLEX_MACS))
+	@$(call stamp,$@,$(RTL_FILES) flow/synth/synth.tcl flow/synth/cell_table.py flow/$(DESIGN)/setup.tcl $(TECH_DIR)/dont_use.tcl $(TECH_DIR)/clock_cells.tcl $(TECH_DIR)/lib/*.lib,COMPLEX_MACS=$(COMPLEX_MACS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
-	RTL_FILES="$(RTL_FILES)" $(YOSYS) -l $(SYNTH_DIR)/synth.log -c flow/synth/synth.tcl
+	DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" $(YOSYS) -l $(SYNTH_DIR)/synth.log -c flow/synth/synth.tcl
 
 synth: $(SYNTH_NETLIST)
 

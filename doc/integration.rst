@@ -98,10 +98,9 @@ met5 straps, and the chip's grid must join every strap.
 
 The block has eight scan chains, which shift on both clocks at 20 MHz while
 ``scan_enable`` = 1, with ``scan_mode`` = 1 so that the reset ports drive the
-flip-flops' resets directly (interface specification, section 8). Chains 0 to
-6 hold the core-domain flip-flops (1,264
-or 1,265 each) and chain 7 the 98 servo-domain ones, so a full load takes
-1,265 shift cycles.
+flip-flops' resets directly (interface specification, section 8). The
+first seven chains hold the core-domain flip-flops (1,264 or 1,265 each) and
+chain 7 the 98 servo-domain ones, so a full load takes 1,265 shift cycles.
 
 The kit's SRAMs have a typical timing view only. The block's timing derates
 that view for the slow and fast corners, so every figure on a path that
@@ -124,3 +123,91 @@ Netlist     ``build/malawi_bf/final/malawi_bf.v``           Chip netlist, LVS
 SPEF        ``build/malawi_bf/final/malawi_bf_CORNER.spef`` Flat timing
 SDC         ``constraints/malawi_bf_MODE.sdc``              Block constraints
 =========== =============================================== ====================
+
+9 Flow library for a new block
+==============================
+
+The flow that builds Malawi-BF can build another block on sky130hd. The
+Makefile picks the block by its ``DESIGN`` name and passes that name to
+synthesis and every later stage, and each stage reads the block's settings
+from ``flow/<block>/setup.tcl``. Outside the block's own files, the stage scripts
+name no port, clock, unit or module of any block.
+
+9.1 Block files
+---------------
+
+A new block must provide the files listed below. The Malawi-BF files serve
+as the pattern for each of them.
+
+=================================== ============================================================
+File                                Contents
+=================================== ============================================================
+``flow/<block>/setup.tcl``          Settings for every stage (section 9.2) and the sourcing of
+                                    the technology set-up
+``flow/<block>/floorplan.tcl``      Outline, SRAM placement, pins and fences, with the outline
+                                    figures that the floorplan report reads
+``flow/<block>/pdn.tcl``            Power grid
+``flow/<block>/clock.tcl``          Tree settings and the procedures that the clock-tree stage,
+                                    the routing stages and the clock report call
+``flow/<block>/eco.tcl``            ECO round on the routed block
+``constraints/<block>_func.sdc``    Function-mode constraints
+``constraints/<block>_shift.sdc``   Shift-mode constraints
+``signoff/<block>.toml``            Sign-off configuration
+``design.json``                     Design description, with the RTL files in read order
+=================================== ============================================================
+
+The floorplan check holds the targets of the Malawi-BF floorplan (SRAM rows,
+fences and pin edges), and the self-tests of the reset and write bus checks
+break Malawi-BF registers and buses by name. A new block must therefore give
+its own floorplan targets and self-test cases.
+
+9.2 Block settings
+------------------
+
+The stages read the settings listed below by name. The values are those of
+Malawi-BF.
+
+=========================== ============================================= ======================================
+Setting                     Use                                           Malawi-BF
+=========================== ============================================= ======================================
+``design_name``             Top module and file names                     ``malawi_bf``
+``macro_names``             Kit SRAMs in the block                        32x256 and 32x512 kit SRAMs
+``sdc_files``               Constraints by mode                           ``func``, ``shift``
+``flow_mode``               Mode in which the stages repair timing        ``func``
+``synth_parameters``        Top-level parameters, taken from the          ``COMPLEX_MACS``
+                            environment
+``synth_kept_modules``      Modules kept whole until mapping, so that     ``bf_input`` to ``bf_sram_512x32``
+                            each cell takes its unit's prefix             (ten modules)
+``cell_table_split_units``  Units listed by sub-instance in the cell      ``u_beamformer``
+                            table
+``core_clock_port``         Clock whose tree ``clock.tcl`` builds         ``core_clk``
+``other_clock_ports``       Clocks built by the stock tree builder        ``servo_clk``
+``scan_enable_port``        Scan enable, tied to every scan flop          ``scan_enable``
+``scan_mode_port``          Test mode, freed with the enable for repair   ``scan_mode``
+``scan_in_port``            Chain inputs, one bit a chain                 ``scan_in``
+``scan_out_port``           Chain outputs, one bit a chain                ``scan_out``
+``scan_chain_clocks``       Clock of each chain, in chain order           seven ``core_clk``, one ``servo_clk``
+``picture_units``           Units coloured in the layout picture          seven units
+=========================== ============================================= ======================================
+
+9.3 Inherited parts
+-------------------
+
+A new block inherits the parts listed below unchanged.
+
+====================== ================================ ==============================================
+Part                   Source                           Contents
+====================== ================================ ==============================================
+Technology set-up      ``flow/tech``, generated into    Cell list, clock-tree cells, layer RC table,
+                       ``build/tech`` from the kit      stage margins, run-time views of the kit SRAMs
+Synthesis              ``flow/synth``                   Mapping with unit-named cells, cell table
+Stage scripts          ``flow/lib``                     Floorplan, placement, scan replacement and
+                                                        stitching, clock tree, global and detailed
+                                                        route, final database, views, picture
+Make rules             ``Makefile``, ``flow/*.mk``      Stage order, content stamps, CI
+Checks                 ``scripts``                      RC correlation, stage margins, clock report
+====================== ================================ ==============================================
+
+The technology set-up prepares views of the two kit SRAMs that Malawi-BF
+uses. A block with another kit SRAM must add it to ``SRAMS`` in the Makefile
+and to the SRAM list of ``flow/tech/make_tech.tcl``.

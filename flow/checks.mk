@@ -18,7 +18,7 @@ WRITE_BUS_DIR  := $(CHECKS_DIR)/write_bus
 # ------------------------------------------------------------------------------
 
 # RTL in design.json order, or one netlist such as
-# build/malawi_bf/synth/malawi_bf.v or the final one
+# $(SYNTH_NETLIST) or the final one
 XCHECK_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XCHECK_NETLIST ?= $(XCHECK_RTL)
 XCHECK_RUN      = $(XCHECK_DIR)/$(if $(word 2,$(XCHECK_NETLIST)),rtl,$(subst /,_,$(patsubst /%,%,$(basename $(XCHECK_NETLIST)))))
@@ -47,8 +47,8 @@ xcheck-selftest:
 # Scan shift simulation
 # ------------------------------------------------------------------------------
 
-NETLIST        ?= build/malawi_bf/final/malawi_bf.v
-SCAN_CHAINS    ?= build/malawi_bf/reports/scan_chains.txt
+NETLIST        ?= $(DESIGN_DIR)/final/$(DESIGN).v
+SCAN_CHAINS    ?= $(DESIGN_DIR)/reports/scan_chains.txt
 SCAN_RUN        = $(SCAN_DIR)/$(subst /,_,$(patsubst /%,%,$(basename $(NETLIST))))
 
 scan-sim:
@@ -59,8 +59,8 @@ SCAN_BAD       := $(SCAN_DIR)/selftest
 
 scan-sim-selftest:
 	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
-	python3 tests/scan/break_chain.py $(NETLIST) $(SCAN_BAD)/malawi_bf.v
-	if tests/scan/run_scan_sim.sh $(SCAN_BAD)/run $(SCAN_BAD)/malawi_bf.v $(SCAN_CHAINS) \
+	python3 tests/scan/break_chain.py $(NETLIST) $(SCAN_BAD)/$(DESIGN).v
+	if tests/scan/run_scan_sim.sh $(SCAN_BAD)/run $(SCAN_BAD)/$(DESIGN).v $(SCAN_CHAINS) \
 	    > $(SCAN_BAD)/run.log 2>&1; then \
 	    echo "scan-sim-selftest: the broken chain passed"; exit 1; \
 	fi
@@ -72,12 +72,12 @@ scan-sim-selftest:
 # Chains cut in name order from the synthesized netlist, for use before the
 # flow stitches its own: make scan-sim NETLIST=$(SCAN_TEST_NETLIST)
 # SCAN_CHAINS=$(SCAN_TEST_CHAINS)
-SCAN_TEST_NETLIST := $(SCAN_DIR)/test_netlist/malawi_bf.v
+SCAN_TEST_NETLIST := $(SCAN_DIR)/test_netlist/$(DESIGN).v
 SCAN_TEST_CHAINS  := $(SCAN_DIR)/test_netlist/scan_chains.txt
 
 scan-test-netlist:
 	mkdir -p $(dir $(SCAN_TEST_NETLIST))
-	SOURCE_NETLIST=build/malawi_bf/synth/malawi_bf.v OUTPUT_NETLIST=$(SCAN_TEST_NETLIST) \
+	SOURCE_NETLIST=$(SYNTH_NETLIST) OUTPUT_NETLIST=$(SCAN_TEST_NETLIST) \
 	    CHAINS_FILE=$(SCAN_TEST_CHAINS) openroad -no_init -no_splash -exit -threads $(THREADS) \
 	    tests/scan/stitch_test_chains.tcl > $(dir $(SCAN_TEST_NETLIST))stitch.log 2>&1 || \
 	    { tail -20 $(dir $(SCAN_TEST_NETLIST))stitch.log; exit 1; }
@@ -101,7 +101,7 @@ WRITE_BUS_BAD  := $(WRITE_BUS_DIR)/selftest
 write-bus-selftest:
 	rm -rf $(WRITE_BUS_BAD) && mkdir -p $(WRITE_BUS_BAD)/rtl
 	cp $(XCHECK_RTL) $(WRITE_BUS_BAD)/rtl/
-	python3 tests/write_bus/double_writer.py rtl/malawi_bf.sv $(WRITE_BUS_BAD)/rtl/malawi_bf.sv
+	python3 tests/write_bus/double_writer.py rtl/$(DESIGN).sv $(WRITE_BUS_BAD)/rtl/$(DESIGN).sv
 	if tests/write_bus/run_write_bus.sh $(WRITE_BUS_BAD)/run $(addprefix $(WRITE_BUS_BAD)/rtl/,$(notdir $(XCHECK_RTL))) \
 	    > $(WRITE_BUS_BAD)/run.log 2>&1; then \
 	    echo "write-bus-selftest: the second writer passed"; exit 1; \

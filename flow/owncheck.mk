@@ -112,7 +112,8 @@ stage-margins-selftest: stage-margins-figures
 # Clock report
 # ------------------------------------------------------------------------------
 
-# One session for each corner and mode
+# One session for each corner and mode. The log is shown without the tool's
+# messages.
 clock-report:
 	mkdir -p $(OWN_LOG_DIR)
 	failed=0; \
@@ -120,8 +121,7 @@ clock-report:
 	    for mode in func shift; do \
 	        CORNER=$$corner MODE=$$mode $(OWN_RUN) scripts/clock_report.tcl \
 	            > $(OWN_LOG_DIR)/clock_report_$${mode}_$$corner.log 2>&1 || failed=1; \
-	        grep -E '^(Clock-path|clock_path_pins|Insertion|core_clk|servo_clk|SRAM|sram|u_|Registers|FAIL|clock_report)' \
-	            $(OWN_LOG_DIR)/clock_report_$${mode}_$$corner.log || \
+	        grep -vE '^(\[(INFO|WARNING) |$$)' $(OWN_LOG_DIR)/clock_report_$${mode}_$$corner.log || \
 	            tail -20 $(OWN_LOG_DIR)/clock_report_$${mode}_$$corner.log; \
 	    done; \
 	done; \

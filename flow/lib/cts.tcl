@@ -105,12 +105,12 @@ set placed_masters [cell_masters]
 
 set start_cells [design_cells]
 
-set sinks [lift_clock_sinks core_clk]
+set sinks [lift_clock_sinks $core_clock_port]
 dict for {key iterms} $sinks {
     utl::report "Clock sinks $key: [llength $iterms]"
 }
 
-build_clock_trunk core_clk [build_clock_clusters $sinks]
+build_clock_trunk $core_clock_port [build_clock_clusters $sinks]
 
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
@@ -118,12 +118,15 @@ foreach net $trunk_nets {
 }
 
 # ------------------------------------------------------------------------------
-# Servo clock tree
+# Other clock trees
 # ------------------------------------------------------------------------------
 
 # No repair_clock_inverters here, because it copies every trunk inverter
-# once for each load and so doubles the load on the level above
-clock_tree_synthesis -clk_nets servo_clk {*}$clock_tree_args
+# once for each load and so doubles the load on the level above. Without
+# -clk_nets the builder would take the core clock as well.
+if {[llength $other_clock_ports]} {
+    clock_tree_synthesis -clk_nets $other_clock_ports {*}$clock_tree_args
+}
 
 # The tree builder's buffers go into free row gaps of their region as well,
 # because a buffer of no group on a full row stopped the first legalization
@@ -154,7 +157,7 @@ utl::report "Slew split after legalization: [split_clock_leaves] clock cells add
 
 set before [cell_masters]
 set start  [clock seconds]
-set cap    [balance_clock_tree core_clk]
+set cap    [balance_clock_tree $core_clock_port]
 utl::report [format "Clock balance to %.3f ns at ss: %d pads, %d s" $cap $balance_serial \
     [expr {[clock seconds] - $start}]]
 
@@ -171,7 +174,7 @@ read_sdc $sdc_files($flow_mode)
 
 # The scan enable is left free here, so that the shift paths from each flop
 # to the next get hold repair too. The shift mode holds it at 1.
-unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports $scan_enable_port]
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3 > $report_dir/before_repair.rpt

@@ -12,13 +12,13 @@ load_design $build_dir/synth/$design_name.v
 # Scan flops
 # ------------------------------------------------------------------------------
 
-replace_scan_flops scan_enable
+replace_scan_flops $scan_enable_port
 
 # ------------------------------------------------------------------------------
 # Outline, macros and pins
 # ------------------------------------------------------------------------------
 
-source flow/$design_name/floorplan.tcl
+source flow/$::env(DESIGN)/floorplan.tcl
 
 # ------------------------------------------------------------------------------
 # Taps
@@ -33,7 +33,7 @@ tapcell -tapcell_master $tap_cell -distance 14 \
 # Power grid
 # ------------------------------------------------------------------------------
 
-source flow/$design_name/pdn.tcl
+source flow/$::env(DESIGN)/pdn.tcl
 
 foreach net [list $power_net $ground_net] {
     check_power_grid -net $net -floorplanning

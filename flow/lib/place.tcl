@@ -37,18 +37,19 @@ set fences [release_fences]
 # Electrical and timing repair
 # ------------------------------------------------------------------------------
 
-# The function constraints hold scan_enable and scan_mode at 0 by case
-# analysis, so repair_design would leave their nets unbuffered (7,000 scan
-# enable pins). Both are freed for this pass, and the constraints are read
-# again afterwards.
+# The function constraints hold the scan enable and scan mode ports at 0 by
+# case analysis, so repair_design would leave their nets unbuffered (7,000
+# scan enable pins). Both are freed for this pass, and the constraints are
+# read again afterwards.
+set scan_ports [list $scan_enable_port $scan_mode_port]
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_enable scan_mode}]
+unset_case_analysis [get_ports $scan_ports]
 set start [clock seconds]
 
 # Both nets are buffered first, one net at a time. Left to repair_design, the
 # 8,957-pin scan enable net had its Steiner tree rebuilt after every resized
 # flip-flop, and the pass took 1,605 s instead of 229 s (run R17).
-foreach net {scan_enable scan_mode} {
+foreach net $scan_ports {
     rsz::repair_net_cmd [get_nets $net] 0 20 20
 }
 repair_design -slew_margin 20 -cap_margin 20
@@ -68,7 +69,7 @@ repair_timing -setup -setup_margin $setup_margin(place) -repair_tns 50
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # The fences are not held here. Legalization with them stopped on DPL-0017 in
-# the solver's fence (runs R15 and R16). The openings carry no rows, so a cell
+# one unit's fence (runs R15 and R16). The openings carry no rows, so a cell
 # can only move along the strip that its unit fills.
 detailed_placement -max_displacement {1000 300}
 optimize_mirroring

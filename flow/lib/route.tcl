@@ -30,7 +30,7 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
 # Shift paths keep their hold repair, as in the tree stage
-unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports $scan_enable_port]
 
 set diode_cell   ${cell_prefix}diode_2
 set hold_margin  0.05

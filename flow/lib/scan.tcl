@@ -4,9 +4,9 @@
 
 # Every kit flop is swapped in the database for its scan twin (dfxtp_1 for
 # sdfxtp_1, edfxtp_1 for sedfxtp_1), and each scan enable is tied to the
-# scan_enable port. OpenROAD's scan_replace was not used because it picks the
-# Q_N variants (sdfrbp, sedfxbp) and ignores set_dont_use. The scan data
-# inputs stay open until the chains are stitched after global placement.
+# block's scan enable port. OpenROAD's scan_replace was not used because it
+# picks the Q_N variants (sdfrbp, sedfxbp) and ignores set_dont_use. The scan
+# data inputs stay open until the chains are stitched after global placement.
 
 proc replace_scan_flops {enable_port} {
     set db     [ord::get_db]

@@ -15,8 +15,6 @@ set block      [ord::get_db_block]
 set report_dir $build_dir/reports/scan
 file mkdir $report_dir
 
-# Chains 0 to 6 take the core flops and chain 7 the servo flops
-set chain_clocks  {core_clk core_clk core_clk core_clk core_clk core_clk core_clk servo_clk}
 set port_buffer   ${cell_prefix}buf_4
 
 # ------------------------------------------------------------------------------
@@ -65,7 +63,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set port [clock_port [$inst findITerm CLK]]
-    if {$port ni $chain_clocks} {
+    if {$port ni $scan_chain_clocks} {
         lappend unknown [$inst getName]
         continue
     }
@@ -132,10 +130,10 @@ proc fix_chain_end {chain} {
     utl::error FLW 102 "scan: a chain holds only synchronizer first stages"
 }
 
-# Core flops in stripes of equal count from west to east
+# Flops of each chain clock in stripes of equal count from west to east
 set chains {}
-foreach clock [lsort -unique $chain_clocks] {
-    set count [llength [lsearch -all -exact $chain_clocks $clock]]
+foreach clock [lsort -unique $scan_chain_clocks] {
+    set count [llength [lsearch -all -exact $scan_chain_clocks $clock]]
     set members [lsort -integer -index 1 [dict get $flops $clock]]
     set total [llength $members]
     set start 0
@@ -221,15 +219,15 @@ set summary [open $report_dir/chains.rpt w]
 puts $summary [format "%-6s %-10s %7s %10s  %-40s %s" chain clock length wire_um first last]
 
 set used {}
-for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
-    set clock [lindex $chain_clocks $index]
-    set position [llength [lsearch -all -exact [lrange $chain_clocks 0 [expr {$index - 1}]] $clock]]
+for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
+    set clock [lindex $scan_chain_clocks $index]
+    set position [llength [lsearch -all -exact [lrange $scan_chain_clocks 0 [expr {$index - 1}]] $clock]]
     set chain [lindex [dict get $chains $clock] $position]
 
     # Scan input buffer
     set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
-    place_near_port $in_buffer "scan_in\[$index\]"
-    [$in_buffer findITerm A] connect [port_net "scan_in\[$index\]"]
+    place_near_port $in_buffer "$scan_in_port\[$index\]"
+    [$in_buffer findITerm A] connect [port_net "$scan_in_port\[$index\]"]
     set previous [odb::dbNet_create $block scan_in_buffered_$index]
     [$in_buffer findITerm X] connect $previous
 
@@ -249,16 +247,16 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
     }
 
     # Scan output buffer, after the port leaves its constant
-    set out_term [$block findBTerm "scan_out\[$index\]"]
+    set out_term [$block findBTerm "$scan_out_port\[$index\]"]
     set old_net  [$out_term getNet]
     if {$old_net ne "NULL"} {
         $out_term disconnect
         remove_dangling $old_net
     }
     set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
-    place_near_port $out_buffer "scan_out\[$index\]"
+    place_near_port $out_buffer "$scan_out_port\[$index\]"
     [$out_buffer findITerm A] connect $previous
-    [$out_buffer findITerm X] connect [port_net "scan_out\[$index\]"]
+    [$out_buffer findITerm X] connect [port_net "$scan_out_port\[$index\]"]
 
     lappend lengths $index [llength $chain]
     puts $summary [format "%-6d %-10s %7d %10.0f  %-40s %s" $index $clock [llength $chain] \
@@ -276,8 +274,8 @@ close $file
 # Scan enable
 # ------------------------------------------------------------------------------
 
-# Every SCE pin must reach scan_enable, directly or through the buffers that
-# electrical repair added
+# Every SCE pin must reach the scan enable port, directly or through the
+# buffers that electrical repair added
 proc reaches_port {net port} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach term [$net getBTerms] {
@@ -299,7 +297,7 @@ proc reaches_port {net port} {
     return 0
 }
 
-set enable_net [port_net scan_enable]
+set enable_net [port_net $scan_enable_port]
 set connected 0
 set enable_pins 0
 foreach inst [$block getInsts] {
@@ -308,13 +306,13 @@ foreach inst [$block getInsts] {
         continue
     }
     incr enable_pins
-    if {![reaches_port [$enable getNet] scan_enable]} {
+    if {![reaches_port [$enable getNet] $scan_enable_port]} {
         $enable disconnect
         $enable connect $enable_net
         incr connected
     }
 }
-utl::report "Scan enable: $enable_pins SCE pins, $connected connected to scan_enable here"
+utl::report "Scan enable: $enable_pins SCE pins, $connected connected to $scan_enable_port here"
 
 # ------------------------------------------------------------------------------
 # Repair and legalize
@@ -323,7 +321,8 @@ utl::report "Scan enable: $enable_pins SCE pins, $connected connected to scan_en
 # The enable and test mode ports are held constant in function mode, which
 # keeps repair off their nets. They are freed here so that their fanout is
 # buffered like any other net.
-unset_case_analysis [get_ports {scan_enable scan_mode}]
+set scan_ports [list $scan_enable_port $scan_mode_port]
+unset_case_analysis [get_ports $scan_ports]
 
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
@@ -334,5 +333,5 @@ optimize_mirroring
 check_placement -verbose
 
 # Function-mode reports
-set_case_analysis 0 [get_ports {scan_enable scan_mode}]
+set_case_analysis 0 [get_ports $scan_ports]
 save_stage scan

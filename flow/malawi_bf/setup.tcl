@@ -57,6 +57,21 @@ foreach role {slow typical fast} {
 set synth_corner           slow
 
 # ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Top-level parameters, each read from the environment variable of its name
+set synth_parameters       {COMPLEX_MACS}
+
+# Modules kept whole until mapping
+set synth_kept_modules     {bf_input bf_beamformer bf_beam_lane bf_weight_ctrl bf_covariance
+                            bf_solver bf_monopulse bf_servo_if bf_sram_256x32 bf_sram_512x32}
+
+# Units whose sub-instances the cell table lists one by one, since
+# COMPLEX_MACS sets the number of beam lanes
+set cell_table_split_units {u_beamformer}
+
+# ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
 
@@ -64,6 +79,24 @@ set modes                  {func shift}
 set sdc_files(func)        constraints/malawi_bf_func.sdc
 set sdc_files(shift)       constraints/malawi_bf_shift.sdc
 set flow_mode              func
+
+# ------------------------------------------------------------------------------
+# Clock and scan ports
+# ------------------------------------------------------------------------------
+
+# The core clock's tree is built by the procedures of clock.tcl, and every
+# other clock's by the stock tree builder
+set core_clock_port        core_clk
+set other_clock_ports      {servo_clk}
+
+# Scan ports, one bit of scan_in and scan_out a chain
+set scan_enable_port       scan_enable
+set scan_mode_port         scan_mode
+set scan_in_port           scan_in
+set scan_out_port          scan_out
+
+# Chains 0 to 6 take the core flops and chain 7 the servo flops
+set scan_chain_clocks      {core_clk core_clk core_clk core_clk core_clk core_clk core_clk servo_clk}
 
 # ------------------------------------------------------------------------------
 # Floorplan and power

@@ -11,10 +11,11 @@ modules = statistics["modules"]
 flat = json.load(open(sys.argv[2]))["modules"]
 top = sys.argv[3]
 title = sys.argv[4]
+split_units = sys.argv[5].split()
 
 # Macro areas from their Liberty, to give the standard-cell area alone
 macro_area = {}
-for path in sys.argv[5:]:
+for path in sys.argv[6:]:
     text = open(path).read()
     name = re.search(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text).group(1)
     macro_area[name] = float(re.search(r"\barea\s*:\s*([0-9.]+)", text).group(1))
@@ -25,8 +26,8 @@ for name, module in modules.items():
     match = re.match(r"\\?([^$]+)\$" + re.escape(top) + r"\.(.+)", name)
     unit = match.group(2) if match else "(top)"
 
-    # Beam lanes are listed one by one, since COMPLEX_MACS sets their number
-    if not unit.startswith("u_beamformer"):
+    # Sub-instances of a split unit are listed one by one
+    if unit.split(".")[0] not in split_units:
         unit = unit.split(".")[0]
     row = units.setdefault(unit, {"cells": 0, "flops": 0, "ties": 0, "macros": 0})
     for cell, count in module["num_cells_by_type"].items():

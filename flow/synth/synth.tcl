@@ -1,19 +1,18 @@
 # ==============================================================================
-# synth.tcl : Yosys synthesis of the flat Malawi-BF netlist
+# synth.tcl : Yosys synthesis of the block's flat netlist
 # ==============================================================================
 
-source flow/malawi_bf/setup.tcl
+source flow/$::env(DESIGN)/setup.tcl
 
 set synth_dir      $build_dir/synth
 set rtl_files      $::env(RTL_FILES)
-set complex_macs   $::env(COMPLEX_MACS)
 set cell_liberty   [lindex $lib_files($synth_corner) 0]
 set macro_liberty  [lrange $lib_files($synth_corner) 1 end]
 
 # ABC's delays leave out wires, loads, slews and derates, so its target lies
 # far under the 12.5 ns period. At 7 ns ABC still recovered area into long
-# carry chains (covariance engine -14.0 ns after buffering); at 2 ns the same
-# endpoints were at -2.7 ns for 0.2% more cells.
+# carry chains (-14.0 ns after buffering); at 2 ns the same endpoints were at
+# -2.7 ns for 0.2% more cells.
 set delay_target_ps  2000
 
 file mkdir $synth_dir
@@ -67,7 +66,14 @@ foreach file $macro_liberty {
     yosys read_liberty -lib $file
 }
 
-yosys read_slang --keep-hierarchy --top $design_name -G COMPLEX_MACS=$complex_macs {*}$rtl_files
+set parameter_args {}
+set parameter_text {}
+foreach name $synth_parameters {
+    lappend parameter_args -G $name=$::env($name)
+    lappend parameter_text "$name $::env($name)"
+}
+
+yosys read_slang --keep-hierarchy --top $design_name {*}$parameter_args {*}$rtl_files
 yosys hierarchy -check -top $design_name
 yosys design -save elaborated
 
@@ -89,9 +95,7 @@ yosys design -load elaborated
 # Each unit keeps its hierarchy until mapping is done. Equal registers of
 # different lanes are then never merged into one, and every cell gets its
 # unit's instance name as a prefix, which the floorplan's fences select by.
-set kept_modules {bf_input bf_beamformer bf_beam_lane bf_weight_ctrl bf_covariance
-                  bf_solver bf_monopulse bf_servo_if bf_sram_256x32 bf_sram_512x32}
-foreach module $kept_modules {
+foreach module $synth_kept_modules {
     yosys setattr -mod -set keep_hierarchy 1 $module $module\$*
 }
 yosys synth -top $design_name -flatten {*}$synth_args
@@ -100,7 +104,7 @@ map_cells
 # Cells with generated names get short public ones, so that flattening
 # prefixes them with the instance path.
 yosys rename -enumerate -pattern cell_% c:*
-foreach module $kept_modules {
+foreach module $synth_kept_modules {
     yosys setattr -mod -unset keep_hierarchy $module $module\$*
 }
 yosys flatten
@@ -120,4 +124,4 @@ yosys tee -q -o $synth_dir/cells.json stat -json {*}$liberty_args
 yosys write_verilog -noattr -noexpr -nohex -nodec $synth_dir/$design_name.v
 
 exec python3 flow/synth/cell_table.py $synth_dir/cells_by_module.json $synth_dir/cells.json $design_name \
-    "COMPLEX_MACS $complex_macs" {*}$macro_liberty > $synth_dir/cells_by_module.rpt
+    [join $parameter_text ", "] $cell_table_split_units {*}$macro_liberty > $synth_dir/cells_by_module.rpt
