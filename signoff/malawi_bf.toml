@@ -56,6 +56,14 @@ output_ns = [0.0, 22.5]
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 20
 
+# The scan ports keep their drivers and loads in function mode, where
+# scan_enable and scan_mode are held at 0 and scan_out is gated to 0
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------

@@ -16,6 +16,7 @@ set report_dir $build_dir/reports/scan
 file mkdir $report_dir
 
 set port_buffer   ${cell_prefix}buf_4
+set port_gate     ${cell_prefix}and2_4
 
 # ------------------------------------------------------------------------------
 # Clock domain of each scan flop
@@ -213,6 +214,7 @@ proc place_near_port {inst port} {
 # ------------------------------------------------------------------------------
 
 set buffer_master [[ord::get_db] findMaster $port_buffer]
+set gate_master   [[ord::get_db] findMaster $port_gate]
 set dbu           [$block getDbUnitsPerMicron]
 set lengths {}
 set summary [open $report_dir/chains.rpt w]
@@ -246,17 +248,20 @@ for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
         set last_y $y
     }
 
-    # Scan output buffer, after the port leaves its constant
+    # Scan output gate, after the port leaves its constant. The port stays 0
+    # outside shift mode, as the RTL's tied output was, so the chain's last
+    # flip-flop, which may have no reset, never reaches it in function mode.
     set out_term [$block findBTerm "$scan_out_port\[$index\]"]
     set old_net  [$out_term getNet]
     if {$old_net ne "NULL"} {
         $out_term disconnect
         remove_dangling $old_net
     }
-    set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
-    place_near_port $out_buffer "$scan_out_port\[$index\]"
-    [$out_buffer findITerm A] connect $previous
-    [$out_buffer findITerm X] connect [port_net "$scan_out_port\[$index\]"]
+    set out_gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+    place_near_port $out_gate "$scan_out_port\[$index\]"
+    [$out_gate findITerm A] connect $previous
+    [$out_gate findITerm B] connect [port_net $scan_enable_port]
+    [$out_gate findITerm X] connect [port_net "$scan_out_port\[$index\]"]
 
     lappend lengths $index [llength $chain]
     puts $summary [format "%-6d %-10s %7d %10.0f  %-40s %s" $index $clock [llength $chain] \
