@@ -802,6 +802,11 @@ the requirements. The miss is listed as pending. The SRAMs take 64.0% of
 the core. A margin of 10.12 um (22 sites) on the west and east and 10.88 um
 (4 rows) on the south and north gives a die of 2,334.04 x 1,564.00 um.
 
+The RTL is frozen at commit d7e2f81, and this is the frozen outline: die
+2,334.04 x 1,564.00 um, core 2,313.80 x 1,542.24 um, starting utilization
+39.8% and aspect ratio 1.500. It is a locked goal from the freeze on, and a
+later RTL change needs a reason from a report, a review or a failing test.
+
 9.2 SRAM rows
 -------------
 

@@ -9,44 +9,45 @@ fixed-point Cholesky solver, and reports averaged monopulse angle errors to
 the servo controller on its own 20 MHz clock. It is built flat as one level,
 `malawi_bf`, on sky130hd with ten kit SRAMs at an 80 MHz core clock.
 
-![Placed layout of the second floorplan, cells coloured by unit, run R13](runs/layout.png)
+![Routed layout, cells coloured by unit, run R19](runs/layout.png)
 
-The picture shows the clock-tree database of run R13, drawn by
+The picture shows the final database of run R19, drawn by
 `flow/lib/picture.tcl`: solver green, covariance engine yellow, beamformer
 cyan, monopulse unit magenta, weight controller orange, input unit dark
 green, servo interface brown, SRAMs pink.
 
-The block is **not signed off**. The second floorplan places and builds its
-clock tree, but its global route still overflows, so no routed database,
-GDS or full sign-off run exists yet. The figures below come from the runs
-named, recorded in `runs/`: R13 (placement, clock tree and global route of
-the second floorplan) from commit 0022b43, R12 (quick routability
-placements) from commit bc36e72, and the testbench, coverage and mutant
-figures from sign-off on the RTL of commit d7e2f81.
+The block is **not signed off**. Run R19 took it through detailed route,
+ECO, GDS and a whole sign-off run, which ended with SIGNOFF FAIL (20 checks
+passed, 9 failed). The figures below come from the runs named, recorded in
+`runs/`: R19 from commit e756ac7 with its ECO from commit 4784cb8 (the
+sign-off run read that database at commit 627f423, whose flow gives the
+same database), R17 and R18 from commit bca484d.
 
 ## RTL freeze
 
-The freeze is not declared. The RTL of commit 23cc21c carries the changes
-that the second floorplan calls for (covariance read-modify-write on SRAM
-port 0 alone, one shared steering and taper read bus, one shared write bus
-for the steering and weight SRAMs and one for the solver's SRAMs). A routed
-run must show that no further RTL change is needed, and run R13 already
-names one candidate: the servo interface has no unit copy of the core reset
-release, and that recovery path misses by 1.943 ns after the tree. The
-outline of the current floorplan, derived in the floorplan section of the
-specification, is given below.
+The RTL is frozen at commit d7e2f81: the routed run R19 raised no further
+RTL change, and the RTL has not changed since. Later RTL changes need a
+reason from a report, a review or a failing test. The frozen outline, the
+tall outline derived in the floorplan section of the specification, is
+given below.
 
 | Outline | Value |
 |---|---|
-| Die | 2,331.28 x 1,490.56 um |
-| Core | 2,311.04 x 1,468.80 um |
-| Starting utilization | 46.0% (511,526 um2 of cells, SRAMs 2,282,429 um2) |
-| Aspect ratio | 1.573 : 1 |
+| Die | 2,334.04 x 1,564.00 um |
+| Core | 2,313.80 x 1,542.24 um |
+| Starting utilization | 39.8% (511,568 um2 of cells, SRAMs 2,282,429 um2), against 46% |
+| Aspect ratio | 1.500 : 1 |
+
+The 46% outline overflowed in 4,330 gcells at global route after the tree
+even with every unit held on its strip (R17), so the strips were sized for
+every net at their fullest cut and the width set by the aspect limit
+(R18, R19). The starting utilization stands in `signoff/pending`.
 
 ## Targets and results
 
 The table compares each target with the latest measured figure and names the
-run that gave it.
+run that gave it. Sign-off figures are extracted, at ss_100C_1v60 for setup
+and ff_n40C_1v95 for hold.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,38 +55,43 @@ run that gave it.
 | COMPLEX_MACS | 2 to 4 | 2 | bench `workload` |
 | Latency, west to east | at most 7 cycles | 7 | bench `workload` |
 | Weight update | under one window | 6,887 of 32,768 cycles | bench `workload` |
-| Size | about 36,000 cells | 47,639 synthesized | synthesis, commit 23cc21c |
-| Starting utilization | 46% | 46.0% | R13 |
-| Setup at ss_100C_1v60, func | 0 ns | +0.564 ns placed, -1.943 ns after the tree (core reset recovery to the servo interface), not repaired at global route | R13 |
-| Hold, ss and ff | 0 ns | +0.031 ns placed, +0.054 ns after the tree | R13 |
-| Global-route overflow | 0 | 57,196 (222 on a quick placement without repair, R12) | R13 |
-| Clock-path slew | 0.22 ns at ss | 36 pins over, worst 0.511 ns | R13 |
-| SRAM clock pin against its read registers | balanced | 0.176 ns worst (ss) | R13 |
-| Detailed-route violations | 0 | not run on the second floorplan | . |
-| Static IR drop | 3% per rail | not measured on a routed layout (estimate 0.27%) | . |
-| RC correlation | 90% of nets within 10% | not measured: no routed block yet | . |
-| Stage margins | cover the WNS shift | not measured on this design | . |
-| Coverage | 90% lines and branches | 99.27% lines, 98.97% branches | sign-off, `coverage` |
-| Mutants | 85% and 70% | 26 of 30, 19 of 20 in control logic | sign-off, `mutants` |
-| Sign-off | SIGNOFF PASS | `lock`, `design`, `bench`, `coverage`, `mutants` and the early checks pass; the rest not run | sign-off |
+| Size | about 36,000 cells | 47,641 synthesized, 57,701 placed | R19 sign-off |
+| Starting utilization | 46% | 39.8% (pending); 46% overflowed (R17) | R19 |
+| Setup at ss, func | 0 ns | -0.186 ns, 6 of 21,732 endpoints | R19 sign-off |
+| Hold at ff | 0 ns | +0.017 ns | R19 sign-off |
+| Global-route overflow | 0 | 22 (north strip over `u_cov_im`) | R19 |
+| Detailed-route violations | 0 | 0 (router), 6 npc.2 in KLayout DRC | R19 sign-off |
+| Antennas | 0 | 0 | R19 sign-off |
+| LVS | clean | clean | R19 sign-off |
+| Slew and capacitance | Liberty and SDC limits | 130 slew and 23 capacitance pins over at ss, 113 ports without buffer | R19 sign-off |
+| Clock-path slew | 0.22 ns at every corner | 81 pins over at ss (worst 0.597 ns), 4 at tt, 2 at ff | R19 clock report |
+| Clock slew at registers | 150 ps at tt | 161.96 ps, 7 pins over | R19 sign-off |
+| SRAM clock pin against its read registers | balanced | up to 0.509 ns at ss | R19 clock report |
+| Static IR drop | 3% per rail | not measured (the workload failed on the final netlist) | R19 sign-off |
+| RC correlation | 90% of nets within 10% | 31.5% at ss, 33.3% at ff (median -11.9%) | R19 own check |
+| Stage margins | cover the WNS shift | missed at placement (0.389 ns shift, 0.300 ns margin) and the tree; held at global and detailed route | R19 own check |
+| Coverage | 90% lines and branches | 99.27% lines, 98.97% branches | R19 sign-off |
+| Mutants | 85% and 70% | 26 of 30, 19 of 20 in control logic | R19 sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, power, ir, drc, slack, clocks, electrical, sdc, constrained | R19 sign-off |
 
 ## Closed and open
 
 Closed:
-- Interface and design specification with the second floorplan, its fence
-  loads and crossing tables per opening and strip cut, reference model with
-  its tests, and the review record (R1 to R28, the last seven from a review
-  of the floorplan as built).
+- Interface and design specification with the floorplan (tall outline),
+  its fence loads and crossing tables, reference model with its tests, and
+  the review record (R1 to R28; R22, R23 and R25 to R27 covered by run R19).
 - Full RTL of every unit at COMPLEX_MACS 2 (4 also builds and passes its
-  unit benches), with the covariance engine on SRAM port 0 alone and the
-  shared read and write buses of the second floorplan.
+  unit benches), frozen at commit d7e2f81. The servo interface's core side
+  takes its own reset copy, and the core reset's recovery now passes with
+  6.756 ns at ss.
 - Top-level testbench: all twelve runs pass in sign-off, with MMSE beams
   compared bit-exactly, the window turn with taken symbols at slots 1011 to
-  1023, and configuration packets racing weight generation on the shared
-  write bus. `make write-bus` runs it again with a probe in the SRAM models
-  that allows one port-0 write per cycle on each shared write data bus, on
-  the RTL or a netlist, because sign-off does not let its own bench runs
-  reach inside the design.
+  1023, configuration packets racing weight generation on the shared write
+  bus, and the test-mode reset release. `make write-bus` runs it again with
+  a probe in the SRAM models that allows one port-0 write per cycle on each
+  shared write data bus, on the RTL or a netlist, because sign-off does not
+  let its own bench runs reach inside the design. It passes on the final
+  netlist.
 - Mutants: 26 of 30 caught, and 19 of 20 in control logic. No survivor
   changes what the interface specification defines at the ports.
   `request_cov` (4) is read only while its valid flag is set, and the edge
@@ -96,40 +102,41 @@ Closed:
   -32768, but the most negative beam sum, -(2^29 - 8192), rounds to -32767.
   With the symbol stage left running (27), a window without a symbol faults
   after the solver's copy, as one whose p is all zero, and the interface
-  leaves that time free.
-- Technology set-up, synthesis with unit-named cells, constraints for both
-  modes with a clock-path slew limit, the second floorplan with one fence
-  per unit, power grid, scan replacement, placement, scan stitching, clock
-  tree through gate copies beside their registers and global route from
-  make, with the floorplan check, the four-state reset check, the scan shift
-  simulation, the write bus probe runs and the RC, stage-margin and clock
-  reports, each seen to fail on a bad input.
+  leaves that time free. Survivor 17 is set aside by sign-off without proof
+  when its analysis finishes; on a loaded machine it stayed a survivor once
+  (25 of 30).
+- Flow from RTL to GDS by make: technology set-up, synthesis with
+  unit-named cells, constraints for both modes, floorplan with one fence
+  per unit and no rows in the crossing openings, power grid, scan, placement
+  at each fence's own density, clock tree, global and detailed route, ECO
+  and final database. The flow library names no block; each block supplies
+  its own files (integration notes, section 9).
+- Sign-off checks that pass on R19: lock, design, bench, coverage, mutants,
+  size, structure, equivalence, RTL match, crossings, placement, macros,
+  grid, routing, antennas, LVS, parasitics, corners, exceptions and goals.
 - CI (`make ci`) in about 8 minutes on 15 cores.
 
-Open (each miss stands in `signoff/pending` with its figure):
-- Routing: the second floorplan's global route after the tree overflows
-  (57,196, R13). Design repair grew the packed weight controller and
-  covariance engine, and the legalizer, with the fences already removed,
-  moved cells across the SRAM rows. The placement now builds the fences
-  again after repair and legalizes with them, but that legalization stopped
-  on solver cells with the default search and with a search of 2,000 um
-  (R15, R16), for a cause not yet found. A failed fenced legalization now
-  falls back to legalizing without fences, as in R13; that fallback has not
-  run yet, and no run with held fences has reached global route. Detailed route, GDS, DRC, LVS, antennas, IR drop, power, extracted
-  timing and the full sign-off run are therefore not known.
-- Timing: the core reset's release reaches the servo interface's
-  core-domain registers through 6.5 ns of wire from the west opening and
-  misses recovery by 1.943 ns after the tree (R13).
-- Clock tree: 36 clock pins over the 0.22 ns clock-path limit after the
-  tree on the second floorplan (R13).
-- RC correlation and stage margins: not measured, since no routed block
-  exists yet.
-- RTL freeze: waits for a routed run, as above.
-- Known weaknesses: the review of the floorplan as built (R22 to R28) found
-  the channel and the north strip's east end near or over their met3
-  tracks, the factor SRAMs 5.24 um above their rows' south edges, and the
-  ties of `u_steer_0`'s unused port on the core's west edge; each waits for
-  the routed run named in the review record.
+Open (each miss stands in `signoff/pending` with its figure, or is a sign-off
+failure listed here):
+- Scan outputs: the stitched chains drove `scan_out` directly, so it
+  followed the last flip-flop in function mode. Gate simulation on the final
+  netlist, the power and IR-drop runs (which use the same workload), the
+  four-state reset check and the function-mode output constraint failed on
+  it. The stitching now gates each `scan_out` with `scan_enable` (commit
+  51f5107); run R21 repeats the pass from the scan stage.
+- Electrical: beam output registers far from the east pins (3.234 ns on
+  `east_beam_data[29]`), weight SRAM port-1 data pins driving up to 245 fF
+  unbuffered, and no port buffers.
+- Setup: -0.186 ns on six covariance adder endpoints after extraction.
+- Clock tree: the extracted trunk and leaf nets are slower than the tree
+  stage's estimate (81 pins over 0.22 ns at ss, skew 0.833 ns).
+- DRC: 6 npc.2 markers where `o21ai_0` abuts `and2_0`.
+- RC correlation and stage margins: the global-route estimate lies 11.9%
+  under extraction at the median, so the layer RC table and the placement
+  and tree margins need to be derived again from this block's extraction.
+- Starting utilization: 39.8% against 46% (pending, with the 46% figures).
+- Global-route overflow: 22 gcells over `u_cov_im` before detailed route,
+  which cleared them.
 
 ## Build and test
 
