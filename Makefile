@@ -42,7 +42,7 @@ stamp = mkdir -p $(dir $(1)) && { md5sum $(2); echo '$(3)'; } > $(1).new && \
 
 KIT_DIR      := $(PDK_ROOT)/sky130A
 SRAMS        := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-TECH_SOURCES := flow/tech/make_tech.tcl \
+TECH_SOURCES := flow/tech/make_tech.tcl flow/tech/rc_calibration.tcl \
                 $(KIT_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
                 $(KIT_DIR)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
                 $(foreach rc,min nom max,$(KIT_DIR)/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre) \

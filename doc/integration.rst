@@ -211,3 +211,9 @@ Checks                 ``scripts``                      RC correlation, stage ma
 The technology set-up prepares views of the two kit SRAMs that Malawi-BF
 uses. A block with another kit SRAM must add it to ``SRAMS`` in the Makefile
 and to the SRAM list of ``flow/tech/make_tech.tcl``.
+
+The capacitance of the layer RC table is fitted to the extraction of
+Malawi-BF's run R19 (design specification, section 13.1). A new block starts
+from it and fits its own once it has a routed and extracted layout, with
+``make rc-calibration CALIBRATION_RUN=<run>``, which rewrites
+``flow/tech/rc_calibration.tcl``.

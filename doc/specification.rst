@@ -1297,3 +1297,93 @@ enable on ``scan_enable``. The capture register and the symbol register of the
 covariance engine have gates of their own, enabled by their load decision, so
 that this decision drives one gate and not 320 enables. With ``scan_mode`` = 1
 the reset ports reach the flip-flops directly.
+
+13 Technology set-up
+====================
+
+13.1 Layer RC table
+-------------------
+
+The parasitic estimates of placement and global routing take their wire
+resistance from the kit's extraction rules for a minimum-width wire, and
+every via takes the technology LEF's resistance per cut. On run R19 this
+resistance matched the extracted resistance of met1 and met2 within 3% once
+the vias were counted.
+
+The capacitance is fitted to the extraction of run R19, at ss_100C_1v60 with
+the maximum rules and at ff_n40C_1v95 with the minimum rules, over its 7,649
+signal and clock nets longer than 100 um. Each layer's value fits the
+extracted capacitance of every net to the net's length on that layer in the
+global route, and each placement direction's value fits it to the net's
+Steiner length, so the global route's extra length is part of the value. The
+fit is made in relative error with a biweight that gives no weight to a net
+off by more than 20%, because the target counts nets within 10% and the nets
+whose global route strays from the detailed route would otherwise pull every
+value. Clock nets get their own placement values. met5 carries no signal and
+keeps the value of the rules. The capacitance is listed below in fF/um.
+
+=========================== ========== ========== ==========================
+Wire                        ss         ff         Kit rules, ss and ff
+=========================== ========== ========== ==========================
+met1                        0.1895     0.1574     0.1869, 0.1586
+met2                        0.1688     0.1291     0.1734, 0.1379
+met3                        0.2304     0.1932     0.2049, 0.1704
+met4                        0.2099     0.1741     0.1798, 0.1469
+Placement, across           0.2323     0.1944     mean of met1 and met3
+Placement, up               0.1996     0.1507     mean of met2 and met4
+Clock placement, across     0.2139     0.1750     met3
+Clock placement, up         0.1714     0.1363     met4
+=========================== ========== ========== ==========================
+
+The results on run R19 are compared below with those of the earlier table,
+the kit rules divided by 1.10 for global routing. The share counts nets
+whose estimate lies within 10% of extraction.
+
+=============================== ================ ================
+Estimate                        Earlier table    Calibrated table
+=============================== ================ ================
+Global route, ss                31.5%, -11.9%    65.1%, +1.6%
+Global route, ff                33.3%, -10.6%    66.9%, +1.5%
+Placement, ss                   30.2%, -14.8%    59.0%, -1.1%
+Placement, ff                   35.6%, -13.4%    59.9%, -1.6%
+=============================== ================ ================
+
+The second figure of each entry is the median error. The target of 90% is
+not met, and no table per layer can meet it on this layout, because a global
+route is not its detailed route. The global route runs 6% longer than the
+detailed route in the median and more than 25% longer for 836 nets, mostly
+nets with many pins (19% longer in the median above 16 pins), and it puts 37%
+more length on met1. With one and the same table, the estimate on the global
+route lies within 10% of the estimate on the detailed route for only 67% to
+68% of the nets. On the detailed routes, scaled by the median length excess,
+the calibrated table reaches 83.4% at ss and 87.6% at ff, and the rest
+follows the density of the neighbouring wires, which a table per layer
+cannot see. A table fitted on the detailed routes and divided by the mean
+global-route excess of 10% reached 53.9% at ss, and one divided by each
+layer's own excess 53.1%.
+
+13.2 Stage margins
+------------------
+
+Each stage's setup margin must cover the shift of the stage's setup WNS to
+extracted sign-off, at ss_100C_1v60 in mode func. Placement, the clock tree
+and global routing repair setup to their margins. Each margin is the shift of
+run R19 rounded up to 10 ps, with 10 ps more, as listed below.
+
+=============== =============== =========== =========== ===========
+Stage           Parasitics      WNS (ns)    Shift (ns)  Margin (ns)
+=============== =============== =========== =========== ===========
+Placement       placement       +0.204      0.389       0.40
+Clock tree      placement       +0.171      0.357       0.37
+Global route    global route    -0.096      0.090       0.10
+Detailed route  global route    -0.097      0.088       0.10
+Sign-off        extracted       -0.186      .           .
+=============== =============== =========== =========== ===========
+
+The shifts were measured with the earlier table. The calibrated table raises
+the global-route estimate by 10% to 12% in the median and the placement
+wire capacitance by 6% to 19%, so every stage will shift less, and the
+margins must be measured again on the next run. On the final layout of run
+R19 it moves the WNS on placement parasitics from +0.267 to +0.031 ns and on
+global-route parasitics from -0.453 to -1.054 ns, against -0.186 ns
+extracted.

@@ -2,7 +2,7 @@
 # owncheck.mk : Project checks beside sign-off, with their self-tests
 # ==============================================================================
 
-.PHONY: own-checks rc-correlation rc-correlation-selftest stage-margins \
+.PHONY: own-checks rc-correlation rc-correlation-selftest rc-calibration stage-margins \
         stage-margins-figures stage-margins-selftest clock-report clock-report-selftest
 
 OWN_RUN        := DESIGN=$(DESIGN) $(OPENROAD)
@@ -60,6 +60,19 @@ rc-correlation-selftest:
 	    { tail -20 $(RC_BAD)/run.log; echo "rc-correlation-selftest: no correlation miss reported"; exit 1; }
 	@grep -E '^  (global-route|placement) estimate|^FAIL' $(RC_BAD)/run.log
 	@echo "rc-correlation-selftest: scaled SPEF fails as expected"
+
+# ------------------------------------------------------------------------------
+# RC calibration
+# ------------------------------------------------------------------------------
+
+# Fits the estimates' capacitance to the final database's extraction and
+# writes the calibration that the technology set-up applies. CALIBRATION_RUN
+# names the run, which the calibration cites.
+rc-calibration:
+	mkdir -p $(OWN_LOG_DIR)
+	CALIBRATION_RUN=$(CALIBRATION_RUN) $(OWN_RUN) scripts/rc_calibration.tcl > $(OWN_LOG_DIR)/rc_calibration.log 2>&1 || \
+	    { tail -20 $(OWN_LOG_DIR)/rc_calibration.log; grep '^FAIL' $(OWN_LOG_DIR)/rc_calibration.log; exit 1; }
+	sed -n '1,/^$$/p' flow/tech/rc_calibration.tcl
 
 # ------------------------------------------------------------------------------
 # Stage margins

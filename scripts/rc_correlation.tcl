@@ -9,6 +9,7 @@
 set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "malawi_bf"}]
 source flow/$design/setup.tcl
 source flow/lib/common.tcl
+source scripts/rc_nets.tcl
 
 proc setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -45,37 +46,16 @@ foreach file $inputs {
 }
 
 file mkdir $report_dir
+
+# The routed database has its tree, and the placement estimate leaves out
+# the clock nets while clocks are ideal
+set ::clock_tree_built 1
 load_design $routed_db
-set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
 # ------------------------------------------------------------------------------
 # Routed length
 # ------------------------------------------------------------------------------
-
-# Total and per-layer length of each detailed route. Names are taken as
-# written, since escaped bus names must stay escaped.
-proc read_lengths {file} {
-    set lengths {}
-    set columns {}
-    set channel [open $file r]
-    while {[gets $channel line] >= 0} {
-        if {[lindex $line 0] eq "tool"} {
-            set columns $line
-            continue
-        }
-        if {![regexp {^(?:drt|grt): } $line]} {
-            continue
-        }
-        set row {}
-        foreach column $columns value [regexp -all -inline {\S+} $line] {
-            dict set row $column $value
-        }
-        dict set lengths [dict get $row net] $row
-    }
-    close $channel
-    return $lengths
-}
 
 set route_file $report_dir/wire_length.csv
 report_wire_length -net * -detailed_route -verbose -file $route_file
@@ -94,15 +74,7 @@ if {![llength $routing_layers]} {
     exit 1
 }
 
-set long_nets {}
-dict for {name row} $routes {
-    set net [$block findNet $name]
-    set length [dict get $row total_wl]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $length <= $min_length} {
-        continue
-    }
-    dict set long_nets $name $length
-}
+set long_nets [long_nets $routes $min_length]
 
 if {![dict size $long_nets]} {
     puts "FAIL  rc_correlation: no routed net is longer than $min_length um"
@@ -153,47 +125,8 @@ foreach {corner role} $corners {
 # Extracted capacitance
 # ------------------------------------------------------------------------------
 
-# The totals are taken from the SPEF's net headers. read_spef is avoided here
-# because it drops the coupling nodes of a net that shares its name with an
-# instance (STA-1652), which leaves such nets unannotated. Names are compared
-# without backslashes, because the SPEF escapes dots and dollars that the
-# database does not.
-proc spef_totals {file} {
-    set units  {FF 1e-15 PF 1e-12 NF 1e-9}
-    set scale  1e-12
-    set names  {}
-    set totals {}
-    set channel [open $file r]
-    while {[gets $channel line] >= 0} {
-        switch -glob -- $line {
-            {\*C_UNIT *} {
-                lassign $line keyword amount unit
-                set scale [expr {$amount * [dict get $units [string toupper $unit]]}]
-            }
-            {\*D_NET *} {
-                regexp {^\S+ (\S+) (\S+)} $line -> name total
-                if {[dict exists $names $name]} {
-                    set name [dict get $names $name]
-                }
-                dict set totals [string map {\\ ""} $name] [expr {$total * $scale}]
-            }
-            {\*[0-9]*} {
-                if {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
-                    dict set names $index $name
-                }
-            }
-        }
-    }
-    close $channel
-    return $totals
-}
-
 foreach {corner role} $corners {
-    set totals [spef_totals $spef($corner)]
-    dict for {name length} $long_nets {
-        set key [string map {\\ ""} $name]
-        dict set extracted $corner $name [expr {[dict exists $totals $key] ? [dict get $totals $key] : 0.0}]
-    }
+    dict set extracted $corner [extracted_capacitance $spef($corner) $long_nets]
 }
 
 # ------------------------------------------------------------------------------

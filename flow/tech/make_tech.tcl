@@ -194,9 +194,10 @@ foreach rc $rc_corners {
 
 # A minimum-width wire is taken with each neighbouring track occupied at 55%,
 # and with half its length over the next layer down and half over the
-# substrate. In this context the table is within 2% of sign-off extraction
-# per micron of detailed route at both corners, in the median of nets over
-# 100 um.
+# substrate. This kit model gives the resistance of every layer and the
+# capacitance of the layers without calibration. The resistance matched the
+# extracted resistance on met1 and met2 within 3% on run R19, once the vias
+# were counted.
 set track_occupancy   0.55
 set share_over_lower  0.5
 foreach layer $metal_layers {
@@ -211,17 +212,6 @@ foreach layer $metal_layers {
     }
 }
 
-# Global routes of nets over 100 um run about 10% longer than their detailed
-# routes on average, so the global-route capacitance is divided by that
-# excess. The resistance is not, because the detailed route's vias add about
-# as much.
-set global_route_excess 1.10
-foreach layer $metal_layers {
-    foreach rc $rc_corners {
-        set global_capacitance($layer,$rc) [expr {$capacitance($layer,$rc) / $global_route_excess}]
-    }
-}
-
 # Vias take the technology LEF's resistance per cut, as extraction does
 set vias {}
 foreach cut {mcon via via2 via3 via4} {
@@ -231,8 +221,8 @@ foreach cut {mcon via via2 via3 via4} {
     lappend vias $cut
 }
 
-# Placement has no layers, so each direction takes the mean of its signal
-# layers, met1 and met3 across and met2 and met4 up.
+# Placement has no layers, so each direction takes the mean resistance of its
+# signal layers, met1 and met3 across and met2 and met4 up.
 set signal_layers {met1 met2 met3 met4}
 foreach rc $rc_corners {
     foreach way {HORIZONTAL VERTICAL} {
@@ -246,10 +236,48 @@ foreach rc $rc_corners {
             error "no $way signal layer in $tech_lef"
         }
         set wire_resistance($way,$rc) 0.0
-        set wire_capacitance($way,$rc) 0.0
         foreach layer $layers {
             set wire_resistance($way,$rc) [expr {$wire_resistance($way,$rc) + $resistance($layer,$rc) / [llength $layers]}]
-            set wire_capacitance($way,$rc) [expr {$wire_capacitance($way,$rc) + $capacitance($layer,$rc) / [llength $layers]}]
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Capacitance calibration
+# ------------------------------------------------------------------------------
+
+# The estimates take their capacitance from a routed run's own extraction,
+# fitted by scripts/rc_calibration.tcl, because the kit model lies up to 15%
+# under extraction on met3 and met4 and a global route is not its detailed
+# route.
+set calibration_file [file join [file dirname [info script]] rc_calibration.tcl]
+if {![file exists $calibration_file]} {
+    error "$calibration_file is missing"
+}
+source $calibration_file
+foreach corner {ss ff} {
+    foreach layer $calibrated_layers {
+        if {$layer ni $metal_layers || ![info exists calibrated_layer_capacitance($corner,$layer)]} {
+            error "$calibration_file has no capacitance for $layer at $corner"
+        }
+    }
+    foreach kind {signal clock} {
+        foreach way {horizontal vertical} {
+            if {![info exists calibrated_wire_capacitance($corner,$kind,$way)]} {
+                error "$calibration_file has no $kind $way wire capacitance at $corner"
+            }
+        }
+    }
+}
+
+# The slow corner takes the maximum rules and the fast corner the minimum, as
+# sign-off extraction does
+foreach {corner rc} {ss max ff min} {
+    foreach layer $metal_layers {
+        if {$layer in $calibrated_layers} {
+            set layer_capacitance($layer,$corner) $calibrated_layer_capacitance($corner,$layer)
+        } else {
+            set layer_capacitance($layer,$corner) $capacitance($layer,$rc)
         }
     }
 }
@@ -257,7 +285,7 @@ foreach rc $rc_corners {
 set table "# $generator\n"
 append table "# Wire RC per um of a minimum-width wire from the kit's calibre extraction rules, with\n"
 append table "# neighbouring tracks occupied at $track_occupancy and $share_over_lower of the length over the next layer down.\n"
-append table "# Capacitance in pF/um, resistance in kOhm/um. Global routing takes the capacitance divided by $global_route_excess.\n"
+append table "# Capacitance in pF/um, resistance in kOhm/um.\n"
 append table [format "%-6s %6s %6s %-10s %11s %11s %11s %11s %11s %11s\n" \
     layer width pitch direction c_min c_nom c_max r_min r_nom r_max]
 foreach layer $metal_layers {
@@ -266,10 +294,22 @@ foreach layer $metal_layers {
         $capacitance($layer,min) $capacitance($layer,nom) $capacitance($layer,max) \
         $resistance($layer,min) $resistance($layer,nom) $resistance($layer,max)]
 }
-append table "\n# Placement wire RC, the mean of the signal layers in each direction\n"
+append table "\n# Capacitance of the estimates in pF/um, calibrated on run $calibration_run where marked\n"
+append table [format "%-6s %11s %11s  %s\n" layer c_ss c_ff source]
+foreach layer $metal_layers {
+    append table [format "%-6s %11.4e %11.4e  %s\n" $layer $layer_capacitance($layer,ss) $layer_capacitance($layer,ff) \
+        [expr {$layer in $calibrated_layers ? "run $calibration_run" : "kit model"}]]
+}
+foreach kind {signal clock} {
+    foreach way {horizontal vertical} {
+        append table [format "%-6s %11.4e %11.4e  run %s, placement %s\n" $kind \
+            $calibrated_wire_capacitance(ss,$kind,$way) $calibrated_wire_capacitance(ff,$kind,$way) $calibration_run $way]
+    }
+}
+append table "\n# Placement wire resistance, the mean of the signal layers in each direction\n"
+append table [format "%-10s %11s %11s %11s\n" direction r_min r_nom r_max]
 foreach way {HORIZONTAL VERTICAL} {
-    append table [format "%-10s %11.4e %11.4e %11.4e %11.4e %11.4e %11.4e\n" [string tolower $way] \
-        $wire_capacitance($way,min) $wire_capacitance($way,nom) $wire_capacitance($way,max) \
+    append table [format "%-10s %11.4e %11.4e %11.4e\n" [string tolower $way] \
         $wire_resistance($way,min) $wire_resistance($way,nom) $wire_resistance($way,max)]
 }
 append table "\n# Via resistance per cut in kOhm, from the technology LEF\n"
@@ -279,24 +319,25 @@ foreach cut $vias {
 write_text $out_dir/layer_rc.txt $table
 puts -nonewline [join [lrange [split $table \n] 4 end] \n]
 
-# The slow corner takes the maximum rules and the fast corner the minimum, as
-# sign-off extraction does. The clock tree is built on met3 and met4.
+# The clock tree is built on met3 and met4
 set text "# $generator\n"
+append text "# Capacitance calibrated on run $calibration_run, from $calibration_file.\n"
 foreach {corner rc} {ss max ff min} {
     append text "\n# Corner $corner, $rc rules\n"
     foreach layer $metal_layers {
         append text [format "set_layer_rc -corner %s -layer %-4s -resistance %.4e -capacitance %.4e\n" \
-            $corner $layer $resistance($layer,$rc) $global_capacitance($layer,$rc)]
+            $corner $layer $resistance($layer,$rc) $layer_capacitance($layer,$corner)]
     }
     foreach cut $vias {
         append text [format "set_layer_rc -corner %s -via   %-4s -resistance %.4e\n" \
             $corner $cut [expr {$cut_resistance($cut) / 1000.0}]]
     }
     append text [format "set_wire_rc  -corner %s -signal -h_resistance %.4e -h_capacitance %.4e -v_resistance %.4e -v_capacitance %.4e\n" \
-        $corner $wire_resistance(HORIZONTAL,$rc) $wire_capacitance(HORIZONTAL,$rc) \
-        $wire_resistance(VERTICAL,$rc) $wire_capacitance(VERTICAL,$rc)]
+        $corner $wire_resistance(HORIZONTAL,$rc) $calibrated_wire_capacitance($corner,signal,horizontal) \
+        $wire_resistance(VERTICAL,$rc) $calibrated_wire_capacitance($corner,signal,vertical)]
     append text [format "set_wire_rc  -corner %s -clock  -h_resistance %.4e -h_capacitance %.4e -v_resistance %.4e -v_capacitance %.4e\n" \
-        $corner $resistance(met3,$rc) $capacitance(met3,$rc) $resistance(met4,$rc) $capacitance(met4,$rc)]
+        $corner $resistance(met3,$rc) $calibrated_wire_capacitance($corner,clock,horizontal) \
+        $resistance(met4,$rc) $calibrated_wire_capacitance($corner,clock,vertical)]
 }
 write_text $out_dir/layer_rc.tcl $text
 
@@ -304,13 +345,17 @@ write_text $out_dir/layer_rc.tcl $text
 # Stage margins
 # ------------------------------------------------------------------------------
 
-# Starting values in ns. The correlation record replaces them with each
-# stage's measured WNS shift to extracted sign-off.
+# Each stage's margin covers its setup WNS shift to extracted sign-off on run
+# R19, rounded up to 10 ps, with 10 ps to spare. The calibrated capacitance
+# raises the estimates, so a later run is expected to shift less.
+set margin_run        R19
+set margin_allowance  0.01
 set text "# $generator\n"
-append text "set setup_margin(place)         0.30\n"
-append text "set setup_margin(cts)           0.20\n"
-append text "set setup_margin(global_route)  0.15\n"
-append text "set setup_margin(detail_route)  0.10\n"
+append text "# Setup margin in ns, the WNS shift of run $margin_run rounded up to 10 ps plus $margin_allowance ns\n"
+foreach {stage shift} {place 0.389 cts 0.357 global_route 0.090 detail_route 0.088} {
+    set margin [expr {ceil(100.0 * $shift - 1e-6) / 100.0 + $margin_allowance}]
+    append text [format "%-31s %.2f  ;# shift %.3f\n" "set setup_margin($stage)" $margin $shift]
+}
 write_text $out_dir/margins.tcl $text
 
 # ------------------------------------------------------------------------------
