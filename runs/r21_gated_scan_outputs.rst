@@ -46,3 +46,52 @@ The global-route and route slacks are on global-route parasitics after the
 stage's repair, the ECO input's on the routed block's extraction. The
 gates changed the routing enough that the covariance adder path, the worst
 in both runs, came out 0.38 ns worse before the ECO than in R19.
+
+3 Sign-off
+==========
+
+``signoff run signoff/malawi_bf.toml -j 11 --record`` on this database ended
+with SIGNOFF FAIL, 25 checks passed and 4 failed. Gate simulation (24 of 24
+runs), power, IR drop, constrained, SDC and clocks now pass::
+
+    PASS  power        4 of 4 items passed, 631 s
+    PASS  ir           2 of 2 items passed, 707 s
+    PASS  gatesim      24 of 24 items passed, 789 s
+    FAIL  slack        41 of 42 items passed, 539 s
+            fail setup/func/ss_100C_1v60: -7.8345 ns (at least 0), u_covariance.stage_select[1]/Q to u_covariance.adder_b[169]/D; 20 of 21708 endpoints miss, by 63.85 ns in all
+    FAIL  drc          3 of 4 items passed, 837 s
+    FAIL  mutants      1 of 2 items passed, 883 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+=================== =========== =========== =============================================
+Class               R19         R21         Note
+=================== =========== =========== =============================================
+Setup WNS at ss     -0.186 ns   -7.834 ns   Covariance operand select, see below
+Failing endpoints   6           20
+Hold WNS at ff      +0.017 ns   +0.038 ns
+Slew pins at ss     130         259         Covariance select nets, SRAM port-1 data
+Capacitance at ss   23          22          Weight SRAM ``dout1`` up to 273 fF
+Ports unbuffered    113         119
+npc.2 markers       6           6           ``o21ai_0`` beside ``and2_0``
+Gate simulation     12 fail     pass        Scan outputs gated
+Power, IR drop      not run     136.4 mW,   SRAMs at 6 mW each
+                                0.42%
+Clock pins > 0.22   81 at ss    29 at ss    Project clock report
+Mutants             26 of 30    25 of 30    Survivor 17's analysis timed out
+=================== =========== =========== =============================================
+
+The setup regression comes from the ECO's route. The covariance operand
+select register ``stage_select[1]`` drives 562 fF, 1.42 ns, and its first
+buffer 2.86 ns more, on nets that the ECO routed again from their guides
+with every other net. R19's ECO, with the same script, left the same path
+at -0.186 ns. The ECO must keep long nets on their earlier topology, or
+the select needs a buffer tree placed with its loads, before the next
+pass. Survivor 17 is set aside by a proof-free analysis that did not finish
+while the project's own checks shared the machine, so the sign-off patience
+was raised from 4 to 8.
+
+The project's own checks on this layout: the scan shift simulation passed
+through all eight chains and the write bus probe passed on the final
+netlist. The clock report found 29 pins over 0.22 ns at ss, 7 at tt and 2 at
+ff (worst 0.600 ns at ``clock_trunk_010_repeater_3/A``). The stage margins
+failed, since sign-off is 7.3 ns under the detailed route's estimate.

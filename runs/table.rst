@@ -32,8 +32,9 @@ R15   8b16538      placement        .          .          .          .          
 R16   707e7ad      placement        .          .          .          .          .       .            ``r16_wider_legalizer_search.rst``
 R17   bca484d      global route     -2.021     -58.9      -0.120     4,330      .       0.597        ``r17_strips_held.rst``
 R18   bca484d      global route     -0.638     -3.10      -0.076     11         .       0.603        ``r18_tall_outline.rst``
-R19   e756ac7      detailed route   -0.096     -0.133     +0.012     22         0       0.612        ``r19_first_routed_pass.rst``
+R19   e756ac7      sign-off         -0.186     -0.476     +0.017     22         6       0.614        ``r19_first_routed_pass.rst``
 R20   2183988      global route     -0.559     -1.372     +0.021     23         .       0.617        ``r20_tree_near_planned_points.rst``
+R21   51f5107      sign-off         -7.834     -63.85     +0.038     22         6       0.615        ``r21_gated_scan_outputs.rst``
 ===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
 
 R06's WNS and TNS are those of its clock stage, and its overflow that of a
@@ -51,14 +52,15 @@ and its hold that of its placement. R13's slacks are on global-route
 parasitics before any repair, since the route overflowed; its placed WNS
 was +0.564 ns and its WNS after the tree -1.943 ns.
 
-R17 ran at 46%, R18 to R20 on the tall outline at 39.8%. R17's and R18's
+R17 ran at 46%, R18 to R21 on the tall outline at 39.8%. R17's and R18's
 slacks are on global-route parasitics before the stage's repair (R17's route
-overflowed, and R18 stopped in its antenna repair). R19's and R20's are after
-that repair, and R19's overflow is the route's after repair. R19's DRC count
-is the detailed router's on the route stage; its extracted figures are in
-its record. R20 ran on a branch whose tree build did not land. Areas from
-R17 on are the cells' without SRAMs and taps, R18's at the clock stage and
-R19's with the antenna diodes of its global route.
+overflowed, and R18 stopped in its antenna repair), R20's after that repair.
+R19's and R21's slacks are sign-off's on the extracted final layout (setup
+at ss, hold at ff), their overflow the global route's after repair, their
+DRC counts KLayout's (the router's was 0) and their areas sign-off's cell
+area. R20 ran on a branch whose tree build did not land. Areas of R17, R18
+and R20 are the cells' without SRAMs and taps, R18's at the clock stage.
+
 
 R01 and R03 are timed on the synthesized netlist after buffering, with ideal
 clocks and no wires (R03's WNS is the beam lanes'; the weight controller

@@ -9,26 +9,28 @@ fixed-point Cholesky solver, and reports averaged monopulse angle errors to
 the servo controller on its own 20 MHz clock. It is built flat as one level,
 `malawi_bf`, on sky130hd with ten kit SRAMs at an 80 MHz core clock.
 
-![Routed layout, cells coloured by unit, run R19](runs/layout.png)
+![Routed layout, cells coloured by unit, run R21](runs/layout.png)
 
-The picture shows the final database of run R19, drawn by
+The picture shows the final database of run R21, drawn by
 `flow/lib/picture.tcl`: solver green, covariance engine yellow, beamformer
 cyan, monopulse unit magenta, weight controller orange, input unit dark
 green, servo interface brown, SRAMs pink.
 
-The block is **not signed off**. Run R19 took it through detailed route,
-ECO, GDS and a whole sign-off run, which ended with SIGNOFF FAIL (20 checks
-passed, 9 failed). The figures below come from the runs named, recorded in
-`runs/`: R19 from commit e756ac7 with its ECO from commit 4784cb8 (the
-sign-off run read that database at commit 627f423, whose flow gives the
-same database), R17 and R18 from commit bca484d.
+The block is **not signed off**. It is routed to GDS by make, and the latest
+whole sign-off run (R21) ended with SIGNOFF FAIL: 25 checks passed and 4
+failed (setup slack, electrical, DRC and mutants). The figures below come
+from the runs named, recorded in `runs/`: R21 from commit 627f423 with the
+scan output gates of commit 51f5107 (sign-off read its database at commit
+554a82e, whose flow gives the same database up to the technology set-up,
+which changed after the run), R19 from commit e756ac7 with its ECO from
+commit 4784cb8, R17 and R18 from commit bca484d.
 
 ## RTL freeze
 
-The RTL is frozen at commit d7e2f81: the routed run R19 raised no further
-RTL change, and the RTL has not changed since. Later RTL changes need a
-reason from a report, a review or a failing test. The frozen outline, the
-tall outline derived in the floorplan section of the specification, is
+The RTL is frozen at commit d7e2f81: the routed runs R19 and R21 raised no
+further RTL change, and the RTL has not changed since. Later RTL changes
+need a reason from a report, a review or a failing test. The frozen outline,
+the tall outline derived in the floorplan section of the specification, is
 given below.
 
 | Outline | Value |
@@ -55,24 +57,23 @@ and ff_n40C_1v95 for hold.
 | COMPLEX_MACS | 2 to 4 | 2 | bench `workload` |
 | Latency, west to east | at most 7 cycles | 7 | bench `workload` |
 | Weight update | under one window | 6,887 of 32,768 cycles | bench `workload` |
-| Size | about 36,000 cells | 47,641 synthesized, 57,701 placed | R19 sign-off |
+| Size | about 36,000 cells | 47,641 synthesized, 57,990 placed | R21 sign-off |
 | Starting utilization | 46% | 39.8% (pending); 46% overflowed (R17) | R19 |
-| Setup at ss, func | 0 ns | -0.186 ns, 6 of 21,732 endpoints | R19 sign-off |
-| Hold at ff | 0 ns | +0.017 ns | R19 sign-off |
-| Global-route overflow | 0 | 22 (north strip over `u_cov_im`) | R19 |
-| Detailed-route violations | 0 | 0 (router), 6 npc.2 in KLayout DRC | R19 sign-off |
-| Antennas | 0 | 0 | R19 sign-off |
-| LVS | clean | clean | R19 sign-off |
-| Slew and capacitance | Liberty and SDC limits | 130 slew and 23 capacitance pins over at ss, 113 ports without buffer | R19 sign-off |
-| Clock-path slew | 0.22 ns at every corner | 81 pins over at ss (worst 0.597 ns), 4 at tt, 2 at ff | R19 clock report |
-| Clock slew at registers | 150 ps at tt | 161.96 ps, 7 pins over | R19 sign-off |
-| SRAM clock pin against its read registers | balanced | up to 0.509 ns at ss | R19 clock report |
-| Static IR drop | 3% per rail | not measured (the workload failed on the final netlist) | R19 sign-off |
-| RC correlation | 90% of nets within 10% | 31.5% at ss, 33.3% at ff (median -11.9%) | R19 own check |
-| Stage margins | cover the WNS shift | missed at placement (0.389 ns shift, 0.300 ns margin) and the tree; held at global and detailed route | R19 own check |
-| Coverage | 90% lines and branches | 99.27% lines, 98.97% branches | R19 sign-off |
-| Mutants | 85% and 70% | 26 of 30, 19 of 20 in control logic | R19 sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, power, ir, drc, slack, clocks, electrical, sdc, constrained | R19 sign-off |
+| Setup at ss, func | 0 ns | -7.834 ns, 20 of 21,708 endpoints (R19: -0.186 ns, 6 endpoints) | R21 sign-off |
+| Hold at ff | 0 ns | +0.038 ns | R21 sign-off |
+| Global-route overflow | 0 | 22 (north strip over `u_cov_im`), cleared by detailed route | R21 |
+| Detailed-route violations | 0 | 0 (router), 6 npc.2 in KLayout DRC | R21 sign-off |
+| Antennas, LVS | clean | clean | R21 sign-off |
+| Slew and capacitance | Liberty and SDC limits | 259 slew and 22 capacitance pins over at ss, 119 ports without buffer | R21 sign-off |
+| Clock slew at registers | 150 ps at tt | met | R21 sign-off |
+| Clock-path slew, every tree pin | 0.22 ns at every corner | 29 pins over at ss, 7 at tt, 2 at ff (worst 0.600 ns) | R21 clock report |
+| Static IR drop | 3% per rail | 0.42% (7.6 mV), SRAMs at 6 mW each | R21 sign-off |
+| Power | . | 136.4 mW on the `workload` run (84.6 mW SRAMs) | R21 sign-off |
+| RC correlation | 90% of nets within 10% | 65.1% at ss, 66.9% at ff with the calibrated table (31.5% and 33.3% before) | R19 own check |
+| Stage margins | cover the WNS shift | set to R19's shifts (0.40, 0.37, 0.10, 0.10 ns); R21's ECO made sign-off 7.3 ns worse than detailed route | R19, R21 own check |
+| Coverage | 90% lines and branches | 99.27% lines, 98.97% branches | R21 sign-off |
+| Mutants | 85% and 70% | 26 of 30 (25 when survivor 17's analysis times out), 19 of 20 in control logic | R19, R21 sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, drc, mutants | R21 sign-off |
 
 ## Closed and open
 
@@ -82,13 +83,14 @@ Closed:
   the review record (R1 to R28; R22, R23 and R25 to R27 covered by run R19).
 - Full RTL of every unit at COMPLEX_MACS 2 (4 also builds and passes its
   unit benches), frozen at commit d7e2f81. The servo interface's core side
-  takes its own reset copy, and the core reset's recovery now passes with
-  6.756 ns at ss.
-- Top-level testbench: all twelve runs pass in sign-off, with MMSE beams
-  compared bit-exactly, the window turn with taken symbols at slots 1011 to
-  1023, configuration packets racing weight generation on the shared write
-  bus, and the test-mode reset release. `make write-bus` runs it again with
-  a probe in the SRAM models that allows one port-0 write per cycle on each
+  takes its own reset copy, and the core reset's recovery passes by more
+  than 6.7 ns at ss.
+- Top-level testbench: all twelve runs pass in sign-off on the RTL, the
+  synthesized netlist and the final netlist, with MMSE beams compared
+  bit-exactly, the window turn with taken symbols at slots 1011 to 1023,
+  configuration packets racing weight generation on the shared write bus,
+  and the test-mode reset release. `make write-bus` runs it again with a
+  probe in the SRAM models that allows one port-0 write per cycle on each
   shared write data bus, on the RTL or a netlist, because sign-off does not
   let its own bench runs reach inside the design. It passes on the final
   netlist.
@@ -103,40 +105,48 @@ Closed:
   With the symbol stage left running (27), a window without a symbol faults
   after the solver's copy, as one whose p is all zero, and the interface
   leaves that time free. Survivor 17 is set aside by sign-off without proof
-  when its analysis finishes; on a loaded machine it stayed a survivor once
-  (25 of 30).
+  when its analysis finishes; on a loaded machine it timed out twice (25 of
+  30), so the sign-off patience is now 8.
 - Flow from RTL to GDS by make: technology set-up, synthesis with
   unit-named cells, constraints for both modes, floorplan with one fence
-  per unit and no rows in the crossing openings, power grid, scan, placement
-  at each fence's own density, clock tree, global and detailed route, ECO
-  and final database. The flow library names no block; each block supplies
-  its own files (integration notes, section 9).
-- Sign-off checks that pass on R19: lock, design, bench, coverage, mutants,
-  size, structure, equivalence, RTL match, crossings, placement, macros,
-  grid, routing, antennas, LVS, parasitics, corners, exceptions and goals.
-- CI (`make ci`) in about 8 minutes on 15 cores.
+  per unit and no rows in the crossing openings, power grid, scan with
+  gated scan outputs, placement at each fence's own density, clock tree,
+  global and detailed route, ECO and final database. The flow library names
+  no block; each block supplies its own files (integration notes, section
+  9). The layer RC table is calibrated on this block's extraction.
+- Sign-off checks that pass on R21: lock, design, bench, coverage, gate
+  simulation, size, structure, equivalence, RTL match, crossings,
+  placement, macros, grid, routing, antennas, power, IR drop, LVS,
+  parasitics, corners, clocks, SDC, constrained, exceptions and goals.
+- Project checks on R21: scan shift simulation through all eight chains and
+  the write bus probe on the final netlist pass.
+- CI (`make ci`) passes; it took about 25 minutes with the machine shared
+  with a detailed route (commit 21f564a).
 
 Open (each miss stands in `signoff/pending` with its figure, or is a sign-off
 failure listed here):
-- Scan outputs: the stitched chains drove `scan_out` directly, so it
-  followed the last flip-flop in function mode. Gate simulation on the final
-  netlist, the power and IR-drop runs (which use the same workload), the
-  four-state reset check and the function-mode output constraint failed on
-  it. The stitching now gates each `scan_out` with `scan_enable` (commit
-  51f5107); run R21 repeats the pass from the scan stage.
-- Electrical: beam output registers far from the east pins (3.234 ns on
-  `east_beam_data[29]`), weight SRAM port-1 data pins driving up to 245 fF
-  unbuffered, and no port buffers.
-- Setup: -0.186 ns on six covariance adder endpoints after extraction.
-- Clock tree: the extracted trunk and leaf nets are slower than the tree
-  stage's estimate (81 pins over 0.22 ns at ss, skew 0.833 ns).
+- Setup: -7.834 ns on 20 covariance adder endpoints in R21, against
+  -0.186 ns on 6 in R19. The operand select register `stage_select[1]`
+  drives 562 fF and its buffer another 2.86 ns of wire after R21's ECO
+  rerouted every net, so the ECO's full reroute has to keep long nets on
+  their earlier topology, or the covariance operand select needs a buffer
+  tree placed with its loads.
+- Electrical: weight SRAM port-1 data pins drive up to 273 fF unbuffered
+  (27.56 fF allowed), the covariance select nets above, and no port has a
+  buffer (119 ports).
 - DRC: 6 npc.2 markers where `o21ai_0` abuts `and2_0`.
-- RC correlation and stage margins: the global-route estimate lies 11.9%
-  under extraction at the median, so the layer RC table and the placement
-  and tree margins need to be derived again from this block's extraction.
+- Clock tree: the extracted trunk and leaf nets are slower than the tree
+  stage's estimate (29 pins over 0.22 ns at ss in R21); the calibrated RC
+  table should bring the estimate nearer.
+- RC correlation: 65.1% and 66.9% with the calibrated table. Global routes
+  differ from the detailed routes net by net, which caps a per-layer table
+  near 67%.
+- Stage margins: set from R19's shifts; R21's ECO regression is not a
+  stage shift and is listed under setup.
 - Starting utilization: 39.8% against 46% (pending, with the 46% figures).
 - Global-route overflow: 22 gcells over `u_cov_im` before detailed route,
   which cleared them.
+- Mutants: the result depends on whether survivor 17's analysis finishes.
 
 ## Build and test
 
