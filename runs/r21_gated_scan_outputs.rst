@@ -95,3 +95,8 @@ through all eight chains and the write bus probe passed on the final
 netlist. The clock report found 29 pins over 0.22 ns at ss, 7 at tt and 2 at
 ff (worst 0.600 ns at ``clock_trunk_010_repeater_3/A``). The stage margins
 failed, since sign-off is 7.3 ns under the detailed route's estimate.
+
+The RC correlation check, run again on this layout with the layer RC table
+calibrated on run R19's extraction (commit 554a82e), found 64.6% of the
+7,679 nets over 100 um within 10% at ss and 66.5% at ff, near the 65.1% and
+66.9% of the layout that the table was fitted on.

@@ -69,7 +69,7 @@ and ff_n40C_1v95 for hold.
 | Clock-path slew, every tree pin | 0.22 ns at every corner | 29 pins over at ss, 7 at tt, 2 at ff (worst 0.600 ns) | R21 clock report |
 | Static IR drop | 3% per rail | 0.42% (7.6 mV), SRAMs at 6 mW each | R21 sign-off |
 | Power | . | 136.4 mW on the `workload` run (84.6 mW SRAMs) | R21 sign-off |
-| RC correlation | 90% of nets within 10% | 65.1% at ss, 66.9% at ff with the calibrated table (31.5% and 33.3% before) | R19 own check |
+| RC correlation | 90% of nets within 10% | 64.6% at ss, 66.5% at ff with the table calibrated on R19 (31.5% and 33.3% before) | R21 own check |
 | Stage margins | cover the WNS shift | set to R19's shifts (0.40, 0.37, 0.10, 0.10 ns); R21's ECO made sign-off 7.3 ns worse than detailed route | R19, R21 own check |
 | Coverage | 90% lines and branches | 99.27% lines, 98.97% branches | R21 sign-off |
 | Mutants | 85% and 70% | 26 of 30 (25 when survivor 17's analysis times out), 19 of 20 in control logic | R19, R21 sign-off |
@@ -138,7 +138,8 @@ failure listed here):
 - Clock tree: the extracted trunk and leaf nets are slower than the tree
   stage's estimate (29 pins over 0.22 ns at ss in R21); the calibrated RC
   table should bring the estimate nearer.
-- RC correlation: 65.1% and 66.9% with the calibrated table. Global routes
+- RC correlation: 64.6% and 66.5% on R21 with the table calibrated on R19's
+  extraction. Global routes
   differ from the detailed routes net by net, which caps a per-layer table
   near 67%.
 - Stage margins: set from R19's shifts; R21's ECO regression is not a
