@@ -91,10 +91,12 @@ include flow/owncheck.mk
 CI_DIR           := $(BUILD)/ci
 CI_PLACE_ODB     := $(DESIGN_DIR)/global_place.odb
 
-# Core shares
+# Core shares. The bench part runs last and alone on half of the cores,
+# because the mutant analysis that sets aside survivor 17 has 20 s of CPU,
+# and on a crowded machine it did not finish in three runs of six.
 CI_THREADS       ?= $(shell nproc)
 CI_FLOW_THREADS  ?= $(shell echo $$(( ($(CI_THREADS) + 3) / 4 )))
-CI_BENCH_THREADS ?= $(shell echo $$(( $(CI_THREADS) > $(CI_FLOW_THREADS) ? $(CI_THREADS) - $(CI_FLOW_THREADS) : 1 )))
+CI_BENCH_THREADS ?= $(shell echo $$(( $(CI_THREADS) > 1 ? $(CI_THREADS) / 2 : 1 )))
 
 .PHONY: ci-bench ci-flow ci-write-bus
 
@@ -102,11 +104,14 @@ CI_BENCH_THREADS ?= $(shell echo $$(( $(CI_THREADS) > $(CI_FLOW_THREADS) ? $(CI_
 early: $(CHECK_ODB)
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --early $(CHECK_ODB) --out $(CI_DIR)/early
 
-# The bench part, the flow part and the write bus probe share the cores and
-# run side by side. Every check runs to the end, and the target fails if any
-# of them failed.
+# The flow part and the write bus probe run side by side, then the bench
+# part. Every check runs to the end, and the target fails if any of them
+# failed.
 ci: $(TECH_DONE)
-	$(MAKE) --no-print-directory -k -j 3 -O ci-bench ci-flow ci-write-bus
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 -O ci-flow ci-write-bus || status=1; \
+	$(MAKE) --no-print-directory ci-bench || status=1; \
+	exit $$status
 
 ci-bench:
 	signoff run $(SIGNOFF_CFG) -j $(CI_BENCH_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench

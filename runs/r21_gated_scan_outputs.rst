@@ -86,9 +86,10 @@ buffer 2.86 ns more, on nets that the ECO routed again from their guides
 with every other net. R19's ECO, with the same script, left the same path
 at -0.186 ns. The ECO must keep long nets on their earlier topology, or
 the select needs a buffer tree placed with its loads, before the next
-pass. Survivor 17 is set aside by a proof-free analysis that did not finish
-while the project's own checks shared the machine, so the sign-off patience
-was raised from 4 to 8.
+pass. Survivor 17 is set aside by a proof-free analysis with 20 s of CPU
+(``prlimit --cpu=20``), which needs about 16 to 18 s and did not finish
+while the project's own checks shared the machine. CI therefore runs its
+bench part alone, after the flow part.
 
 The project's own checks on this layout: the scan shift simulation passed
 through all eight chains and the write bus probe passed on the final

@@ -5,10 +5,9 @@
 include = "signoff/malawi_bf.limits.toml"
 design  = "design.json"
 
-# A flat block of about 58,000 placed cells, so every tool gets eight times
-# its time-out. At four, the mutant analysis that sets aside survivor 17 did
-# not finish on a loaded machine in two of four runs, which left it a survivor.
-patience = 8
+# A flat block of about 58,000 placed cells, so every tool gets four times
+# its time-out
+patience = 4
 
 [files]
 synth = "build/malawi_bf/synth/malawi_bf.v"

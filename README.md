@@ -105,8 +105,9 @@ Closed:
   With the symbol stage left running (27), a window without a symbol faults
   after the solver's copy, as one whose p is all zero, and the interface
   leaves that time free. Survivor 17 is set aside by sign-off without proof
-  when its analysis finishes; on a loaded machine it timed out twice (25 of
-  30), so the sign-off patience is now 8.
+  when its analysis finishes within its 20 s of CPU, which it did in three
+  of six runs (25 of 30 in the others), so CI now runs the bench part alone
+  after the flow part.
 - Flow from RTL to GDS by make: technology set-up, synthesis with
   unit-named cells, constraints for both modes, floorplan with one fence
   per unit and no rows in the crossing openings, power grid, scan with
@@ -147,7 +148,8 @@ failure listed here):
 - Starting utilization: 39.8% against 46% (pending, with the 46% figures).
 - Global-route overflow: 22 gcells over `u_cov_im` before detailed route,
   which cleared them.
-- Mutants: the result depends on whether survivor 17's analysis finishes.
+- Mutants: the result depends on whether survivor 17's analysis finishes
+  within its CPU limit (26 of 30 if it does, 25 if not, against 26 needed).
 
 ## Build and test
 
