@@ -121,8 +121,7 @@ Closed:
   parasitics, corners, clocks, SDC, constrained, exceptions and goals.
 - Project checks on R21: scan shift simulation through all eight chains and
   the write bus probe on the final netlist pass.
-- CI (`make ci`) passes; it took about 25 minutes with the machine shared
-  with a detailed route (commit 21f564a).
+- CI (`make ci`) passes in 16 min 17 s on 15 cores (commit 72df825).
 
 Open (each miss stands in `signoff/pending` with its figure, or is a sign-off
 failure listed here):
@@ -162,11 +161,11 @@ The test command, which CI runs, is
 
     make ci
 
-It builds the technology set-up and then runs three parts side by side,
-which share the cores that `nproc` reports (`CI_THREADS` overrides the
-count). A quarter of the cores, at least one, go to the flow part and the
-rest to the bench part, and the write bus probe runs beside them with the
-flow part's share.
+It builds the technology set-up and runs three parts on the cores that
+`nproc` reports (`CI_THREADS` overrides the count). The flow part and the
+write bus probe run side by side on a quarter of the cores each, at least
+one, and the bench part then runs alone on half of them, so that the
+mutant analysis, which has a fixed CPU limit, is not crowded out.
 
 - The bench part runs the sign-off tool on the lock, the design
   description, the testbench, coverage and mutants.
@@ -186,11 +185,10 @@ placement. `make place` and `make check-floorplan` still run the full
 placement with timing repair.
 
 The table gives the times of one `make ci` from an empty build folder on a
-15-core machine, taken when these CI targets came in (design and flow as of
-commit 30d7b33).
-Other jobs shared the machine during the run (load average up to 21 on the
-15 cores), so these are not the times of an idle machine. The write bus
-probe came in later and runs beside the bench part (4 min 46 s on 3 cores).
+15-core machine, taken when the parts still ran side by side (design and
+flow as of commit 30d7b33), with other jobs sharing the machine (load
+average up to 21), so these are not the times of an idle machine. The run
+of the present order is timed below the table.
 
 | Part | Step | Cores given | Wall time |
 |---|---|---|---|
@@ -203,6 +201,11 @@ probe came in later and runs beside the bench part (4 min 46 s on 3 cores).
 | Flow | Whole part | 4 | 5 min 3 s |
 | Bench | Lock, design, testbench, coverage and mutants | 11 | 7 min 44 s |
 | Both | `make ci` | 15 | 7 min 46 s |
+
+In the present order, flow part and write bus probe first and the bench
+part alone after them, one `make ci` from an empty build folder took
+16 min 17 s on the same machine with nothing else running (commit 72df825),
+and the mutant analysis set survivor 17 aside (26 of 30).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views, then runs the whole sign-off and the project's own checks,
