@@ -297,7 +297,11 @@ between two slots (4.3).
 The solver keeps the previous MMSE weights and sets the solver-fault status
 bit when the window has no symbol, when p is all zero, when a pivot of the
 factorization is not positive, or when w is all zero. The bit is cleared by
-the next successful solution.
+the next successful solution. A window without a symbol is known to fail as
+soon as it closes. Its fault is set at the latest 64 core cycles after the
+close, or 384 core cycles after its slot 1010 ends if that is later, because
+the close waits until the capture of slot 1010 is accumulated. A report whose
+last beam word leaves after that time carries the bit.
 
 The new weights are in use before the next window closes. After a core reset
 the MMSE page is not valid until the first successful solution.

@@ -41,6 +41,11 @@ module malawi_bf_tb;
   localparam int  FLAG_LEAD         = 5 * SLOT_CYCLES / 2;
   localparam int  CAPTURE_SPACING   = 10 * SLOT_CYCLES;
 
+  // A window without a symbol sets the solver-fault bit by the later of
+  // these counts after its slot 1023 and its slot 1010 end
+  localparam int  NO_SYMBOL_CLOSE   = 64;
+  localparam int  NO_SYMBOL_CAPTURE = 384;
+
   // Runs with short dropped slots keep the slots that the covariance
   // engine takes (captures and taken symbols) as far apart in time as at
   // full rate (SLOT_CYCLES per slot), except where a test sets the spacing
@@ -266,6 +271,7 @@ module malawi_bf_tb;
   longint engine_slot;
   longint engine_edge;
   longint capture_edge;
+  longint last_capture_slot_edge;
 
   // Beam expectations and sum, azimuth, elevation pages
   Snapshot  beam_queue [$];
@@ -301,6 +307,7 @@ module malawi_bf_tb;
   Transition mmse_valid_history [$];
   Transition fault_history [$];
   bit     fault_state;
+  longint fault_due_edge;
   int     accuracy_worst;
   int     solutions;
   int     faults;
@@ -319,6 +326,7 @@ module malawi_bf_tb;
   Report  last_report;
   int     report_number;
   int     reports_arrived;
+  longint arrived_beam_edge;
   int     reports_empty;
   int     report_latency_max;
   int     status_seen [8];
@@ -430,6 +438,7 @@ module malawi_bf_tb;
     end
     report_number           = 0;
     reports_arrived         = 0;
+    arrived_beam_edge       = -1;
     reports_empty           = 0;
     report_latency_max      = 0;
     foreach (status_seen[b])
@@ -489,6 +498,7 @@ module malawi_bf_tb;
     engine_slot           = 0;
     engine_edge           = core_edge;
     capture_edge          = core_edge - CAPTURE_SPACING;
+    last_capture_slot_edge = core_edge;
     order_events.delete();
     order_doubt.delete();
     beam_queue.delete();
@@ -519,6 +529,7 @@ module malawi_bf_tb;
     force_slot            = 0;
     window_close_edge.delete();
     fault_state           = 1'b0;
+    fault_due_edge        = -1;
     beams_valid_history.delete();
     mmse_valid_history.delete();
     fault_history.delete();
@@ -1042,6 +1053,15 @@ module malawi_bf_tb;
     note_transition(fault_history, core_edge, 64'h7fff_ffff_ffff_ffff, fault_state, fault);
     if (fault_state != fault)
       fault_history[$].window = window;
+
+    // Without a symbol the fault is known at the close
+    if (symbol_count[index] == 0) begin
+      fault_due_edge = core_edge + NO_SYMBOL_CLOSE;
+      if (last_capture_slot_edge + NO_SYMBOL_CAPTURE > fault_due_edge)
+        fault_due_edge = last_capture_slot_edge + NO_SYMBOL_CAPTURE;
+      if (fault_state != fault)
+        fault_history[$].until_edge = fault_due_edge;
+    end
     fault_state = fault;
     windows_closed++;
     if (fault) begin
@@ -1084,6 +1104,8 @@ module malawi_bf_tb;
   function automatic void slot_end(bit good);
     if (!good)
       order_event(1'b0);
+    if (slot_position == 1010)
+      last_capture_slot_edge = core_edge;
     if (slot_position == WINDOW_SLOTS - 1) begin
       window_close_edge[slot_window] = core_edge;
       solve_window(slot_window);
@@ -1677,6 +1699,7 @@ module malawi_bf_tb;
       report              = report_queue.pop_front();
       report.arrived      = 1'b1;
       report.arrival_edge = core_edge;
+      arrived_beam_edge   = report.beam_edge;
       if (core_edge - report.beam_edge > report_latency_max)
         report_latency_max = int'(core_edge - report.beam_edge);
       check_status(report, east_servo_status);
@@ -3116,8 +3139,45 @@ module malawi_bf_tb;
     // Window 4 shows the weights of window 3
     snapshots(320);
     core_idle(200);
-    if (solutions != 3 || faults != 1)
-      fail($sformatf("expected 3 solutions and 1 fault, the reference has %0d and %0d", solutions, faults));
+
+    // Window 4 has no strobe after the symbols of the earlier windows. Its
+    // fault must reach the first reports after the close, so they come
+    // every four snapshots.
+    snapshots_to_report_boundary();
+    send_mode(16'h0100, 0, 2);
+    advance_to(0, 1'b1);
+    expect_fault_report(4);
+
+    // Window 5 takes a symbol again. Window 6 has none and ends with slots
+    // dropped at their first word after slot 1010, so it closes while the
+    // capture of slot 1010 is still accumulated.
+    advance_to(100, 1'b1);
+    strobe_request = 1'b1;
+    advance_to(0, 1'b1);
+    advance_to(1011, 1'b1);
+    repeat (13) begin
+      west_cycle(1'b1, 1'b1, 1'b0, rand_range(1, 15), 20'($urandom));
+    end
+    expect_fault_report(6);
+    snapshots(40);
+    core_idle(200);
+    if (solutions != 4 || faults != 3)
+      fail($sformatf("expected 4 solutions and 3 faults, the reference has %0d and %0d", solutions, faults));
+  endtask
+
+  // Waits for the first report whose last beam word leaves after the fault
+  // of a window without a symbol is due
+  task automatic expect_fault_report(int window);
+    int reports = reports_arrived;
+    while (reports_arrived == reports || arrived_beam_edge < fault_due_edge) begin
+      snapshots(1);
+    end
+    if (arrived_beam_edge > fault_due_edge + 8 * SLOT_CYCLES)
+      fail($sformatf("first report after the fault of window %0d was due has its beam word %0d cycles late",
+                     window, arrived_beam_edge - fault_due_edge));
+    if (shown_status[4] !== 1'b1)
+      fail($sformatf("report of beam edge %0d lacks the solver-fault bit of window %0d, which has no symbol and closed at edge %0d",
+                     arrived_beam_edge, window, window_close_edge[window]));
   endtask
 
   // ==========================================================================
