@@ -139,9 +139,9 @@ failure listed here):
   stage's estimate (29 pins over 0.22 ns at ss in R21); the calibrated RC
   table should bring the estimate nearer.
 - RC correlation: 64.6% and 66.5% on R21 with the table calibrated on R19's
-  extraction. Global routes
-  differ from the detailed routes net by net, which caps a per-layer table
-  near 67%.
+  extraction. The estimator's pin wires to the gcell centres cap a per-layer
+  table near 67%. Modelling them apart and adding the gcell track use
+  reached 83.7% and 84.7% offline, still short of 90%.
 - Stage margins: set from R19's shifts; R21's ECO regression is not a
   stage shift and is listed under setup.
 - Starting utilization: 39.8% against 46% (pending, with the 46% figures).
@@ -219,4 +219,6 @@ mode).
 - `doc/interface.rst`: ports, formats and behaviour at the ports.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/design_review.rst`: review findings and their cover.
+- `doc/correlation.rst`: RC correlation and stage margins, with every
+  estimate tried.
 - `runs/`: the run table and a record of each run that decided something.
