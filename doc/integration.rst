@@ -147,8 +147,7 @@ File                                Contents
 ``flow/<block>/floorplan.tcl``      Outline, SRAM placement, pins and fences, with the outline
                                     figures that the floorplan report reads
 ``flow/<block>/pdn.tcl``            Power grid
-``flow/<block>/clock.tcl``          Tree settings and the procedures that the clock-tree stage,
-                                    the routing stages and the clock report call
+``flow/<block>/clock.tcl``          Clock-tree figures and choices (section 9.4)
 ``flow/<block>/eco.tcl``            ECO round on the routed block
 ``constraints/<block>_func.sdc``    Function-mode constraints
 ``constraints/<block>_shift.sdc``   Shift-mode constraints
@@ -180,7 +179,7 @@ Setting                     Use                                           Malawi
                             each cell takes its unit's prefix             (ten modules)
 ``cell_table_split_units``  Units listed by sub-instance in the cell      ``u_beamformer``
                             table
-``core_clock_port``         Clock whose tree ``clock.tcl`` builds         ``core_clk``
+``core_clock_port``         Clock built by the library's tree builder     ``core_clk``
 ``other_clock_ports``       Clocks built by the stock tree builder        ``servo_clk``
 ``scan_enable_port``        Scan enable, tied to every scan flop          ``scan_enable``
 ``scan_mode_port``          Test mode, freed with the enable for repair   ``scan_mode``
@@ -188,6 +187,12 @@ Setting                     Use                                           Malawi
 ``scan_out_port``           Chain outputs, one bit a chain                ``scan_out``
 ``scan_chain_clocks``       Clock of each chain, in chain order           seven ``core_clk``, one ``servo_clk``
 ``picture_units``           Units coloured in the layout picture          seven units
+``padded_cells``            Cells kept one site clear of neighbours in    ``conb_1``, ``and2_0``
+                            every legalization (npc.2)
+``port_buffer``             Buffer at every signal port                   ``buf_4``
+``macro_buffer``            Buffer at every SRAM data output              ``buf_4``
+``min_clock_layer``,        Layers of the clock nets                      met3, met4
+``max_clock_layer``
 =========================== ============================================= ======================================
 
 9.3 Inherited parts
@@ -204,6 +209,9 @@ Synthesis              ``flow/synth``                   Mapping with unit-named 
 Stage scripts          ``flow/lib``                     Floorplan, placement, scan replacement and
                                                         stitching, clock tree, global and detailed
                                                         route, final database, views, picture
+Clock tree builder     ``flow/lib/clock_tree.tcl``      Leaf, region and gate clustering, trunk
+                                                        with repeaters, row-gap placement, slew
+                                                        split, balance, clock reports
 Make rules             ``Makefile``, ``flow/*.mk``      Stage order, content stamps, CI
 Checks                 ``scripts``                      RC correlation, stage margins, clock report
 ====================== ================================ ==============================================
@@ -217,3 +225,70 @@ Malawi-BF's run R19 (design specification, section 13.1). A new block starts
 from it and fits its own once it has a routed and extracted layout, with
 ``make rc-calibration CALIBRATION_RUN=<run>``, which rewrites
 ``flow/tech/rc_calibration.tcl``.
+
+9.4 Clock tree
+--------------
+
+The core clock's tree is built by the library's tree builder, and every other
+clock's tree by the stock builder of OpenROAD. The library's builder gives
+each group of nearby registers a leaf buffer, collects the leaves behind region
+buffers and drives each cluster of regions with a copy of the clock gate that
+fed its registers. Free registers get a buffer in the gate's place, and each
+SRAM clock pin is a leaf of its own. A trunk of clock inverters then runs from
+the port to these gate-level drivers, with repeaters along each branch, so
+that every path passes the same number of inverters. Every clock cell is
+placed into a free row gap of its own region, away from the macros. Nets over
+the slew target are split afterwards, and the tree is balanced by cell size
+and pad buffers on the slow corner's late arrivals.
+
+The block's ``clock.tcl`` sets the figures and choices listed below. Lengths
+are in um, loads in pF and times in ns. The values are those of Malawi-BF.
+
+========================== ================================================ ===============================
+Setting                    Use                                              Malawi-BF
+========================== ================================================ ===============================
+``clock_tree_args``        Options of the stock builder for                 Clock buffers but the weakest,
+                           ``other_clock_ports``                            16 sinks in 50 um, no dummy
+                                                                            loads, no non-default rules
+``clock_slew_target``      Slew on every clock-path pin at ss               0.20
+``macro_margin``           Clearance of clock cells from a macro            10
+``gap_reaches``            Reaches of the search for a free row gap         30, 100, 300
+``load_limit(<cell>)``     Load limit of each driver, by cell name          0.060 (``clkbuf_8``),
+                           without the kit prefix                           0.095 (``clkinv_8``),
+                                                                            0.033 (``sdlclkp_4``)
+``wire_cap_per_um``        Wire capacitance of the clock layers             0.0002
+``leaf_registers``         Registers behind one leaf buffer                 16
+``leaf_max_span``          Span of one leaf                                 100
+``region_leaves``          Leaves behind one region buffer                  8
+``region_max_span``        Span of one region, and of a gate copy's         150
+                           cluster
+``gate_regions``           Regions behind one gate copy                     4
+``split_min_gap``          Smallest gap at which a leaf split is taken      20
+``leaf_driver``            Leaf buffer                                      ``clkbuf_8``
+``region_driver``          Region buffer, and the gate's place for free     ``clkbuf_8``
+                           registers
+``gate_driver``            Cell whose load limit bounds a gate copy         ``sdlclkp_4``
+``trunk_inverter``         Trunk node and repeater                          ``clkinv_8``
+``node_fanout``            Gate-level drivers below a last trunk node       5
+``node_min_reach``         Shortest branch into a last trunk node           150
+``node_min_gap``           Smallest gap at which a trunk split is taken     1e9 (median split)
+``leaf_split_rounds``      Rounds of the slew split                         3
+``balance_tolerance``      Arrival difference left as it is                 0.03
+``balance_cap``            Quantile of the leaf arrivals that caps the      0.95
+                           balance
+``balance_pad``            Pad buffer ahead of a cell left early            ``clkbuf_8``
+``balance_pad_step``       Earliness at which a pad is added                0.12
+``balance_passes``         Balance passes over the tree                     2
+``data_inputs``,           Port patterns whose registers the clock          ``west_*`` and the
+``data_outputs``           reports list                                     ``east_*`` data ports
+``sram_macro_suffix``      Part of an SRAM instance name that the reports   ``.u_macro``
+                           drop
+========================== ================================================ ===============================
+
+The block inherits the builder, its balance and its reports unchanged, with
+the clock cells of the technology set-up. The builder reads the kit's clock
+pin names (``A``, ``CLK``, ``X``, ``Y``, ``GCLK``) and takes the read data of
+each SRAM port from the pins that share its clock pin's number (``clk1`` and
+``dout1``). The clock-tree and routing stages, the clock report and the
+block's ``eco.tcl`` source ``flow/lib/clock_tree.tcl`` ahead of the block's
+``clock.tcl``.

@@ -606,6 +606,16 @@ Pivot not positive             At that pivot                               170 a
 conj(w) all zero               Before the output                           about 5,800
 ============================== =========================================== ================
 
+A window without a symbol is closed only when the accesses to its half have
+drained (section 6.3). At full rate that is the case when slot 1023 is done,
+and ``solver_fault`` is set 4 cycles after the last word of slot 1023 is
+sampled. When the slots after slot 1010 are short, the close waits for the
+job of slot 1010, and the fault is set about 280 cycles after slot 1010 ends
+at ``COMPLEX_MACS`` = 2. The update after slot 1020 can add its 32 cycles
+between the job's operations (section 6.1), which gives at most about 320
+cycles. The interface specification allows 64 cycles after the close and 384
+after slot 1010.
+
 A successful solution clears ``solver_fault`` when it requests the swap.
 ``solver_busy`` stays high until ``mmse_swap_done``, so no page is written
 while a swap is pending. A ``window_closed`` that arrives while the solver
@@ -1115,6 +1125,30 @@ The tall outline gives those strips the height of their fullest cut
 gcells, and 22 after the stage's repair and second route, scattered over
 the block, so the detailed route starts from it.
 
+9.7 Buffers and spacing
+-----------------------
+
+Every signal port meets one sky130_fd_sc_hd__buf_4 at its pin, inserted by
+buffer_ports after global placement and, for ``scan_in`` and ``scan_out``,
+by the scan stitching. The clock ports drive their trees directly. Each SRAM
+data output with a load drives one buf_4 inserted at its pin, because the
+SRAM view limits the pin to 27.56 fF and the weight SRAMs' port-1 outputs
+reached 273 fF on run R21, where they drove their loads over the route. The
+nets between a port or an SRAM pin and its buffer are kept from later
+repair, so that no load is added to them and the buffer stays.
+
+A register that drives an output port is moved to its pin after global
+placement, together with the cells that feed its output back to its input.
+Its output then crosses only the port buffer within the output budget, and
+its input, which comes from the beam lanes or the servo interface, has a
+whole cycle. A register whose output also feeds other logic stays in its
+unit.
+
+sky130_fd_sc_hd__conb_1 and sky130_fd_sc_hd__and2_0 keep one free site on
+each side in every legalization, because the kit's npc.2 rule fails where
+conb_1 abuts some cells and where and2_0 abuts o21ai_0 (6 markers on run
+R21).
+
 10 Power grid
 =============
 
@@ -1258,6 +1292,11 @@ A clkinv_8 therefore reaches 370 um of wire into one clkinv_8 and 270 um into
 the two inverters of a node. The gate drives only region buffers, because its
 output slew rises about twice as fast with load as that of a clkbuf_8.
 
+The tree's nets are routed on met3 and met4 only, whose resistance the
+estimate assumes and which is a seventh of that of met1 and met2. On run
+R21 the router was free to use met1 to met4 for them, and the extracted
+slew on the trunk reached 0.889 ns at ss.
+
 11.3 Placement and balance
 --------------------------
 
@@ -1349,18 +1388,15 @@ Placement, ff                   35.6%, -13.4%    59.9%, -1.6%
 =============================== ================ ================
 
 The second figure of each entry is the median error. The target of 90% is
-not met, and no table per layer can meet it on this layout, because a global
-route is not its detailed route. The global route runs 6% longer than the
-detailed route in the median and more than 25% longer for 836 nets, mostly
-nets with many pins (19% longer in the median above 16 pins), and it puts 37%
-more length on met1. With one and the same table, the estimate on the global
-route lies within 10% of the estimate on the detailed route for only 67% to
-68% of the nets. On the detailed routes, scaled by the median length excess,
-the calibrated table reaches 83.4% at ss and 87.6% at ff, and the rest
-follows the density of the neighbouring wires, which a table per layer
-cannot see. A table fitted on the detailed routes and divided by the mean
-global-route excess of 10% reached 53.9% at ss, and one divided by each
-layer's own excess 53.1%.
+not met, and no table per layer can meet it on this layout. The estimator
+joins every pin to the centre of its gcell with a wire of the full Manhattan
+distance on met1, which adds 36% to the met1 length of the long nets, while
+the route segments follow the detailed route within 6% on every layer. Two
+further methods, the pin wires with a value of their own and the
+capacitance raised with each gcell's track use, reached 83.7% at ss and
+84.7% at ff together on run R21, and no flow stage computes them. Every
+method tried is listed in Malawi-BF RC correlation and stage margins,
+section 3.
 
 13.2 Stage margins
 ------------------
@@ -1387,3 +1423,22 @@ margins must be measured again on the next run. On the final layout of run
 R19 it moves the WNS on placement parasitics from +0.267 to +0.031 ns and on
 global-route parasitics from -0.453 to -1.054 ns, against -0.186 ns
 extracted.
+
+14 ECO
+======
+
+The ECO stage mends what the routed block misses at extraction. It reads the
+routed database with its own extraction at ss and ff, resizes each clock
+driver whose net is over the clock-path limit to the next size of its kind,
+and repairs design rules, setup and hold. Only new and resized cells move in
+legalization, each with one free site on both sides, so that no new cell
+takes the pin access of a kept one. Only the nets whose pins changed or moved
+lose their wires, and the rest of the routing is kept.
+
+The route runs in sessions of its own, up to three. A session that stops on
+a pin without an access point (DRT-1231) names the pin, and the next session
+routes that pin's net again as well, because a second route in the session
+that stopped keeps the first route's violations (run R19). Run R21 routed
+every signal net again after its edits, and its worst setup path went from
+-0.702 ns at the stage's input to -7.834 ns at sign-off, on operand select
+nets that the second route took far around.

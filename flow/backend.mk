@@ -29,7 +29,7 @@ else
 FINAL_INPUT   := $(ROUTE_ODB)
 endif
 
-BACKEND_COMMON := $(PNR_COMMON) flow/$(DESIGN)/clock.tcl
+BACKEND_COMMON := $(PNR_COMMON) flow/lib/clock_tree.tcl flow/$(DESIGN)/clock.tcl
 VIEWS_RUN      := DESIGN=$(DESIGN) $(OPENROAD) flow/lib/views.tcl
 
 # ------------------------------------------------------------------------------
@@ -97,17 +97,33 @@ route: $(ROUTE_ODB)
 # ECO
 # ------------------------------------------------------------------------------
 
-# The round reads the routed block's parasitics, extracted one corner a session
+# The round reads the routed block's parasitics, extracted one corner a
+# session. The edited nets are routed in sessions of their own: an attempt
+# that stops on a pin without access point (DRT-1231) names the pin, and the
+# next attempt routes that pin's net again as well.
+ECO_ATTEMPTS  := 3
+
 $(DESIGN_DIR)/eco.md5: FORCE $(ROUTE_ODB)
-	@$(call stamp,$@,$(ROUTE_ODB) $(BACKEND_COMMON) flow/lib/views.tcl flow/$(DESIGN)/eco.tcl,)
+	@$(call stamp,$@,$(ROUTE_ODB) $(BACKEND_COMMON) flow/lib/views.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_route.tcl,)
 
 $(ECO_ODB): $(DESIGN_DIR)/eco.md5
 	mkdir -p $(LOG_DIR) $(ECO_DIR)
+	rm -f $@ $(ECO_DIR)/blocked_pins.txt
 	for corner in slow fast; do \
 	    INPUT=$(ROUTE_ODB) CORNER=$$corner VIEW_DIR=$(ECO_DIR) $(VIEWS_RUN) \
 	        > $(LOG_DIR)/eco_spef_$$corner.log 2>&1 || exit 1; \
 	done
 	$(PNR_RUN) flow/$(DESIGN)/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
+	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	    if $(PNR_RUN) flow/$(DESIGN)/eco_route.tcl > $(LOG_DIR)/eco_route_$$attempt.log 2>&1; then \
+	        break; \
+	    fi; \
+	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOG_DIR)/eco_route_$$attempt.log | head -1); \
+	    if [ -z "$$pin" ]; then tail -20 $(LOG_DIR)/eco_route_$$attempt.log; exit 1; fi; \
+	    echo "eco: attempt $$attempt stopped on $$pin"; \
+	    echo "$$pin" >> $(ECO_DIR)/blocked_pins.txt; \
+	done
+	test -s $@
 
 eco: $(ECO_ODB)
 

@@ -10,6 +10,7 @@
 
 set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "malawi_bf"}]
 source flow/$design/setup.tcl
+source flow/lib/clock_tree.tcl
 source flow/$design/clock.tcl
 
 set role       $::env(CORNER)
@@ -148,11 +149,11 @@ foreach sram $sram_list {
         if {[llength $arrivals]} {
             lassign [spread $arrivals] earliest latest mean
             lappend lines [format "%-26s %-5s %-10s %8.3f %5d %8.3f %8.3f %8.3f %+9.3f %+9.3f" \
-                [string map {.u_macro ""} $name] $clock_pin [join $clock_names ,] $insertion [llength $arrivals] \
+                [string map [list $sram_macro_suffix ""] $name] $clock_pin [join $clock_names ,] $insertion [llength $arrivals] \
                 $earliest $latest $mean [expr {$earliest - $insertion}] [expr {$latest - $insertion}]]
         } else {
             lappend lines [format "%-26s %-5s %-10s %8.3f %5d %8s %8s %8s %9s %9s" \
-                [string map {.u_macro ""} $name] $clock_pin [join $clock_names ,] $insertion 0 . . . . .]
+                [string map [list $sram_macro_suffix ""] $name] $clock_pin [join $clock_names ,] $insertion 0 . . . . .]
         }
     }
 }

@@ -137,3 +137,27 @@ proc release_fences {} {
     return $fences
 }
 
+
+# ------------------------------------------------------------------------------
+# Kept nets
+# ------------------------------------------------------------------------------
+
+# Nets between a port or an SRAM pin and its buffer are kept from repair, but
+# antenna repair must be free to put a diode on them. These release the kept
+# nets and keep them again.
+proc release_kept_nets {} {
+    set kept {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend kept $net
+        }
+    }
+    return $kept
+}
+
+proc keep_nets {nets} {
+    foreach net $nets {
+        $net setDoNotTouch 1
+    }
+}

@@ -4,14 +4,15 @@
 
 source flow/$::env(DESIGN)/setup.tcl
 source flow/lib/common.tcl
+source flow/lib/clock_tree.tcl
 source flow/$::env(DESIGN)/clock.tcl
 
 load_design $build_dir/scan.odb
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock met3-$max_routing_layer
-set_placement_padding -masters $tie_cell -left 1 -right 1
+    -clock $min_clock_layer-$max_clock_layer
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 set report_dir $build_dir/reports/cts
 file mkdir $report_dir

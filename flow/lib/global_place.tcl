@@ -24,7 +24,7 @@ release_fences
 
 # Global placement leaves cells inside the SRAM keep-outs, which the floorplan
 # check rejects, so the cells are legalized without any timing repair
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

@@ -9,7 +9,7 @@ load_design $build_dir/floorplan.odb
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock $min_routing_layer-$max_routing_layer
+    -clock $min_clock_layer-$max_clock_layer
 
 set report_dir $build_dir/reports/place
 file mkdir $report_dir
@@ -34,6 +34,160 @@ global_placement -density uniform
 set fences [release_fences]
 
 # ------------------------------------------------------------------------------
+# Port registers and buffers
+# ------------------------------------------------------------------------------
+
+# A register that drives an output port moves to its pin, with the cells
+# that feed its output back to its input (a hold multiplexer, or an inverter
+# and a gate), so that the output budget holds only clock to output and the
+# port buffer, while its input keeps a whole cycle (run R19:
+# east_beam_data[29] at 3.2 ns of slew over 270 to 660 um from the beam
+# lanes). A register whose output feeds other logic stays.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Gates within a few levels ahead of a net
+proc fanin_gates {net levels} {
+    set gates {}
+    set frontier [list $net]
+    for {set level 0} {$level < $levels} {incr level} {
+        set next {}
+        foreach net $frontier {
+            set inst [net_driver $net]
+            if {$inst eq "" || [[$inst getMaster] isSequential] || [dict exists $gates $inst]} {
+                continue
+            }
+            dict set gates $inst 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend next [$iterm getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $gates
+}
+
+proc port_register {bterm} {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        return {}
+    }
+    set register [net_driver $net]
+    if {$register eq "" || ![[$register getMaster] isSequential]} {
+        return {}
+    }
+    set data [[$register findITerm D] getNet]
+    set feedback [fanin_gates $data 3]
+    set cells [list $register]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $register} {
+            continue
+        }
+        if {![dict exists $feedback $inst]} {
+            return {}
+        }
+        lappend cells $inst
+    }
+    set last [net_driver $data]
+    if {[llength $cells] > 1 && $last ne "" && [lsearch -exact $cells $last] < 0} {
+        lappend cells $last
+    }
+    return $cells
+}
+
+set core        [$block getCoreArea]
+set edge_margin [expr {10 * $dbu}]
+set moved       0
+set registers   0
+foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    set cells [port_register $bterm]
+    incr registers [expr {[llength $cells] > 0}]
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x [expr {min(max($x, [$core xMin] + $edge_margin), [$core xMax] - $edge_margin - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin] + $edge_margin), [$core yMax] - $edge_margin - [$master getHeight])}]
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "Output registers moved to their pins: $registers, with their feedback cells $moved cells"
+
+# Every port meets one buffer at its pin. The scan enable and scan mode
+# inputs are held by case analysis in the function constraints, and
+# buffer_ports skips such inputs, so both are freed here and for the repair
+# below. The port nets are kept from later repair, which would otherwise
+# hang loads on them or take the buffers out.
+set scan_ports [list $scan_enable_port $scan_mode_port]
+unset_case_analysis [get_ports $scan_ports]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq [[ord::get_db] findMaster $port_buffer]} {
+        $net setDoNotTouch 1
+    } else {
+        lappend unbuffered [$bterm getName]
+    }
+}
+puts "Ports without a buffer: [llength $unbuffered] [join [lrange $unbuffered 0 19]]"
+
+# Net that a port's buffer drives
+proc port_buffer_net {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "place: no buffer net for $port"
+}
+
+# ------------------------------------------------------------------------------
+# SRAM output buffers
+# ------------------------------------------------------------------------------
+
+# Each SRAM data output drives one buffer at its pin, since the pins' own
+# limit is 27.56 fF and the weight SRAMs' port-1 outputs reached 273 fF on
+# the routed block (run R21). The pin nets are kept from later repair.
+set macro_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -net [$net getName] -buffer_cell $macro_buffer -location [list $x $y] \
+            -buffer_name macro_output -net_name macro_output
+        [$iterm getNet] setDoNotTouch 1
+        incr macro_buffers
+    }
+}
+utl::report "SRAM output buffers: $macro_buffers"
+
+# ------------------------------------------------------------------------------
 # Electrical and timing repair
 # ------------------------------------------------------------------------------
 
@@ -41,16 +195,14 @@ set fences [release_fences]
 # case analysis, so repair_design would leave their nets unbuffered (7,000
 # scan enable pins). Both are freed for this pass, and the constraints are
 # read again afterwards.
-set scan_ports [list $scan_enable_port $scan_mode_port]
 estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_ports]
 set start [clock seconds]
 
 # Both nets are buffered first, one net at a time. Left to repair_design, the
 # 8,957-pin scan enable net had its Steiner tree rebuilt after every resized
 # flip-flop, and the pass took 1,605 s instead of 229 s (run R17).
-foreach net $scan_ports {
-    rsz::repair_net_cmd [get_nets $net] 0 20 20
+foreach port $scan_ports {
+    rsz::repair_net_cmd [get_nets [[port_buffer_net $port] getName]] 0 20 20
 }
 repair_design -slew_margin 20 -cap_margin 20
 utl::report "repair_design took [expr {[clock seconds] - $start}] s"
@@ -65,8 +217,8 @@ repair_timing -setup -setup_margin $setup_margin(place) -repair_tns 50
 # Detailed placement
 # ------------------------------------------------------------------------------
 
-# conb_1 beside some cells breaks npc.2, so tie cells keep one site on each side
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# Cells that break npc.2 beside some neighbours keep one site on each side
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # The fences are not held here. Legalization with them stopped on DPL-0017 in
 # one unit's fence (runs R15 and R16). The openings carry no rows, so a cell

@@ -4,6 +4,7 @@
 
 source flow/$::env(DESIGN)/setup.tcl
 source flow/lib/common.tcl
+source flow/lib/clock_tree.tcl
 source flow/$::env(DESIGN)/clock.tcl
 
 # STAGE is grt or route
@@ -15,8 +16,8 @@ load_design $build_dir/[dict get $inputs $stage].odb
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock $min_routing_layer-$max_routing_layer
-set_placement_padding -masters $tie_cell -left 1 -right 1
+    -clock $min_clock_layer-$max_clock_layer
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 set report_dir $build_dir/reports/$stage
 file mkdir $report_dir
@@ -110,7 +111,9 @@ if {$stage eq "grt"} {
     # on GRT-0232 while any overflow is left (run R18), so they may leave it,
     # as the full route does.
     if {$overflow < $overflow_limit} {
+        set kept [release_kept_nets]
         repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
+        keep_nets $kept
         check_placement -verbose
     }
     check_antennas -report_file $report_dir/antennas.rpt
@@ -166,7 +169,9 @@ if {$stage eq "grt"} {
     # so the decap makes way and plain fill closes the rows again.
     for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
         remove_fillers
+        set kept [release_kept_nets]
         repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
+        keep_nets $kept
         filler_placement -prefix FILLER_ $fill_cells
         global_connect
         detailed_route {*}$route_args

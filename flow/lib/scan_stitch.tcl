@@ -9,13 +9,12 @@ load_design $build_dir/place.odb
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock $min_routing_layer-$max_routing_layer
+    -clock $min_clock_layer-$max_clock_layer
 
 set block      [ord::get_db_block]
 set report_dir $build_dir/reports/scan
 file mkdir $report_dir
 
-set port_buffer   ${cell_prefix}buf_4
 set port_gate     ${cell_prefix}and2_4
 
 # ------------------------------------------------------------------------------
@@ -214,6 +213,18 @@ proc place_near_port {inst port} {
 # ------------------------------------------------------------------------------
 
 set buffer_master [[ord::get_db] findMaster $port_buffer]
+
+# The gates take the scan enable after its port buffer, which repair may
+# have resized
+set scan_enable_net [port_net $scan_enable_port]
+set loads [$scan_enable_net getITerms]
+if {[llength $loads] == 1} {
+    foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set scan_enable_net [$iterm getNet]
+        }
+    }
+}
 set gate_master   [[ord::get_db] findMaster $port_gate]
 set dbu           [$block getDbUnitsPerMicron]
 set lengths {}
@@ -260,8 +271,15 @@ for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
     set out_gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
     place_near_port $out_gate "$scan_out_port\[$index\]"
     [$out_gate findITerm A] connect $previous
-    [$out_gate findITerm B] connect [port_net $scan_enable_port]
-    [$out_gate findITerm X] connect [port_net "$scan_out_port\[$index\]"]
+    [$out_gate findITerm B] connect $scan_enable_net
+    set gated [odb::dbNet_create $block scan_out_gated_$index]
+    [$out_gate findITerm X] connect $gated
+
+    # Scan output buffer
+    set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+    place_near_port $out_buffer "$scan_out_port\[$index\]"
+    [$out_buffer findITerm A] connect $gated
+    [$out_buffer findITerm X] connect [port_net "$scan_out_port\[$index\]"]
 
     lappend lengths $index [llength $chain]
     puts $summary [format "%-6d %-10s %7d %10.0f  %-40s %s" $index $clock [llength $chain] \
@@ -332,7 +350,7 @@ unset_case_analysis [get_ports $scan_ports]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

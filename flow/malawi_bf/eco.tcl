@@ -4,6 +4,7 @@
 
 source flow/$::env(DESIGN)/setup.tcl
 source flow/lib/common.tcl
+source flow/lib/clock_tree.tcl
 source flow/$::env(DESIGN)/clock.tcl
 
 set ::clock_tree_built 1
@@ -11,8 +12,8 @@ load_design $build_dir/route.odb
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock $min_routing_layer-$max_routing_layer
-set_placement_padding -masters $tie_cell -left 1 -right 1
+    -clock $min_clock_layer-$max_clock_layer
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 set eco_dir    $build_dir/eco
 set report_dir $build_dir/reports/eco
@@ -42,7 +43,7 @@ puts $log [format "before setup_wns %.3f hold_wns %.3f electrical %d" $setup_wns
 if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
     puts $log "edits none"
     close $log
-    save_stage eco
+    write_db $build_dir/eco_edit.odb
     exit
 }
 
@@ -147,7 +148,10 @@ foreach {step command} [list \
     }
 }
 
-# Only new and resized cells move. The rest stay LOCKED through legalization.
+# Only new and resized cells move. The rest stay LOCKED through legalization,
+# and the moving cells keep a site clear on each side, so that no new cell
+# takes the pin access of a kept one. The incremental route of run R19
+# stopped on a pin without access point (DRT-1231) beside new cells.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -157,7 +161,10 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters $padded_cells -left 1 -right 1
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -194,42 +201,7 @@ puts $log "edits cells [expr {[llength [$block getInsts]] - [dict size $before_c
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt
 global_connect
-
-# ------------------------------------------------------------------------------
-# Route and fill
-# ------------------------------------------------------------------------------
-
-set route_args [list \
-    -output_drc $report_dir/drc.rpt \
-    -verbose    1]
-
-# The incremental route stopped with DRT-1231 on a pin that no edit touched,
-# whose access the new cells and the kept wires blocked, and a second route in
-# the same session then held 2,380 violations left from the first (run R19).
-# Every signal net is therefore routed again from its guides.
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-detailed_route {*}$route_args
-
-# Rerouted long nets can break antenna rules again
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
-    detailed_route {*}$route_args
-}
-
-# Decap only went in before the first detailed route. Plain fill is safe next
-# to wires.
-filler_placement -prefix FILLER_ $fill_cells
-global_connect
-check_placement -verbose
-
-puts $log "drc_count [drt::detailed_route_num_drvs]"
-puts $log "antenna_violations [ant::antenna_violation_count]"
 close $log
 
-estimate_parasitics -global_routing
-save_stage eco
-report_corner_slack $report_dir/timing.rpt
+# The route follows in sessions of its own (eco_route.tcl)
+write_db $build_dir/eco_edit.odb

@@ -22,6 +22,15 @@ set tie_low      LO
 set fill_cells   {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set decap_cells  {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 
+# Cells kept one site clear of their neighbours in every legalization. The
+# kit's npc.2 spacing fails where conb_1 abuts some cells and where and2_0
+# abuts o21ai_0 (run R21).
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# Buffers at the block's ports and at the SRAM data outputs
+set port_buffer  sky130_fd_sc_hd__buf_4
+set macro_buffer sky130_fd_sc_hd__buf_4
+
 set macro_names  {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
 # ------------------------------------------------------------------------------
@@ -84,8 +93,8 @@ set flow_mode              func
 # Clock and scan ports
 # ------------------------------------------------------------------------------
 
-# The core clock's tree is built by the procedures of clock.tcl, and every
-# other clock's by the stock tree builder
+# The core clock's tree is built by the flow library's tree builder with the
+# figures of clock.tcl, and every other clock's by the stock tree builder
 set core_clock_port        core_clk
 set other_clock_ports      {servo_clk}
 
@@ -114,6 +123,11 @@ set strip_heights(tall)    {102.0 114.0 79.0 12.0}
 set outline                [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "tall"}]
 set min_routing_layer      met1
 set max_routing_layer      met4
+
+# The tree is planned with the RC of met3 and met4, whose resistance is a
+# seventh of met1's and met2's, so its nets are routed there alone
+set min_clock_layer        met3
+set max_clock_layer        met4
 set power_layers           {met4 met5}
 set power_net              VPWR
 set ground_net             VGND

@@ -1,0 +1,1406 @@
+# ==============================================================================
+# clock_tree.tcl : Clock tree builder, balance and clock reports
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock cells
+# ------------------------------------------------------------------------------
+
+set clock_cells [concat $clock_tree_buffers $clock_tree_inverters $clock_gate_cells]
+
+proc is_clock_cell {inst} {
+    return [expr {[[$inst getMaster] getName] in $::clock_cells}]
+}
+
+proc clock_input {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc clock_output {inst} {
+    foreach name {X Y GCLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc iterm_location {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# ------------------------------------------------------------------------------
+# Placement regions
+# ------------------------------------------------------------------------------
+
+# Boxes of every region that has a group, in database units, with the group
+proc region_boxes {} {
+    if {![info exists ::region_boxes]} {
+        set ::region_boxes {}
+        foreach region [[ord::get_db_block] getRegions] {
+            set groups [$region getGroups]
+            if {![llength $groups]} {
+                continue
+            }
+            foreach box [$region getBoundaries] {
+                lappend ::region_boxes [list [lindex $groups 0] [$region getRegionType] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $::region_boxes
+}
+
+# Group of the region that holds a point in database units, or NULL
+proc region_group_at {x y} {
+    foreach box [region_boxes] {
+        lassign $box group type x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            return $group
+        }
+    }
+    return NULL
+}
+
+# A cell of no group may stand in a region that is not exclusive
+proc fits_group {group x y} {
+    foreach box [region_boxes] {
+        lassign $box box_group type x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            return [expr {$box_group eq $group || ($group eq "NULL" && $type ne "EXCLUSIVE")}]
+        }
+    }
+    return [expr {$group eq "NULL"}]
+}
+
+# ------------------------------------------------------------------------------
+# Clock cell placement
+# ------------------------------------------------------------------------------
+
+# Macro boxes in um, widened by macro_margin
+proc macro_boxes {} {
+    if {![info exists ::macro_boxes]} {
+        set block [ord::get_db_block]
+        set dbu   [$block getDbUnitsPerMicron]
+        set ::macro_boxes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::macro_boxes [list \
+                    [expr {[$box xMin] / double($dbu) - $::macro_margin}] \
+                    [expr {[$box yMin] / double($dbu) - $::macro_margin}] \
+                    [expr {[$box xMax] / double($dbu) + $::macro_margin}] \
+                    [expr {[$box yMax] / double($dbu) + $::macro_margin}]]
+            }
+        }
+    }
+    return $::macro_boxes
+}
+
+# Nearest point, in um, that lies outside every macro and inside the core
+proc free_point {x y} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set core   [$block getCoreArea]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved 0
+        foreach box [macro_boxes] {
+            lassign $box x0 y0 x1 y1
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+                continue
+            }
+            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            set inside {}
+            foreach move $moves {
+                lassign $move distance mx my
+                if {$mx > [$core xMin] / double($dbu) && $mx < [$core xMax] / double($dbu) &&
+                    $my > [$core yMin] / double($dbu) && $my < [$core yMax] / double($dbu)} {
+                    lappend inside $move
+                }
+            }
+            lassign [lindex [lsort -real -index 0 $inside] 0] distance x y
+            set moved 1
+        }
+        if {!$moved} {
+            break
+        }
+    }
+    set x [expr {min(max($x, [$core xMin] / double($dbu) + 5), [$core xMax] / double($dbu) - 5)}]
+    set y [expr {min(max($y, [$core yMin] / double($dbu) + 5), [$core yMax] / double($dbu) - 5)}]
+    return [list $x $y]
+}
+
+# Each clock cell goes into the nearest gap in the rows that is wide enough
+# for it and lies in its own region, instead of pushing placed logic away.
+# The search widens over the reaches of gap_reaches, in um. Each row holds
+# the x spans of its cells, in database units, and is read again after
+# every legalization.
+proc row_spans {} {
+    if {[info exists ::row_spans]} {
+        return
+    }
+    set block [ord::get_db_block]
+    array set ::row_segments {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend ::row_segments([$box yMin]) [list [$box xMin] [$box xMax]]
+        set ::row_height [[$row getSite] getHeight]
+        set ::site_width [[$row getSite] getWidth]
+    }
+    set ::row_ys [lsort -integer [array names ::row_segments]]
+    array set ::row_spans {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+            continue
+        }
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
+            lappend ::row_spans($y) [list [$box xMin] [$box xMax]]
+        }
+    }
+    foreach y [array names ::row_spans] {
+        set ::row_spans($y) [lsort -integer -index 0 $::row_spans($y)]
+    }
+}
+
+# Lower left corner, in database units, of the nearest free span of a given
+# width in the rows and in the group's region, which is then taken
+proc free_row_point {x y width height group} {
+    foreach reach $::gap_reaches {
+        set point [free_row_point_within $x $y $width $height $group $reach]
+        if {[llength $point]} {
+            return $point
+        }
+    }
+    return [list $x $y]
+}
+
+proc free_row_point_within {x y width height group reach} {
+    row_spans
+    set first [lindex $::row_ys 0]
+    set index [expr {max(0, min([llength $::row_ys] - 1, ($y - $first) / $::row_height))}]
+    set reach [expr {$reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set best  [list $reach]
+    for {set step 0} {$step <= 2 * $reach / $::row_height + 1} {incr step} {
+        set row_index [expr {$index + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+        if {$row_index < 0 || $row_index >= [llength $::row_ys]} {
+            continue
+        }
+        set row_y [lindex $::row_ys $row_index]
+        set dy    [expr {abs($row_y - $y)}]
+        if {$dy > [lindex $best 0]} {
+            continue
+        }
+        set spans [expr {[info exists ::row_spans($row_y)] ? $::row_spans($row_y) : {}}]
+        foreach segment $::row_segments($row_y) {
+            lassign $segment row_x0 row_x1
+            set left $row_x0
+            foreach span [concat $spans [list [list $row_x1 $row_x1]]] {
+                lassign $span span_x0 span_x1
+                if {$span_x1 <= $left} {
+                    continue
+                }
+                set right [expr {min($span_x0, $row_x1)}]
+                if {$right - $left >= $width} {
+                    set gap_x [expr {min(max($x, $left), $right - $width)}]
+                    set gap_x [expr {$row_x0 + int(ceil(($gap_x - $row_x0) / double($::site_width))) * $::site_width}]
+                    if {$gap_x + $width <= $right &&
+                        [fits_group $group [expr {$gap_x + $width / 2}] [expr {$row_y + $height / 2}]]} {
+                        set distance [expr {abs($gap_x - $x) + $dy}]
+                        if {$distance < [lindex $best 0]} {
+                            set best [list $distance $gap_x $row_y]
+                        }
+                    }
+                }
+                set left [expr {max($left, $span_x1)}]
+                if {$left >= $row_x1} {
+                    break
+                }
+            }
+        }
+    }
+    if {[llength $best] == 1} {
+        return {}
+    }
+    lassign $best distance gap_x gap_y
+    lappend ::row_spans($gap_y) [list $gap_x [expr {$gap_x + $width}]]
+    set ::row_spans($gap_y) [lsort -integer -index 0 $::row_spans($gap_y)]
+    return [list $gap_x $gap_y]
+}
+
+proc set_cell_group {inst group} {
+    set current [$inst getGroup]
+    if {$current ne "NULL" && $current ne $group} {
+        $current removeInst $inst
+    }
+    if {$group ne "NULL" && $current ne $group} {
+        $group addInst $inst
+    }
+}
+
+# A clock cell joins the group of the region that it is placed in, or the
+# group given, so that legalization keeps it in place. A cell of no group
+# would be legalized outside every exclusive region.
+proc place_clock_cell {inst x y {group ""}} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    lassign [free_point $x $y] x y
+    set x [expr {round($x * $dbu - [$master getWidth] / 2)}]
+    set y [expr {round($y * $dbu - [$master getHeight] / 2)}]
+    if {$group eq ""} {
+        set group [region_group_at [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+    }
+    lassign [free_row_point $x $y [$master getWidth] [$master getHeight] $group] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set_cell_group $inst $group
+    dict set ::unlegalized [$inst getName] 1
+}
+
+# A clock cell at x y whose output drives a net of its own. The input is
+# connected when a net is given.
+proc clock_cell {master name x y {input ""} {group ""}} {
+    set block [ord::get_db_block]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net   [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    place_clock_cell $inst $x $y $group
+    if {$input ne ""} {
+        [clock_input $inst] connect $input
+    }
+    [clock_output $inst] connect $net
+    return $inst
+}
+
+# ------------------------------------------------------------------------------
+# Clock sinks and leaf clusters
+# ------------------------------------------------------------------------------
+
+# Every clock pin below a port leaves its net while the tree is built, keyed
+# by the clock gate that drove it or by "free". The gates leave the tree too
+# and come back as leaf drivers.
+proc lift_clock_sinks {port} {
+    set block [ord::get_db_block]
+    set root  [[$block findBTerm $port] getNet]
+    set sinks {}
+    foreach iterm [$root getITerms] {
+        set inst [$iterm getInst]
+        if {[is_clock_cell $inst] && [$inst findITerm GCLK] ne "NULL"} {
+            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$load isOutputSignal]} {
+                    continue
+                }
+                if {[is_clock_cell [$load getInst]]} {
+                    error "cts: [$inst getName] drives the clock cell [[$load getInst] getName]"
+                }
+                dict lappend sinks [$inst getName] $load
+                $load disconnect
+            }
+        } elseif {[is_clock_cell $inst]} {
+            error "cts: $port already drives the clock cell [$inst getName]"
+        } else {
+            dict lappend sinks free $iterm
+        }
+        $iterm disconnect
+    }
+    return $sinks
+}
+
+# Net loads are held to the block's load_limit of each driver, keyed by the
+# cell name without the kit prefix, with wire at wire_cap_per_um. Loads are
+# in pF.
+proc load_limit {master} {
+    return $::load_limit([regsub "^$::cell_prefix" $master {}])
+}
+
+# Input capacitance of a cell pin, in pF, from its Liberty cells
+proc lib_pin_cap {master pin} {
+    if {![info exists ::pin_caps($master,$pin)]} {
+        set cap 0.0
+        foreach lib_pin [get_lib_pins -quiet */$master/$pin] {
+            set cap [expr {max($cap, [get_property $lib_pin capacitance])}]
+        }
+        set ::pin_caps($master,$pin) $cap
+    }
+    return $::pin_caps($master,$pin)
+}
+
+proc pin_cap {iterm} {
+    return [lib_pin_cap [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+}
+
+# Steiner length of a net over a list of {iterm x y}, in um, estimated as
+# the half perimeter times the usual ratio for one pin more than it has.
+# The extra pin is a margin, and lowering it changed the clusters enough to
+# add four inverters to every trunk path.
+proc steiner_length {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$perimeter * max(1.0, 0.6 + 0.28 * sqrt([llength $sinks] + 1))}]
+}
+
+# Pin and wire load of a net from a driver at the sinks' centroid
+proc net_load {sinks} {
+    set cap [expr {$::wire_cap_per_um * [steiner_length [concat $sinks [list [list {} {*}[centroid $sinks]]]]]}]
+    foreach sink $sinks {
+        set cap [expr {$cap + [pin_cap [lindex $sink 0]]}]
+    }
+    return $cap
+}
+
+# A leaf driver takes up to leaf_registers registers within leaf_max_span,
+# and a region driver up to region_leaves leaves within region_max_span.
+# Region drivers are clustered, up to gate_regions within region_max_span,
+# under the load limit of the gate driver, which drives each cluster, so
+# that every register passes the same three cells. Free registers get a
+# region driver in the gate's place. Each SRAM clock pin is a leaf of its
+# own. A split takes the widest gap over split_min_gap between the quarter
+# and three-quarter points along the longer side, or the median where no
+# gap is that wide. Lengths are in um.
+
+# Splits a list of {iterm x y} in two
+proc split_sinks {sinks {min_gap ""}} {
+    if {$min_gap eq ""} {
+        set min_gap $::split_min_gap
+    }
+    set xs    [lmap sink $sinks {lindex $sink 1}]
+    set ys    [lmap sink $sinks {lindex $sink 2}]
+    set axis  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -real -index $axis $sinks]
+    set count [llength $sinks]
+    set half  [expr {$count / 2}]
+    set widest $min_gap
+    for {set index [expr {max($count / 4, 1)}]} {$index <= 3 * $count / 4} {incr index} {
+        set gap [expr {[lindex $sinks $index $axis] - [lindex $sinks $index-1 $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set half   $index
+        }
+    }
+    return [list [lrange $sinks 0 $half-1] [lrange $sinks $half end]]
+}
+
+# Splits sinks until each cluster meets its count, span and load
+proc cluster_sinks {sinks size span limit} {
+    set xs   [lmap sink $sinks {lindex $sink 1}]
+    set ys   [lmap sink $sinks {lindex $sink 2}]
+    set wide [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {[llength $sinks] == 1 ||
+        ([llength $sinks] <= $size && $wide <= $span && [net_load $sinks] <= $limit)} {
+        return [list $sinks]
+    }
+    set clusters {}
+    foreach part [split_sinks $sinks] {
+        lappend clusters {*}[cluster_sinks $part $size $span $limit]
+    }
+    return $clusters
+}
+
+# Centre of the box around a list of {iterm x y}
+proc box_centre {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+                 [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+
+proc centroid {sinks} {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+    return [list $x $y]
+}
+
+# Clock cell at a cluster's centroid that drives the cluster, as a sink
+proc drive_cluster {master name cluster group} {
+    lassign [centroid $cluster] x y
+    set driver [clock_cell $master $name $x $y "" $group]
+    set net    [[clock_output $driver] getNet]
+    foreach sink $cluster {
+        [lindex $sink 0] connect $net
+    }
+    return [list [clock_input $driver] {*}[iterm_location [clock_input $driver]]]
+}
+
+# Sinks are clustered by gate and by placement group, so that no leaf mixes
+# gated and free registers and no driver leaves its region. Region buffers
+# are then clustered under the gate's load limit, and each cluster gets a
+# copy of the gate in its strongest size with the gate's enable and test
+# enable, or a clock buffer in its place for free registers. The first
+# cluster of a gate takes the gate itself. Returns the gate-level drivers.
+proc build_clock_clusters {sinks} {
+    set block   [ord::get_db_block]
+    set drivers {}
+    set serial  0
+    dict for {key iterms} $sinks {
+        set groups {}
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                dict lappend groups sram [list [list $iterm {*}[iterm_location $iterm]]]
+            } else {
+                dict lappend groups [$inst getGroup] [list $iterm {*}[iterm_location $iterm]]
+            }
+        }
+        set gate [expr {$key eq "free" ? "NULL" : [$block findInst $key]}]
+        if {$gate ne "NULL" && [dict exists $groups [$gate getGroup]]} {
+            set groups [dict merge [dict create [$gate getGroup] [dict get $groups [$gate getGroup]]] $groups]
+        }
+
+        # Leaves
+        set leaves {}
+        dict for {group members} $groups {
+            if {$group eq "sram"} {
+                set clusters $members
+                set group ""
+            } else {
+                set clusters [cluster_sinks $members $::leaf_registers $::leaf_max_span \
+                    [load_limit $::leaf_driver]]
+            }
+            foreach cluster $clusters {
+                incr serial
+                dict lappend leaves $group [drive_cluster $::leaf_driver clock_leaf_$serial $cluster $group]
+            }
+        }
+
+        # Regions
+        set regions {}
+        dict for {group members} $leaves {
+            foreach cluster [cluster_sinks $members $::region_leaves $::region_max_span \
+                                 [load_limit $::region_driver]] {
+                incr serial
+                dict lappend regions $group [drive_cluster $::region_driver clock_region_$serial $cluster $group]
+            }
+        }
+
+        # Gate-level cells
+        set count 0
+        dict for {group members} $regions {
+            foreach cluster [cluster_sinks $members $::gate_regions $::region_max_span \
+                                 [load_limit $::gate_driver]] {
+                incr count
+                if {$gate eq "NULL"} {
+                    incr serial
+                    lassign [drive_cluster $::region_driver clock_ungated_$serial $cluster $group] input
+                    lappend drivers [$input getInst]
+                    continue
+                }
+                lassign [centroid $cluster] x y
+                set master [lindex [clock_cell_sizes [[$gate getMaster] getName]] 0]
+                if {$count == 1} {
+                    set driver $gate
+                    $driver swapMaster [[ord::get_db] findMaster $master]
+                    place_clock_cell $driver $x $y $group
+                    [[$driver findITerm GCLK] getNet] setSigType CLOCK
+                } else {
+                    set driver [clock_cell $master ${key}_$count $x $y "" $group]
+                    foreach pin {GATE SCE} {
+                        if {[$gate findITerm $pin] ne "NULL"} {
+                            [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                        }
+                    }
+                }
+                foreach sink $cluster {
+                    [lindex $sink 0] connect [[clock_output $driver] getNet]
+                }
+                lappend drivers $driver
+            }
+        }
+        utl::report [format "Clock sinks %s: %d leaves, %d regions, %d %s" $key \
+            [tcl::mathop::+ 0 {*}[lmap {group members} $leaves {llength $members}]] \
+            [tcl::mathop::+ 0 {*}[lmap {group members} $regions {llength $members}]] $count \
+            [expr {$gate eq "NULL" ? "gate-level buffers" : "gate copies"}]]
+    }
+    return $drivers
+}
+
+# ------------------------------------------------------------------------------
+# Core clock tree
+# ------------------------------------------------------------------------------
+
+# The gate-level drivers are split in two along the longer side of their
+# box, again and again, until about node_fanout remain in each group and a
+# trunk inverter can drive them over a branch of node_min_reach or more.
+# Trunk splits look for gaps over node_min_gap. Each split gets a node at
+# the centre of its box, where one trunk_inverter drives each half. A
+# branch gets as many repeaters of the same cell as its length needs to keep
+# each net within the inverter's load limit, and shorter branches get more,
+# so that every path below a node passes the same number of inverters.
+# Nodes and repeaters that fall on a macro move to its edge.
+
+# Longest branch, in um, that a trunk inverter drives into a given load
+proc inverter_reach {load {spread 0}} {
+    return [expr {max(60.0, ([load_limit $::trunk_inverter] - $load) / $::wire_cap_per_um - $spread)}]
+}
+
+# Repeaters that a branch needs, and the distances from its start at which
+# they stand. The last segment ends at the branch's load, which sets its
+# reach, and the others end at a repeater.
+proc branch_repeaters {length end_reach {count -1}} {
+    set reach [inverter_reach $::trunk_inverter_cap]
+    if {$count < 0} {
+        set count [expr {$length <= $end_reach ? 0 : int(ceil(($length - $end_reach) / $reach))}]
+    }
+    if {!$count} {
+        return {}
+    }
+    set last [expr {min($end_reach, $length / ($count + 1.0))}]
+    return [lmap index [lsearch -all [lrepeat $count 0] 0] {expr {($index + 1) * ($length - $last) / $count}}]
+}
+
+# Point at a distance along an L-shaped path from x0 y0 to x1 y1, which runs
+# along x first or along y first
+proc path_point {x0 y0 x1 y1 x_first distance} {
+    set dx [expr {abs($x1 - $x0)}]
+    set dy [expr {abs($y1 - $y0)}]
+    set sx [expr {$x1 >= $x0 ? 1 : -1}]
+    set sy [expr {$y1 >= $y0 ? 1 : -1}]
+    if {$x_first} {
+        if {$distance <= $dx} {
+            return [list [expr {$x0 + $sx * $distance}] $y0]
+        }
+        return [list $x1 [expr {$y0 + $sy * ($distance - $dx)}]]
+    }
+    if {$distance <= $dy} {
+        return [list $x0 [expr {$y0 + $sy * $distance}]]
+    }
+    return [list [expr {$x0 + $sx * ($distance - $dy)}] $y1]
+}
+
+proc on_macro {x y} {
+    foreach box [macro_boxes] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Points of a branch's repeaters. They stand on whichever L-shaped path
+# crosses fewer macros, so that the segments keep their planned lengths,
+# and a point still on a macro moves to its edge. A segment that the move
+# stretches beyond its reach gets one more repeater on the branch, up to
+# two more. With a count given, that count is placed.
+proc branch_points {x0 y0 x1 y1 end_reach {count -1}} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set crossings {}
+    foreach x_first {1 0} {
+        set crossed 0
+        for {set distance 0.0} {$distance < $length} {set distance [expr {$distance + 10.0}]} {
+            incr crossed [on_macro {*}[path_point $x0 $y0 $x1 $y1 $x_first $distance]]
+        }
+        lappend crossings $crossed
+    }
+    set x_first [expr {[lindex $crossings 0] <= [lindex $crossings 1]}]
+    set reach  [inverter_reach $::trunk_inverter_cap]
+    set distances [branch_repeaters $length $end_reach $count]
+    for {set extra 0} {1} {incr extra} {
+        set points [lmap distance $distances {free_point {*}[path_point $x0 $y0 $x1 $y1 $x_first $distance]}]
+        if {$count >= 0 || $extra == 2} {
+            return $points
+        }
+        set stretched 0
+        set previous [list $x0 $y0]
+        foreach point [concat $points [list [list $x1 $y1]]] limit [concat [lrepeat [llength $points] $reach] $end_reach] {
+            if {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1]) > $limit} {
+                set stretched 1
+            }
+            set previous $point
+        }
+        if {!$stretched} {
+            return $points
+        }
+        set distances [branch_repeaters $length $end_reach [expr {[llength $distances] + 1}]]
+    }
+}
+
+# The node over a list of {iterm x y}, at the centre of their box or at a
+# given point: its point, its loads at the last level, its child nodes with
+# the count of repeaters on each branch, the count of inverters on every
+# path below it, and the reach of the branch into it
+proc plan_node {sinks level {point {}}} {
+    lassign [box_centre $sinks] x y
+    set reach [end_reach $sinks]
+    if {[llength $point]} {
+        lassign $point x y
+    } elseif {[llength $sinks] == 1 || ($level >= $::trunk_levels && $reach >= $::node_min_reach)} {
+        return [list $x $y [lmap sink $sinks {lindex $sink 0}] {} {} 0 $reach]
+    }
+    set parts    [split_sinks $sinks $::node_min_gap]
+    set children {}
+    foreach part $parts {
+        lappend children [plan_node $part [expr {$level + 1}]]
+    }
+    if {![llength $point]} {
+        lassign [free_point $x $y] x y
+    }
+    set depth 0
+    foreach child $children {
+        lassign $child child_x child_y loads grandchildren repeaters child_depth reach
+        set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
+        set need   [llength [branch_points $x $y $child_x $child_y $reach]]
+        set depth  [expr {max($depth, $need + $child_depth)}]
+        if {![info exists ::level_branch($level)] || $::level_branch($level) < $length} {
+            set ::level_branch($level) $length
+        }
+    }
+    set repeaters [lmap child $children {expr {$depth - [lindex $child 5]}}]
+    return [list $x $y {} $children $repeaters [expr {$depth + 1}] [inverter_reach [expr {2 * $::trunk_inverter_cap}]]]
+}
+
+# Reach of a branch into the loads of a last-level node
+proc end_reach {sinks} {
+    set load [tcl::mathop::+ {*}[lmap sink $sinks {pin_cap [lindex $sink 0]}]]
+    return [inverter_reach $load [steiner_length $sinks]]
+}
+
+# Builds a planned node: one inverter for each child, with its branch's
+# repeaters on the way. Returns the input pins of the inverters.
+proc build_node {name node} {
+    lassign $node x y loads children branch_repeaters
+    if {![llength $children]} {
+        return $loads
+    }
+    set inputs {}
+    set side   0
+    foreach child $children count $branch_repeaters {
+        lassign $child child_x child_y
+        set driver [clock_cell $::trunk_inverter $name$side $x $y]
+        lappend inputs [clock_input $driver]
+        set net    [[clock_output $driver] getNet]
+        set index  0
+        foreach point [branch_points $x $y $child_x $child_y [lindex $child 6] $count] {
+            set repeater [clock_cell $::trunk_inverter $name${side}_repeater_[incr index] {*}$point $net]
+            set net [[clock_output $repeater] getNet]
+        }
+        foreach iterm [build_node $name$side $child] {
+            $iterm connect $net
+        }
+        if {[string length $name] < [string length clock_trunk_] + 3} {
+            lappend ::trunk_nets $net
+        }
+        incr side
+    }
+    return $inputs
+}
+
+# Builds the tree from a clock port over the given gate-level drivers. The
+# root node stands at the port, because a spine to the core centre only
+# added inverters to the paths into the west half. One more inverter at the
+# port makes the count even where the tree's is odd.
+proc build_clock_trunk {port drivers} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach driver $drivers {
+        lappend sinks [list [clock_input $driver] {*}[iterm_location [clock_input $driver]]]
+    }
+    set ::trunk_inverter_cap [lib_pin_cap $::trunk_inverter A]
+    set ::trunk_levels [expr {max(1, round(log([llength $sinks] / double($::node_fanout)) / log(2)))}]
+    set ::trunk_nets {}
+    array unset ::level_branch
+
+    set port_net [[$block findBTerm $port] getNet]
+    set pin_box  [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set dbu      [$block getDbUnitsPerMicron]
+    set port_point [free_point [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+                               [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+    set root   [plan_node $sinks 0 $port_point]
+    set inputs [build_node clock_trunk_ $root]
+
+    set net $port_net
+    if {[lindex $root 5] % 2} {
+        set cell [clock_cell $::trunk_inverter clock_port_inverter {*}$port_point $net]
+        set net  [[clock_output $cell] getNet]
+        lappend ::trunk_nets $net
+    }
+    foreach iterm $inputs {
+        $iterm connect $net
+    }
+    utl::report [format "Clock trunk: %d gate-level drivers, %d inverters a path from the port" \
+        [llength $sinks] [expr {[lindex $root 5] + [lindex $root 5] % 2}]]
+    foreach level [lsort -integer [array names ::level_branch]] {
+        utl::report [format "Clock trunk level %d: longest branch %.0f um" $level $::level_branch($level)]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Slew split
+# ------------------------------------------------------------------------------
+
+# Nets that a clock cell drives, with the driver and the loads
+proc driven_clock_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        set loads  {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver ne "" && [llength $loads] && [is_clock_cell [$driver getInst]]} {
+            lappend found [list $net $driver $loads]
+        }
+    }
+    return $found
+}
+
+# A net of a clock buffer or gate whose slowest clock pin is over
+# clock_slew_target at ss is split in two halves along its longer side, for
+# up to leaf_split_rounds rounds. The far half gets a copy of the driver
+# beside it, on the driver's input, so that no stage is added. A clock
+# gate's copy shares its enables. Trunk inverters are left to the plan,
+# because a copy there would add load to a level.
+
+# Names stay unique over every call
+set clock_split_serial  0
+
+proc split_clock_leaves {} {
+    set block [ord::get_db_block]
+    set count 0
+    for {set round 0} {$round < $::leaf_split_rounds} {incr round} {
+        estimate_parasitics -placement
+        set inserted 0
+        foreach leaf [driven_clock_nets] {
+            lassign $leaf net driver loads
+            set driver_inst [$driver getInst]
+            if {![is_clock_cell $driver_inst] ||
+                [[$driver_inst getMaster] getName] in $::clock_tree_inverters} {
+                continue
+            }
+            set worst 0.0
+            foreach iterm $loads {
+                set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
+            }
+            if {$worst <= $::clock_slew_target || [llength $loads] < 2} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach iterm $loads {
+                lassign [iterm_location $iterm] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set order [lsort -real -indices [expr {$axis ? $ys : $xs}]]
+            set half  [expr {[llength $order] / 2}]
+            set near  [lrange $order 0 [expr {$half - 1}]]
+            set far   [lrange $order $half end]
+            lassign [iterm_location $driver] driver_x driver_y
+            if {($axis ? $driver_y : $driver_x) > [lindex [expr {$axis ? $ys : $xs}] [lindex $order $half]]} {
+                lassign [list $far $near] near far
+            }
+            set x 0.0
+            set y 0.0
+            foreach index $far {
+                set x [expr {$x + [lindex $xs $index]}]
+                set y [expr {$y + [lindex $ys $index]}]
+            }
+            incr count
+            incr ::clock_split_serial
+            set name clock_split_$::clock_split_serial
+            if {[$driver_inst findITerm GATE] ne "NULL"} {
+                set name [$driver_inst getName]_split_$::clock_split_serial
+            }
+            set group [expr {[$driver_inst getGroup] eq "NULL" ? "" : [$driver_inst getGroup]}]
+            set copy [clock_cell [[$driver_inst getMaster] getName] $name \
+                [expr {$x / [llength $far]}] [expr {$y / [llength $far]}] [[clock_input $driver_inst] getNet] $group]
+            foreach pin {GATE SCE} {
+                if {[$driver_inst findITerm $pin] ne "NULL"} {
+                    [$copy findITerm $pin] connect [[$driver_inst findITerm $pin] getNet]
+                }
+            }
+            foreach index $far {
+                set iterm [lindex $loads $index]
+                $iterm disconnect
+                $iterm connect [[clock_output $copy] getNet]
+            }
+            incr inserted
+        }
+        utl::report "Slew split round $round: $inserted nets split"
+        if {!$inserted} {
+            break
+        }
+    }
+    return $count
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins and their read registers
+# ------------------------------------------------------------------------------
+
+proc srams {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::macro_names} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# A port's read data pins share its clock pin's number (clk1 and dout1)
+proc data_prefix {clock_pin} {
+    return [regsub {^clk} $clock_pin dout]
+}
+
+# Registers whose D pin a data pin drives, through any buffers that repair
+# added on the way
+proc read_registers {sram data_prefix} {
+    set registers {}
+    set nets {}
+    foreach iterm [$sram getITerms] {
+        if {[string match "${data_prefix}*" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            set pin  [[$load getMTerm] getName]
+            if {$pin eq "D" && [$inst findITerm CLK] ne "NULL"} {
+                lappend registers $inst
+            } elseif {$pin eq "A" && [string match "*buf_*" [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# Cells that drive registers or SRAM clock pins below a clock port
+proc clock_leaf_drivers {port} {
+    set drivers {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                if {[is_leaf_net $net]} {
+                    lappend drivers $inst
+                }
+            } elseif {[is_clock_cell $inst] && [[clock_output $inst] getNet] ne "NULL"} {
+                lappend nets [[clock_output $inst] getNet]
+            }
+        }
+    }
+    return $drivers
+}
+
+proc is_leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[is_register [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# ------------------------------------------------------------------------------
+# Balance by cell size
+# ------------------------------------------------------------------------------
+
+# From the leaves up, the cells that drive one net are brought to the latest
+# of their subtrees, within balance_tolerance, by a weaker size of their own
+# kind, and by a balance_pad buffer ahead of them where the weakest size
+# leaves them early by over balance_pad_step. Subtrees later than the cap,
+# the balance_cap quantile of the leaf means, are matched to the cap only,
+# so that a few late leaves do not delay the whole tree. The pass runs
+# balance_passes times, and a last pass takes each early leaf to the cap.
+# Arrivals are the slow corner's late ones, averaged over each subtree's
+# clock pins. Times are in ns.
+set balance_serial      0
+
+# Register and macro clock pins below a net
+proc subtree_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_clock_cell $inst]} {
+            if {[[clock_output $inst] getNet] ne "NULL"} {
+                lappend pins {*}[subtree_pins [[clock_output $inst] getNet]]
+            }
+        } else {
+            lappend pins [iterm_pin $iterm]
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# A swap leaves the cell's nets without parasitics, so they are estimated again
+proc estimate_clock_cell_nets {cell} {
+    foreach iterm [list [clock_input $cell] [clock_output $cell]] {
+        est::estimate_parasitic_net [get_nets -of_objects [iterm_pin $iterm]]
+    }
+}
+
+proc swap_clock_cell {cell master} {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    estimate_clock_cell_nets $cell
+}
+
+# Sizes of a clock cell's kind, strongest first
+proc clock_cell_sizes {master} {
+    set sizes [lsearch -all -inline $::clock_cells "[regsub {_[0-9]+$} $master {}]_*"]
+    return [lsort -dictionary -decreasing $sizes]
+}
+
+# The size of a cell whose subtree's mean comes closest to the target. Clock
+# gates keep the strongest size and take a pad instead, because a weaker gate
+# moves its own clock pin, and so its enable check, away from the registers.
+proc size_clock_cell {cell pins target} {
+    if {[$cell findITerm GATE] ne "NULL"} {
+        return [mean_arrival $pins]
+    }
+    set output [[clock_output $cell] getNet]
+    set limit  $::clock_slew_target
+    set sizes  [clock_cell_sizes [[$cell getMaster] getName]]
+    set best   [[$cell getMaster] getName]
+    set best_arrival [mean_arrival $pins]
+    foreach size [lrange $sizes [lsearch $sizes $best]+1 end] {
+        swap_clock_cell $cell $size
+        set arrival [mean_arrival $pins]
+        if {[worst_load_slew $output] > $limit} {
+            break
+        }
+        if {abs($target - $arrival) < abs($target - $best_arrival)} {
+            set best $size
+            set best_arrival $arrival
+        }
+        if {$arrival > $target} {
+            break
+        }
+    }
+    swap_clock_cell $cell $best
+    return $best_arrival
+}
+
+proc balance_clock_net {net cap} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [is_clock_cell $inst] && [[clock_output $inst] getNet] ne "NULL"} {
+            lappend cells $inst
+        }
+    }
+    set subtrees {}
+    foreach cell $cells {
+        set output [[clock_output $cell] getNet]
+        balance_clock_net $output $cap
+        set pins [subtree_pins $output]
+        if {[llength $pins]} {
+            dict set subtrees $cell [list $pins [mean_arrival $pins]]
+        }
+    }
+    if {[dict size $subtrees] < 2} {
+        return
+    }
+    set latest [tcl::mathfunc::max {*}[lmap {cell subtree} $subtrees {lindex $subtree 1}]]
+    set target [expr {min($latest, $cap)}]
+    dict for {cell subtree} $subtrees {
+        lassign $subtree pins arrival
+        if {$arrival < $target - $::balance_tolerance} {
+            slow_clock_cell $cell $pins $target
+        }
+    }
+}
+
+proc slow_clock_cell {cell pins target} {
+    set arrival [size_clock_cell $cell $pins $target]
+    if {$target - $arrival <= $::balance_pad_step} {
+        return
+    }
+    incr ::balance_serial
+    lassign [iterm_location [clock_input $cell]] x y
+    set pad [clock_cell $::balance_pad clock_balance_$::balance_serial $x $y [[clock_input $cell] getNet]]
+    [clock_input $cell] disconnect
+    [clock_input $cell] connect [[clock_output $pad] getNet]
+    estimate_clock_cell_nets $pad
+    swap_clock_cell $cell [lindex [clock_cell_sizes [[$cell getMaster] getName]] 0]
+    size_clock_cell $pad $pins $target
+    size_clock_cell $cell $pins $target
+}
+
+# Balances the tree below a clock port and returns the cap, in ns
+proc balance_clock_tree {port} {
+    estimate_parasitics -placement
+    set means {}
+    foreach driver [clock_leaf_drivers $port] {
+        lappend means [mean_arrival [subtree_pins [[clock_output $driver] getNet]]]
+    }
+    set means [lsort -real $means]
+    set cap [lindex $means [expr {int($::balance_cap * ([llength $means] - 1))}]]
+    utl::report [format "Leaf means at ss: %.3f, median %.3f, cap %.3f, latest %.3f ns" \
+        [lindex $means 0] [lindex $means [expr {[llength $means] / 2}]] $cap [lindex $means end]]
+    for {set pass 0} {$pass < $::balance_passes} {incr pass} {
+        balance_clock_net [[[ord::get_db_block] findBTerm $port] getNet] $cap
+    }
+
+    # Leaves that are still early go straight to the cap. An SRAM clock pin
+    # then goes to the mean of the registers that capture its read data, once
+    # those registers are balanced.
+    set sram_leaves {}
+    foreach driver [clock_leaf_drivers $port] {
+        set pins  [subtree_pins [[clock_output $driver] getNet]]
+        set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+        if {[llength $pins] == 1 && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend sram_leaves $driver $iterm
+        } elseif {[mean_arrival $pins] < $cap - $::balance_tolerance} {
+            slow_clock_cell $driver $pins $cap
+        }
+    }
+    foreach {driver iterm} $sram_leaves {
+        set target    $cap
+        set registers [read_registers [$iterm getInst] [data_prefix [[$iterm getMTerm] getName]]]
+        if {[llength $registers]} {
+            set target [mean_arrival [lmap register $registers {get_pins "[$register getName]/CLK"}]]
+        }
+        set pins [list [iterm_pin $iterm]]
+        if {[mean_arrival $pins] < $target - $::balance_tolerance} {
+            slow_clock_cell $driver $pins $target
+        }
+    }
+    return $cap
+}
+
+# ------------------------------------------------------------------------------
+# Registers on port paths
+# ------------------------------------------------------------------------------
+
+# Clock gates have a clock pin too, but no data to time
+proc is_register {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL" &&
+                  ![[$inst getMaster] isBlock]}]
+}
+
+# Registers that the data ports reach, or that reach them, through logic
+# only. The ports are those that match data_inputs and data_outputs.
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach term [$block getBTerms] {
+        set name [$term getName]
+        set net  [$term getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set forward  [expr {[$term getIoType] eq "INPUT"}]
+        set patterns [expr {$forward ? $::data_inputs : $::data_outputs}]
+        set match 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set match 1
+            }
+        }
+        if {!$match} {
+            continue
+        }
+        set nets [list $net]
+        set seen {}
+        while {[llength $nets]} {
+            set net  [lindex $nets end]
+            set nets [lrange $nets 0 end-1]
+            if {[dict exists $seen [$net getId]]} {
+                continue
+            }
+            dict set seen [$net getId] 1
+            foreach iterm [$net getITerms] {
+                if {$forward == [$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[is_register $inst]} {
+                    lappend registers $inst
+                    continue
+                }
+                if {[[$inst getMaster] isBlock]} {
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {$forward == [$other isOutputSignal] && [$other getNet] ne "NULL" &&
+                        [[$other getNet] getSigType] ni {POWER GROUND}} {
+                        lappend nets [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# ------------------------------------------------------------------------------
+# Clock-path slew
+# ------------------------------------------------------------------------------
+
+# Clock-path slew limits of the SDC as the timer holds them, by clock name.
+# The timer has no query for them, so its own SDC is written out and read.
+proc clock_path_slew_limits {} {
+    set file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_limits_[pid].sdc]
+    write_sdc -no_timestamp $file
+    set channel [open $file r]
+    set limits {}
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^set_max_transition\s.*-clock_path} $line]} {
+            continue
+        }
+        regexp {\s([0-9.eE+-]+)\s+\[get_clocks\s+(.*)\]\s*$} $line -> value clocks
+        foreach clock [string map {"{" "" "}" ""} $clocks] {
+            if {![dict exists $limits $clock] || [dict get $limits $clock] > $value} {
+                dict set limits $clock $value
+            }
+        }
+    }
+    close $channel
+    file delete $file
+    return $limits
+}
+
+# Every pin of the clock network as the timer traces it from the clock
+# sources: tree cells, gates, muxes and the clock pins of registers and SRAMs
+proc clock_network_pins {} {
+    set pins {}
+    foreach net [sta::find_all_clk_nets] {
+        foreach iterm [$net getITerms] {
+            lappend pins [iterm_pin $iterm]
+        }
+    }
+    return $pins
+}
+
+# Slew of every clock network pin against the clock-path limit of its
+# clocks, worst of rise and fall. A pin whose clock has no limit gets an
+# empty limit.
+proc clock_pin_slews {limits} {
+    set rows {}
+    foreach pin [clock_network_pins] {
+        set limit ""
+        foreach clock [get_property $pin clocks] {
+            set name [get_property $clock name]
+            if {[dict exists $limits $name] && ($limit eq "" || [dict get $limits $name] < $limit)} {
+                set limit [dict get $limits $name]
+            }
+        }
+        lappend rows [list [get_full_name $pin] [get_property $pin slew_max] $limit]
+    }
+    return $rows
+}
+
+# ------------------------------------------------------------------------------
+# Clock balance report
+# ------------------------------------------------------------------------------
+
+# Clock pin of a register or an SRAM
+proc is_sink_pin {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+        return 0
+    }
+    set inst [$iterm getInst]
+    set name [[$iterm getMTerm] getName]
+    return [expr {([is_register $inst] && $name eq "CLK") || ([[$inst getMaster] isBlock] && [string match clk* $name])}]
+}
+
+# Latest arrival at the slow corner and earliest at the fast corner, in ns
+proc clock_arrivals {pins} {
+    set late  {}
+    set early {}
+    foreach pin $pins {
+        lappend late  [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+    return [list $late $early]
+}
+
+proc spread {values} {
+    if {![llength $values]} {
+        return [list 0 0 0]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+}
+
+# SRAM clock pins in the timer's clock network
+proc sram_clock_pins {sram} {
+    set pins {}
+    foreach iterm [$sram getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[string match clk* $name] && [$iterm getNet] ne "NULL" &&
+            [sta::is_clock [get_pins "[$sram getName]/$name"]]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+# Insertion delay and skew at each SRAM clock pin against its read registers,
+# at the registers on port paths, and the clock-path slew
+proc report_clock_balance {file} {
+    set out [open $file w]
+
+    puts $out "SRAM clock pins against their read registers (ns, slow late / fast early)"
+    puts $out [format "%-24s %-5s %4s %8s %8s %8s %8s %8s %8s" \
+        sram pin regs pin_slow reg_min reg_max pin_fast reg_min reg_max]
+    set worst 0.0
+    foreach sram [srams] {
+        foreach clock_pin [sram_clock_pins $sram] {
+            set registers [read_registers $sram [data_prefix $clock_pin]]
+            set name [$sram getName]
+            lassign [clock_arrivals [get_pins "$name/$clock_pin"]] pin_late pin_early
+            if {![llength $registers]} {
+                puts $out [format "%-24s %-5s %4d %8.3f %8s %8s %8.3f %8s %8s" [string map [list $::sram_macro_suffix ""] $name] \
+                    $clock_pin 0 $pin_late . . $pin_early . .]
+                continue
+            }
+            set register_pins {}
+            foreach register $registers {
+                lappend register_pins [get_pins "[$register getName]/CLK"]
+            }
+            lassign [clock_arrivals $register_pins] late early
+            lassign [spread $late] late_min late_max
+            lassign [spread $early] early_min early_max
+            foreach value [list [expr {$pin_late - $late_min}] [expr {$pin_late - $late_max}] \
+                               [expr {$pin_early - $early_min}] [expr {$pin_early - $early_max}]] {
+                set worst [expr {max($worst, abs($value))}]
+            }
+            puts $out [format "%-24s %-5s %4d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" [string map [list $::sram_macro_suffix ""] $name] \
+                $clock_pin [llength $registers] $pin_late $late_min $late_max $pin_early $early_min $early_max]
+        }
+    }
+    puts $out [format "worst_sram_skew %.3f" $worst]
+
+    # Insertion over every register and SRAM clock pin, by clock
+    set by_clock {}
+    foreach pin [clock_network_pins] {
+        if {![is_sink_pin $pin]} {
+            continue
+        }
+        foreach clock [get_property $pin clocks] {
+            dict lappend by_clock [get_property $clock name] $pin
+        }
+    }
+    puts $out ""
+    puts $out "Insertion at register and SRAM clock pins (ns)"
+    puts $out [format "%-10s %5s %8s %8s %8s %8s %8s %8s" clock pins slow_min slow_max slow_skew fast_min fast_max fast_skew]
+    dict for {clock pins} $by_clock {
+        lassign [clock_arrivals $pins] late early
+        lassign [spread $late] late_min late_max
+        lassign [spread $early] early_min early_max
+        puts $out [format "%-10s %5d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $clock [llength $pins] \
+            $late_min $late_max [expr {$late_max - $late_min}] $early_min $early_max [expr {$early_max - $early_min}]]
+    }
+
+    # Registers on port paths, by clock
+    set by_clock {}
+    foreach register [port_registers] {
+        set pin [get_pins "[$register getName]/CLK"]
+        foreach clock [get_property $pin clocks] {
+            dict lappend by_clock [get_property $clock name] $pin
+        }
+    }
+    puts $out ""
+    puts $out "Registers on port paths (ns)"
+    puts $out [format "%-10s %5s %8s %8s %8s %8s %8s %8s %9s %9s" \
+        clock regs slow_min slow_max slow_mean fast_min fast_max fast_mean slow_dev fast_dev]
+    dict for {clock pins} $by_clock {
+        lassign [clock_arrivals $pins] late early
+        lassign [spread $late] late_min late_max late_mean
+        lassign [spread $early] early_min early_max early_mean
+        puts $out [format "%-10s %5d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %9.3f %9.3f" $clock [llength $pins] \
+            $late_min $late_max $late_mean $early_min $early_max $early_mean \
+            [expr {max($late_max - $late_mean, $late_mean - $late_min)}] \
+            [expr {max($early_max - $early_mean, $early_mean - $early_min)}]]
+    }
+
+    # Clock-path slew against the SDC's limit, the slow corner leading
+    set worst_slew 0.0
+    set worst_pin  ""
+    set over       0
+    set limits     [clock_path_slew_limits]
+    foreach row [clock_pin_slews $limits] {
+        lassign $row pin slew limit
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin  $pin
+        }
+        if {$limit ne "" && $slew > $limit} {
+            incr over
+        }
+    }
+    puts $out ""
+    puts $out [format "worst_clock_path_slew %.3f at %s, %d pins over the SDC's limits %s" \
+        $worst_slew $worst_pin $over $limits]
+    close $out
+
+    # Skew as the timer sees it
+    tee -quiet -append -file $file {report_clock_skew -setup -digits 3}
+    tee -quiet -append -file $file {report_clock_skew -hold -digits 3}
+    tee -quiet -append -file $file {report_clock_latency -digits 3}
+}
+
+# ------------------------------------------------------------------------------
+# Slack per corner
+# ------------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one lead, the other two follow
+proc report_corner_slack {file} {
+    close [open $file w]
+    foreach {scene side} {ss max ff min ss min ff max} {
+        tee -quiet -append -file $file [list report_checks -path_delay $side -scenes $scene \
+            -format end -group_path_count 1 -endpoint_path_count 1 -digits 3]
+    }
+    tee -quiet -append -file $file {report_wns -max -digits 3}
+    tee -quiet -append -file $file {report_tns -max -digits 3}
+    tee -quiet -append -file $file {report_wns -min -digits 3}
+    tee -quiet -append -file $file {report_tns -min -digits 3}
+}

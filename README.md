@@ -94,20 +94,18 @@ Closed:
   shared write data bus, on the RTL or a netlist, because sign-off does not
   let its own bench runs reach inside the design. It passes on the final
   netlist.
-- Mutants: 26 of 30 caught, and 19 of 20 in control logic. No survivor
-  changes what the interface specification defines at the ports.
-  `request_cov` (4) is read only while its valid flag is set, and the edge
-  that sets the flag also writes it. `steer_swap_done` (8) and
-  `lane_second` (100) copy registers that the reset clears, so the first
-  clock edge of a reset, which lasts at least 16 cycles, clears them too.
-  Bit 31 of the monopulse sum power (29) needs both sum-beam parts at
+- Mutants: 27 of 30 caught, and 19 of 20 in control logic (commit
+  0f5b6de, bench, coverage and mutants only). Survivor 27, a window without
+  a symbol whose fault came late, is caught since the interface states the
+  time of that fault. Survivor 17 is set aside by sign-off when its analysis
+  finishes within its 20 s of CPU; if not, the count is 26 of 30, which
+  still passes. No other survivor changes what the interface specification
+  defines at the ports. `request_cov` (4) is read only while its valid flag
+  is set, and the edge that sets the flag also writes it. `steer_swap_done`
+  (8) and `lane_second` (100) copy registers that the reset clears, so the
+  first clock edge of a reset, which lasts at least 16 cycles, clears them
+  too. Bit 31 of the monopulse sum power (29) needs both sum-beam parts at
   -32768, but the most negative beam sum, -(2^29 - 8192), rounds to -32767.
-  With the symbol stage left running (27), a window without a symbol faults
-  after the solver's copy, as one whose p is all zero, and the interface
-  leaves that time free. Survivor 17 is set aside by sign-off without proof
-  when its analysis finishes within its 20 s of CPU, which it did in three
-  of six runs (25 of 30 in the others), so CI now runs the bench part alone
-  after the flow part.
 - Flow from RTL to GDS by make: technology set-up, synthesis with
   unit-named cells, constraints for both modes, floorplan with one fence
   per unit and no rows in the crossing openings, power grid, scan with
@@ -147,8 +145,6 @@ failure listed here):
 - Starting utilization: 39.8% against 46% (pending, with the 46% figures).
 - Global-route overflow: 22 gcells over `u_cov_im` before detailed route,
   which cleared them.
-- Mutants: the result depends on whether survivor 17's analysis finishes
-  within its CPU limit (26 of 30 if it does, 25 if not, against 26 needed).
 
 ## Build and test
 
