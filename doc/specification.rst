@@ -1137,13 +1137,6 @@ reached 273 fF on run R21, where they drove their loads over the route. The
 nets between a port or an SRAM pin and its buffer are kept from later
 repair, so that no load is added to them and the buffer stays.
 
-A register that drives an output port is moved to its pin after global
-placement, together with the cells that feed its output back to its input.
-Its output then crosses only the port buffer within the output budget, and
-its input, which comes from the beam lanes or the servo interface, has a
-whole cycle. A register whose output also feeds other logic stays in its
-unit.
-
 sky130_fd_sc_hd__conb_1 and sky130_fd_sc_hd__and2_0 keep one free site on
 each side in every legalization, because the kit's npc.2 rule fails where
 conb_1 abuts some cells and where and2_0 abuts o21ai_0 (6 markers on run
@@ -1292,10 +1285,11 @@ A clkinv_8 therefore reaches 370 um of wire into one clkinv_8 and 270 um into
 the two inverters of a node. The gate drives only region buffers, because its
 output slew rises about twice as fast with load as that of a clkbuf_8.
 
-The tree's nets are routed on met3 and met4 only, whose resistance the
-estimate assumes and which is a seventh of that of met1 and met2. On run
-R21 the router was free to use met1 to met4 for them, and the extracted
-slew on the trunk reached 0.889 ns at ss.
+The tree's nets may use met1 to met4. The estimate assumes the RC of met3
+and met4, and on run R21 the extracted slew on the trunk reached 0.889 ns at
+ss where the router took lower layers. Run R22 held the clock nets to met3
+and met4 and moved the output registers to their pins, and its detailed
+route stalled near 6,000 violations, so neither is kept.
 
 11.3 Placement and balance
 --------------------------

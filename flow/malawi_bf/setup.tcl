@@ -124,9 +124,10 @@ set outline                [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE)
 set min_routing_layer      met1
 set max_routing_layer      met4
 
-# The tree is planned with the RC of met3 and met4, whose resistance is a
-# seventh of met1's and met2's, so its nets are routed there alone
-set min_clock_layer        met3
+# Clock nets take every routing layer. With met3 and met4 alone, whose RC
+# the tree is planned with, the detailed route of run R22 stalled near 6,000
+# violations.
+set min_clock_layer        met1
 set max_clock_layer        met4
 set power_layers           {met4 met5}
 set power_net              VPWR
