@@ -1289,7 +1289,9 @@ The tree's nets may use met1 to met4. The estimate assumes the RC of met3
 and met4, and on run R21 the extracted slew on the trunk reached 0.889 ns at
 ss where the router took lower layers. Run R22 held the clock nets to met3
 and met4 and moved the output registers to their pins, and its detailed
-route stalled near 6,000 violations, so neither is kept.
+route stalled near 6,000 violations. A variant showed the stall to follow
+the moved registers, so the registers stay in their units, and the clock
+layers, taken back with them, are free to be held again.
 
 11.3 Placement and balance
 --------------------------
