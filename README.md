@@ -205,9 +205,27 @@ and the mutant analysis set survivor 17 aside (26 of 30).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views, then runs the whole sign-off and the project's own checks,
-and fails if either fails. `make views` writes the hand-off views (GDS, LEF,
-Liberty per corner in a session each, netlist, SPEF per corner, SDC per
-mode).
+and fails if either fails.
+
+## Hand-off views
+
+The views below are written into `build/malawi_bf/final/` and are not
+committed. Those of the release were built by the clean-checkout `make
+signoff` of run R23.
+
+| View | File | Make target |
+|---|---|---|
+| Layout | `malawi_bf.gds` | `make final` |
+| Netlist | `malawi_bf.v` | `make final` |
+| Abstract (pins and obstructions) | `malawi_bf.lef` | `make views` |
+| Liberty, ss, tt and ff | `malawi_bf_ss_100C_1v60.lib`, `malawi_bf_tt_025C_1v80.lib`, `malawi_bf_ff_n40C_1v95.lib` | `make views` |
+| Parasitics, ss, tt and ff | `malawi_bf_ss_100C_1v60.spef` and the same per corner | `make views` |
+| Constraints, function and shift | `malawi_bf_func.sdc`, `malawi_bf_shift.sdc` | `make views` |
+
+Each Liberty view is written in a session of its own, because with several
+corners loaded the fast view would take the slow clock-to-output delays.
+Figures that rest on the SRAMs' typical-only timing view are estimates
+(Malawi-BF integration notes, section 7).
 
 ## Documents
 
