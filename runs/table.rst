@@ -36,6 +36,7 @@ R19   e756ac7      sign-off         -0.186     -0.476     +0.017     22         
 R20   2183988      global route     -0.559     -1.372     +0.021     23         .       0.617        ``r20_tree_near_planned_points.rst``
 R21   51f5107      sign-off         -7.834     -63.85     +0.038     22         6       0.615        ``r21_gated_scan_outputs.rst``
 R22   84fe41e      detailed route   -0.733     -2.015     +0.020     110        5,849   0.627        ``r22_buffers_and_clock_layers.rst``
+R23   23402c1      detailed route   -0.165     -0.475     -0.045     64         3       0.627        ``r23_clean_checkout_route.rst``
 ===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
 
 R06's WNS and TNS are those of its clock stage, and its overflow that of a
@@ -61,9 +62,10 @@ at ss, hold at ff), their overflow the global route's after repair, their
 DRC counts KLayout's (the router's was 0) and their areas sign-off's cell
 area. R20 ran on a branch whose tree build did not land. Areas of R17, R18
 and R20 are the cells' without SRAMs and taps, R18's at the clock stage.
-R22's slacks and area are those of its global route after repair (global
-route parasitics), and its DRC count the detailed router's after its seventh
-pass, when it was stopped.
+R22's and R23's slacks and areas are those of their global routes after
+repair (global-route parasitics, hold at ss), R22's DRC count the detailed
+router's after its seventh pass, when it was stopped, and R23's the
+router's after its antenna round.
 
 
 R01 and R03 are timed on the synthesized netlist after buffering, with ideal
