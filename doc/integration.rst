@@ -72,7 +72,8 @@ Scan             ``scan_enable``, ``scan_mode``,              South  4.60 um apa
 
 The port budgets count from the mean clock arrival at the block's port
 registers, as listed below. Every input is captured and every output is
-launched by a flip-flop next to its port.
+launched by a flip-flop of its unit, and every signal port meets one
+sky130_fd_sc_hd__buf_4 at its pin, with no other load on the port's net.
 
 ====================== ===== ============ ============= ==========================
 Ports                  Mode  Input delay  Output delay  Clock
