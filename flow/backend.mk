@@ -99,8 +99,8 @@ route: $(ROUTE_ODB)
 
 # The round reads the routed block's parasitics, extracted one corner a
 # session. The edited nets are routed in sessions of their own: an attempt
-# that stops on a pin without access point (DRT-1231) names the pin, and the
-# next attempt routes that pin's net again as well.
+# that stops on pins without access point (DRT-1231) names them, one a
+# thread, and the next attempt routes their nets again as well.
 ECO_ATTEMPTS  := 3
 
 $(DESIGN_DIR)/eco.md5: FORCE $(ROUTE_ODB)
@@ -118,10 +118,10 @@ $(ECO_ODB): $(DESIGN_DIR)/eco.md5
 	    if $(PNR_RUN) flow/$(DESIGN)/eco_route.tcl > $(LOG_DIR)/eco_route_$$attempt.log 2>&1; then \
 	        break; \
 	    fi; \
-	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOG_DIR)/eco_route_$$attempt.log | head -1); \
-	    if [ -z "$$pin" ]; then tail -20 $(LOG_DIR)/eco_route_$$attempt.log; exit 1; fi; \
-	    echo "eco: attempt $$attempt stopped on $$pin"; \
-	    echo "$$pin" >> $(ECO_DIR)/blocked_pins.txt; \
+	    pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOG_DIR)/eco_route_$$attempt.log); \
+	    if [ -z "$$pins" ]; then tail -20 $(LOG_DIR)/eco_route_$$attempt.log; exit 1; fi; \
+	    echo "eco: attempt $$attempt stopped on" $$pins; \
+	    echo "$$pins" >> $(ECO_DIR)/blocked_pins.txt; \
 	done
 	test -s $@
 

@@ -108,11 +108,18 @@ Closed:
   -32768, but the most negative beam sum, -(2^29 - 8192), rounds to -32767.
 - Flow from RTL to GDS by make: technology set-up, synthesis with
   unit-named cells, constraints for both modes, floorplan with one fence
-  per unit and no rows in the crossing openings, power grid, scan with
-  gated scan outputs, placement at each fence's own density, clock tree,
-  global and detailed route, ECO and final database. The flow library names
-  no block; each block supplies its own files (integration notes, section
-  9). The layer RC table is calibrated on this block's extraction.
+  per unit and no rows in the crossing openings, power grid, placement at
+  each fence's own density with a buffer at every signal port and at every
+  SRAM data output, scan with gated and buffered scan outputs, clock tree,
+  global and detailed route, ECO and final database. The flow library,
+  the clock tree builder included, names no block; each block supplies its
+  own files (Malawi-BF integration notes, section 9). The layer RC table is
+  calibrated on this block's extraction.
+- ECO stage: it keeps the routing of every net that its edits leave alone
+  and routes in sessions of its own, so that a pin left without access
+  (DRT-1231) only adds its net to the next session. On R21's routed block
+  it changed 80 cells, routed 612 nets again and ended with 0 router
+  violations and 0 antenna violations, without a DRT-1231 stop.
 - Sign-off checks that pass on R21: lock, design, bench, coverage, gate
   simulation, size, structure, equivalence, RTL match, crossings,
   placement, macros, grid, routing, antennas, power, IR drop, LVS,
@@ -211,7 +218,7 @@ and fails if either fails.
 
 The views below are written into `build/malawi_bf/final/` and are not
 committed. Those of the release were built by the clean-checkout `make
-signoff` of run R23.
+signoff` of run R24.
 
 | View | File | Make target |
 |---|---|---|
