@@ -52,10 +52,13 @@ puts $log "blocked_pin_nets_rerouted $blocked_nets"
 # Route
 # ------------------------------------------------------------------------------
 
-# Kept wires stay, and the router completes the nets that lost theirs
+# Kept wires stay, and the router completes the nets that lost theirs. The
+# passes stop at the route stage's count, because two violations that the
+# route stage left on run R24 held through 40 more passes of a minute each.
 set route_args [list \
-    -output_drc $report_dir/drc.rpt \
-    -verbose    1]
+    -output_drc      $report_dir/drc.rpt \
+    -droute_end_iter 24 \
+    -verbose         1]
 detailed_route {*}$route_args
 
 # Rerouted long nets can break antenna rules again
