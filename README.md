@@ -9,14 +9,24 @@ fixed-point Cholesky solver, and reports averaged monopulse angle errors to
 the servo controller on its own 20 MHz clock. It is built flat as one level,
 `malawi_bf`, on sky130hd with ten kit SRAMs at an 80 MHz core clock.
 
-![Routed layout, cells coloured by unit, run @PICRUN@](runs/layout.png)
+![Routed layout, cells coloured by unit, run R21](runs/layout.png)
 
-The picture shows the final database of run @PICRUN@, drawn by
+The picture shows the final database of run R21, drawn by
 `flow/lib/picture.tcl`: solver green, covariance engine yellow, beamformer
 cyan, monopulse unit magenta, weight controller orange, input unit dark
 green, servo interface brown, SRAMs pink.
 
-@STATUS@
+The block is **not signed off**. It is routed to GDS by make, and the latest
+whole sign-off run (R21) ended with SIGNOFF FAIL: 25 checks passed and 4
+failed (setup slack, electrical, DRC and mutants). The figures below come
+from the runs named, recorded in `runs/`: R21 from commit 627f423 with the
+scan output gates of commit 51f5107, R19 from commit e756ac7 with its ECO
+from commit 4784cb8, R17 and R18 from commit bca484d. The closure changes
+since (buffers at the ports and SRAM outputs, npc.2 padding, an ECO that
+keeps the routing, mutants 27 of 30) are being built by a clean-checkout
+`make signoff` (run R24), whose ECO input was at -0.118 ns of setup,
++0.002 ns of hold and 99 electrical misses against R21's -0.702 ns,
+-0.133 ns and 346.
 
 ## RTL freeze
 
