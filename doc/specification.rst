@@ -1426,10 +1426,10 @@ extracted.
 The ECO stage mends what the routed block misses at extraction. It reads the
 routed database with its own extraction at ss and ff, resizes each clock
 driver whose net is over the clock-path limit to the next size of its kind,
-and repairs setup and hold. Design rules are repaired by the stages below:
-on run R21's routed block the stage's own design repair put a clkbuf_1 on a
-240 um covariance net, which its estimate passed and the extraction after
-the ECO put at 9.2 ns of slew. Only new and resized cells move in
+and repairs design rules, setup and hold. The design repair may use no clock
+cell and no buffer below buf_4: on run R21's routed block it put a clkbuf_1
+on a 240 um covariance net, which its estimate passed and the extraction
+after the ECO put at 9.2 ns of slew. Only new and resized cells move in
 legalization, each with one free site on both sides, so that no new cell
 takes the pin access of a kept one. Only the nets whose pins changed or moved
 lose their wires, and the rest of the routing is kept.
@@ -1438,6 +1438,11 @@ The route runs in sessions of its own, up to three, each with at most the
 route stage's 24 passes. A session that stops on pins without an access
 point (DRT-1231) names them, and the next session routes their nets again as
 well, because a second route in the session that stopped keeps the first
-route's violations (run R19). Run R21 routed every signal net again after
+route's violations (run R19). Violations left after the passes stand on
+kept wires (two on run R24 held through 27 passes). The signal nets that the
+router's report names at them lose their wires and are routed again, at most
+twice after each route.
+
+Run R21 routed every signal net again after
 its edits, and its worst setup path went from -0.702 ns at the stage's input
 to -7.834 ns at sign-off.

@@ -133,17 +133,21 @@ puts $log "clock drivers over the clock-path limit [dict size $clock_drivers], r
 
 set eco_hold_margin 0.02
 
-# Design rules are repaired by the stages below, not here. On run R21's
-# routed block the stage's repair_design put a clkbuf_1 on a 240 um
-# covariance net with three antenna diodes, which its own estimate passed
-# and which the extraction after the ECO's route put at 9.2 ns of slew and
-# -6.9 ns of setup slack.
-#
+# Signal repair takes no clock cell and no buffer below buf_4. On run R21's
+# routed block repair_design put a clkbuf_1 on a 240 um covariance net with
+# three antenna diodes, which its own estimate passed and which the
+# extraction after the ECO's route put at 9.2 ns of slew and -6.9 ns of
+# setup slack. Without design-rule repair, run R24's ECO input kept 99
+# electrical misses at ss.
+set_dont_use [concat $clock_tree_buffers $clock_tree_inverters \
+    ${cell_prefix}buf_1 ${cell_prefix}buf_2]
+
 # On a routed database read afresh, any move that rebuilds a net from its
 # global route can stop with RSZ-0074 (a route that reaches one of the net's
-# pins only). Hold repair does not rebuild nets. A setup repair that stops
-# so keeps the moves made until then, and the report says so.
+# pins only). Hold repair does not rebuild nets. A setup or electrical repair
+# that stops so keeps the moves made until then, and the report says so.
 foreach {step command} [list \
+    electrical [list repair_design -slew_margin 10 -cap_margin 10] \
     setup      [list repair_timing -setup -setup_margin 0.0] \
     hold       [list repair_timing -hold -hold_margin $eco_hold_margin]] {
     if {[catch $command message]} {

@@ -59,14 +59,57 @@ set route_args [list \
     -output_drc      $report_dir/drc.rpt \
     -droute_end_iter 24 \
     -verbose         1]
-detailed_route {*}$route_args
+
+# The search and repair leaves a few violations in place on kept wires (run
+# R24: two held through 27 passes). The signal nets that the report names at
+# them lose their wires and are routed again from their guides, at most
+# twice after each route.
+proc violation_nets {report block} {
+    set nets {}
+    set channel [open $report r]
+    foreach line [split [read $channel] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[regexp {^([a-z]+):} $source -> kind] && $kind ne "net"} {
+                continue
+            }
+            regsub {^net:} $source "" name
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+                && [$net getWire] ne "NULL"} {
+                dict set nets $name $net
+            }
+        }
+    }
+    close $channel
+    return [dict values $nets]
+}
+
+proc route_and_release {route_args report block log} {
+    detailed_route {*}$route_args
+    for {set round 0} {$round < 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
+        set nets [violation_nets $report $block]
+        puts $log "violation_round drc_count [drt::detailed_route_num_drvs] nets_rerouted [llength $nets]"
+        if {![llength $nets]} {
+            return
+        }
+        foreach net $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route {*}$route_args
+    }
+}
+
+route_and_release $route_args $report_dir/drc.rpt $block $log
 
 # Rerouted long nets can break antenna rules again
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     set kept [release_kept_nets]
     repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
     keep_nets $kept
-    detailed_route {*}$route_args
+    route_and_release $route_args $report_dir/drc.rpt $block $log
 }
 
 # ------------------------------------------------------------------------------
