@@ -37,6 +37,7 @@ R20   2183988      global route     -0.559     -1.372     +0.021     23         
 R21   51f5107      sign-off         -7.834     -63.85     +0.038     22         6       0.615        ``r21_gated_scan_outputs.rst``
 R22   84fe41e      detailed route   -0.733     -2.015     +0.020     110        5,849   0.627        ``r22_buffers_and_clock_layers.rst``
 R23   23402c1      detailed route   -0.165     -0.475     -0.045     64         3       0.627        ``r23_clean_checkout_route.rst``
+R24   2b9f07e      final database   -0.118     .          +0.002     64         6       .            ``r24_clean_checkout_signoff.rst``
 ===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
 
 R06's WNS and TNS are those of its clock stage, and its overflow that of a
@@ -65,7 +66,9 @@ and R20 are the cells' without SRAMs and taps, R18's at the clock stage.
 R22's and R23's slacks and areas are those of their global routes after
 repair (global-route parasitics, hold at ss), R22's DRC count the detailed
 router's after its seventh pass, when it was stopped, and R23's the
-router's after its antenna round.
+router's after its antenna round. R24's slacks are those of its ECO input
+(extracted routed block, setup at ss, hold at ff), its DRC count the ECO
+router's, and the machine was shut down before its sign-off run.
 
 
 R01 and R03 are timed on the synthesized netlist after buffering, with ideal
