@@ -1441,7 +1441,7 @@ well, because a second route in the session that stopped keeps the first
 route's violations (run R19). Violations left after the passes stand on
 kept wires (two on run R24 held through 27 passes). The signal nets that the
 router's report names at them lose their wires and are routed again, at most
-twice after each route.
+twice after each route and with 10 passes a round.
 
 Run R21 routed every signal net again after
 its edits, and its worst setup path went from -0.702 ns at the stage's input

@@ -63,7 +63,8 @@ set route_args [list \
 # The search and repair leaves a few violations in place on kept wires (run
 # R24: two held through 27 passes). The signal nets that the report names at
 # them lose their wires and are routed again from their guides, at most
-# twice after each route.
+# twice after each route. A round stops after 10 passes, so that both rounds
+# together take less time than one full route session.
 proc violation_nets {report block} {
     set nets {}
     set channel [open $report r]
@@ -98,7 +99,7 @@ proc route_and_release {route_args report block log} {
         foreach net $nets {
             odb::dbWire_destroy [$net getWire]
         }
-        detailed_route {*}$route_args
+        detailed_route {*}[dict replace $route_args -droute_end_iter 10]
     }
 }
 
