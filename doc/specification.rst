@@ -1424,21 +1424,32 @@ extracted.
 ======
 
 The ECO stage mends what the routed block misses at extraction. It reads the
-routed database with its own extraction at ss and ff, resizes each clock
-driver whose net is over the clock-path limit to the next size of its kind,
-and repairs design rules, setup and hold. The design repair may use no clock
-cell and no buffer below buf_4: on run R21's routed block it put a clkbuf_1
-on a 240 um covariance net, which its estimate passed and the extraction
-after the ECO put at 9.2 ns of slew. Only new and resized cells move in
-legalization, each with one free site on both sides, so that no new cell
-takes the pin access of a kept one. Only the nets whose pins changed or moved
-lose their wires, and the rest of the routing is kept.
+routed database with its own extraction at ss and ff. With ECO_EDITS set to
+1 it resizes each clock driver whose net is over the clock-path limit to the
+next size of its kind and repairs setup and hold, with no clock cell and no
+buffer below buf_4. Only new and resized cells move in legalization, each
+with one free site on both sides, so that no new cell takes the pin access
+of a kept one. Only the nets whose pins changed or moved lose their wires,
+and the rest of the routing is kept. A rerouted net whose guides leave its
+pins by more than two gcells gets the pins' box, one gcell wider, as guide.
+
+The timing edits are off by default. The incremental global route sees the
+north strip full and sends rerouted nets round it: on run R25 a covariance
+net whose pins lie within 40 x 155 um was guided over 863 x 646 um, reached
+558 fF, and setup on the extracted final layout fell to -4.15 ns. With such
+guides held to the
+pins' box, the route kept 35 violations after five passes of seven minutes.
+The design repair was dropped for a further reason: it times each net that
+it changes on its placement estimate, so on run R25 it passed 36 nets that
+the extraction still found over the slew limit.
 
 The route runs in sessions of its own, up to three, each with at most the
 route stage's 24 passes. A session that stops on pins without an access
 point (DRT-1231) names them, and the next session routes their nets again as
 well, because a second route in the session that stopped keeps the first
-route's violations (run R19). Violations left after the passes stand on
+route's violations (run R19). The nets at the route stage's leftover
+violations lose their wires before the first session routes. Violations left
+after the passes stand on
 kept wires (two on run R24 held through 27 passes). The signal nets that the
 router's report names at them lose their wires and are routed again, at most
 twice after each route and with 10 passes a round.

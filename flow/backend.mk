@@ -8,8 +8,11 @@ FLOW_HOME     ?= /opt/orfs/flow
 KLAYOUT       := klayout
 export FLOW_HOME
 
-# The final stage takes the ECO's database unless ECO=0
+# The final stage takes the ECO's database unless ECO=0. The ECO's timing
+# edits run only with ECO_EDITS=1.
 ECO           ?= 1
+ECO_EDITS     ?= 0
+export ECO_EDITS
 
 SCAN_ODB      := $(DESIGN_DIR)/scan.odb
 CTS_ODB       := $(DESIGN_DIR)/cts.odb
@@ -104,7 +107,7 @@ route: $(ROUTE_ODB)
 ECO_ATTEMPTS  := 3
 
 $(DESIGN_DIR)/eco.md5: FORCE $(ROUTE_ODB)
-	@$(call stamp,$@,$(ROUTE_ODB) $(BACKEND_COMMON) flow/lib/views.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_route.tcl,)
+	@$(call stamp,$@,$(ROUTE_ODB) $(BACKEND_COMMON) flow/lib/views.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_route.tcl,ECO_EDITS=$(ECO_EDITS))
 
 $(ECO_ODB): $(DESIGN_DIR)/eco.md5
 	mkdir -p $(LOG_DIR) $(ECO_DIR)

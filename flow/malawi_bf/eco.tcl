@@ -40,8 +40,15 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 set log [open $report_dir/eco.rpt w]
 puts $log [format "before setup_wns %.3f hold_wns %.3f electrical %d" $setup_wns $hold_wns $electrical]
 
-if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
-    puts $log "edits none"
+# Timing edits are off unless ECO_EDITS is 1. Their nets are routed again
+# through the full north strip: on run R25 three of them were sent round it
+# (setup -4.15 ns on the extracted final layout), and with their guides held to their pins the
+# route kept 35 violations after five passes of seven minutes. The stage then
+# only clears the route stage's violations.
+set eco_edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : 0}]
+
+if {!$eco_edits || ($setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0)} {
+    puts $log "edits none (ECO_EDITS $eco_edits)"
     close $log
     write_db $build_dir/eco_edit.odb
     exit
@@ -133,21 +140,21 @@ puts $log "clock drivers over the clock-path limit [dict size $clock_drivers], r
 
 set eco_hold_margin 0.02
 
-# Signal repair takes no clock cell and no buffer below buf_4. On run R21's
-# routed block repair_design put a clkbuf_1 on a 240 um covariance net with
-# three antenna diodes, which its own estimate passed and which the
-# extraction after the ECO's route put at 9.2 ns of slew and -6.9 ns of
-# setup slack. Without design-rule repair, run R24's ECO input kept 99
-# electrical misses at ss.
+# Design rules are repaired by the stages below, not here. In this session
+# the resizer times every net that it changes on its placement estimate, so
+# on run R25 its repair passed 36 nets that the extraction after the ECO
+# still found over the limit (u_covariance.cell_1648/A1 at 2.34 ns before
+# and after), and the nets that it changed were routed again. Setup and hold
+# repair take no clock cell and no buffer below buf_4: on run R21's routed
+# block a clkbuf_1 drove a 240 um covariance net.
 set_dont_use [concat $clock_tree_buffers $clock_tree_inverters \
     ${cell_prefix}buf_1 ${cell_prefix}buf_2]
 
 # On a routed database read afresh, any move that rebuilds a net from its
 # global route can stop with RSZ-0074 (a route that reaches one of the net's
-# pins only). Hold repair does not rebuild nets. A setup or electrical repair
-# that stops so keeps the moves made until then, and the report says so.
+# pins only). Hold repair does not rebuild nets. A setup repair that stops
+# so keeps the moves made until then, and the report says so.
 foreach {step command} [list \
-    electrical [list repair_design -slew_margin 10 -cap_margin 10] \
     setup      [list repair_timing -setup -setup_margin 0.0] \
     hold       [list repair_timing -hold -hold_margin $eco_hold_margin]] {
     if {[catch $command message]} {
@@ -209,6 +216,82 @@ dict for {name net} $touched {
 puts $log "edits cells [expr {[llength [$block getInsts]] - [dict size $before_cells]}] nets_rerouted [dict size $touched]"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Guides of the rerouted nets
+# ------------------------------------------------------------------------------
+
+# The incremental route sees the north strip full and sends a rerouted net
+# round it. On run R25 the guides of u_covariance.cell_83's output, whose
+# pins lie within 40 x 155 um, spanned 863 x 646 um, and the extracted net
+# reached 558 fF and 7 ns of slew (setup -4.15 ns). A guide that leaves its
+# net's pins by more than two gcells is replaced by the pins' box, one gcell
+# wider on each side, on every signal layer. The detailed route resolves
+# the crowding inside the box.
+set grid_x [[$block getGCellGrid] getGridX]
+set grid_y [[$block getGCellGrid] getGridY]
+set gcell  [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+proc grid_below {lines value} {
+    set result [lindex $lines 0]
+    foreach line $lines {
+        if {$line <= $value} {
+            set result $line
+        }
+    }
+    return $result
+}
+proc grid_above {lines value limit} {
+    foreach line $lines {
+        if {$line >= $value} {
+            return $line
+        }
+    }
+    return $limit
+}
+set die [$block getDieArea]
+set signal_layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getRoutingLevel] >= [[[[ord::get_db] getTech] findLayer $min_routing_layer] getRoutingLevel] &&
+        [$layer getRoutingLevel] <= [[[[ord::get_db] getTech] findLayer $max_routing_layer] getRoutingLevel] &&
+        [$layer getType] eq "ROUTING"} {
+        lappend signal_layers $layer
+    }
+}
+set held_guides 0
+dict for {name net} $touched {
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+        continue
+    }
+    set terms [$net getTermBBox]
+    set xmin [expr {[$terms xMin] - 2 * $gcell}]
+    set ymin [expr {[$terms yMin] - 2 * $gcell}]
+    set xmax [expr {[$terms xMax] + 2 * $gcell}]
+    set ymax [expr {[$terms yMax] + 2 * $gcell}]
+    set detour 0
+    foreach guide $guides {
+        set box [$guide getBox]
+        if {[$box xMin] < $xmin || [$box yMin] < $ymin || [$box xMax] > $xmax || [$box yMax] > $ymax} {
+            set detour 1
+            break
+        }
+    }
+    if {!$detour} {
+        continue
+    }
+    set box [odb::Rect]
+    $box init [grid_below $grid_x [expr {[$terms xMin] - $gcell}]] \
+              [grid_below $grid_y [expr {[$terms yMin] - $gcell}]] \
+              [grid_above $grid_x [expr {[$terms xMax] + $gcell}] [$die xMax]] \
+              [grid_above $grid_y [expr {[$terms yMax] + $gcell}] [$die yMax]]
+    $net clearGuides
+    foreach layer $signal_layers {
+        odb::dbGuide_create $net $layer $layer $box 0
+    }
+    incr held_guides
+}
+puts $log "nets with guides held to their pins $held_guides"
+
 global_connect
 close $log
 

@@ -103,6 +103,14 @@ proc route_and_release {route_args report block log} {
     }
 }
 
+# The route stage's own leftover violations are released before the first
+# route, since more passes do not move them
+set released [violation_nets $build_dir/reports/route/drc.rpt $block]
+foreach net $released {
+    odb::dbWire_destroy [$net getWire]
+}
+puts $log "route_violation_nets_rerouted [llength $released]"
+
 route_and_release $route_args $report_dir/drc.rpt $block $log
 
 # Rerouted long nets can break antenna rules again
