@@ -13,6 +13,30 @@ set final_dir $build_dir/final
 file mkdir $final_dir
 
 # ------------------------------------------------------------------------------
+# Net names
+# ------------------------------------------------------------------------------
+
+# A net that shares its name with an instance is renamed. SPEF names a net's
+# inner nodes NET:N, which the timing reader takes for pin N of the instance
+# of that name, so such nets lost part of their parasitics at sign-off (run
+# R25: 13 SRAM output nets named like their buffers).
+set block   [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+        continue
+    }
+    set suffix 0
+    while {[$block findNet ${name}_net$suffix] ne "NULL" || [$block findInst ${name}_net$suffix] ne "NULL"} {
+        incr suffix
+    }
+    $net rename ${name}_net$suffix
+    incr renamed
+}
+utl::report "final: nets renamed apart from instances: $renamed"
+
+# ------------------------------------------------------------------------------
 # Database, DEF and netlist
 # ------------------------------------------------------------------------------
 
