@@ -1443,16 +1443,15 @@ The design repair was dropped for a further reason: it times each net that
 it changes on its placement estimate, so on run R25 it passed 36 nets that
 the extraction still found over the slew limit.
 
-The route runs in sessions of its own, up to three, each with at most the
-route stage's 24 passes. A session that stops on pins without an access
-point (DRT-1231) names them, and the next session routes their nets again as
-well, because a second route in the session that stopped keeps the first
-route's violations (run R19). The nets at the route stage's leftover
-violations lose their wires before the first session routes. Violations left
-after the passes stand on
-kept wires (two on run R24 held through 27 passes). The signal nets that the
-router's report names at them lose their wires and are routed again, at most
-twice after each route and with 10 passes a round.
+The route runs in sessions of its own, up to three, each with at most 10
+passes. A session that stops on pins without an access point (DRT-1231)
+names them, and the next session routes their nets again as well, because a
+second route in the session that stopped keeps the first route's violations
+(run R19). Without edits the session leaves the first route out and only
+repairs antennas. Violations that the passes leave do not move in later
+passes (two on run R24 through 27 passes, three on run R26 from the 13th
+pass to the 24th), and routing their nets again from their guides made them
+worse on run R26 (3, then 6, then 9), so they stay as the route leaves them.
 
 Run R21 routed every signal net again after
 its edits, and its worst setup path went from -0.702 ns at the stage's input

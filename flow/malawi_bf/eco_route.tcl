@@ -52,73 +52,43 @@ puts $log "blocked_pin_nets_rerouted $blocked_nets"
 # Route
 # ------------------------------------------------------------------------------
 
-# Kept wires stay, and the router completes the nets that lost theirs. The
-# passes stop at the route stage's count, because two violations that the
-# route stage left on run R24 held through 40 more passes of a minute each.
+# Kept wires stay, and the router completes the nets that lost theirs. A
+# route stops after 10 passes, because the violations left by then did not
+# move in later passes: two on run R24 held through 27 passes, and three at
+# the east edge near y = 968 um on run R26 from the 13th pass to the 24th.
+# Routing the nets at such violations again from their guides made them
+# worse on run R26 (3, then 6, then 9), so they stay as the route leaves
+# them.
 set route_args [list \
     -output_drc      $report_dir/drc.rpt \
-    -droute_end_iter 24 \
+    -droute_end_iter 10 \
     -verbose         1]
 
-# The search and repair leaves a few violations in place on kept wires (run
-# R24: two held through 27 passes). The signal nets that the report names at
-# them lose their wires and are routed again from their guides, at most
-# twice after each route. A round stops after 10 passes, so that both rounds
-# together take less time than one full route session.
-proc violation_nets {report block} {
-    set nets {}
-    set channel [open $report r]
-    foreach line [split [read $channel] "\n"] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            continue
-        }
-        foreach source [regexp -all -inline {\S+} $sources] {
-            if {[regexp {^([a-z]+):} $source -> kind] && $kind ne "net"} {
-                continue
-            }
-            regsub {^net:} $source "" name
-            set net [$block findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-                && [$net getWire] ne "NULL"} {
-                dict set nets $name $net
-            }
-        }
+# Without edits or blocked pins every net keeps its wires and the first
+# route is left out
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        incr unrouted
     }
-    close $channel
-    return [dict values $nets]
 }
-
-proc route_and_release {route_args report block log} {
+puts $log "nets_without_wires $unrouted"
+set routed 0
+if {$unrouted > 0} {
     detailed_route {*}$route_args
-    for {set round 0} {$round < 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
-        set nets [violation_nets $report $block]
-        puts $log "violation_round drc_count [drt::detailed_route_num_drvs] nets_rerouted [llength $nets]"
-        if {![llength $nets]} {
-            return
-        }
-        foreach net $nets {
-            odb::dbWire_destroy [$net getWire]
-        }
-        detailed_route {*}[dict replace $route_args -droute_end_iter 10]
-    }
+    set routed 1
 }
 
-# The route stage's own leftover violations are released before the first
-# route, since more passes do not move them
-set released [violation_nets $build_dir/reports/route/drc.rpt $block]
-foreach net $released {
-    odb::dbWire_destroy [$net getWire]
-}
-puts $log "route_violation_nets_rerouted [llength $released]"
-
-route_and_release $route_args $report_dir/drc.rpt $block $log
-
-# Rerouted long nets can break antenna rules again
+# Rerouted long nets can break antenna rules again. The diodes need room, so
+# the fill makes way and closes the rows again below.
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
     set kept [release_kept_nets]
     repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
     keep_nets $kept
-    route_and_release $route_args $report_dir/drc.rpt $block $log
+    detailed_route {*}$route_args
+    set routed 1
 }
 
 # ------------------------------------------------------------------------------
@@ -136,7 +106,11 @@ set_placement_padding -masters $padded_cells -left 0 -right 0
 check_placement -verbose
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
-puts $log "drc_count [drt::detailed_route_num_drvs]"
+if {$routed} {
+    puts $log "drc_count [drt::detailed_route_num_drvs]"
+} else {
+    puts $log "drc_count not routed in this stage"
+}
 puts $log "antenna_violations [ant::antenna_violation_count]"
 close $log
 
