@@ -72,12 +72,16 @@ No. Estimate                                                   ss     ff     Run
 8   B with the use of the adjacent layers                      78.3%  78.6%  R21
 9   A and B together (7 and 6)                                 82.0%  84.3%  R21
 10  A and B together (8 and 6)                                 83.7%  84.7%  R21
+11  Calibrated table                                           64.4%  66.7%  R26
 === ========================================================== ====== ====== =====
 
 Fits 2 and 3 were made at ss only. Rows 6 to 10 were computed offline from
 the global routes and gcell use that the routed databases hold, and no flow
 stage computes them. The same computation gives the calibrated table 64.7%
-and 66.5% on R21, against the check's 64.6% and 66.5%.
+and 66.5% on R21, against the check's 64.6% and 66.5%. On R26 (7,523 nets)
+the same table applied to the detailed-route lengths reaches 82.8% and
+87.4%, while the global route runs 9.3% longer than the detailed route on
+average (median 5.5%) at ss.
 
 4 Length agreement
 ==================
@@ -285,13 +289,27 @@ Detailed route  global route    0.088 ns     0.10 ns
 On R21 the stage-margin check failed at every stage, because the ECO
 stage's reroute left sign-off 7.3 ns under the detailed route's estimate
 (-7.834 ns against -0.516 ns). R21 ran with the margins in force before the
-calibration (0.30, 0.20, 0.15 and 0.10 ns), and the margins above still
-need a run of their own.
+calibration (0.30, 0.20, 0.15 and 0.10 ns).
+
+Run R26 is the first routed run with the margins above in force and an ECO
+that keeps the routing. Its shifts to sign-off's -0.117 ns are listed below.
+Every margin covers its shift, and the check passes. The margins stay at
+R19's figures, which are the larger of the two runs' shifts at every stage.
+
+=============== =============== ============ ============ ============
+Stage           Parasitics      R26 WNS      R26 shift    Margin
+=============== =============== ============ ============ ============
+Placement       placement       +0.090 ns    0.207 ns     0.40 ns
+Clock tree      placement       +0.156 ns    0.274 ns     0.37 ns
+Global route    global route    -0.165 ns    -0.048 ns    0.10 ns
+Detailed route  global route    -0.174 ns    -0.057 ns    0.10 ns
+=============== =============== ============ ============ ============
 
 10 Open items
 =============
 
-The RC correlation check fails on R21 at 64.6% and 66.5%, and neither
+The RC correlation check fails on R26 at 64.4% and 66.7% (R21: 64.6% and
+66.5%), and neither
 attempt reaches 90% at either corner, so the flow keeps the calibrated
 table. No detailed route was run on a changed global route, and attempts
 A and B were not applied to a flow stage. The ff figures of fits 2 and 3

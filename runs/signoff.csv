@@ -5,16 +5,17 @@ malawi_bf,bench_latency_cycles,7
 malawi_bf,bench_snapshot_cycles,32
 malawi_bf,bench_weight_update_cycles,6887
 malawi_bf,bench_window_cycles,32768
-malawi_bf,cell_area_um2,615054
+malawi_bf,cell_area_um2,625411
 malawi_bf,core_area_um2,3.56843e+06
 malawi_bf,die_area_um2,3.65044e+06
-malawi_bf,excepted_endpoints,406
+malawi_bf,die_aspect,1.49235
+malawi_bf,excepted_endpoints,386
 malawi_bf,exceptions,29
-malawi_bf,hold_slack_ns,0.038374
+malawi_bf,hold_slack_ns,0.001715
 malawi_bf,max_delays_ns,12.5
 malawi_bf,period_ns,12.5
 malawi_bf,power_mw,136.405
-malawi_bf,setup_slack_ns,-7.83447
+malawi_bf,setup_slack_ns,-0.117138
 malawi_bf,synth_cells,47641
 malawi_bf,timed_endpoints,44707
 malawi_bf,weight_update_share,0.210175

@@ -38,6 +38,8 @@ R21   51f5107      sign-off         -7.834     -63.85     +0.038     22         
 R22   84fe41e      detailed route   -0.733     -2.015     +0.020     110        5,849   0.627        ``r22_buffers_and_clock_layers.rst``
 R23   23402c1      detailed route   -0.165     -0.475     -0.045     64         3       0.627        ``r23_clean_checkout_route.rst``
 R24   2b9f07e      final database   -0.118     .          +0.002     64         6       .            ``r24_clean_checkout_signoff.rst``
+R25   e971596      sign-off         -4.150     -10.61     .          64         0       .            ``r25_clean_checkout_signoff.rst``
+R26   a496f72      sign-off         -0.117     -0.117     +0.002     64         2       0.625        ``r26_eco_without_edits.rst``
 ===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
 
 R06's WNS and TNS are those of its clock stage, and its overflow that of a
@@ -69,6 +71,10 @@ router's after its seventh pass, when it was stopped, and R23's the
 router's after its antenna round. R24's slacks are those of its ECO input
 (extracted routed block, setup at ss, hold at ff), its DRC count the ECO
 router's, and the machine was shut down before its sign-off run.
+R25's slacks are from a timing run on its final database with the view
+stage's extraction (its sign-off was stopped), and its DRC count is the ECO
+router's. R26 resumed R25's build at the ECO; its figures are sign-off's,
+its DRC count the shorts that the routing check and LVS found.
 
 
 R01 and R03 are timed on the synthesized netlist after buffering, with ideal

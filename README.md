@@ -9,28 +9,26 @@ fixed-point Cholesky solver, and reports averaged monopulse angle errors to
 the servo controller on its own 20 MHz clock. It is built flat as one level,
 `malawi_bf`, on sky130hd with ten kit SRAMs at an 80 MHz core clock.
 
-![Routed layout, cells coloured by unit, run R21](runs/layout.png)
+![Routed layout, cells coloured by unit, run R26](runs/layout.png)
 
-The picture shows the final database of run R21, drawn by
+The picture shows the final database of run R26, drawn by
 `flow/lib/picture.tcl`: solver green, covariance engine yellow, beamformer
 cyan, monopulse unit magenta, weight controller orange, input unit dark
 green, servo interface brown, SRAMs pink.
 
-The block is **not signed off**. It is routed to GDS by make, and the latest
-whole sign-off run (R21) ended with SIGNOFF FAIL: 25 checks passed and 4
-failed (setup slack, electrical, DRC and mutants). The figures below come
-from the runs named, recorded in `runs/`: R21 from commit 627f423 with the
-scan output gates of commit 51f5107, R19 from commit e756ac7 with its ECO
-from commit 4784cb8, R17 and R18 from commit bca484d. The closure changes
-since (buffers at the ports and SRAM outputs, npc.2 padding, an ECO that
-keeps the routing, mutants 27 of 30) are being built by a clean-checkout
-`make signoff` (run R24), whose ECO input was at -0.118 ns of setup,
-+0.002 ns of hold and 99 electrical misses against R21's -0.702 ns,
--0.133 ns and 346.
+The block is **not signed off**. Release 1.0 is the state described here.
+The clean-checkout `make signoff THREADS=14` (runs R25 and R26, built from
+an empty build folder at commit a4bfa89, with the ECO and the final stage
+run again at commits 310de4a, d5a06f3 and a496f72) ended with SIGNOFF FAIL:
+23 checks passed, and setup slack (-0.117 ns on one covariance endpoint),
+electrical (95 slew and 6 capacitance pins over at ss), routing and LVS
+(two shorts at the east edge of the solver) and the run record failed. The
+die-area goal is open in `signoff/pending`. The figures below come from
+R26's sign-off unless a run is named; the runs are recorded in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit d7e2f81: the routed runs R19 and R21 raised no
+The RTL is frozen at commit d7e2f81: the routed runs R19 to R26 raised no
 further RTL change, and the RTL has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test. The frozen outline,
 the tall outline derived in the floorplan section of the specification, is
@@ -56,27 +54,31 @@ and ff_n40C_1v95 for hold.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Beam MACs per snapshot | at most 64 | 32 cycles x 2 = 64 | bench `workload` |
-| COMPLEX_MACS | 2 to 4 | 2 | bench `workload` |
-| Latency, west to east | at most 7 cycles | 7 | bench `workload` |
-| Weight update | under one window | 6,887 of 32,768 cycles | bench `workload` |
-| Size | about 36,000 cells | 47,641 synthesized, 57,990 placed | R21 sign-off |
+| Beam MACs per snapshot | at most 64 | 32 cycles x 2 = 64 | R26 sign-off, bench `workload` |
+| COMPLEX_MACS | 2 to 4 | 2 | R26 sign-off |
+| Latency, west to east | at most 7 cycles | 7 | R26 sign-off |
+| Weight update | under one window | 6,887 of 32,768 cycles | R26 sign-off |
+| Size | about 36,000 cells | 47,641 synthesized, 58,273 placed | R26 sign-off |
 | Starting utilization | 46% | 39.8% (pending); 46% overflowed (R17) | R19 |
-| Setup at ss, func | 0 ns | -7.834 ns, 20 of 21,708 endpoints (R19: -0.186 ns, 6 endpoints) | R21 sign-off |
-| Hold at ff | 0 ns | +0.038 ns | R21 sign-off |
-| Global-route overflow | 0 | 22 (north strip over `u_cov_im`), cleared by detailed route | R21 |
-| Detailed-route violations | 0 | 0 (router), 6 npc.2 in KLayout DRC | R21 sign-off |
-| Antennas, LVS | clean | clean | R21 sign-off |
-| Slew and capacitance | Liberty and SDC limits | 259 slew and 22 capacitance pins over at ss, 119 ports without buffer | R21 sign-off |
-| Clock slew at registers | 150 ps at tt | met | R21 sign-off |
-| Clock-path slew, every tree pin | 0.22 ns at every corner | 29 pins over at ss, 7 at tt, 2 at ff (worst 0.600 ns) | R21 clock report |
-| Static IR drop | 3% per rail | 0.42% (7.6 mV), SRAMs at 6 mW each | R21 sign-off |
-| Power | . | 136.4 mW on the `workload` run (84.6 mW SRAMs) | R21 sign-off |
-| RC correlation | 90% of nets within 10% | 64.6% at ss, 66.5% at ff with the table calibrated on R19 (31.5% and 33.3% before) | R21 own check |
-| Stage margins | cover the WNS shift | set to R19's shifts (0.40, 0.37, 0.10, 0.10 ns); R21's ECO made sign-off 7.3 ns worse than detailed route | R19, R21 own check |
-| Coverage | 90% lines and branches | 99.27% lines, 98.97% branches | R21 sign-off |
-| Mutants | 85% and 70% | 26 of 30 (25 when survivor 17's analysis times out), 19 of 20 in control logic | R19, R21 sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, drc, mutants | R21 sign-off |
+| Die area | at most 3,475,000 um2 | 3,650,438 um2 (pending) | R26 sign-off |
+| Die aspect | 1.45 to 1.75 | 1.492 | R26 sign-off |
+| Setup at ss, func | 0 ns | -0.117 ns, 1 of 21,709 endpoints (`u_covariance.adder_b[138]`) | R26 sign-off |
+| Setup at ss, shift | 0 ns | +10.007 ns | R26 sign-off |
+| Hold at ff | 0 ns | +0.002 ns | R26 sign-off |
+| Global-route overflow | 0 | 64 gcells (41 north strip over `u_cov_im`, 15 south strip, 5 east band) | R25 |
+| Detailed-route violations | 0 | 2 shorts (router, routing check and LVS), at the solver's east edge | R26 sign-off |
+| DRC, antennas | clean | clean | R26 sign-off |
+| LVS | clean | 2 shorts, as above | R26 sign-off |
+| Slew and capacitance | Liberty and SDC limits | 95 slew and 6 capacitance pins over at ss (worst 2.34 ns against 1 ns, and 126 fF against 27.56 fF) | R26 sign-off |
+| Clock slew at registers | 150 ps at tt | 137 ps | R26 sign-off |
+| Static IR drop | 3% per rail | 0.88% (15.8 mV) on VPWR, 0.77% on VGND | R26 sign-off |
+| Power | . | 137.3 mW on the `workload` run (84.4 mW SRAMs) | R26 sign-off |
+| RC correlation | 90% of nets within 10% | 64.4% at ss, 66.7% at ff (R21: 64.6%, 66.5%) | R26 own check |
+| Stage margins | cover the WNS shift | met: shifts of 0.207, 0.274, -0.048 and -0.057 ns against margins of 0.40, 0.37, 0.10 and 0.10 ns | R26 own check |
+| Clock-path slew, every tree pin | 0.22 ns at every corner | 37 pins over at ss, 8 at tt, 4 at ff (worst 0.797 ns); register skew 1.556 ns at ss | R26 clock report |
+| Coverage | 90% lines and branches | 99.27% lines, 98.97% branches | R26 sign-off |
+| Mutants | 85% and 70% | 26 of 30 caught and 1 equivalent (86.7%), 19 of 20 in control logic | R26 sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, routing, LVS, record; goals open | R26 sign-off |
 
 ## Closed and open
 
@@ -97,17 +99,17 @@ Closed:
   shared write data bus, on the RTL or a netlist, because sign-off does not
   let its own bench runs reach inside the design. It passes on the final
   netlist.
-- Mutants: 27 of 30 caught, and 19 of 20 in control logic (commit
-  0f5b6de, bench, coverage and mutants only). Survivor 27, a window without
-  a symbol whose fault came late, is caught since the interface states the
-  time of that fault. Survivor 17 is set aside by sign-off when its analysis
-  finishes within its 20 s of CPU; if not, the count is 26 of 30, which
-  still passes. No other survivor changes what the interface specification
-  defines at the ports. `request_cov` (4) is read only while its valid flag
-  is set, and the edge that sets the flag also writes it. `steer_swap_done`
-  (8) and `lane_second` (100) copy registers that the reset clears, so the
-  first clock edge of a reset, which lasts at least 16 cycles, clears them
-  too. Bit 31 of the monopulse sum power (29) needs both sum-beam parts at
+- Mutants: 26 of 30 caught and mutant 15 proved equivalent (86.7%), and 19
+  of 20 in control logic (R26 sign-off). Survivor 27, a window without a
+  symbol whose fault came late, is caught since the interface states the
+  time of that fault. Survivor 17 is set aside by sign-off only when its
+  analysis finishes within its 20 s of CPU, which it did not on R26. No
+  other survivor changes what the interface specification defines at the
+  ports. `request_cov` (4) is read only while its valid flag is set, and the
+  edge that sets the flag also writes it. `steer_swap_done` (8) and
+  `lane_second` (100) copy registers that the reset clears, so the first
+  clock edge of a reset, which lasts at least 16 cycles, clears them too.
+  Bit 31 of the monopulse sum power (29) needs both sum-beam parts at
   -32768, but the most negative beam sum, -(2^29 - 8192), rounds to -32767.
 - Flow from RTL to GDS by make: technology set-up, synthesis with
   unit-named cells, constraints for both modes, floorplan with one fence
@@ -120,41 +122,65 @@ Closed:
   calibrated on this block's extraction.
 - ECO stage: it keeps the routing of every net that its edits leave alone
   and routes in sessions of its own, so that a pin left without access
-  (DRT-1231) only adds its net to the next session. On R21's routed block
-  it changed 80 cells, routed 612 nets again and ended with 0 router
-  violations and 0 antenna violations, without a DRT-1231 stop.
-- Sign-off checks that pass on R21: lock, design, bench, coverage, gate
-  simulation, size, structure, equivalence, RTL match, crossings,
-  placement, macros, grid, routing, antennas, power, IR drop, LVS,
-  parasitics, corners, clocks, SDC, constrained, exceptions and goals.
-- Project checks on R21: scan shift simulation through all eight chains and
-  the write bus probe on the final netlist pass.
-- CI (`make ci`) passes in 16 min 17 s on 15 cores (commit 72df825).
+  (DRT-1231) only adds its net to the next session. Its timing edits are
+  off by default (`ECO_EDITS=1`), because on R25 the nets that they changed
+  were guided round the full north strip by the incremental global route
+  (a net with pins within 40 x 155 um got guides over 863 x 646 um), and
+  setup on the extracted layout fell from -0.118 to -4.15 ns. On R26 the
+  stage repaired the route stage's 9 antenna violations with 13 diodes.
+- The final stage renames nets that share an instance's name, since the
+  SPEF's inner node names then read as instance pins (13 SRAM output nets
+  lost part of their parasitics at R25's sign-off; the check passes on
+  R26).
+- Sign-off checks that pass on R26: design, size, structure, placement,
+  crossings, equivalence, antennas, grid, parasitics, corners, bench,
+  macros, coverage, power, constrained, clocks, exceptions, SDC, gate
+  simulation, IR drop, RTL match, mutants and DRC. Lock, frozen, rebuilt,
+  levels and faults have nothing to judge in that run (the lock is compared
+  by the release run).
+- Project checks on R26: the four-state check (two runs) and the scan
+  shift simulation through all eight chains pass on the final netlist, and
+  the stage-margin check passes. The RC correlation and the clock report
+  fail (open, below). The write bus probe on the final netlist had not
+  finished when this list was written.
+- CI (`make ci`) passes on the present machine from an empty HOME through
+  `.ci/run` (commit a4bfa89, with `CI_THREADS=4` beside the R25 build:
+  76 min, so not a timing figure).
 
 Open (each miss stands in `signoff/pending` with its figure, or is a sign-off
 failure listed here):
-- Setup: -7.834 ns on 20 covariance adder endpoints in R21, against
-  -0.186 ns on 6 in R19. The operand select register `stage_select[1]`
-  drives 562 fF and its buffer another 2.86 ns of wire after R21's ECO
-  rerouted every net, so the ECO's full reroute has to keep long nets on
-  their earlier topology, or the covariance operand select needs a buffer
-  tree placed with its loads.
-- Electrical: weight SRAM port-1 data pins drive up to 273 fF unbuffered
-  (27.56 fF allowed), the covariance select nets above, and no port has a
-  buffer (119 ports).
-- DRC: 6 npc.2 markers where `o21ai_0` abuts `and2_0`.
-- Clock tree: the extracted trunk and leaf nets are slower than the tree
-  stage's estimate (29 pins over 0.22 ns at ss in R21); the calibrated RC
-  table should bring the estimate nearer.
-- RC correlation: 64.6% and 66.5% on R21 with the table calibrated on R19's
-  extraction. The estimator's pin wires to the gcell centres cap a per-layer
-  table near 67%. Modelling them apart and adding the gcell track use
-  reached 83.7% and 84.7% offline, still short of 90%.
-- Stage margins: set from R19's shifts; R21's ECO regression is not a
-  stage shift and is listed under setup.
-- Starting utilization: 39.8% against 46% (pending, with the 46% figures).
-- Global-route overflow: 22 gcells over `u_cov_im` before detailed route,
-  which cleared them.
+- Setup: -0.117 ns on one endpoint in R26, `u_covariance.adder_b[138]`,
+  from the operand select copy `stage_select[11]` across the north strip.
+  The ECO's setup repair would mend it on its own estimate, but its
+  reroutes in the full north strip detour (R25).
+- Electrical: 95 slew pins over 1 ns at ss (8 at tt, 3 at ff), on long
+  covariance and weight-controller nets and their antenna diodes (worst
+  `u_covariance.cell_1648/A1`, 2.34 ns), and 6 capacitance pins: three
+  port-1 outputs of the `u_weight_sum` SRAM that reach the final layout
+  without their buffer (`dout1[12]` drives 8 loads and 126 fF against
+  27.56 fF) and three register outputs. Placement and global-route repair
+  work on estimates below the extraction, and the ECO's own design repair
+  did not mend them either (R25).
+- Routing and LVS: two shorts at the solver's east edge (x 2,294 to
+  2,297 um, y 969 to 972 um), where the solver's fence packs small cells in
+  every site of four rows. The route stage left three there, and neither
+  more passes nor routing their nets again cleared them (R26).
+- Die area: 3,650,438 um2 against 3,475,000 um2, the 46% outline, which
+  overflowed (pending, with starting utilization 39.8% against 46%).
+- Clock tree: the extracted trunk nets are slower than the tree stage's
+  estimate: 37 pins over 0.22 ns at ss, 8 at tt and 4 at ff on R26 (worst 0.797 ns
+  at `clock_trunk_01110_repeater_2/A`), and the register skew at ss is
+  1.556 ns, whose late end is the covariance registers read from
+  `u_cov_im`. The ECO's clock-driver resizing is off with its timing
+  edits.
+- RC correlation and stage margins: the RC correlation is 64.4% at ss and 66.7% at ff
+  on R26 against 90%. The global route runs 9.3% longer than the detailed
+  route, and the same table on detailed-route lengths reaches 82.8% and
+  87.4%. Modelling the pin wires apart and adding the gcell track use
+  reached 83.7% and 84.7% offline on R21. The stage margins of R19 cover
+  R26's shifts, and that check passes.
+- Global-route overflow: 64 gcells after the stage's repair (R25), which
+  the detailed route cleared except for the shorts above.
 
 ## Build and test
 
@@ -221,7 +247,7 @@ and fails if either fails.
 
 The views below are written into `build/malawi_bf/final/` and are not
 committed. Those of the release were built by the clean-checkout `make
-signoff` of run R24.
+signoff` of runs R25 and R26.
 
 | View | File | Make target |
 |---|---|---|
