@@ -82,3 +82,16 @@ The project's own checks on this layout: RC correlation 64.4% at ss and
 -0.057 ns), and the clock report fails with 37 pins over the clock-path
 limit at ss and 8 at tt (worst 0.797 ns) and a register skew of 1.556 ns
 at ss.
+
+5 Release run
+=============
+
+``signoff run signoff/malawi_bf.toml --release`` on commit 2c76593, with the
+record file renewed and the R26 build, ended with::
+
+    SIGNOFF FAIL malawi_bf (not signed off): 25 passed; failed: routing,
+    lvs, slack, electrical, goals; not applicable: frozen, rebuilt, levels,
+    faults
+
+The lock and the run record passed. Under the release bars the pending die
+area goal fails with the four checks above.

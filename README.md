@@ -16,8 +16,12 @@ The picture shows the final database of run R26, drawn by
 cyan, monopulse unit magenta, weight controller orange, input unit dark
 green, servo interface brown, SRAMs pink.
 
-The block is **not signed off**. Release 1.0 is the state described here.
-The clean-checkout `make signoff THREADS=14` (runs R25 and R26, built from
+The block is **not signed off**. Release 1.0 is commit 2c76593. Its
+release run, `signoff run signoff/malawi_bf.toml --release` on that commit
+with the R26 build, ended with SIGNOFF FAIL: 25 checks passed (lock and
+the run record among them), and routing, LVS, setup slack, electrical and
+the die-area goal failed, each listed below with its figure and cause. The
+clean-checkout `make signoff THREADS=14` (runs R25 and R26, built from
 an empty build folder at commit a4bfa89, with the ECO and the final stage
 run again at commits 310de4a, d5a06f3 and a496f72) ended with SIGNOFF FAIL:
 23 checks passed, and setup slack (-0.117 ns on one covariance endpoint),
@@ -79,6 +83,7 @@ and ff_n40C_1v95 for hold.
 | Coverage | 90% lines and branches | 99.27% lines, 98.97% branches | R26 sign-off |
 | Mutants | 85% and 70% | 26 of 30 caught and 1 equivalent (86.7%), 19 of 20 in control logic | R26 sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, routing, LVS, record; goals open | R26 sign-off |
+| Release | SIGNOFF PASS with `--release` | SIGNOFF FAIL: routing, LVS, slack, electrical, goals (25 passed) | release run on 2c76593 |
 
 ## Closed and open
 
@@ -141,11 +146,10 @@ Closed:
 - Project checks on R26: the four-state check (two runs) and the scan
   shift simulation through all eight chains pass on the final netlist, and
   the stage-margin check passes. The RC correlation and the clock report
-  fail (open, below). The write bus probe on the final netlist had not
-  finished when this list was written.
-- CI (`make ci`) passes on the present machine from an empty HOME through
-  `.ci/run` (commit a4bfa89, with `CI_THREADS=4` beside the R25 build:
-  76 min, so not a timing figure).
+  fail (open, below). The write bus probe passes on the final netlist in
+  its three runs (at most one port-0 write a cycle on each shared bus).
+- CI (`make ci`) passes through `.ci/run` with an empty HOME on the
+  release commit 2c76593 (30 min 14 s on 15 cores, see Build and test).
 
 Open (each miss stands in `signoff/pending` with its figure, or is a sign-off
 failure listed here):
@@ -181,6 +185,9 @@ failure listed here):
   R26's shifts, and that check passes.
 - Global-route overflow: 64 gcells after the stage's repair (R25), which
   the detailed route cleared except for the shorts above.
+- CI time: 30 min 14 s on the release commit against about 20 minutes,
+  because the write bus probe (12 min on a quarter of the cores) runs
+  before the bench part (18 min) instead of beside it.
 
 ## Build and test
 
@@ -235,9 +242,13 @@ of the present order is timed below the table.
 | Both | `make ci` | 15 | 7 min 46 s |
 
 In the present order, flow part and write bus probe first and the bench
-part alone after them, one `make ci` from an empty build folder took
-16 min 17 s on the same machine with nothing else running (commit 72df825),
-and the mutant analysis set survivor 17 aside (26 of 30).
+part alone after them, one `make ci` through `.ci/run` with an empty HOME
+and an empty build folder took 30 min 14 s on the 15-core machine of the
+release with nothing else running (commit 2c76593). The flow part ended
+after 4 min, the write bus probe after 12 min, and the bench part then took
+18 min (testbench 9 min, mutants 9 min more). This misses the target of
+about 20 minutes. On an earlier machine the same order took 16 min 17 s
+(commit 72df825).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views, then runs the whole sign-off and the project's own checks,
