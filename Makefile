@@ -91,26 +91,35 @@ include flow/owncheck.mk
 CI_DIR           := $(BUILD)/ci
 CI_PLACE_ODB     := $(DESIGN_DIR)/global_place.odb
 
-# Core shares. The bench part runs last and alone on half of the cores,
-# because the mutant analysis that sets aside survivor 17 has 20 s of CPU,
-# and on a crowded machine it did not finish in three runs of six.
+# Core shares. The bench part keeps half of the cores, because the mutant
+# analysis that sets aside survivor 17 has 20 s of CPU, and on a crowded
+# machine it did not finish in three runs of six. The flow part and then the
+# write bus probe share a quarter of them beside it, so that the machine is
+# never crowded.
 CI_THREADS       ?= $(shell nproc)
 CI_FLOW_THREADS  ?= $(shell echo $$(( ($(CI_THREADS) + 3) / 4 )))
 CI_BENCH_THREADS ?= $(shell echo $$(( $(CI_THREADS) > 1 ? $(CI_THREADS) / 2 : 1 )))
 
-.PHONY: ci-bench ci-flow ci-write-bus
+.PHONY: ci-bench ci-flow ci-write-bus ci-flow-probe
 
 # Constraints and taps of the placed block in every mode
 early: $(CHECK_ODB)
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --early $(CHECK_ODB) --out $(CI_DIR)/early
 
-# The flow part and the write bus probe run side by side, then the bench
-# part. Every check runs to the end, and the target fails if any of them
+# The bench part runs beside the flow part and the write bus probe, which
+# run one after the other: on 15 cores the bench part took 18 minutes, and
+# the other two 4 and 12 when they ran side by side ahead of it (30 minutes
+# in all). Every check runs to the end, and the target fails if any of them
 # failed.
 ci: $(TECH_DONE)
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 2 -O ci-flow ci-write-bus || status=1; \
-	$(MAKE) --no-print-directory ci-bench || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 -O ci-bench ci-flow-probe || status=1; \
+	exit $$status
+
+ci-flow-probe:
+	status=0; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	$(MAKE) --no-print-directory ci-write-bus || status=1; \
 	exit $$status
 
 ci-bench:

@@ -589,16 +589,35 @@ module bf_covariance #(
 
   // The stage index is also kept one-hot, so that the symbol element is
   // selected by an AND-OR of 20 loads per select and not by a decoded index.
+  // The element is selected a cycle ahead, from the select's next value, and
+  // held in a register: the AND-OR then ends at that register and not at the
+  // term adders behind it, which took the select, the AND-OR and the adders
+  // in one cycle and missed setup at ss on the routed block. A symbol load
+  // takes element 0 of the new snapshot, and the last stage shifts the select
+  // out and takes zero, as the select itself gives.
+  logic [19:0] symbol_element;
+  logic [19:0] element_next;
+
+  always_comb begin
+    element_next = 20'd0;
+    for (int element = 1; element < 16; element++) begin
+      element_next = element_next | ({20{stage_select[element-1]}} & symbol_snapshot[20*element +: 20]);
+    end
+  end
+
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_index  <= 4'd0;
-      stage_select <= 16'd0;
+      stage_index    <= 4'd0;
+      stage_select   <= 16'd0;
+      symbol_element <= 20'd0;
     end else if (symbol_load) begin
-      stage_index  <= 4'd0;
-      stage_select <= 16'd1;
+      stage_index    <= 4'd0;
+      stage_select   <= 16'd1;
+      symbol_element <= snapshot[19:0];
     end else if (stage_active) begin
-      stage_index  <= stage_index + 4'd1;
-      stage_select <= {stage_select[14:0], 1'b0};
+      stage_index    <= stage_index + 4'd1;
+      stage_select   <= {stage_select[14:0], 1'b0};
+      symbol_element <= element_next;
     end
   end
 
@@ -611,7 +630,6 @@ module bf_covariance #(
   // inverted where negated, and their two +1 bits are taken by a compressor
   // and the free low bit of its carry row, so a single two-operand add
   // remains.
-  logic [19:0] symbol_element;
   logic [11:0] symbol_i;
   logic [11:0] symbol_q;
   logic [11:0] re_first;
@@ -625,14 +643,6 @@ module bf_covariance #(
   logic [11:0] im_carry;
   logic [11:0] term_re;
   logic [11:0] term_im;
-
-  // One-hot element select
-  always_comb begin
-    symbol_element = 20'd0;
-    for (int element = 0; element < 16; element++) begin
-      symbol_element = symbol_element | ({20{stage_select[element]}} & symbol_snapshot[20*element +: 20]);
-    end
-  end
 
   assign symbol_i         = {{2{symbol_element[19]}}, symbol_element[19:10]};
   assign symbol_q         = {{2{symbol_element[9]}}, symbol_element[9:0]};

@@ -54,6 +54,17 @@ proc save_stage {stage} {
 
     write_db $::build_dir/$stage.odb
 
+    # Fingerprint of the database, so that two runs, on one machine or on
+    # two, can be compared stage by stage and the first stage that differs
+    # found from the reports alone
+    set fingerprint [lindex [exec md5sum $::build_dir/$stage.odb] 0]
+    set file [open $report_dir/fingerprint.rpt w]
+    puts $file "stage $stage"
+    puts $file "odb_md5 $fingerprint"
+    puts $file "threads $::threads"
+    close $file
+    utl::report "Stage $stage database md5 $fingerprint"
+
     # tee takes one command at a time
     tee -quiet -file $report_dir/setup.rpt {report_checks -path_delay max -group_path_count 20 \
         -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3}
@@ -160,4 +171,41 @@ proc keep_nets {nets} {
     foreach net $nets {
         $net setDoNotTouch 1
     }
+}
+
+# Nets between a port and its one port buffer, and nets from SRAM outputs,
+# found again after a repair that may have buffered them, so that they can be
+# kept again
+proc kept_pin_nets {} {
+    set block  [ord::get_db_block]
+    set buffer [[ord::get_db] findMaster $::port_buffer]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        # Antenna diodes on the net are not loads here
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $buffer} {
+            lappend nets $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
 }

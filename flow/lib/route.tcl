@@ -121,6 +121,39 @@ if {$stage eq "grt"} {
         check_placement -verbose
         set_placement_padding -masters $padded_cells -left 1 -right 1
     }
+
+    # --------------------------------------------------------------------------
+    # Design repair after the antennas
+    # --------------------------------------------------------------------------
+
+    # The route after repair detours nets that no repair sees again, and the
+    # diodes load them further: on R26 this stage ended with 134 slew and
+    # capacitance misses on its own estimates, 2.37 ns at
+    # u_covariance.cell_1648/A1, and sign-off found the same pins on the
+    # extracted layout. Among them were SRAM outputs whose kept net, with its
+    # buffer 24 um from the pin, was routed round a 256 um detour. Design is
+    # repaired once more on the routed estimates, kept nets included, and the
+    # block is then legalized, routed again and its antennas repaired again.
+    if {$overflow < $overflow_limit} {
+        estimate_parasitics -global_routing
+        report_check_types -max_slew -max_capacitance -max_fanout -violators \
+            > $report_dir/electrical_before_repair.rpt
+        set kept [release_kept_nets]
+        repair_design -slew_margin 20 -cap_margin 20
+        keep_nets [kept_pin_nets]
+        detailed_placement
+        check_placement -verbose
+        file delete $report_dir/congestion_final.rpt
+        global_route -congestion_iterations 30 -allow_congestion -verbose \
+            -congestion_report_file $report_dir/congestion_final.rpt
+        set rerouted 2
+        set kept [release_kept_nets]
+        repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
+        keep_nets $kept
+        set_placement_padding -masters $padded_cells -left 0 -right 0
+        check_placement -verbose
+        set_placement_padding -masters $padded_cells -left 1 -right 1
+    }
     check_antennas -report_file $report_dir/antennas.rpt
 
     # --------------------------------------------------------------------------
@@ -133,8 +166,10 @@ if {$stage eq "grt"} {
     report_clock_balance $report_dir/clock.rpt
 
     # Detailed routing starts only without overflow and near setup closure
-    if {$rerouted} {
+    if {$rerouted == 1} {
         set overflow [overflow_count $report_dir/congestion_repair.rpt]
+    } elseif {$rerouted == 2} {
+        set overflow [overflow_count $report_dir/congestion_final.rpt]
     }
     set wns [sta::worst_slack_cmd max]
     set gate [open $report_dir/gate.rpt w]

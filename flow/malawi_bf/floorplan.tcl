@@ -677,6 +677,23 @@ place_edge_pins $west_ports west $band_y1 [expr {2.72 * [llength $west_ports]}]
 set beam_ports [port_names {east_beam_valid east_beam_sync_strobe east_beam_data*}]
 place_edge_pins $beam_ports east [expr {($band_y0 + $band_y1) / 2}] 95.0
 
+# The beam pins enter the solver's fence, which packed small cells into every
+# site of four rows within 30 um of the core's east edge there, and the route
+# left two shorts on met1 and met2 at x 2,294 to 2,297 um, y 969 to 972 um
+# (run R26). A partial placement blockage along that edge, 10 um beyond the
+# pins' span at each end, holds the cells to half of its sites. It counts
+# against the solver fence's free area, which it raises by about 2%.
+set beam_keepout_depth   40.0
+set beam_keepout_margin  10.0
+set beam_keepout_density 50.0
+set beam_keepout [odb::dbBlockage_create $block \
+    [expr {$core_x1 - [um $beam_keepout_depth]}] \
+    [expr {($band_y0 + $band_y1) / 2 - [um [expr {95.0 / 2 + $beam_keepout_margin}]]}] \
+    $core_x1 \
+    [expr {($band_y0 + $band_y1) / 2 + [um [expr {95.0 / 2 + $beam_keepout_margin}]]}]]
+$beam_keepout setMaxDensity $beam_keepout_density
+utl::report [format "Beam pin keep-out: %.0f um deep, %.0f%% density" $beam_keepout_depth $beam_keepout_density]
+
 # Servo port beside the monopulse unit and servo interface in the east zone
 set servo_ports [port_names {servo_clk servo_rst_n east_servo_*}]
 place_edge_pins $servo_ports east [expr {($core_y0 + $channel_y0) / 2}] \
