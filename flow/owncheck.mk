@@ -3,7 +3,8 @@
 # ==============================================================================
 
 .PHONY: own-checks rc-correlation rc-correlation-selftest rc-calibration stage-margins \
-        stage-margins-figures stage-margins-selftest clock-report clock-report-selftest
+        stage-margins-figures stage-margins-selftest clock-report clock-report-selftest \
+        sram-buffers sram-buffers-selftest
 
 OWN_RUN        := DESIGN=$(DESIGN) $(OPENROAD)
 OWN_LOG_DIR    := $(DESIGN_DIR)/logs
@@ -17,7 +18,7 @@ OWN_FINAL_DIR  := $(DESIGN_DIR)/final
 # ------------------------------------------------------------------------------
 
 # Every check runs even after one has failed, and the target fails at the end
-OWN_CHECKS := rc-correlation stage-margins clock-report xcheck scan-sim write-bus
+OWN_CHECKS := rc-correlation stage-margins clock-report sram-buffers xcheck scan-sim write-bus
 
 own-checks:
 	failed=""; \
@@ -162,3 +163,34 @@ clock-report-selftest:
 	    { tail -20 $(CLOCK_BAD)/slew/run.log; echo "clock-report-selftest: slew over the limit not named"; exit 1; }
 	@grep -m 6 -E '^clock edit|^FAIL' $(CLOCK_BAD)/slew/run.log
 	@echo "clock-report-selftest: clock slew over the limit fails as expected"
+
+# ------------------------------------------------------------------------------
+# SRAM output buffers
+# ------------------------------------------------------------------------------
+
+# Every SRAM data output drives one buffer at its pin, on the placed and on
+# the final layout
+sram-buffers:
+	mkdir -p $(OWN_LOG_DIR)
+	failed=0; \
+	for database in $(DESIGN_DIR)/place.odb $(OWN_FINAL_DIR)/$(DESIGN).odb; do \
+	    name=$$(basename $$database .odb); \
+	    CHECK_DATABASE=$$database $(OWN_RUN) scripts/check_sram_buffers.tcl \
+	        > $(OWN_LOG_DIR)/sram_buffers_$$name.log 2>&1 || failed=1; \
+	    grep -E '^(FAIL|SRAM outputs|check_sram_buffers)' $(OWN_LOG_DIR)/sram_buffers_$$name.log | head -20; \
+	done; \
+	exit $$failed
+
+# A buffer moved 200 um from its SRAM pin must fail
+SRAM_BUFFER_BAD := $(OWN_TEST_DIR)/sram_buffers
+
+sram-buffers-selftest:
+	rm -rf $(SRAM_BUFFER_BAD) && mkdir -p $(SRAM_BUFFER_BAD)
+	if CHECK_EDIT=$(OWN_CASES)/sram_buffer_moved.tcl $(OWN_RUN) scripts/check_sram_buffers.tcl \
+	    > $(SRAM_BUFFER_BAD)/run.log 2>&1; then \
+	    echo "sram-buffers-selftest: the moved buffer passed"; exit 1; \
+	fi
+	grep -q '^FAIL  u_weight_sum.u_macro/dout1\[12\] buffer .* stands' $(SRAM_BUFFER_BAD)/run.log || \
+	    { tail -20 $(SRAM_BUFFER_BAD)/run.log; echo "sram-buffers-selftest: moved buffer not named"; exit 1; }
+	@grep -E '^sram buffer edit|^FAIL' $(SRAM_BUFFER_BAD)/run.log
+	@echo "sram-buffers-selftest: moved SRAM output buffer fails as expected"

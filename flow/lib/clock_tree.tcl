@@ -566,65 +566,178 @@ proc branch_repeaters {length end_reach {count -1}} {
     return [lmap index [lsearch -all [lrepeat $count 0] 0] {expr {($index + 1) * ($length - $last) / $count}}]
 }
 
-# Point at a distance along an L-shaped path from x0 y0 to x1 y1, which runs
-# along x first or along y first
-proc path_point {x0 y0 x1 y1 x_first distance} {
-    set dx [expr {abs($x1 - $x0)}]
-    set dy [expr {abs($y1 - $y0)}]
-    set sx [expr {$x1 >= $x0 ? 1 : -1}]
-    set sy [expr {$y1 >= $y0 ? 1 : -1}]
-    if {$x_first} {
-        if {$distance <= $dx} {
-            return [list [expr {$x0 + $sx * $distance}] $y0]
+# Vertices of a branch's path, in um: of the two L-shaped paths, the one
+# that is shorter once each macro that a leg crosses is passed round its
+# nearer side. The router takes the trunk round the macros in any case: a
+# branch planned at 465 um straight across u_cov_im was routed over about
+# 1,200 um, mostly on met1 and met2, and its repeater's input slew was
+# 0.797 ns at ss (run R26). Macro boxes carry macro_margin.
+proc branch_path {x0 y0 x1 y1} {
+    set best {}
+    foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+        set path [list [list $x0 $y0]]
+        foreach {a b} [list [list $x0 $y0] $corner $corner [list $x1 $y1]] {
+            lappend path {*}[leg_detour $a $b] $b
         }
-        return [list $x1 [expr {$y0 + $sy * ($distance - $dx)}]]
+        set length [path_length $path]
+        if {![llength $best] || $length < $best_length} {
+            set best        $path
+            set best_length $length
+        }
     }
-    if {$distance <= $dy} {
-        return [list $x0 [expr {$y0 + $sy * $distance}]]
-    }
-    return [list [expr {$x0 + $sx * ($distance - $dy)}] $y1]
+    return $best
 }
 
-proc on_macro {x y} {
+# Points by which a straight leg from a to b passes round the macros that it
+# crosses, in order along the leg. The run along a macro's side lies in an
+# opening between SRAMs, where no rows are, or along the core's edge.
+proc leg_detour {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    if {$ax == $bx && $ay == $by} {
+        return {}
+    }
+    # The leg runs along one coordinate from start to end, and the other,
+    # across, stays fixed
+    set vertical [expr {$ax == $bx}]
+    if {$vertical} {
+        lassign [list $ax $ay $by] across start end
+    } else {
+        lassign [list $ay $ax $bx] across start end
+    }
+    lassign [core_span $vertical] core_low core_high
+    set rising  [expr {$end > $start}]
+    set detours {}
     foreach box [macro_boxes] {
-        lassign $box bx0 by0 bx1 by1
-        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
-            return 1
+        lassign $box x0 y0 x1 y1
+        if {$vertical} {
+            lassign [list $x0 $x1 $y0 $y1] side0 side1 low high
+        } else {
+            lassign [list $y0 $y1 $x0 $x1] side0 side1 low high
         }
+        if {$across <= $side0 || $across >= $side1 ||
+            max($start, $end) <= $low || min($start, $end) >= $high} {
+            continue
+        }
+        # The nearer side, unless it lies outside the core
+        set side [expr {$across - $side0 <= $side1 - $across ? $side0 : $side1}]
+        if {$side <= $core_low || $side >= $core_high} {
+            set side [expr {$side == $side0 ? $side1 : $side0}]
+        }
+        set enter [expr {$rising ? max($low, $start) : min($high, $start)}]
+        set leave [expr {$rising ? min($high, $end) : max($low, $end)}]
+        # The run along the macro's side starts at a vertex marked "run"
+        if {$vertical} {
+            set points [list [list $across $enter] [list $side $enter run] [list $side $leave] [list $across $leave]]
+        } else {
+            set points [list [list $enter $across] [list $enter $side run] [list $leave $side] [list $leave $across]]
+        }
+        lappend detours [list [expr {$rising ? $enter : -$enter}] $points]
     }
-    return 0
+    set path {}
+    foreach detour [lsort -real -index 0 $detours] {
+        lappend path {*}[lindex $detour 1]
+    }
+    return $path
 }
 
-# Points of a branch's repeaters. They stand on whichever L-shaped path
-# crosses fewer macros, so that the segments keep their planned lengths,
-# and a point still on a macro moves to its edge. A segment that the move
-# stretches beyond its reach gets one more repeater on the branch, up to
-# two more. With a count given, that count is placed.
-proc branch_points {x0 y0 x1 y1 end_reach {count -1}} {
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set crossings {}
-    foreach x_first {1 0} {
-        set crossed 0
-        for {set distance 0.0} {$distance < $length} {set distance [expr {$distance + 10.0}]} {
-            incr crossed [on_macro {*}[path_point $x0 $y0 $x1 $y1 $x_first $distance]]
-        }
-        lappend crossings $crossed
+# The core's span in um across a leg: in x for an upright leg, else in y
+proc core_span {vertical} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    if {$vertical} {
+        return [list [expr {[$core xMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}]]
     }
-    set x_first [expr {[lindex $crossings 0] <= [lindex $crossings 1]}]
-    set reach  [inverter_reach $::trunk_inverter_cap]
+    return [list [expr {[$core yMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+}
+
+proc path_length {path} {
+    set length 0.0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    return $length
+}
+
+# Spans of a path, as distances from its start, that run along a macro's
+# side
+proc path_runs {path} {
+    set runs     {}
+    set distance 0.0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set step [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+        if {[lindex $a 2] eq "run"} {
+            lappend runs [list $distance [expr {$distance + $step}]]
+        }
+        set distance [expr {$distance + $step}]
+    }
+    return $runs
+}
+
+# A distance along a path moved out of any run to the run's nearer end, since
+# a repeater in an opening would be legalized to the nearest row, up to the
+# opening's whole height away
+proc off_runs {distance runs} {
+    foreach run $runs {
+        lassign $run start end
+        if {$distance > $start && $distance < $end} {
+            return [expr {$distance - $start <= $end - $distance ? $start : $end}]
+        }
+    }
+    return $distance
+}
+
+# Point at a distance along a path of vertices
+proc path_point {path distance} {
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$distance <= $step} {
+            set share [expr {$step > 0 ? double($distance) / $step : 0.0}]
+            return [list [expr {$ax + $share * ($bx - $ax)}] [expr {$ay + $share * ($by - $ay)}]]
+        }
+        set distance [expr {$distance - $step}]
+    }
+    return [lindex $path end]
+}
+
+# Points of a branch's repeaters along its path, and a point still on a macro
+# moves to its edge. A segment that the move stretches beyond its reach gets
+# one more repeater on the branch, up to two more. With a count given, that
+# count is placed.
+proc branch_points {x0 y0 x1 y1 end_reach {count -1}} {
+    set path      [branch_path $x0 $y0 $x1 $y1]
+    set runs      [path_runs $path]
+    set length    [path_length $path]
+    set reach     [inverter_reach $::trunk_inverter_cap]
     set distances [branch_repeaters $length $end_reach $count]
     for {set extra 0} {1} {incr extra} {
-        set points [lmap distance $distances {free_point {*}[path_point $x0 $y0 $x1 $y1 $x_first $distance]}]
+        set points {}
+        set moves  {}
+        foreach distance $distances {
+            lassign [path_point $path $distance] px py
+            lassign [path_point $path [off_runs $distance $runs]] rx ry
+            lassign [free_point $rx $ry] fx fy
+            lappend points [list $fx $fy]
+            lappend moves  [expr {abs($fx - $px) + abs($fy - $py)}]
+        }
         if {$count >= 0 || $extra == 2} {
             return $points
         }
+        # A segment's length is its share of the path and the moves of its
+        # two ends
         set stretched 0
-        set previous [list $x0 $y0]
-        foreach point [concat $points [list [list $x1 $y1]]] limit [concat [lrepeat [llength $points] $reach] $end_reach] {
-            if {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1]) > $limit} {
+        set previous_distance 0.0
+        set previous_move     0.0
+        foreach distance [concat $distances [list $length]] move [concat $moves 0.0] \
+                limit [concat [lrepeat [llength $points] $reach] $end_reach] {
+            if {$distance - $previous_distance + $previous_move + $move > $limit} {
                 set stretched 1
             }
-            set previous $point
+            set previous_distance $distance
+            set previous_move     $move
         }
         if {!$stretched} {
             return $points
