@@ -134,11 +134,13 @@ if {$stage eq "grt"} {
     # buffer 24 um from the pin, was routed round a 256 um detour. Design is
     # repaired once more on the routed estimates, kept nets included, and the
     # block is then legalized, routed again and its antennas repaired again.
+    # The kept nets are released ahead of the estimate, since a change to a
+    # net after it stops the repair with EST-0104.
     if {$overflow < $overflow_limit} {
+        set kept [release_kept_nets]
         estimate_parasitics -global_routing
         report_check_types -max_slew -max_capacitance -max_fanout -violators \
             > $report_dir/electrical_before_repair.rpt
-        set kept [release_kept_nets]
         repair_design -slew_margin 20 -cap_margin 20
         keep_nets [kept_pin_nets]
         detailed_placement
