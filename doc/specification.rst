@@ -391,7 +391,11 @@ A taken symbol slot is copied into a second 320-bit register with its symbol,
 and in the next 16 cycles its 16 products are added, one element each cycle,
 into 16 running sums. A symbol is therefore accumulated before the next one
 can be taken (at least 16 cycles later), even when a new strobe restarts the
-pattern. The running sum that a term adds to is selected a cycle ahead, at the
+pattern. The element that a cycle's product takes is selected from the copy a
+cycle ahead, from the next value of the one-hot stage select, and held in a
+20-bit register, so that the 16-way select ends at that register and not at
+the term adder behind it (R26 missed setup at ss by 0.117 ns on the path
+through both). The running sum that a term adds to is selected a cycle ahead, at the
 element index that the term will have. The 512 flip-flops of the running sums
 have no reset. Each sum has a valid bit instead, which the core reset and a
 flush clear, and a sum that is not valid reads as zero. The running sums are
@@ -812,10 +816,13 @@ the requirements. The miss is listed as pending. The SRAMs take 64.0% of
 the core. A margin of 10.12 um (22 sites) on the west and east and 10.88 um
 (4 rows) on the south and north gives a die of 2,334.04 x 1,564.00 um.
 
-The RTL is frozen at commit d7e2f81, and this is the frozen outline: die
+The RTL was frozen at commit d7e2f81, and this is the frozen outline: die
 2,334.04 x 1,564.00 um, core 2,313.80 x 1,542.24 um, starting utilization
 39.8% and aspect ratio 1.500. It is a locked goal from the freeze on, and a
 later RTL change needs a reason from a report, a review or a failing test.
+One change followed, at commit 2712d1c: the covariance engine's symbol
+element select is registered a cycle ahead (section 6.2), because sign-off's
+setup report of run R26 failed on the path through it. The outline stays.
 
 9.2 SRAM rows
 -------------

@@ -134,10 +134,13 @@ if {$stage eq "grt"} {
     # buffer 24 um from the pin, was routed round a 256 um detour. Design is
     # repaired once more on the routed estimates, kept nets included, and the
     # block is then legalized, routed again and its antennas repaired again.
-    # The kept nets are released ahead of the estimate, since a change to a
-    # net after it stops the repair with EST-0104.
+    # After the antenna repair's diodes, the global-route estimate alone
+    # leaves the parasitics marked stale and the repair stops with EST-0104;
+    # a placement estimate ahead of it clears them (trial on R26's database
+    # with this stage's antenna repair). The kept nets are released first.
     if {$overflow < $overflow_limit} {
         set kept [release_kept_nets]
+        estimate_parasitics -placement
         estimate_parasitics -global_routing
         report_check_types -max_slew -max_capacitance -max_fanout -violators \
             > $report_dir/electrical_before_repair.rpt

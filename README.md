@@ -32,11 +32,18 @@ R26's sign-off unless a run is named; the runs are recorded in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit d7e2f81: the routed runs R19 to R26 raised no
-further RTL change, and the RTL has not changed since. Later RTL changes
-need a reason from a report, a review or a failing test. The frozen outline,
-the tall outline derived in the floorplan section of the specification, is
-given below.
+The RTL was frozen at commit d7e2f81, and later RTL changes need a reason
+from a report, a review or a failing test. One change followed, at commit
+2712d1c, with sign-off's setup report of run R26 as its reason: the one
+failing endpoint there started at the covariance engine's one-hot
+`stage_select` and ended at a term-adder operand register, ten logic levels
+and 11.5 ns of data path on another clean checkout. The symbol element that
+the select picks is now selected a cycle ahead, from the select's next
+value, and held in a 20-bit register (specification, section 6.2), so that
+the 16-way select ends at that register. Latency and behaviour at the ports
+are unchanged; the testbench, coverage, mutants and the four-state check
+run again on it in run R27. The frozen outline, the tall outline derived in
+the floorplan section of the specification, is given below.
 
 | Outline | Value |
 |---|---|
