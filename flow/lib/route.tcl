@@ -134,6 +134,10 @@ if {$stage eq "grt"} {
     # buffer 24 um from the pin, was routed round a 256 um detour. Design is
     # repaired once more on the routed estimates, kept nets included, and the
     # block is then legalized, routed again and its antennas repaired again.
+    # Timing is repaired with it: on a trial from R26's tree database the
+    # design repair alone took the 128 misses to 55, but the route after it
+    # left setup at -0.551 ns (u_weight_ctrl.m4_step[1] to m5_low[16]) and
+    # hold at -0.149 ns, against -0.165 and -0.045 before.
     # After the antenna repair's diodes, the global-route estimate alone
     # leaves the parasitics marked stale and the repair stops with EST-0104;
     # a placement estimate ahead of it clears them (trial on R26's database
@@ -145,6 +149,8 @@ if {$stage eq "grt"} {
         report_check_types -max_slew -max_capacitance -max_fanout -violators \
             > $report_dir/electrical_before_repair.rpt
         repair_design -slew_margin 20 -cap_margin 20
+        repair_timing -setup -setup_margin $setup_margin(global_route)
+        repair_timing -hold -hold_margin $hold_margin
         keep_nets [kept_pin_nets]
         detailed_placement
         check_placement -verbose
