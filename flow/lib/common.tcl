@@ -149,6 +149,41 @@ proc release_fences {} {
 }
 
 
+# The floorplan's partial placement blockages steer the global placer only.
+# The legalizer takes them for hard ones and counts the fixed taps under them
+# as outside the rows (DPL-0004, 69 taps under the beam pin keep-out), so they
+# are removed after global placement. The movable cells under each are
+# padded by one site on each side instead, so that legalization keeps their
+# density down. Returns the count of padded cells.
+proc release_partial_blockages {} {
+    set block  [ord::get_db_block]
+    set padded 0
+    foreach blockage [$block getBlockages] {
+        set density [$blockage getMaxDensity]
+        if {$density <= 0 || $density >= 100} {
+            continue
+        }
+        set box [box_list [$blockage getBBox]]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set master [$inst getMaster]
+            set x [expr {$x + [$master getWidth] / 2}]
+            set y [expr {$y + [$master getHeight] / 2}]
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                dpl::set_padding_inst $inst 1 1
+                incr padded
+            }
+        }
+        odb::dbBlockage_destroy $blockage
+    }
+    utl::report "Partial blockages removed, $padded cells under them padded"
+    return $padded
+}
+
 # ------------------------------------------------------------------------------
 # Kept nets
 # ------------------------------------------------------------------------------

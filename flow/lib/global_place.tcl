@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 report_fence_loads
 global_placement -density uniform
 release_fences
+release_partial_blockages
 
 # ------------------------------------------------------------------------------
 # Legalization

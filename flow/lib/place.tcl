@@ -32,6 +32,7 @@ report_fence_loads
 # repair follows below (run R13).
 global_placement -density uniform
 set fences [release_fences]
+release_partial_blockages
 
 # ------------------------------------------------------------------------------
 # Port buffers
