@@ -137,7 +137,14 @@ if {$stage eq "grt"} {
     # Timing is repaired with it: on a trial from R26's tree database the
     # design repair alone took the 128 misses to 55, but the route after it
     # left setup at -0.551 ns (u_weight_ctrl.m4_step[1] to m5_low[16]) and
-    # hold at -0.149 ns, against -0.165 and -0.045 before.
+    # hold at -0.149 ns, against -0.165 and -0.045 before. Only the nets that
+    # the repair changed are routed again: a third route in full detoured
+    # others, and run R27 ended this stage at -1.581 ns on a net that no
+    # repair saw (u_covariance.cell_5988, and2_1, 0.488 pF). A trial of the
+    # incremental route from R27's tree database ended it at +0.118 ns, hold
+    # +0.050 ns and 19 slew and capacitance lines (R27: 109). The incremental
+    # route writes no congestion report, so the gate keeps the overflow of
+    # the last full route.
     # After the antenna repair's diodes, the global-route estimate alone
     # leaves the parasitics marked stale and the repair stops with EST-0104;
     # a placement estimate ahead of it clears them (trial on R26's database
@@ -148,16 +155,14 @@ if {$stage eq "grt"} {
         estimate_parasitics -global_routing
         report_check_types -max_slew -max_capacitance -max_fanout -violators \
             > $report_dir/electrical_before_repair.rpt
+        global_route -start_incremental -allow_congestion
         repair_design -slew_margin 20 -cap_margin 20
         repair_timing -setup -setup_margin $setup_margin(global_route)
         repair_timing -hold -hold_margin $hold_margin
         keep_nets [kept_pin_nets]
         detailed_placement
         check_placement -verbose
-        file delete $report_dir/congestion_final.rpt
-        global_route -congestion_iterations 30 -allow_congestion -verbose \
-            -congestion_report_file $report_dir/congestion_final.rpt
-        set rerouted 2
+        global_route -end_incremental -allow_congestion
         set kept [release_kept_nets]
         repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
         keep_nets $kept
@@ -177,10 +182,8 @@ if {$stage eq "grt"} {
     report_clock_balance $report_dir/clock.rpt
 
     # Detailed routing starts only without overflow and near setup closure
-    if {$rerouted == 1} {
+    if {$rerouted} {
         set overflow [overflow_count $report_dir/congestion_repair.rpt]
-    } elseif {$rerouted == 2} {
-        set overflow [overflow_count $report_dir/congestion_final.rpt]
     }
     set wns [sta::worst_slack_cmd max]
     set gate [open $report_dir/gate.rpt w]
