@@ -73,6 +73,7 @@ No. Estimate                                                   ss     ff     Run
 9   A and B together (7 and 6)                                 82.0%  84.3%  R21
 10  A and B together (8 and 6)                                 83.7%  84.7%  R21
 11  Calibrated table                                           64.4%  66.7%  R26
+12  Calibrated table                                           65.3%  67.7%  R27
 === ========================================================== ====== ====== =====
 
 Fits 2 and 3 were made at ss only. Rows 6 to 10 were computed offline from
@@ -81,7 +82,9 @@ stage computes them. The same computation gives the calibrated table 64.7%
 and 66.5% on R21, against the check's 64.6% and 66.5%. On R26 (7,523 nets)
 the same table applied to the detailed-route lengths reaches 82.8% and
 87.4%, while the global route runs 9.3% longer than the detailed route on
-average (median 5.5%) at ss.
+average (median 5.5%) at ss. On R27 (7,533 nets) the figures are 83.0% and
+87.7% on detailed-route lengths, and the global route runs 9.2% longer on
+average (median 5.3%) at ss.
 
 4 Length agreement
 ==================
@@ -305,11 +308,25 @@ Global route    global route    -0.165 ns    -0.048 ns    0.10 ns
 Detailed route  global route    -0.174 ns    -0.057 ns    0.10 ns
 =============== =============== ============ ============ ============
 
+Run R27 fails the check at placement and after the tree, and passes it at
+both route stages. Its sign-off setup miss (-1.107 ns) is a net that the
+global-route stage's last full route detoured after every estimate was
+taken; no margin is meant to cover such a net, so the margins stay.
+
+=============== =============== ============ ============ ============
+Stage           Parasitics      R27 WNS      R27 shift    Margin
+=============== =============== ============ ============ ============
+Placement       placement       -0.018 ns    1.089 ns     0.40 ns
+Clock tree      placement       +0.313 ns    1.421 ns     0.37 ns
+Global route    global route    -1.581 ns    -0.474 ns    0.10 ns
+Detailed route  global route    -1.582 ns    -0.475 ns    0.10 ns
+=============== =============== ============ ============ ============
+
 10 Open items
 =============
 
-The RC correlation check fails on R26 at 64.4% and 66.7% (R21: 64.6% and
-66.5%), and neither
+The RC correlation check fails on R27 at 65.3% and 67.7% (R26: 64.4% and
+66.7%), and neither
 attempt reaches 90% at either corner, so the flow keeps the calibrated
 table. No detailed route was run on a changed global route, and attempts
 A and B were not applied to a flow stage. The ff figures of fits 2 and 3

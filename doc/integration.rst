@@ -95,20 +95,20 @@ feeds the SRAMs (their ``vccd1`` and ``vssd1``). The pins are the block's
 met5 straps, and the chip's grid must join every strap.
 
 The block's own static drop, with every strap held at the supply, is listed
-below for run R26 on the ``workload`` activity at the typical corner. The
-chip's grid must keep its share of the 3% budget within the rest, 2.1% on
-VPWR and 2.2% on VGND. The SRAM figures come from their Liberty only, so the
+below for run R27 on the ``workload`` activity at the typical corner. The
+chip's grid must keep its share of the 3% budget within the rest, 2.3% on
+VPWR and 2.4% on VGND. The SRAM figures come from their Liberty only, so the
 power and the drop are estimates.
 
 =============== ================== ==================================
 Rail            Static drop        Worst point (um)
 =============== ================== ==================================
-VPWR            0.88% (15.8 mV)    1,594.6, 1,444.3 (clock repeater)
-VGND            0.77% (13.9 mV)    1,593.0, 1,447.0 (antenna diode)
+VPWR            0.69% (12.3 mV)    1,594.4, 1,444.3 (repair buffer)
+VGND            0.63% (11.3 mV)    1,594.6, 1,447.0 (clock inverter)
 =============== ================== ==================================
 
-The block draws 137.3 mW on that run, of which 84.4 mW is the SRAMs' and
-16.1 mW the clock tree's.
+The block draws 139.3 mW on that run, of which 84.5 mW is the SRAMs' and
+17.7 mW the clock tree's (R26: 137.3, 84.4 and 16.1 mW).
 
 7 Scan and SRAM timing
 ======================

@@ -9,13 +9,13 @@ malawi_bf,cell_area_um2,625411
 malawi_bf,core_area_um2,3.56843e+06
 malawi_bf,die_area_um2,3.65044e+06
 malawi_bf,die_aspect,1.49235
-malawi_bf,excepted_endpoints,386
+malawi_bf,excepted_endpoints,436
 malawi_bf,exceptions,29
-malawi_bf,hold_slack_ns,0.001715
+malawi_bf,hold_slack_ns,0.014765
 malawi_bf,max_delays_ns,12.5
 malawi_bf,period_ns,12.5
-malawi_bf,power_mw,136.405
-malawi_bf,setup_slack_ns,-0.117138
+malawi_bf,power_mw,139.348
+malawi_bf,setup_slack_ns,-1.10744
 malawi_bf,synth_cells,47641
 malawi_bf,timed_endpoints,44707
 malawi_bf,weight_update_share,0.210175

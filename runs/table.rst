@@ -40,6 +40,7 @@ R23   23402c1      detailed route   -0.165     -0.475     -0.045     64         
 R24   2b9f07e      final database   -0.118     .          +0.002     64         6       .            ``r24_clean_checkout_signoff.rst``
 R25   e971596      sign-off         -4.150     -10.61     .          64         0       .            ``r25_clean_checkout_signoff.rst``
 R26   a496f72      sign-off         -0.117     -0.117     +0.002     64         2       0.625        ``r26_eco_without_edits.rst``
+R27   a9660cd      sign-off         -1.107     -1.107     +0.015     23         0       0.632        ``r27_clean_run.rst``
 ===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
 
 R06's WNS and TNS are those of its clock stage, and its overflow that of a
@@ -74,7 +75,10 @@ router's, and the machine was shut down before its sign-off run.
 R25's slacks are from a timing run on its final database with the view
 stage's extraction (its sign-off was stopped), and its DRC count is the ECO
 router's. R26 resumed R25's build at the ECO; its figures are sign-off's,
-its DRC count the shorts that the routing check and LVS found.
+its DRC count the shorts that the routing check and LVS found. R27 is one
+uninterrupted clean-checkout ``make signoff``; its figures are sign-off's,
+its overflow that of the global-route stage's last full route, its DRC
+count the router's and its area sign-off's cell area.
 
 
 R01 and R03 are timed on the synthesized netlist after buffering, with ideal

@@ -9,26 +9,39 @@ fixed-point Cholesky solver, and reports averaged monopulse angle errors to
 the servo controller on its own 20 MHz clock. It is built flat as one level,
 `malawi_bf`, on sky130hd with ten kit SRAMs at an 80 MHz core clock.
 
-![Routed layout, cells coloured by unit, run R26](runs/layout.png)
+![Routed layout, cells coloured by unit, run R27](runs/layout.png)
 
-The picture shows the final database of run R26, drawn by
+The picture shows the final database of run R27, drawn by
 `flow/lib/picture.tcl`: solver green, covariance engine yellow, beamformer
 cyan, monopulse unit magenta, weight controller orange, input unit dark
 green, servo interface brown, SRAMs pink.
 
-The block is **not signed off**. Release 1.0 is commit 2c76593. Its
-release run, `signoff run signoff/malawi_bf.toml --release` on that commit
-with the R26 build, ended with SIGNOFF FAIL: 25 checks passed (lock and
-the run record among them), and routing, LVS, setup slack, electrical and
-the die-area goal failed, each listed below with its figure and cause. The
-clean-checkout `make signoff THREADS=14` (runs R25 and R26, built from
-an empty build folder at commit a4bfa89, with the ECO and the final stage
-run again at commits 310de4a, d5a06f3 and a496f72) ended with SIGNOFF FAIL:
-23 checks passed, and setup slack (-0.117 ns on one covariance endpoint),
-electrical (95 slew and 6 capacitance pins over at ss), routing and LVS
-(two shorts at the east edge of the solver) and the run record failed. The
-die-area goal is open in `signoff/pending`. The figures below come from
-R26's sign-off unless a run is named; the runs are recorded in `runs/`.
+The block is **not signed off**, and there is no release 1.1. Run R27 is
+one `make signoff THREADS=14` from a clean clone of commit a9660cd with an
+empty build folder, left to finish with the checkout untouched (started
+15:35, sign-off verdict at 18:40 and end at 19:02 on the 15-core machine,
+3 h 27 min in all). It ended with
+SIGNOFF FAIL: 21 checks passed; routing and LVS failed only on their
+pending rows, under which nothing failed any more (the shorts are gone, and
+the rows are removed); the RTL match, the antenna check and the run record
+failed; setup slack, electrical and the die-area goal stayed open in
+`signoff/pending`. Its one setup miss (-1.107 ns) and most of its
+electrical misses come from nets that the global-route stage's last full
+route detoured after its last repair; commit 2680d4f routes again only
+the nets that repair changed, and a trial of that stage from R27's tree
+database ended at +0.118 ns with 19 slew and capacitance lines against
+R27's -1.581 ns and 109, but it has not had its clean run. Release 1.0
+(commit 2c76593, `--release` run SIGNOFF FAIL with 25 checks passed)
+stays the last release. The figures below come from R27's sign-off unless
+a run is named; the runs are recorded in `runs/`.
+
+Clean checkouts do not give the same layout: synthesis of the same inputs
+gave four different netlists in thirteen runs on one machine, which differ
+only in the names and order of a few buffers and tie cells between equal
+kept nets of the covariance adders, and every stage after it follows the
+netlist's order (R27 record, section 3). Another machine's clean checkout
+of commit 61fb0d5 moved the final setup from -0.117 to -0.431 ns, the slew
+misses from 95 to 142 pins and the shorts from 2 to 0.
 
 ## RTL freeze
 
@@ -65,32 +78,35 @@ and ff_n40C_1v95 for hold.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Beam MACs per snapshot | at most 64 | 32 cycles x 2 = 64 | R26 sign-off, bench `workload` |
-| COMPLEX_MACS | 2 to 4 | 2 | R26 sign-off |
-| Latency, west to east | at most 7 cycles | 7 | R26 sign-off |
-| Weight update | under one window | 6,887 of 32,768 cycles | R26 sign-off |
-| Size | about 36,000 cells | 47,641 synthesized, 58,273 placed | R26 sign-off |
+| Beam MACs per snapshot | at most 64 | 32 cycles x 2 = 64 | R27 sign-off, bench `workload` |
+| COMPLEX_MACS | 2 to 4 | 2 | R27 sign-off |
+| Latency, west to east | at most 7 cycles | 7 | R27 sign-off |
+| Weight update | under one window | 6,887 of 32,768 cycles | R27 sign-off |
+| Size | about 36,000 cells | 47,646 synthesized, 59,506 placed | R27 sign-off |
 | Starting utilization | 46% | 39.8% (pending); 46% overflowed (R17) | R19 |
-| Die area | at most 3,475,000 um2 | 3,650,438 um2 (pending) | R26 sign-off |
-| Die aspect | 1.45 to 1.75 | 1.492 | R26 sign-off |
-| Setup at ss, func | 0 ns | -0.117 ns, 1 of 21,709 endpoints (`u_covariance.adder_b[138]`) | R26 sign-off |
-| Setup at ss, shift | 0 ns | +10.007 ns | R26 sign-off |
-| Hold at ff | 0 ns | +0.002 ns | R26 sign-off |
-| Global-route overflow | 0 | 64 gcells (41 north strip over `u_cov_im`, 15 south strip, 5 east band) | R25 |
-| Detailed-route violations | 0 | 2 shorts (router, routing check and LVS), at the solver's east edge | R26 sign-off |
-| DRC, antennas | clean | clean | R26 sign-off |
-| LVS | clean | 2 shorts, as above | R26 sign-off |
-| Slew and capacitance | Liberty and SDC limits | 95 slew and 6 capacitance pins over at ss (worst 2.34 ns against 1 ns, and 126 fF against 27.56 fF) | R26 sign-off |
-| Clock slew at registers | 150 ps at tt | 137 ps | R26 sign-off |
-| Static IR drop | 3% per rail | 0.88% (15.8 mV) on VPWR, 0.77% on VGND | R26 sign-off |
-| Power | . | 137.3 mW on the `workload` run (84.4 mW SRAMs) | R26 sign-off |
-| RC correlation | 90% of nets within 10% | 64.4% at ss, 66.7% at ff (R21: 64.6%, 66.5%) | R26 own check |
-| Stage margins | cover the WNS shift | met: shifts of 0.207, 0.274, -0.048 and -0.057 ns against margins of 0.40, 0.37, 0.10 and 0.10 ns | R26 own check |
-| Clock-path slew, every tree pin | 0.22 ns at every corner | 37 pins over at ss, 8 at tt, 4 at ff (worst 0.797 ns); register skew 1.556 ns at ss | R26 clock report |
-| Coverage | 90% lines and branches | 99.27% lines, 98.97% branches | R26 sign-off |
-| Mutants | 85% and 70% | 26 of 30 caught and 1 equivalent (86.7%), 19 of 20 in control logic | R26 sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, routing, LVS, record; goals open | R26 sign-off |
-| Release | SIGNOFF PASS with `--release` | SIGNOFF FAIL: routing, LVS, slack, electrical, goals (25 passed) | release run on 2c76593 |
+| Die area | at most 3,475,000 um2 | 3,650,438 um2 (pending) | R27 sign-off |
+| Die aspect | 1.45 to 1.75 | 1.492 | R27 sign-off |
+| Setup at ss, func | 0 ns | -1.107 ns, 1 of 21,727 endpoints (`u_covariance.g_part[0].digit_b[12]`, pending) | R27 sign-off |
+| Setup at ss, shift | 0 ns | +10.061 ns | R27 sign-off |
+| Hold at ff | 0 ns | +0.015 ns | R27 sign-off |
+| Global-route overflow | 0 | 52 gcells after the stage's first repair, 23 after its last route (pending) | R27 |
+| Detailed-route violations | 0 | 0 | R27 sign-off |
+| DRC | clean | clean | R27 sign-off |
+| Antennas | clean | 1 net at ratio 400.34 against 400 (pending) | R27 sign-off |
+| LVS | clean | clean (SRAMs as black boxes) | R27 sign-off |
+| RTL match of the final netlist | every point proved | 1,839 of 8,829 register next states not proved equal | R27 sign-off |
+| Slew and capacitance | Liberty and SDC limits | 49 slew and 12 capacitance pins over at ss (worst 7.01 ns against 1 ns, and 458 fF against 98.9 fF), pending | R27 sign-off |
+| Clock slew at registers | 150 ps at tt | 133 ps | R27 sign-off |
+| Static IR drop | 3% per rail | 0.69% (12.3 mV) on VPWR, 0.63% on VGND | R27 sign-off |
+| Power | . | 139.3 mW on the `workload` run (84.5 mW SRAMs) | R27 sign-off |
+| RC correlation | 90% of nets within 10% | 65.3% at ss, 67.7% at ff (pending) | R27 own check |
+| Stage margins | cover the WNS shift | placement and tree 1.089 and 1.421 ns optimistic against 0.40 and 0.37 ns (pending) | R27 own check |
+| Clock-path slew, every tree pin | 0.22 ns at every corner | 16 pins over at ss, none at tt and ff (worst 0.305 ns); register skew 0.790 ns at ss (pending) | R27 clock report |
+| SRAM outputs | one buffer within 40 um, route within 60 um | 39 misses on the final layout (30 detoured routes, 9 with a repair buffer at the pin); placed layout met | R27 own check |
+| Coverage | 90% lines and branches | 99.27% lines, 98.97% branches | R27 sign-off |
+| Mutants | 85% and 70% | 26 of 30 caught and 1 equivalent (86.7%), 19 of 20 in control logic | R27 sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: RTL match, routing and LVS (stale rows), antenna, record; slack, electrical, goals open | R27 sign-off |
+| Release | SIGNOFF PASS with `--release` | none since 1.0 (SIGNOFF FAIL, 25 passed) | release run on 2c76593 |
 
 ## Closed and open
 
@@ -99,7 +115,8 @@ Closed:
   its fence loads and crossing tables, reference model with its tests, and
   the review record (R1 to R28; R22, R23 and R25 to R27 covered by run R19).
 - Full RTL of every unit at COMPLEX_MACS 2 (4 also builds and passes its
-  unit benches), frozen at commit d7e2f81. The servo interface's core side
+  unit benches), frozen at commit d7e2f81, with the one change of commit
+  2712d1c (RTL freeze, above). The servo interface's core side
   takes its own reset copy, and the core reset's recovery passes by more
   than 6.7 ns at ss.
 - Top-level testbench: all twelve runs pass in sign-off on the RTL, the
@@ -112,10 +129,12 @@ Closed:
   let its own bench runs reach inside the design. It passes on the final
   netlist.
 - Mutants: 26 of 30 caught and mutant 15 proved equivalent (86.7%), and 19
-  of 20 in control logic (R26 sign-off). Survivor 27, a window without a
+  of 20 in control logic (R27 sign-off, the same survivors as R26).
+  Survivor 27, a window without a
   symbol whose fault came late, is caught since the interface states the
   time of that fault. Survivor 17 is set aside by sign-off only when its
-  analysis finishes within its 20 s of CPU, which it did not on R26. No
+  analysis finishes within its 20 s of CPU, which it did not on R26 or
+  R27. No
   other survivor changes what the interface specification defines at the
   ports. `request_cov` (4) is read only while its valid flag is set, and the
   edge that sets the flag also writes it. `steer_swap_done` (8) and
@@ -132,69 +151,99 @@ Closed:
   the clock tree builder included, names no block; each block supplies its
   own files (Malawi-BF integration notes, section 9). The layer RC table is
   calibrated on this block's extraction.
+- Placement: a partial blockage of 50% along the 40 um next to the core's
+  east edge at the beam pins steers the global placer, and the cells under
+  it are padded a site each side for legalization. R26's two shorts there
+  are gone: R27's detailed route ended with no violation, and the routing
+  check and LVS found no short.
+- Clock tree: each trunk branch is planned along its path round the SRAMs,
+  with no repeater on the run along an SRAM's side. On R27 the clock report
+  finds 16 pins over 0.22 ns at ss, none at tt and ff, worst 0.305 ns
+  (R26: 37, 8 and 4, worst 0.797 ns); the skew is open (below).
+- Global-route stage: after the antenna repair it repairs design rules,
+  setup and hold again, the port and SRAM output nets included. R27's
+  sign-off found 49 slew and 12 capacitance pins at ss against R26's 95
+  and 6 (the rest is open, below).
 - ECO stage: it keeps the routing of every net that its edits leave alone
   and routes in sessions of its own, so that a pin left without access
   (DRT-1231) only adds its net to the next session. Its timing edits are
   off by default (`ECO_EDITS=1`), because on R25 the nets that they changed
   were guided round the full north strip by the incremental global route
   (a net with pins within 40 x 155 um got guides over 863 x 646 um), and
-  setup on the extracted layout fell from -0.118 to -4.15 ns. On R26 the
-  stage repaired the route stage's 9 antenna violations with 13 diodes.
+  setup on the extracted layout fell from -0.118 to -4.15 ns. On R27 it
+  repaired antennas and left 2 violations by the router's count.
 - The final stage renames nets that share an instance's name, since the
-  SPEF's inner node names then read as instance pins (13 SRAM output nets
-  lost part of their parasitics at R25's sign-off; the check passes on
-  R26).
-- Sign-off checks that pass on R26: design, size, structure, placement,
-  crossings, equivalence, antennas, grid, parasitics, corners, bench,
-  macros, coverage, power, constrained, clocks, exceptions, SDC, gate
-  simulation, IR drop, RTL match, mutants and DRC. Lock, frozen, rebuilt,
-  levels and faults have nothing to judge in that run (the lock is compared
-  by the release run).
-- Project checks on R26: the four-state check (two runs) and the scan
+  SPEF's inner node names then read as instance pins; the parasitics check
+  passes on R26 and R27.
+- Each stage writes the md5 of its database into its reports, so that two
+  runs can be compared stage by stage.
+- Sign-off checks that pass on R27: design, size, structure, grid,
+  placement, equivalence, crossings, bench, coverage, parasitics, corners,
+  macros, power, gate simulation, IR drop, clocks, constrained, exceptions,
+  SDC, mutants and DRC. Routing and LVS fail only on their stale pending
+  rows (removed since). Lock, frozen, rebuilt, levels and faults have
+  nothing to judge in that run (the lock is compared by a release run).
+- Project checks on R27: the four-state check (two runs) and the scan
   shift simulation through all eight chains pass on the final netlist, and
-  the stage-margin check passes. The RC correlation and the clock report
-  fail (open, below). The write bus probe passes on the final netlist in
-  its three runs (at most one port-0 write a cycle on each shared bus).
+  the write bus probe passes in its three runs (at most one port-0 write a
+  cycle on each shared bus). The RC correlation, the stage margins, the
+  clock report and the SRAM output check fail (open, below); the SRAM
+  output check passes on the placed layout, and its self-test fails a
+  buffer moved 200 um.
 - CI (`make ci`) passes through `.ci/run` with an empty HOME on the
   release commit 2c76593 (30 min 14 s on 15 cores, see Build and test).
 
 Open (each miss stands in `signoff/pending` with its figure, or is a sign-off
 failure listed here):
-- Setup: -0.117 ns on one endpoint in R26, `u_covariance.adder_b[138]`,
-  from the operand select copy `stage_select[11]` across the north strip.
-  The ECO's setup repair would mend it on its own estimate, but its
-  reroutes in the full north strip detour (R25).
-- Electrical: 95 slew pins over 1 ns at ss (8 at tt, 3 at ff), on long
-  covariance and weight-controller nets and their antenna diodes (worst
-  `u_covariance.cell_1648/A1`, 2.34 ns), and 6 capacitance pins: three
-  port-1 outputs of the `u_weight_sum` SRAM that reach the final layout
-  without their buffer (`dout1[12]` drives 8 loads and 126 fF against
-  27.56 fF) and three register outputs. Placement and global-route repair
-  work on estimates below the extraction, and the ECO's own design repair
-  did not mend them either (R25).
-- Routing and LVS: two shorts at the solver's east edge (x 2,294 to
-  2,297 um, y 969 to 972 um), where the solver's fence packs small cells in
-  every site of four rows. The route stage left three there, and neither
-  more passes nor routing their nets again cleared them (R26).
+- Setup: -1.107 ns on one endpoint in R27,
+  `u_covariance.g_part[0].digit_b[12]`, whose input net, driven by an
+  and2_1, carries 458 fF: the global-route stage's last full route, after
+  its second repair, detoured it, and no repair came after (-1.581 ns on
+  that stage's estimate). R26's path through `stage_select` is gone.
+  Commit 2680d4f routes again only the nets that the second repair
+  changed; a trial of the stage from R27's tree database ended at
+  +0.118 ns. It awaits its clean run.
+- Electrical: 49 slew pins over 1 ns at ss (5 at tt, 3 at ff) and 12
+  capacitance pins at ss (10 at tt and ff). Of the 31 nets at ss, 17 were
+  detoured by that last full route (9 SRAM output nets among them), 10
+  carry antenna diodes added after the last repair, and 4 are long nets
+  that no repair split (`scripts/electrical_causes.tcl`, R27 record). The
+  same trial left 19 slew and capacitance lines on the stage's estimate
+  against R27's 109.
+- SRAM outputs: the R26 outputs did not lose their buffer; each buffer
+  stands within 36 um of its pin, but the global route detours the short
+  net from the pin (up to 256 um on R26). On R27's final layout the own
+  check `sram-buffers` finds 30 such nets past 60 um and 9 outputs where
+  the second repair put a clkbuf_2 at the pin ahead of the placement's
+  buffer.
+- RTL match: sign-off's comparison of the final netlist with the RTL
+  reports 1,839 of 8,829 register next states not proved, with 508 RTL and
+  354 netlist registers left without a partner (R26: all 9,108 proved).
+  Equivalence of the final with the synthesized netlist, the gate-level
+  simulations and the testbench pass. The cause is not found (R27 record).
+- Antennas: one net, `_28808_` at `u_weight_ctrl.cell_442/A1`, at ratio
+  400.34 against 400 after the ECO's antenna repair.
 - Die area: 3,650,438 um2 against 3,475,000 um2, the 46% outline, which
   overflowed (pending, with starting utilization 39.8% against 46%).
-- Clock tree: the extracted trunk nets are slower than the tree stage's
-  estimate: 37 pins over 0.22 ns at ss, 8 at tt and 4 at ff on R26 (worst 0.797 ns
-  at `clock_trunk_01110_repeater_2/A`), and the register skew at ss is
-  1.556 ns, whose late end is the covariance registers read from
-  `u_cov_im`. The ECO's clock-driver resizing is off with its timing
-  edits.
-- RC correlation and stage margins: the RC correlation is 64.4% at ss and 66.7% at ff
-  on R26 against 90%. The global route runs 9.3% longer than the detailed
-  route, and the same table on detailed-route lengths reaches 82.8% and
-  87.4%. Modelling the pin wires apart and adding the gcell track use
-  reached 83.7% and 84.7% offline on R21. The stage margins of R19 cover
-  R26's shifts, and that check passes.
-- Global-route overflow: 64 gcells after the stage's repair (R25), which
-  the detailed route cleared except for the shorts above.
-- CI time: 30 min 14 s on the release commit against about 20 minutes,
-  because the write bus probe (12 min on a quarter of the cores) runs
-  before the bench part (18 min) instead of beside it.
+- Clock tree: register skew 0.790 ns at ss on R27 (R26: 1.556 ns), and the
+  tree stage's own estimate already gives 0.881 ns: the branches planned
+  round the SRAMs reach the covariance SRAMs' clock pins and the registers
+  read from `u_cov_re` up to 0.6 ns after the rest, and the balance only
+  pads early leaves up to its cap. 16 pins over the clock-path limit at ss.
+- RC correlation and stage margins: the RC correlation is 65.3% at ss and
+  67.7% at ff on R27 against 90%. The global route runs 9.2% longer than
+  the detailed route, and the same table on detailed-route lengths reaches
+  83.0% and 87.7%. The stage-margin check fails on R27 because sign-off's
+  worst path is a net detoured after every estimate was taken.
+- Global-route overflow: 52 gcells after the stage's first repair and 23
+  after its last route (R27); the detailed route cleared them.
+- Synthesis is not repeatable run to run (R27 record, section 3), so two
+  clean checkouts of one commit give different layouts.
+- CI time: 30 min 14 s on the release commit against about 20 minutes.
+  The bench part now runs beside the flow part and the write bus probe;
+  that order is not timed yet.
+- The run record file (`runs/signoff.csv`) was renewed from R27 after its
+  sign-off, which failed the record check against R26's figures.
 
 ## Build and test
 
@@ -208,10 +257,10 @@ The test command, which CI runs, is
     make ci
 
 It builds the technology set-up and runs three parts on the cores that
-`nproc` reports (`CI_THREADS` overrides the count). The flow part and the
-write bus probe run side by side on a quarter of the cores each, at least
-one, and the bench part then runs alone on half of them, so that the
-mutant analysis, which has a fixed CPU limit, is not crowded out.
+`nproc` reports (`CI_THREADS` overrides the count). The bench part runs on
+half of them, so that the mutant analysis, which has a fixed CPU limit, is
+not crowded out, and beside it the flow part and then the write bus probe
+run on a quarter of them, at least one.
 
 - The bench part runs the sign-off tool on the lock, the design
   description, the testbench, coverage and mutants.
@@ -248,14 +297,16 @@ of the present order is timed below the table.
 | Bench | Lock, design, testbench, coverage and mutants | 11 | 7 min 44 s |
 | Both | `make ci` | 15 | 7 min 46 s |
 
-In the present order, flow part and write bus probe first and the bench
-part alone after them, one `make ci` through `.ci/run` with an empty HOME
-and an empty build folder took 30 min 14 s on the 15-core machine of the
-release with nothing else running (commit 2c76593). The flow part ended
-after 4 min, the write bus probe after 12 min, and the bench part then took
-18 min (testbench 9 min, mutants 9 min more). This misses the target of
-about 20 minutes. On an earlier machine the same order took 16 min 17 s
-(commit 72df825).
+In the order before commit 2712d1c, flow part and write bus probe first
+and the bench part alone after them, one `make ci` through `.ci/run` with
+an empty HOME and an empty build folder took 30 min 14 s on the 15-core
+machine of the release with nothing else running (commit 2c76593). The
+flow part ended after 4 min, the write bus probe after 12 min, and the
+bench part then took 18 min (testbench 9 min, mutants 9 min more). This
+misses the target of about 20 minutes. On an earlier machine the same order
+took 16 min 17 s (commit 72df825). The present order, the bench part beside
+the other two, is meant to end with the bench part, after about 18
+minutes; it has not been timed yet.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views, then runs the whole sign-off and the project's own checks,
@@ -264,8 +315,9 @@ and fails if either fails.
 ## Hand-off views
 
 The views below are written into `build/malawi_bf/final/` and are not
-committed. Those of the release were built by the clean-checkout `make
-signoff` of runs R25 and R26.
+committed. Those of release 1.0 were built by the clean-checkout `make
+signoff` of runs R25 and R26, and run R27 built them again at commit
+a9660cd.
 
 | View | File | Make target |
 |---|---|---|
