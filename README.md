@@ -190,8 +190,8 @@ Closed:
   clock report and the SRAM output check fail (open, below); the SRAM
   output check passes on the placed layout, and its self-test fails a
   buffer moved 200 um.
-- CI (`make ci`) passes through `.ci/run` with an empty HOME on the
-  release commit 2c76593 (30 min 14 s on 15 cores, see Build and test).
+- CI (`make ci`) passes through `.ci/run` with an empty HOME at commit
+  e920abf in 21 min 13 s on 15 cores (see Build and test).
 
 Open (each miss stands in `signoff/pending` with its figure, or is a sign-off
 failure listed here):
@@ -239,9 +239,9 @@ failure listed here):
   after its last route (R27); the detailed route cleared them.
 - Synthesis is not repeatable run to run (R27 record, section 3), so two
   clean checkouts of one commit give different layouts.
-- CI time: 30 min 14 s on the release commit against about 20 minutes.
-  The bench part now runs beside the flow part and the write bus probe;
-  that order is not timed yet.
+- CI time: 21 min 13 s at commit e920abf, with the bench part beside the
+  flow part and the write bus probe (30 min 14 s on the release commit),
+  against about 20 minutes.
 - The run record file (`runs/signoff.csv`) was renewed from R27 after its
   sign-off, which failed the record check against R26's figures.
 
@@ -304,9 +304,12 @@ machine of the release with nothing else running (commit 2c76593). The
 flow part ended after 4 min, the write bus probe after 12 min, and the
 bench part then took 18 min (testbench 9 min, mutants 9 min more). This
 misses the target of about 20 minutes. On an earlier machine the same order
-took 16 min 17 s (commit 72df825). The present order, the bench part beside
-the other two, is meant to end with the bench part, after about 18
-minutes; it has not been timed yet.
+took 16 min 17 s (commit 72df825). In the present order, the bench part
+beside the other two, one `make ci` through `.ci/run` with an empty HOME
+and an empty build folder took 21 min 13 s on the same 15-core machine
+with nothing else running (commit e920abf): the bench part ended after
+about 19 minutes, and the flow part after about 10 and the write bus probe
+about 11 minutes later.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views, then runs the whole sign-off and the project's own checks,
