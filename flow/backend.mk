@@ -70,7 +70,9 @@ $(DESIGN_DIR)/grt.md5: FORCE $(CTS_ODB)
 
 $(GRT_ODB): $(DESIGN_DIR)/grt.md5
 	mkdir -p $(LOG_DIR)
+	rm -f $(DESIGN_DIR)/reports/grt/gate.rpt
 	STAGE=grt $(PNR_RUN) flow/lib/route.tcl 2>&1 | tee $(LOG_DIR)/grt.log
+	STAGE=gate $(PNR_RUN) flow/lib/route.tcl 2>&1 | tee $(LOG_DIR)/gate.log
 	cat $(DESIGN_DIR)/reports/grt/gate.rpt
 
 grt: $(GRT_ODB)

@@ -244,3 +244,79 @@ proc kept_pin_nets {} {
     }
     return $nets
 }
+
+# ------------------------------------------------------------------------------
+# pad_dense_bins
+# ------------------------------------------------------------------------------
+
+# Pads the movable cells of each bin whose signal and clock pins exceed the
+# given count per um2 of the bin's row area, so that the next legalization
+# spreads them. Clock cells, taps, fill and fixed cells keep their place, but
+# their pins count. Returns the padded instances; the caller clears their
+# padding after the legalization. The bin is in um, the padding in sites.
+proc pad_dense_bins {bin limit sites} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set size  [expr {round($bin * $dbu)}]
+    array set pins {}
+    array set free {}
+    array set members {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        for {set x [expr {[$box xMin] / $size}]} {$x * $size < [$box xMax]} {incr x} {
+            for {set y [expr {[$box yMin] / $size}]} {$y * $size < [$box yMax]} {incr y} {
+                set dx [expr {min([$box xMax], ($x + 1) * $size) - max([$box xMin], $x * $size)}]
+                set dy [expr {min([$box yMax], ($y + 1) * $size) - max([$box yMin], $y * $size)}]
+                if {$dx > 0 && $dy > 0} {
+                    set key $x,$y
+                    set area [expr {double($dx) * $dy / ($dbu * $dbu)}]
+                    set free($key) [expr {([info exists free($key)] ? $free($key) : 0) + $area}]
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set key "[expr {([$box xMin] + [$box xMax]) / 2 / $size}],[expr {([$box yMin] + [$box yMax]) / 2 / $size}]"
+        if {[$inst getPlacementStatus] eq "PLACED" && ![is_clock_cell $inst]} {
+            lappend members($key) $inst
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                continue
+            }
+            set key "[expr {int($x) / $size}],[expr {int($y) / $size}]"
+            set pins($key) [expr {([info exists pins($key)] ? $pins($key) : 0) + 1}]
+        }
+    }
+    set padded {}
+    set dense 0
+    foreach key [array names pins] {
+        # Bins mostly outside the rows (at a macro's keep-out) are left out
+        if {![info exists free($key)] || $free($key) < $bin * $bin / 2 || $pins($key) / $free($key) <= $limit} {
+            continue
+        }
+        incr dense
+        if {[info exists members($key)]} {
+            lappend padded {*}$members($key)
+        }
+    }
+    set padded [lmap inst [lsort -unique $padded] {
+        get_cells [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} [$inst getName]]
+    }]
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left $sites -right $sites
+    }
+    utl::report [format "Dense bins: %d of %.0f um over %.2f pins per um2, %d cells padded by %d sites" \
+        $dense $bin $limit [llength $padded] $sites]
+    return $padded
+}

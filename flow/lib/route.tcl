@@ -7,9 +7,9 @@ source flow/lib/common.tcl
 source flow/lib/clock_tree.tcl
 source flow/$::env(DESIGN)/clock.tcl
 
-# STAGE is grt or route
+# STAGE is grt, gate or route
 set stage $::env(STAGE)
-set inputs {grt cts route grt}
+set inputs {grt cts gate grt route grt}
 
 set ::clock_tree_built 1
 load_design $build_dir/[dict get $inputs $stage].odb
@@ -22,7 +22,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_layer-$max_clock_layer
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
-set report_dir $build_dir/reports/$stage
+set report_dir $build_dir/reports/[expr {$stage eq "gate" ? "grt" : $stage}]
 file mkdir $report_dir
 
 # Layer adjustments, set only for routing because the placer reads them as
@@ -33,6 +33,70 @@ set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
+# SRAM pin rows. The SRAMs' signal pins are met4 rectangles about 1 um tall
+# inside the outline at a north or south edge, and the gcell row that holds
+# a north edge lies mostly outside the SRAM (0.8 um inside). The global
+# router counts that row as blocked on the vertical layers and gives each of
+# its vertical edges out of the SRAM one track per pin in that column and no
+# more: on the first global route of run R28's tree database every vertical
+# overflow lay in u_cov_im's north pin row, at 0 tracks in columns without a
+# pin and 1 or 2 where one or two pins stood. The row keeps part of its
+# horizontal tracks, so nets ran along it on met3 and took the pins' exits,
+# and 56 of the 416 SRAM data outputs left their pin through another column,
+# with route guides past 60 um (up to 423 um). The horizontal tracks of each
+# north pin row are cut to a tenth, so that every net leaves the row at its
+# pin: in a trial of this stage from the same database the outputs that miss
+# the SRAM output check went from 36 to 1, and the overflow of the last full
+# route from 29 to 14 gcells. Cutting the south pin rows as well took tracks
+# from the bottom rows of the band and the channel (92 gcells of overflow and
+# a 0.544 pF detour), and no vertical overflow lay in a south pin row. The
+# region reaches a micron into the rows on either side, because the router
+# cuts a region's first and last rows only in part.
+set pin_row_adjustment 0.9
+proc sram_pin_rows {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    # The router's tile size, with the grid starting at the die's origin
+    set gcell [expr {[$block getGCellTileSize] / double($dbu)}]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach edge [list [$box yMax]] {
+            set pins 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} {
+                    continue
+                }
+                set pin [$iterm getBBox]
+                if {abs([$pin yMin] - $edge) < 2 * $dbu || abs([$pin yMax] - $edge) < 2 * $dbu} {
+                    incr pins
+                }
+            }
+            if {$pins} {
+                set origin [expr {[[$block getDieArea] yMin] / double($dbu)}]
+                set row [expr {$origin + floor(($edge / double($dbu) - $origin) / $gcell) * $gcell}]
+                lappend rows [list [expr {[$box xMin] / double($dbu)}] [expr {$row - 1.0}] \
+                                  [expr {[$box xMax] / double($dbu)}] [expr {$row + $gcell + 1.0}] \
+                                  [$inst getName] $pins]
+            }
+        }
+    }
+    return $rows
+}
+if {$stage in {grt gate}} {
+    foreach row [sram_pin_rows] {
+        lassign $row x0 y0 x1 y1 name pins
+        utl::report [format "SRAM pin row of %s: %.2f %.2f %.2f %.2f, %d pins" $name $x0 $y0 $x1 $y1 $pins]
+        foreach layer {met1 met3} {
+            set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer \
+                -adjustment $pin_row_adjustment
+        }
+    }
+}
+
 # Shift paths keep their hold repair, as in the tree stage
 unset_case_analysis [get_ports $scan_enable_port]
 
@@ -40,10 +104,11 @@ set diode_cell   ${cell_prefix}diode_2
 set hold_margin  0.05
 
 # Overflowing global cells, counted from the congestion report (the router
-# lists at most 20,000)
+# lists at most 20,000). The router writes the file empty when nothing
+# overflows, so a missing file means that the route did not report.
 proc overflow_count {file} {
     if {![file exists $file]} {
-        return 0
+        error "overflow_count: the global router wrote no congestion report $file"
     }
     set count 0
     set channel [open $file r]
@@ -54,6 +119,33 @@ proc overflow_count {file} {
     }
     close $channel
     return $count
+}
+
+# Legalization after repair, with the cells of pin-crowded bins padded. The
+# late violations of run R28's detailed route lay in a few spots: at its
+# seventh pass 264 of its 926 violations lay in a 30 by 35 um box where the
+# band meets the east strip, met1 shorts between the pins of abutted nand2,
+# nor2 and inv cells under a clkbuf_8, in a bin with 45 buf_8 repair
+# buffers; others at u_cov_re's north-west corner and among the solver's
+# multi-input gates on buffered select nets. These bins hold 0.35 to 0.42
+# signal pins per um2 of row area, against a median of 0.18 and a 95th
+# percentile of 0.32 over the block, while some of them fill only 70% of
+# their area; the global router saw no overflow there, since it counts
+# tracks and not pin access. Padding the cells of the bins over 0.32 pins
+# per um2 by one site on each side moved 3,874 cells of R28's global-route
+# database by 2.9 um on average (9 by more than 20 um). In a trial of this
+# stage from R28's tree database, with the pin-row cut above, it padded
+# 5,144 and 4,102 cells in the stage's two legalizations, and the stage
+# ended at setup -0.051 ns and hold +0.055 ns with 13 gcells of overflow
+# on the saved guides (R28: +0.078 ns, +0.053 ns, 29).
+set dense_bin    20.0
+set dense_limit  0.32
+proc legalize_dense {} {
+    set padded [pad_dense_bins $::dense_bin $::dense_limit 1]
+    detailed_placement
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 0 -right 0
+    }
 }
 
 if {$stage eq "grt"} {
@@ -89,7 +181,6 @@ if {$stage eq "grt"} {
     # floorplan, so neither timing nor antennas are repaired on it. A few
     # hundred are local, and the route after repair may clear them.
     set overflow_limit 2000
-    set rerouted 0
     set overflow [overflow_count $report_dir/congestion.rpt]
     if {$overflow < $overflow_limit && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin(global_route) ||
                                         [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0)} {
@@ -102,12 +193,11 @@ if {$stage eq "grt"} {
         set_case_analysis 0 [get_ports $scan_mode_port]
         repair_timing -setup -setup_margin $setup_margin(global_route)
         repair_timing -hold -hold_margin $hold_margin
-        detailed_placement
+        legalize_dense
         check_placement -verbose
         global_route -congestion_iterations 30 -allow_congestion -verbose \
             -congestion_report_file $report_dir/congestion_repair.rpt
         estimate_parasitics -global_routing
-        set rerouted 1
     }
 
     # --------------------------------------------------------------------------
@@ -152,8 +242,8 @@ if {$stage eq "grt"} {
     # repair saw (u_covariance.cell_5988, and2_1, 0.488 pF). A trial of the
     # incremental route from R27's tree database ended it at +0.118 ns, hold
     # +0.050 ns and 19 slew and capacitance lines (R27: 109). The incremental
-    # route writes no congestion report, so the gate keeps the overflow of
-    # the last full route.
+    # route writes no congestion report, so the gate below reads the saved
+    # guides.
     # After the antenna repair's diodes, the global-route estimate alone
     # leaves the parasitics marked stale and the repair stops with EST-0104;
     # a placement estimate ahead of it clears them (trial on R26's database
@@ -171,7 +261,7 @@ if {$stage eq "grt"} {
         repair_timing -setup -setup_margin $setup_margin(global_route)
         repair_timing -hold -hold_margin $hold_margin
         keep_nets [kept_pin_nets]
-        detailed_placement
+        legalize_dense
         check_placement -verbose
         global_route -end_incremental -allow_congestion
         set kept [release_kept_nets]
@@ -192,18 +282,56 @@ if {$stage eq "grt"} {
     report_corner_slack $report_dir/timing.rpt
     report_clock_balance $report_dir/clock.rpt
 
-    # Detailed routing starts only without overflow and near setup closure
-    if {$rerouted} {
-        set overflow [overflow_count $report_dir/congestion_repair.rpt]
-    }
+    # The gate that detailed routing waits for is a stage of its own (below)
+}
+
+if {$stage eq "gate"} {
+
+    # --------------------------------------------------------------------------
+    # Gate
+    # --------------------------------------------------------------------------
+
+    # Detailed routing starts only without overflow and near setup closure.
+    # The gate reads the guides that the detailed route gets, from the saved
+    # database in a session of its own: the incremental routes after the
+    # stage's last full route write no congestion report, and within the
+    # stage's own session the router loaded its guides again without writing
+    # one either (a trial on R28's tree database). Here the router loads the
+    # guides with the stage's layer settings, and the incremental route that
+    # follows writes their overflow to the report as it ends, when it is not
+    # allowed congestion: on run R28's database it listed 29 gcells, as that
+    # stage's last full route had. With congestion allowed it wrote none. No
+    # database without overflow was at hand to show what it writes then, so
+    # a missing report counts as no overflow only once the router is seen to
+    # hold the loaded routes.
+    estimate_parasitics -global_routing
     set wns [sta::worst_slack_cmd max]
+    file delete $report_dir/congestion_guides.rpt
+    global_route -start_incremental -allow_congestion \
+        -congestion_report_file $report_dir/congestion_guides.rpt
+    if {![grt::have_routes]} {
+        error "gate: the global router holds no routes from $build_dir/grt.odb"
+    }
+    # The report is written as the incremental route ends, and only when it
+    # is not allowed congestion
+    if {[catch {global_route -end_incremental} message]} {
+        utl::report "Gate: $message"
+        if {![file exists $report_dir/congestion_guides.rpt]} {
+            error "gate: the route ended with an error and wrote no report"
+        }
+    }
+    if {[file exists $report_dir/congestion_guides.rpt]} {
+        set overflow [overflow_count $report_dir/congestion_guides.rpt]
+    } else {
+        set overflow 0
+    }
     set gate [open $report_dir/gate.rpt w]
     puts $gate "overflow_gcells $overflow"
     puts $gate [format "setup_wns %.3f" [sta::time_sta_ui $wns]]
     puts $gate "status [expr {$overflow == 0 && [sta::time_sta_ui $wns] > -0.3 ? "pass" : "stop"}]"
     close $gate
 
-} else {
+} elseif {$stage eq "route"} {
 
     # --------------------------------------------------------------------------
     # Decap and fill
