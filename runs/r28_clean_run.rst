@@ -123,7 +123,7 @@ Global route    21:48:20   15 min 22 s  WNS +0.078 ns, hold +0.053 ns; overflow 
                                         route after repair; 33 slew,
                                         capacitance and fanout lines; md5
                                         b328cfe6
-Detailed route  22:03:42   .            95 violations after 16 passes at 01:13
+Detailed route  22:03:42   .            95 violations after 17 passes at 01:13
                                         (R27: 0 after 20)
 =============== ========== ============ ===========================================
 
@@ -147,7 +147,7 @@ Pass  R28 end    R28          R27
 8     22:57      797          203
 12    23:51      295          7
 15    00:53      143          0 (pass 20)
-16    01:13      95           .
+17    01:13      95           .
 ===== ========== ============ ============
 
 At that pace the route could not end, nor the ECO, views, sign-off and

@@ -41,7 +41,7 @@ R24   2b9f07e      final database   -0.118     .          +0.002     64         
 R25   e971596      sign-off         -4.150     -10.61     .          64         0       .            ``r25_clean_checkout_signoff.rst``
 R26   a496f72      sign-off         -0.117     -0.117     +0.002     64         2       0.625        ``r26_eco_without_edits.rst``
 R27   a9660cd      sign-off         -1.107     -1.107     +0.015     23         0       0.632        ``r27_clean_run.rst``
-R28   47a81fb      detailed route   +0.078     0          +0.053     29         295     .            ``r28_clean_run.rst``
+R28   47a81fb      detailed route   +0.078     0          +0.053     29         95      .            ``r28_clean_run.rst``
 ===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
 
 R06's WNS and TNS are those of its clock stage, and its overflow that of a
@@ -88,5 +88,6 @@ varies between +0.5 and +2.1 ns from run to run). R02's WNS and TNS are placed f
 a global route with congestion allowed.
 
 R28's slacks and overflow are those of its global-route stage, and its
-DRC count is the detailed router's after twelve passes, the last figure in
-when its record was written.
+DRC count is the detailed router's after seventeen passes, the last figure in
+before the session's end stopped it. Trials from R28's databases are in
+``r28_route_study.rst``.

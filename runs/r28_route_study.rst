@@ -1,0 +1,189 @@
+.. ============================================================================
+.. r28_route_study.rst : Trials from R28's databases before the next clean run
+.. ============================================================================
+
+==================================================================
+R28 study: detailed-route violations, SRAM pin rows, clock trunk
+==================================================================
+
+Run R28 (commit 47a81fb) stopped in its detailed route with 95 violations
+after seventeen passes. Its stages repeat exactly from the netlist on, so its
+tree and global-route databases were rebuilt from that commit (md5
+a424963d and b328cfe6, as in the run) and every trial below starts from
+one of them, at a fixed thread count. Each trial ran one stage script of
+the flow with the change named; none of them reached sign-off.
+
+1 Where the late violations lie
+===============================
+
+The detailed route of R28's global-route database was run again at ten
+threads with a violation report after each pass, and stopped during its
+ninth pass. Its counts equal the run's (51,100, 34,647, 32,423, 8,675,
+2,591, 1,202, 926, 797). ``scripts/drc_places.tcl`` sorts each report by
+type, layer and place; ``scripts/drc_overlay.py`` marks it on the layout
+picture (``r28_drc_pass8.png``, and ``r28_drc_pass8_east.png`` for the east
+end of the band; red for shorts, yellow for spacing). The places are those
+that set this route apart from R27's:
+
+========================== ======= ======= ======= ======= =======
+Place (first that applies) Pass 4  Pass 5  Pass 6  Pass 7  Pass 8
+========================== ======= ======= ======= ======= =======
+SRAM pin row               13      16      0       0       0
+Within 15 um of an SRAM    379     120     27      6       6
+Tree padding repeater      173     34      22      22      0
+Antenna diode              472     201     97      67      29
+Padded cell                326     91      118     98      96
+Clock net                  234     43      16      15      15
+None of these              7,078   2,086   922     718     651
+========================== ======= ======= ======= ======= =======
+
+Passes count from 1; the report after pass 8 is the router's
+``drc.rpt-7.rpt``. After pass 8, 676 of the 797 violations lie between
+x 2,000 and 2,300 um and y 800 and 1,000 um, where the band between the
+SRAM rows meets the east strip, and 64 at ``u_cov_re``'s north-west corner.
+None lies in an SRAM pin row, and none beside a tree padding repeater.
+They are mostly met1 shorts (pass 8: 437 met1 shorts, 146 met1 spacing, 110
+met2 shorts, 85 met2 spacing, 19 others):
+
+- At (2,092, 936) um a row of abutted ``nand2_1``, ``nor2_1`` and ``inv_1``
+  cells of the solver's multiplier lies between a ``clkbuf_8`` leaf above
+  and a ``sedfxtp_4`` below, every pin used; after pass 7 a box of 30 by
+  35 um there held 264 of the 926 violations. The 50 by 45 um around it
+  holds 48 repair buffers, 45 of them ``buf_8``, put there by the
+  placement's repair (47 at the placement stage).
+- At (2,210, 960) um the solver's four- and five-input gates (``o311ai``,
+  ``a211oi``, ``a221o``) share buffered select nets (``net3324``,
+  ``net3325``, ``net3329``), with 70% of the area filled.
+
+What these places share is pin density, not area: over the block, 20 um
+bins hold a median of 0.18 signal pins per um2 of row area and a 95th
+percentile of 0.32, and the three places hold 0.35, 0.36 and 0.42. Of the
+797 violations after pass 8, 522 lie in bins over 0.32 (5% of the bins)
+and 685 within one bin of one. The area fill of the same bins is 0.69 to
+0.92, against a median of 0.60 over the block. The global route has no overflow there, since
+it counts tracks and not pin access. R27's global-route database holds 36
+repair buffers (35 ``buf_8``) in the same 50 by 45 um; its route reached
+zero after twenty passes, R28's stayed at 95 after seventeen.
+
+The late passes ran on about one thread because the router's late passes
+work only on the regions that still hold violations, here two or three.
+
+The gate before detailed routing read the overflow of the last full global
+route, while the incremental routes after it change the guides. It is now
+a stage of its own that loads the saved guides (section 5).
+
+2 The fix tried for the detailed route
+======================================
+
+Legalization in the global-route stage now pads the cells of each 20 um
+bin over 0.32 signal pins per um2 by one site on each side, and clears the
+padding after it (``legalize_dense`` in the route script,
+``pad_dense_bins`` in the common script). On R28's global-route database
+it padded 5,169 cells in 130 bins and moved 3,874 cells by 2.9 um on
+average (9 by more than 20 um).
+
+A trial of the global-route stage from R28's tree database with this
+padding and the SRAM pin-row cut of section 3 (commit f37e22f; T10) padded
+5,144 cells in its first legalization and 4,102 in its second, and ended
+at setup -0.051 ns, hold +0.055 ns, 35 slew, capacitance and fanout lines,
+2 SRAM output misses (75.7 and 77.2 um), 2,893 diodes (none on a clock
+net) and 13 gcells of overflow on its saved guides (database md5
+971a4a8e). Its detailed route, at twelve threads with the stage's own
+settings, started at 03:47 on 27 December 2026; its pass curve follows
+when it ends.
+
+3 SRAM outputs
+==============
+
+The router's view of a pin row was measured from the congestion report of
+the first global route of R28's tree database, where every vertical
+overflow lay in ``u_cov_im``'s north pin row (y 1,449.0 to 1,455.9 um). The
+vertical capacity of each gcell of that row out of the SRAM equals the
+number of SRAM pins in its column: 0 where no pin stands, 1 at
+``dout0[29]``, 2 at ``din0[18]`` and ``dout0[6]``. The row, 0.8 um of which
+lies inside the SRAM, counts as blocked on the vertical layers, and the
+router adds one track for each pin. The row keeps part of its horizontal
+tracks, so nets run along it on met3 and take the pins' tracks, and data
+outputs leave through other columns. No vertical overflow lay in a south
+pin row, where the row's edges away from the SRAM keep their tracks.
+
+The fix cuts the horizontal tracks of each north pin row (met1 and met3,
+to a tenth, reaching a micron into the rows on either side) for global
+routing only. Trials from R28's tree database, global-route stage at three
+or four threads:
+
+============================ ======== ======== ======== ======== ====== ========
+Trial                        First    Last     Setup    Electr.  SRAM   Diodes
+                             route    full     WNS (ns) lines    misses
+============================ ======== ======== ======== ======== ====== ========
+R28 (no cut)                 9        29       +0.078   33       36     2,957
+Cut on all pin rows (T1)     7        92       -1.608   71       0      .
+Cut on north pin rows (T3)   7        14       -0.097   34       1      3,007
+============================ ======== ======== ======== ======== ====== ========
+
+Overflow is in gcells (first route and the stage's last full route), SRAM
+misses are ``check_sram_buffers.tcl`` on the stage's database (buffer
+within 40 um, guides within 60 um). Cutting the south rows as well took
+horizontal tracks from the bottom row of the band and the channel, and the
+route after repair overflowed at 92 gcells there, with a 0.544 pF detour
+on ``u_weight_ctrl.cell_1434``. On the north rows alone the one miss left
+is ``u_steer_1.u_macro/dout0[27]`` at 91 um. The first route with the cut
+took the outputs past 60 um from 56 to 1. The flow now cuts the north pin
+rows. Its effect on the final layout and on sign-off's capacitance list is
+not measured, since no trial was routed to the end.
+
+4 Clock trunk on met3 and met4
+==============================
+
+Tried and not taken. The trial gave the router's clock layer range
+(met3 to met4) to the trunk's nets alone: the other clock nets that drive
+no register (gates and region buffers) were marked as signal nets for the
+global-route stage and marked back before saving, and the trunk's
+repeaters were spaced at the mean slow-corner capacitance of met3 and met4
+in the calibrated layer estimates (0.220 fF/um against 0.2), which took a
+path from 18 to 22 trunk inverters. Tree stage from R28's scan database:
+register skew 0.266 ns at ss and 0.109 ns at ff, as R28's.
+
+============================ ======== ======== ======== ====== ====== ===========
+Trial                        Last     Setup    Electr.  SRAM   Clock  Trunk on
+                             full     WNS (ns) lines    misses diodes met3, met4
+============================ ======== ======== ======== ====== ====== ===========
+R28                          29       +0.078   33       36     0      36%
+Trunk layers (T5)            25       +0.126   50       57     21     100%
+Trunk layers, north cut (T6) 12       -1.948   79       2      21     100%
+============================ ======== ======== ======== ====== ====== ===========
+
+Held to met3 and met4, the trunk's nets took 21 antenna diodes in the
+stage's repair (trunk nets such as ``clock_trunk_110001_repeater_1_net``,
+and region nets), where R28's stage put none on a clock net; the repair
+tries jumpers first and has no way to leave a net to them alone. With the
+north pin rows cut as well, the trunk's met3 in the band and the channel
+and the cut rows together took their horizontal tracks, and the route
+after repair detoured ``u_weight_ctrl.cell_1434``'s net from the channel
+to the south strip (0.581 pF, setup -1.948 ns). Since the antenna result
+breaks the requirement that no diode sits on a clock net, and the SRAM
+fix needs the tracks that the trunk takes, the trunk stays on every layer.
+Repeater spacing on the trunk is unchanged. The trial's patch is not in
+the repository.
+
+5 The gate reads the guides
+===========================
+
+The gate is a stage of its own after the global-route stage. It loads the
+saved database in a session of its own with the stage's layer settings,
+has the router take up the saved guides and report their overflow, and
+writes ``gate.rpt``. The report is written as the incremental route ends,
+and only when it is not allowed congestion; with congestion allowed, and
+within the global-route stage's own session, no report was written. On
+R28's database the gate reads 29 gcells (stop), as its last full route
+had; on T1's 100, where its last full route had 92. No database without
+overflow was at hand, so a missing report counts as none only once the
+router is seen to hold the loaded routes.
+
+6 Not done
+==========
+
+- No trial reached the ECO, the final layout or sign-off, so the SRAM
+  capacitance misses, the clock report and the antenna rounds of a final
+  layout are not measured here.
+- The clean run of item 5 of the job did not start in this session.

@@ -29,12 +29,23 @@ cells and with the `scan_mode` nets repaired, and ECO antenna rounds until
 none is left (R28 record, section 2). Its stages up to the global route
 repeat exactly from the netlist on, whatever the thread count (R28 record,
 section 3). When this was written it was in its detailed route, whose
-passes ran much slower than R27's (95 violations after sixteen passes at
+passes ran much slower than R27's (95 violations after seventeen passes at
 01:13, against 0 after twenty on R27, and up to 26 minutes a pass), so it
 could not end within the session, and the sign-off figures in the
 table below are still R27's (commit a9660cd, SIGNOFF FAIL with 21 checks
 passed) unless R28 or another run is named. The runs are recorded in
 `runs/`.
+
+R28's tree and global-route databases were then rebuilt from its commit
+(same md5s) and studied stage by stage (R28 study record,
+`runs/r28_route_study.rst`). Its late route violations lie in a few
+pin-crowded spots, chiefly where the band meets the east strip; the
+global-route stage now pads the cells of such bins for its legalizations,
+cuts the horizontal tracks of the SRAMs' north pin rows so that data
+outputs leave their pins straight, and a gate stage reads the overflow of
+the guides that the detailed route gets (commit f37e22f). These changes
+have been tried on R28's databases through the global route, and one
+detailed-route trial; no clean run of them has been made yet.
 
 ## RTL freeze
 
@@ -173,6 +184,11 @@ Closed:
   passes on R26 and R27.
 - Each stage writes the md5 of its database into its reports, so that two
   runs can be compared stage by stage.
+- Gate before detailed routing: a stage of its own loads the saved guides
+  and reads their overflow, since the global-route stage's incremental
+  routes after its last full route change the guides without a report. On
+  R28's database it reads 29 gcells and stops (R28 study record, section
+  5).
 - Repeatable builds: synthesis sorts the design after splitting its nets,
   whose order changed from run to run. Six syntheses of R28's inputs gave
   one netlist (md5 f06a3a6f), two placements from it at four threads and
@@ -234,15 +250,14 @@ failure listed here):
   the global route detours the short net from the pin (up to 256 um on
   R26), and on R27's final layout the own check `sram-buffers` finds 30
   such nets past 60 um and 9 outputs where the second repair put a
-  clkbuf_2 at the pin. Repair no longer uses clock cells. The gcell row
-  that holds an SRAM's data-pin edge overlaps the macro by 0.8 um, and the
-  global router takes every vertical track of that row as blocked, so the
-  net from the pin runs along met3 in the row to a free exit; R28's
-  overflow sits in those rows. On the first global route of R27's tree
-  database a macro extension of one gcell takes the outputs with guides
-  past 60 um from 56 of 416 to 1, but raises the overflow from 22 to 441
-  gcells, as it narrows every opening between SRAMs (pending, R28 record,
-  section 6).
+  clkbuf_2 at the pin. Repair no longer uses clock cells. Cause measured:
+  the global router gives each gcell of an SRAM's north pin row (0.8 um
+  inside the SRAM) one vertical track out of the SRAM for each pin in its
+  column and no more, and nets running along the row on met3 take them.
+  The global-route stage now cuts the horizontal tracks of the north pin
+  rows; in a trial from R28's tree database the stage's misses went from
+  36 to 1 and its overflow from 29 to 14 gcells. No final layout has it
+  yet (pending, R28 study record, section 3).
 - RTL match: R27's sign-off left 1,839 of 8,829 register next states of
   the final netlist not proved, because synthesis had widened register
   arrays and renamed their flip-flops. Fixed in synthesis and proved on a floorplan
@@ -259,8 +274,13 @@ failure listed here):
   (R26: 1.556 ns) and 16 pins over the clock-path limit at ss. R28's tree
   stage meets the new skew figure (closed list); its final layout is still
   to be measured. About 63% of R27's trunk wire lies on met1 and met2,
-  which the tree's estimate does not assume; keeping the trunk on met3 and
-  met4 through the route is not yet tried in a run.
+  which the tree's estimate does not assume. Holding the trunk's nets
+  alone to met3 and met4 at global route was tried from R28's scan
+  database: all of the trunk's guides went there, but the stage's antenna
+  repair put 21 diodes on clock nets (R28: none), and together with the
+  SRAM pin-row cut the band's and channel's horizontal tracks ran short
+  (a 0.581 pF detour, -1.948 ns). It is not taken (R28 study record,
+  section 4).
 - RC correlation and stage margins: the RC correlation is 65.3% at ss and
   67.7% at ff on R27 against 90%. The global route runs 9.2% longer than
   the detailed route, and the same table on detailed-route lengths reaches
@@ -269,9 +289,18 @@ failure listed here):
 - Global-route overflow: 52 gcells after the stage's first repair and 23
   after its last route (R27); the detailed route cleared them.
 - Detailed route of R28: its passes ran much slower than R27's, with 95
-  violations left after sixteen passes (R27: 0 after twenty), each late
+  violations left after seventeen passes (R27: 0 after twenty), each late
   pass taking 12 to 26 minutes with the CPU time of about one thread, so
   the router worked on a few regions alone. R28 has no sign-off verdict.
+  Its violations after the eighth pass lie where the band meets the east
+  strip (676 of 797) and at `u_cov_re`'s north-west corner (64), none in
+  an SRAM pin row; 522 of them lie in the 5% of 20 um bins with more than
+  0.32 signal pins per um2 (block median 0.18), where abutted small cells
+  and repair buffers leave no room for pin access
+  (`runs/r28_drc_pass8.png`). The global-route stage now pads the cells of
+  those bins for its legalizations; a detailed route of a trial
+  database with this change was running when this was written (R28 study
+  record, section 2).
 - Antenna diodes: the first global route of R28's tree database leaves
   602 nets over the antenna ratio on their guides (417 on met3, 131 on
   met2, 81 on met4 and 69 on met1 by the violating layer), of which 436
