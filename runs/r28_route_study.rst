@@ -22,7 +22,8 @@ ninth pass. Its counts equal the run's (51,100, 34,647, 32,423, 8,675,
 2,591, 1,202, 926, 797). ``scripts/drc_places.tcl`` sorts each report by
 type, layer and place; ``scripts/drc_overlay.py`` marks it on the layout
 picture (``r28_drc_pass8.png``, and ``r28_drc_pass8_east.png`` for the east
-end of the band; red for shorts, yellow for spacing). The places are those
+end of the band; red for shorts, yellow for spacing); the sorted report
+after pass 8 is ``r28_drc_pass8.txt``. The places are those
 that set this route apart from R27's:
 
 ========================== ======= ======= ======= ======= =======
@@ -60,8 +61,8 @@ bins hold a median of 0.18 signal pins per um2 of row area and a 95th
 percentile of 0.32, and the three places hold 0.35, 0.36 and 0.42. Of the
 797 violations after pass 8, 522 lie in bins over 0.32 (5% of the bins)
 and 685 within one bin of one. The area fill of the same bins is 0.69 to
-0.92, against a median of 0.60 over the block. The global route has no overflow there, since
-it counts tracks and not pin access. R27's global-route database holds 36
+0.92, against a median of 0.60 over the block. The global route has no
+overflow there, since it counts tracks and not pin access. R27's global-route database holds 36
 repair buffers (35 ``buf_8``) in the same 50 by 45 um; its route reached
 zero after twenty passes, R28's stayed at 95 after seventeen.
 
@@ -88,9 +89,63 @@ padding and the SRAM pin-row cut of section 3 (commit f37e22f; T10) padded
 at setup -0.051 ns, hold +0.055 ns, 35 slew, capacitance and fanout lines,
 2 SRAM output misses (75.7 and 77.2 um), 2,893 diodes (none on a clock
 net) and 13 gcells of overflow on its saved guides (database md5
-971a4a8e). Its detailed route, at twelve threads with the stage's own
-settings, started at 03:47 on 27 December 2026; its pass curve follows
-when it ends.
+971a4a8e). Its detailed route ran with the stage's own settings at twelve
+threads from 03:47 on 27 December 2026, beside other trials:
+
+====== ======== ========== ======== ======== ======== ========
+Pass   R27      R28        T10      T10 end  T11      T11 end
+====== ======== ========== ======== ======== ======== ========
+1      54,165   51,100     51,661   .        54,020   .
+4      7,613    8,675      8,344    04:47    7,916    06:40
+5      1,514    2,591      2,425    04:56    1,759    06:48
+6      583      1,202      1,222    05:03    761      06:54
+7      292      926        876      05:12    292      06:57
+8      203      797        724      05:22    177      07:01
+9      202      665        643      05:31    .        .
+10     183      618        554      05:51    .        .
+11     44       330        238      06:10    .        .
+12     7        295        202      06:39    .        .
+====== ======== ========== ======== ======== ======== ========
+
+Pass ends are the clock times of 27 December 2026 at which the router
+wrote each pass's report; T10 and T11 shared the machine from 05:41, and
+both were stopped when this record was written.
+
+The padding did not fix the route. The pin density of the east spot's bin
+fell from 0.35 to 0.28 pins per um2, but the violations followed the
+cells a few microns east: after pass 6, 833 of the 1,222 lay in the same
+area (R28: about 840), and after pass 11, 214 of the 238. The padding
+stays in the flow, since the stage's slack with it (-0.051 ns) is no worse
+than with the pin-row cut alone (-0.097 ns) and its route ran a little
+lower than R28's at every pass from the fourth on, but it does not make the
+route converge.
+
+A second trial (T11) left the placement alone (no padding) and halved
+the met1 and met2 tracks of the 224 bins over 0.30 pins per um2 for global
+routing, with the pin-row cut, so that the global route would count what
+pin access takes there. Its first route overflowed 62 gcells, its last
+full route and its saved guides 135, most of them vertical in the east
+spot (x 2,000 to 2,300 um, y 700 to 1,000 um), and the stage ended at
+setup -2.985 ns on the channel path of ``u_weight_ctrl`` that the pin-row
+cut without padding had also detoured (T1, T6), with 84 slew, capacitance
+and fanout lines. Its detailed route, at twelve threads from 05:41, went
+down far faster than R28's and T10's: 177 violations after pass 8, against
+R28's 797 and R27's 203; 60 of them lay in the 100 um tile at (1,500,
+900) um and 41 in the east spot. So the east spot holds more routing than its tracks
+give once pin access is counted, which the global route, as the flow
+sets it, does not see; the route converges when the global route is told.
+T11 is not taken as it stands, because of its overflow and slack; the
+next step is to give the dense bins less logic or the global route a
+milder cut, and to judge it by the gate and the slack before a detailed
+route.
+
+Where the east spot's nets come from: the solver's multiplier (its
+``multiplicand``, ``multiply_rows`` and ``operand_y`` registers and the
+partial-product gates they drive) lies where the band meets the east
+strip, with repair buffers of long nets that turn that corner. A met4
+supply pair stands at x 2,120 um; violations within 30 um of a pair centre
+are 42% after R28's eighth pass, about what the east strip's share of such
+bands gives, so the grid is not singled out.
 
 3 SRAM outputs
 ==============
@@ -186,4 +241,4 @@ router is seen to hold the loaded routes.
 - No trial reached the ECO, the final layout or sign-off, so the SRAM
   capacitance misses, the clock report and the antenna rounds of a final
   layout are not measured here.
-- The clean run of item 5 of the job did not start in this session.
+- No clean run of these changes was made.

@@ -44,8 +44,12 @@ global-route stage now pads the cells of such bins for its legalizations,
 cuts the horizontal tracks of the SRAMs' north pin rows so that data
 outputs leave their pins straight, and a gate stage reads the overflow of
 the guides that the detailed route gets (commit f37e22f). These changes
-have been tried on R28's databases through the global route, and one
-detailed-route trial; no clean run of them has been made yet.
+were tried on R28's databases through the global route and in a detailed
+route, which followed R28's pass curve (202 violations after twelve
+passes, R28 295, R27 7), so the detailed-route fix is still open; a trial
+that cut the global route's tracks in the pin-crowded bins converged as
+fast as R27 over its first eight passes but overflowed and missed setup.
+No clean run of these changes has been made yet.
 
 ## RTL freeze
 
@@ -298,9 +302,17 @@ failure listed here):
   0.32 signal pins per um2 (block median 0.18), where abutted small cells
   and repair buffers leave no room for pin access
   (`runs/r28_drc_pass8.png`). The global-route stage now pads the cells of
-  those bins for its legalizations; a detailed route of a trial
-  database with this change was running when this was written (R28 study
-  record, section 2).
+  those bins for its legalizations, which lowered the worst bin's pin
+  density from 0.35 to 0.28, but a detailed route of that trial database
+  followed R28's curve (724 after eight passes, 202 after twelve), the
+  violations moving a few microns with the cells. Halving met1 and met2
+  in those bins for global routing made the global route see the east
+  spot as full (135 gcells of overflow, setup -2.985 ns on a detoured
+  channel net), and its detailed route fell to 177 violations after eight
+  passes (R27: 203). The spot holds more routing than its tracks give once
+  pin access counts; the fix (less logic there, or a milder cut that the
+  gate and the slack accept) is still to be found (R28 study record,
+  section 2).
 - Antenna diodes: the first global route of R28's tree database leaves
   602 nets over the antenna ratio on their guides (417 on met3, 131 on
   met2, 81 on met4 and 69 on met1 by the violating layer), of which 436
