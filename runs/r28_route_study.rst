@@ -101,10 +101,11 @@ Pass   R27      R28        T10      T10 end  T11      T11 end
 6      583      1,202      1,222    05:03    761      06:54
 7      292      926        876      05:12    292      06:57
 8      203      797        724      05:22    177      07:01
-9      202      665        643      05:31    .        .
-10     183      618        554      05:51    .        .
-11     44       330        238      06:10    .        .
-12     7        295        202      06:39    .        .
+9      202      665        643      05:31    115      07:06
+10     183      618        554      05:51    47       07:11
+11     44       330        238      06:10    21       07:12
+12     7        295        202      06:39    13       07:12
+13     7        230        174      07:07    13       07:12
 ====== ======== ========== ======== ======== ======== ========
 
 Pass ends are the clock times of 27 December 2026 at which the router
@@ -129,9 +130,10 @@ spot (x 2,000 to 2,300 um, y 700 to 1,000 um), and the stage ended at
 setup -2.985 ns on the channel path of ``u_weight_ctrl`` that the pin-row
 cut without padding had also detoured (T1, T6), with 84 slew, capacitance
 and fanout lines. Its detailed route, at twelve threads from 05:41, went
-down far faster than R28's and T10's: 177 violations after pass 8, against
-R28's 797 and R27's 203; 60 of them lay in the 100 um tile at (1,500,
-900) um and 41 in the east spot. So the east spot holds more routing than its tracks
+down far faster than R28's and T10's, and about as fast as R27's: 177
+violations after pass 8 (R28 797, R27 203; 60 of them in the 100 um tile
+at (1,500, 900) um and 41 in the east spot), and 13 after passes 12 and 13
+(R27 7 and 7). So the east spot holds more routing than its tracks
 give once pin access is counted, which the global route, as the flow
 sets it, does not see; the route converges when the global route is told.
 T11 is not taken as it stands, because of its overflow and slack; the

@@ -48,8 +48,8 @@ were tried on R28's databases through the global route and in a detailed
 route, which followed R28's pass curve (202 violations after twelve
 passes, R28 295, R27 7), so the detailed-route fix is still open; a trial
 that cut the global route's tracks in the pin-crowded bins converged as
-fast as R27 over its first eight passes but overflowed and missed setup.
-No clean run of these changes has been made yet.
+fast as R27 (13 violations after twelve passes) but overflowed and missed
+setup. No clean run of these changes has been made yet.
 
 ## RTL freeze
 
@@ -309,10 +309,10 @@ failure listed here):
   in those bins for global routing made the global route see the east
   spot as full (135 gcells of overflow, setup -2.985 ns on a detoured
   channel net), and its detailed route fell to 177 violations after eight
-  passes (R27: 203). The spot holds more routing than its tracks give once
-  pin access counts; the fix (less logic there, or a milder cut that the
-  gate and the slack accept) is still to be found (R28 study record,
-  section 2).
+  passes and 13 after twelve (R27: 203 and 7). The spot holds more
+  routing than its tracks give once pin access counts; the fix (less
+  logic there, or a milder cut that the gate and the slack accept) is
+  still to be found (R28 study record, section 2).
 - Antenna diodes: the first global route of R28's tree database leaves
   602 nets over the antenna ratio on their guides (417 on met3, 131 on
   met2, 81 on met4 and 69 on met1 by the violating layer), of which 436
