@@ -106,6 +106,7 @@ Pass   R27      R28        T10      T10 end  T11      T11 end
 11     44       330        238      06:10    21       07:12
 12     7        295        202      06:39    13       07:12
 13     7        230        174      07:07    13       07:12
+14     1        175        .        .        0        07:29
 ====== ======== ========== ======== ======== ======== ========
 
 Pass ends are the clock times of 27 December 2026 at which the router
@@ -121,25 +122,33 @@ than with the pin-row cut alone (-0.097 ns) and its route ran a little
 lower than R28's at every pass from the fourth on, but it does not make the
 route converge.
 
-A second trial (T11) left the placement alone (no padding) and halved
-the met1 and met2 tracks of the 224 bins over 0.30 pins per um2 for global
+A second trial (T11) left the placement alone (no padding) and halved the
+met1 and met2 tracks of the 224 bins over 0.30 pins per um2 for global
 routing, with the pin-row cut, so that the global route would count what
-pin access takes there. Its first route overflowed 62 gcells, its last
-full route and its saved guides 135, most of them vertical in the east
-spot (x 2,000 to 2,300 um, y 700 to 1,000 um), and the stage ended at
-setup -2.985 ns on the channel path of ``u_weight_ctrl`` that the pin-row
-cut without padding had also detoured (T1, T6), with 84 slew, capacitance
-and fanout lines. Its detailed route, at twelve threads from 05:41, went
-down far faster than R28's and T10's, and about as fast as R27's: 177
-violations after pass 8 (R28 797, R27 203; 60 of them in the 100 um tile
-at (1,500, 900) um and 41 in the east spot), and 13 after passes 12 and 13
-(R27 7 and 7). So the east spot holds more routing than its tracks
-give once pin access is counted, which the global route, as the flow
-sets it, does not see; the route converges when the global route is told.
+pin access takes there. Its first route overflowed 62 gcells, its last full
+route and its saved guides 135, most of them vertical in the east spot (x
+2,000 to 2,300 um, y 700 to 1,000 um), and the stage ended at setup -2.985
+ns on the channel path of ``u_weight_ctrl`` that the pin-row cut without
+padding had also detoured (T1, T6), with 84 slew, capacitance and fanout
+lines. Its detailed route, at twelve threads from 05:41, went down far
+faster than R28's and T10's, and about as fast as R27's: 177 violations
+after pass 8 (R28 797, R27 203; 60 of them in the 100 um tile at (1,500,
+900) um and 41 in the east spot), 13 after passes 12 and 13 (R27 7 and 7),
+and none after pass 14, at 07:29, 108 minutes after the stage began on a
+machine shared with T10 (R27: none after pass 20). Its antenna round, which
+the router's check then found 95 nets for, had not ended when this record
+was written. So the east spot holds more routing than its tracks give once
+pin access is counted, which the global route, as the flow sets it, does
+not see; the route converges when the global route is told.
+
 T11 is not taken as it stands, because of its overflow and slack; the
 next step is to give the dense bins less logic or the global route a
 milder cut, and to judge it by the gate and the slack before a detailed
-route.
+route. A third trial (T12: a cut of a quarter on met1 and met2 over the
+130 bins over 0.32 pins per um2, with the padding and the pin-row cut)
+still overflowed 63 gcells on its first route and 116 on its last full
+route, again in the east spot, so the cut alone does not leave a route
+without overflow there.
 
 Where the east spot's nets come from: the solver's multiplier (its
 ``multiplicand``, ``multiply_rows`` and ``operand_y`` registers and the

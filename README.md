@@ -48,7 +48,7 @@ were tried on R28's databases through the global route and in a detailed
 route, which followed R28's pass curve (202 violations after twelve
 passes, R28 295, R27 7), so the detailed-route fix is still open; a trial
 that cut the global route's tracks in the pin-crowded bins converged as
-fast as R27 (13 violations after twelve passes) but overflowed and missed
+fast as R27 (none after fourteen passes) but overflowed and missed
 setup. No clean run of these changes has been made yet.
 
 ## RTL freeze
@@ -309,7 +309,8 @@ failure listed here):
   in those bins for global routing made the global route see the east
   spot as full (135 gcells of overflow, setup -2.985 ns on a detoured
   channel net), and its detailed route fell to 177 violations after eight
-  passes and 13 after twelve (R27: 203 and 7). The spot holds more
+  passes, 13 after twelve and none after fourteen (R27: 203, 7, and none
+  after twenty). The spot holds more
   routing than its tracks give once pin access counts; the fix (less
   logic there, or a milder cut that the gate and the slack accept) is
   still to be found (R28 study record, section 2).
