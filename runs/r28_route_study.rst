@@ -147,8 +147,9 @@ milder cut, and to judge it by the gate and the slack before a detailed
 route. A third trial (T12: a cut of a quarter on met1 and met2 over the
 130 bins over 0.32 pins per um2, with the padding and the pin-row cut)
 still overflowed 63 gcells on its first route and 116 on its last full
-route, again in the east spot, so the cut alone does not leave a route
-without overflow there.
+route, again in the east spot, and ended the stage at setup -0.723 ns and
+hold +0.070 ns with 106 slew, capacitance and fanout lines, so the cut
+alone does not leave a route without overflow there.
 
 Where the east spot's nets come from: the solver's multiplier (its
 ``multiplicand``, ``multiply_rows`` and ``operand_y`` registers and the
