@@ -137,8 +137,7 @@ the sign of the real part and bit 2n+1 the sign of the imaginary part (0 for
 +1, 1 for -1). A pattern packet replaces the pattern and its length when its
 word 15 arrives in a good packet. A frame-sync sequence in progress is
 cancelled by a new pattern, but a strobe that is still waiting for its slot
-is kept. Header bits 15 to 10 of a taper packet and 15 to 14 of a steering
-packet are ignored.
+is kept. Header bits that the table does not name are ignored.
 
 The mode fields take effect when word 15 of a good mode packet arrives. They
 are listed below with their values after a core reset.
@@ -152,8 +151,8 @@ Word   Bits     Field                                                        Res
 ====== ======== ============================================================ ==========
 
 An ``average_shift`` below 2 is taken as 2 and one above 10 as 10. A new
-``average_shift`` applies from the next beam word, and the running sums are
-kept. A pattern is absent after a core reset (L = 0), and a strobe sampled
+``average_shift`` applies from the next report, and the report under way
+completes with the value it started with. A pattern is absent after a core reset (L = 0), and a strobe sampled
 while no pattern is present is ignored.
 
 4 Beams
@@ -252,7 +251,9 @@ accumulates::
 
 exactly, in 32-bit integers for each part, with x_i the 10-bit element values.
 Each capture takes 152 cycles of the covariance SRAM ports, so a capture slot
-must end at least 160 core cycles after the previous capture slot ended. A
+must end at least 160 core cycles after the previous capture slot ended
+(the slot numbered ten lower, whatever it holds, and for slot 0 slot 1010 of
+the window before). A
 capture slot that ends earlier, which only dropped slots shorter than the
 slot length can cause, may be lost. Slot 0 of a window is no exception,
 although the closed window is copied to the solver while its capture is
@@ -301,9 +302,14 @@ the next successful solution. A window without a symbol is known to fail as
 soon as it closes. Its fault is set at the latest 64 core cycles after the
 close, or 384 core cycles after its slot 1010 ends if that is later, because
 the close waits until the capture of slot 1010 is accumulated. A report whose
-last beam word leaves after that time carries the bit.
+last beam word leaves after that time carries the bit. The other faults are
+set within 7,000 core cycles of the close.
 
-The new weights are in use before the next window closes. After a core reset
+The new weights are in use from the second slot that starts at least 8,000
+core cycles after the close, which is before the next window closes unless
+dropped slots make that window shorter than a solution. A window that closes
+while the solver still works on the one before is not solved and leaves
+``solver_fault`` as it is. After a core reset
 the MMSE page is not valid until the first successful solution.
 
 6 Monopulse reports
@@ -339,7 +345,7 @@ in that report or in the next one.
 A report crosses into the servo domain and appears on ``east_servo_azimuth``,
 ``east_servo_elevation``, ``east_servo_level`` and ``east_servo_status`` with
 ``east_servo_valid`` = 1 for one ``servo_clk`` cycle. The words hold until the
-next report. A report appears within 4 servo cycles of being made in the
+next report and through a core reset alone. A report appears within 4 servo cycles of being made in the
 core.
 
 7.2 Direction commands
@@ -398,7 +404,8 @@ cycle after ``core_rst_n`` rises is therefore dropped, and so is the rest of
 its slot. The first accepted west word is the one sampled at the third rising
 edge of ``core_clk`` after ``core_rst_n`` rises; the same rule holds for
 ``servo_clk`` and commands. A core reset clears the mode fields, the pattern,
-the window count, the page valid flags and the averaging sums. A transfer
+the window count, the page valid flags, the averaging sums and the
+solver-fault bit. A transfer
 between the clocks that is in flight when either reset falls is lost, and the
 direction is then restored as in 7.2.
 
@@ -418,9 +425,10 @@ for ``servo_clk`` and commands.
 =================
 
 ``COMPLEX_MACS`` sets the beamformer's complex multiply-accumulates per cycle.
-At 4 a slot takes 16 cycles and the latency is 6 cycles. At 2 the words of a
-slot must be at least two cycles apart, a slot takes at least 32 cycles and
-the latency is 7 cycles.
+At 4 a slot takes 16 cycles and the latency is 6 cycles. At 2 any two west
+words must be at least two cycles apart, also the last word of a slot and the
+first word of the next, a slot takes at least 32 cycles and the latency is 7
+cycles.
 
 At 2 the covariance engine works with one SRAM port, and a capture takes up
 to 304 port cycles. A capture slot must then end at least 320 core cycles

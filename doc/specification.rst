@@ -623,9 +623,8 @@ after slot 1010.
 A successful solution clears ``solver_fault`` when it requests the swap.
 ``solver_busy`` stays high until ``mmse_swap_done``, so no page is written
 while a swap is pending. A ``window_closed`` that arrives while the solver
-is busy is ignored and that window keeps the previous weights. This cannot
-happen in operation, because a solution takes less than half of the
-shortest window.
+is busy is ignored and that window keeps the previous weights. This happens
+only when dropped slots make a window shorter than a solution.
 
 8 Clocks, resets and modes
 ==========================
