@@ -2,7 +2,8 @@
 # checks.mk : Reset, scan and write bus checks by simulation
 # ==============================================================================
 
-.PHONY: xcheck xcheck-selftest scan-sim scan-sim-selftest scan-test-netlist write-bus write-bus-selftest
+.PHONY: xcheck xcheck-selftest scan-sim scan-sim-selftest scan-test-netlist write-bus write-bus-selftest \
+        unit-benches
 
 PDK_ROOT       ?= /opt/pdk
 THREADS        ?= 4
@@ -12,6 +13,7 @@ CHECKS_DIR     ?= build/checks
 XCHECK_DIR     := $(CHECKS_DIR)/xcheck
 SCAN_DIR       := $(CHECKS_DIR)/scan
 WRITE_BUS_DIR  := $(CHECKS_DIR)/write_bus
+UNIT_DIR       := $(abspath $(CHECKS_DIR))/unit
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -113,3 +115,17 @@ write-bus-selftest:
 	@grep -m 1 "weight controller write bus" $(WRITE_BUS_BAD)/run.log
 	@grep -m 1 "solver write bus" $(WRITE_BUS_BAD)/run.log
 	@echo "write-bus-selftest: second writer fails as expected"
+
+# ------------------------------------------------------------------------------
+# Unit testbenches
+# ------------------------------------------------------------------------------
+
+# Every bench runs even after one has failed
+unit-benches:
+	status=0; \
+	BUILD=$(UNIT_DIR)/servo tests/unit/servo/run.sh || status=1; \
+	BUILD=$(UNIT_DIR)/covweight tests/unit/covweight/run.sh || status=1; \
+	BUILD=$(UNIT_DIR)/datapath tests/unit/datapath/run.sh || status=1; \
+	SOLVER_BUILD=$(UNIT_DIR)/solver python3 tests/unit/solver/run.py || status=1; \
+	if [ $$status -ne 0 ]; then echo "unit-benches: FAIL"; exit 1; fi; \
+	echo "unit-benches: PASS"

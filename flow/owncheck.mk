@@ -18,7 +18,8 @@ PENDING        ?= signoff/pending
 # All project checks on the final layout and netlist
 # ------------------------------------------------------------------------------
 
-OWN_CHECKS ?= rc-correlation stage-margins clock-report sram-buffers xcheck scan-sim write-bus
+OWN_CHECKS ?= rc-correlation stage-margins clock-report sram-buffers xcheck scan-sim write-bus \
+              unit-benches
 
 # Pending keys
 OWN_KEY.rc-correlation := rc_correlation
@@ -28,6 +29,7 @@ OWN_KEY.sram-buffers   := sram_buffers
 OWN_KEY.xcheck         := xcheck
 OWN_KEY.scan-sim       := scan_sim
 OWN_KEY.write-bus      := write_bus
+OWN_KEY.unit-benches   := unit_benches
 
 # Final netlist in place of the RTL
 own-checks: export XCHECK_NETLIST   := $(OWN_FINAL_DIR)/$(DESIGN).v

@@ -9,6 +9,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-/var/cache/malawi_bf/datapath}
 MACROS=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 HERE=$ROOT/tests/unit/datapath
+mkdir -p "$BUILD"
 
 for macs in 4 2; do
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
