@@ -25,30 +25,63 @@ module bf_servo_if (
   output logic [5:0]  direction
 );
 
-  // Both ends of both crossings are held clear while either reset is low,
-  // so a reset of one side cannot leave a toggle that the other side reads
-  // as a transfer.
-  logic core_crossing_rst_n;
-  logic servo_crossing_rst_n;
+  // ==========================================================================
+  // Each reset as seen by the other domain
+  // ==========================================================================
 
-  assign core_crossing_rst_n  = core_rst_n & servo_rst_core_n;
-  assign servo_crossing_rst_n = servo_rst_n & core_rst_servo_n;
+  // Every register but the report toggle is cleared by its own domain's reset
+  // alone. The other domain's reset reaches it only through these
+  // synchronizers, as a level that changes on the local clock.
+  logic core_in_reset;
+  logic core_in_reset_seen;
+  logic core_in_reset_late;
+  logic servo_in_reset;
+
+  bf_sync u_core_reset_sync (
+    .clk      (servo_clk),
+    .rst_n    (servo_rst_n),
+    .async_in (!core_rst_servo_n),
+    .sync_out (core_in_reset)
+  );
+
+  always_ff @(posedge servo_clk or negedge servo_rst_n) begin
+    if (!servo_rst_n) begin
+      core_in_reset_seen <= 1'b0;
+      core_in_reset_late <= 1'b0;
+    end else begin
+      core_in_reset_seen <= core_in_reset;
+      core_in_reset_late <= core_in_reset_seen;
+    end
+  end
+
+  bf_sync u_servo_reset_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in (!servo_rst_core_n),
+    .sync_out (servo_in_reset)
+  );
 
   // ==========================================================================
   // Report crossing, core side
   // ==========================================================================
 
+  // A core reset leaves the toggle and the word as they are, so that it looks
+  // like no report to the servo side. The servo reset clears the toggle while
+  // it holds the servo side clear, and no core register but the toggle itself
+  // reads it.
   logic        report_toggle;
   logic [53:0] report_word;
 
-  always_ff @(posedge core_clk or negedge core_crossing_rst_n) begin
-    if (!core_crossing_rst_n) begin
+  always_ff @(posedge core_clk or negedge servo_rst_core_n) begin
+    if (!servo_rst_core_n)
       report_toggle <= 1'b0;
-      report_word   <= 54'd0;
-    end else if (report_valid) begin
+    else if (report_valid)
       report_toggle <= !report_toggle;
-      report_word   <= {report_azimuth, report_elevation, report_level, report_status};
-    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (report_valid)
+      report_word <= {report_azimuth, report_elevation, report_level, report_status};
   end
 
   // ==========================================================================
@@ -61,42 +94,24 @@ module bf_servo_if (
 
   bf_sync u_report_sync (
     .clk      (servo_clk),
-    .rst_n    (servo_crossing_rst_n),
+    .rst_n    (servo_rst_n),
     .async_in (report_toggle),
     .sync_out (report_toggle_sync)
   );
 
-  always_ff @(posedge servo_clk or negedge servo_crossing_rst_n) begin
-    if (!servo_crossing_rst_n)
+  always_ff @(posedge servo_clk or negedge servo_rst_n) begin
+    if (!servo_rst_n)
       report_seen <= 1'b0;
     else
       report_seen <= report_toggle_sync;
   end
 
-  assign report_arrival = report_toggle_sync ^ report_seen;
-
-  // ==========================================================================
-  // Core reset as seen by the servo domain
-  // ==========================================================================
-
-  // The synchronized core reset asserts asynchronously, so it passes one
-  // more synchronizer before any servo register uses it as data.
-  logic core_in_reset;
-  logic core_in_reset_seen;
-
-  bf_sync u_core_reset_sync (
-    .clk      (servo_clk),
-    .rst_n    (servo_rst_n),
-    .async_in (!core_rst_servo_n),
-    .sync_out (core_in_reset)
-  );
-
-  always_ff @(posedge servo_clk or negedge servo_rst_n) begin
-    if (!servo_rst_n)
-      core_in_reset_seen <= 1'b0;
-    else
-      core_in_reset_seen <= core_in_reset;
-  end
+  // A report made as the core reset falls can leave its synchronizer up to one
+  // cycle after core_in_reset rises, so arrivals are dropped in the first two
+  // cycles of core_in_reset. A report made after the core reset has ended
+  // arrives after those two cycles.
+  assign report_arrival = (report_toggle_sync ^ report_seen)
+                        & !(core_in_reset & !core_in_reset_late);
 
   // ==========================================================================
   // Direction commands
@@ -134,13 +149,17 @@ module bf_servo_if (
   logic       resend;
 
   always_ff @(posedge servo_clk or negedge servo_rst_n) begin
-    if (!servo_rst_n) begin
-      held_valid     <= 1'b0;
-      held_direction <= 6'd0;
-    end else if (command_accept) begin
-      held_valid     <= 1'b1;
+    if (!servo_rst_n)
+      held_valid <= 1'b0;
+    else if (command_accept)
+      held_valid <= 1'b1;
+  end
+
+  // The held word has no reset, so a launch at the edge where the servo reset
+  // lands still carries a commanded direction
+  always_ff @(posedge servo_clk) begin
+    if (command_accept)
       held_direction <= command_direction_aligned;
-    end
   end
 
   assign resend = core_in_reset_seen & !core_in_reset & held_valid;
@@ -153,32 +172,42 @@ module bf_servo_if (
   logic       request_toggle;
   logic [5:0] request_direction;
   logic       request_busy;
+  logic       request_launch;
   logic       send_pending;
   logic       request_seen;
 
   bf_sync u_acknowledge_sync (
     .clk      (servo_clk),
-    .rst_n    (servo_crossing_rst_n),
+    .rst_n    (servo_rst_n),
     .async_in (request_seen),
     .sync_out (acknowledge_toggle_sync)
   );
 
-  assign request_busy = request_toggle ^ acknowledge_toggle_sync;
+  assign request_busy   = request_toggle ^ acknowledge_toggle_sync;
+  assign request_launch = send_pending & !request_busy & !core_in_reset;
 
   // A newer command replaces the waiting one, because the request always
-  // carries the held direction at the time it is launched.
-  always_ff @(posedge servo_clk or negedge servo_crossing_rst_n) begin
-    if (!servo_crossing_rst_n) begin
-      send_pending      <= 1'b0;
-      request_toggle    <= 1'b0;
-      request_direction <= 6'd0;
+  // carries the held direction at the time it is launched. The toggle is held
+  // at 0 while the core is seen in reset, which covers the release of the core
+  // side, and a command that waits then is lost and resent afterwards.
+  always_ff @(posedge servo_clk or negedge servo_rst_n) begin
+    if (!servo_rst_n) begin
+      send_pending   <= 1'b0;
+      request_toggle <= 1'b0;
     end else begin
       send_pending <= command_accept | resend | (send_pending & request_busy);
-      if (send_pending && !request_busy) begin
-        request_toggle    <= !request_toggle;
-        request_direction <= held_direction;
-      end
+      if (core_in_reset)
+        request_toggle <= 1'b0;
+      else if (request_launch)
+        request_toggle <= !request_toggle;
     end
+  end
+
+  // The word has no reset, so a capture as either reset lands takes the old
+  // direction or the new one
+  always_ff @(posedge servo_clk) begin
+    if (request_launch)
+      request_direction <= held_direction;
   end
 
   // ==========================================================================
@@ -186,23 +215,31 @@ module bf_servo_if (
   // ==========================================================================
 
   logic request_toggle_sync;
+  logic request_toggle_late;
   logic request_arrival;
 
   bf_sync u_request_sync (
     .clk      (core_clk),
-    .rst_n    (core_crossing_rst_n),
+    .rst_n    (core_rst_n),
     .async_in (request_toggle),
     .sync_out (request_toggle_sync)
   );
 
-  always_ff @(posedge core_clk or negedge core_crossing_rst_n) begin
-    if (!core_crossing_rst_n)
-      request_seen <= 1'b0;
-    else
-      request_seen <= request_toggle_sync;
+  // The toggle passes one flop more than the servo reset does on its way to
+  // servo_in_reset. A toggle change made as the servo reset falls therefore
+  // arrives no earlier than servo_in_reset, however the two synchronizers
+  // resolve, and is masked.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_toggle_late <= 1'b0;
+      request_seen        <= 1'b0;
+    end else begin
+      request_toggle_late <= request_toggle_sync;
+      request_seen        <= request_toggle_late;
+    end
   end
 
-  assign request_arrival = request_toggle_sync ^ request_seen;
+  assign request_arrival = (request_toggle_late ^ request_seen) & !servo_in_reset;
 
   // The core keeps its direction through a servo reset
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -106,7 +106,7 @@ reason = "Report toggle from the core into the servo domain"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_servo_if.report_word"]
-reason = "Report word, held for at least four snapshots and captured when the synchronized report toggle changes"
+reason = "Report word, kept through both resets, held for at least four snapshots and captured when the synchronized report toggle changes"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -116,7 +116,7 @@ reason = "Direction request toggle from the servo into the core domain"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_servo_if.request_direction"]
-reason = "Requested direction, held until acknowledged and captured when the synchronized request toggle changes"
+reason = "Requested direction, kept through both resets, held until acknowledged and captured when the synchronized request toggle changes"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -127,7 +127,7 @@ reason = "Direction acknowledge toggle from the core back into the servo domain"
 scheme = "reset"
 from   = ["core_rst_n", "servo_rst_n"]
 modes  = ["func"]
-reason = "Reset ports assert asynchronously and are released through two flops in each domain that they clear"
+reason = "Reset ports assert asynchronously and are released through two flops in each domain that they clear. Each domain takes the other's reset only as data, through a further two-flop synchronizer, except the report toggle, which the servo reset clears together with its only reader"
 
 [[crossing]]
 scheme = "static"

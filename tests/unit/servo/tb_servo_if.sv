@@ -17,6 +17,10 @@ module tb_servo_if;
   localparam real CORE_RESET_LENGTH  = 8.0 * SERVO_HALF + 1.0;
   localparam real SERVO_RESET_LENGTH = 8.0 * SERVO_HALF + 1.0;
 
+  // A transfer that has passed the far synchronizer when a reset falls may
+  // still be delivered, at one of this many far clock edges after the fall
+  localparam int LATE_EDGES = 3;
+
   logic core_clk  = 1'b0;
   logic servo_clk = 1'b0;
   logic core_rst_port  = 1'b0;
@@ -94,14 +98,23 @@ module tb_servo_if;
   integer errors = 0;
   integer checks = 0;
 
+  // Clock edge counts
+  integer core_edges  = 0;
+  integer servo_edges = 0;
+
+  always @(posedge core_clk)  core_edges  = core_edges + 1;
+  always @(posedge servo_clk) servo_edges = servo_edges + 1;
+
   integer      arrival_count = 0;
   logic [53:0] arrival_word;
   logic [1:0]  arrival_status;
   realtime     arrival_time;
+  integer      arrival_edge;
 
   integer      direction_count = 0;
   logic [5:0]  direction_last;
   realtime     direction_time;
+  integer      direction_edge;
   logic        direction_seen [0:63];
 
   realtime     report_time;
@@ -112,6 +125,7 @@ module tb_servo_if;
       arrival_word   = {east_servo_azimuth, east_servo_elevation, east_servo_level, east_servo_status[7:2]};
       arrival_status = east_servo_status[1:0];
       arrival_time   = $realtime - SERVO_HALF;
+      arrival_edge   = servo_edges;
     end
   end
 
@@ -120,6 +134,7 @@ module tb_servo_if;
       direction_count = direction_count + 1;
       direction_last  = direction;
       direction_time  = $realtime;
+      direction_edge  = core_edges;
       direction_seen[direction] = 1'b1;
     end
   end
@@ -213,6 +228,14 @@ module tb_servo_if;
   logic [5:0]  burst_values [0:7];
   realtime     reset_start;
   logic        transfer_is_report;
+  integer      core_edges_at_reset;
+  integer      servo_edges_at_reset;
+  integer      direction_count_at_reset;
+  integer      delay_edges;
+  integer      latest_direction_edges = 0;
+  integer      latest_report_edges    = 0;
+  realtime     latest_direction_delay = 0.0;
+  realtime     latest_report_delay    = 0.0;
 
   initial begin
     for (int i = 0; i < 64; i++)
@@ -373,7 +396,10 @@ module tb_servo_if;
               @(negedge core_clk);
               core_cycles(offset);
               #(1.3);
-              reset_start = $realtime;
+              reset_start              = $realtime;
+              core_edges_at_reset      = core_edges;
+              servo_edges_at_reset     = servo_edges;
+              direction_count_at_reset = direction_count;
               if (kind != 1)
                 core_rst_port = 1'b0;
               if (kind != 0)
@@ -385,23 +411,50 @@ module tb_servo_if;
           join
           servo_cycles(24);
 
+          // Late deliveries reach only a domain that is not itself in reset
           if (transfer_is_report) begin
             check(arrival_count - before_count <= 1, "sweep: report delivered twice");
-            if (arrival_count != before_count)
+            if (arrival_count != before_count) begin
+              delay_edges = arrival_edge - servo_edges_at_reset;
               check(arrival_word == word, "sweep: spurious report data");
+              check(delay_edges <= ((kind == 0) ? LATE_EDGES : 0),
+                    "sweep: report delivered too late after the reset");
+              if (delay_edges > latest_report_edges) begin
+                latest_report_edges = delay_edges;
+                latest_report_delay = arrival_time - reset_start;
+              end
+            end
             check(direction_count == after_count + ((kind == 0) ? 1 : 0),
                   "sweep: wrong number of direction resends during a report");
           end else begin
             check(!direction_seen[held] || kind == 0, "sweep: old direction delivered");
+            for (int i = 0; i < 64; i++)
+              if (direction_seen[i])
+                check(i == held || i == fresh, "sweep: direction from nowhere");
             if (kind == 0) begin
+              check(direction_count_at_reset - after_count <= 1, "sweep: command delivered twice");
+              check(direction_count - direction_count_at_reset == 1,
+                    "sweep: no single resend after core reset");
               check(direction_time > reset_start, "sweep: no resend after core reset");
               check(direction == dut.held_direction, "sweep: resend is not the held direction");
               check(direction == held || direction == fresh, "sweep: direction from nowhere");
             end else begin
               check(direction_count - after_count <= 1, "sweep: command delivered twice");
-              if (direction_count != after_count)
-                check(direction_time < reset_start && direction_last == fresh,
-                      "sweep: spurious direction transfer");
+              if (direction_count != after_count) begin
+                delay_edges = direction_edge - core_edges_at_reset;
+                check(direction_last == fresh, "sweep: delivered direction is not the command");
+                check(delay_edges <= ((kind == 1) ? LATE_EDGES : 0),
+                      "sweep: direction delivered too late after the reset");
+                if (delay_edges > latest_direction_edges) begin
+                  latest_direction_edges = delay_edges;
+                  latest_direction_delay = direction_time - CORE_HALF - reset_start;
+                end
+              end
+              if (kind == 1)
+                check(direction == ((direction_count != after_count) ? fresh : held),
+                      "sweep: core direction changed by servo reset");
+              else
+                check(direction == 6'd0, "sweep: core direction not cleared by core reset");
               check(!dut.held_valid, "sweep: held direction valid after servo reset");
             end
           end
@@ -415,6 +468,8 @@ module tb_servo_if;
       end
     end
 
+    $display("servo_if: latest delivery after a reset, direction %0d core edges (%.2f ns), report %0d servo edges (%.2f ns)",
+             latest_direction_edges, latest_direction_delay, latest_report_edges, latest_report_delay);
     $display("servo_if: %0d checks, %0d errors", checks, errors);
     if (errors == 0)
       $display("PASS tb_servo_if");
