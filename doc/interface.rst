@@ -152,8 +152,9 @@ Word   Bits     Field                                                        Res
 
 An ``average_shift`` below 2 is taken as 2 and one above 10 as 10. A new
 ``average_shift`` applies from the next report, and the report under way
-completes with the value it started with. A pattern is absent after a core reset (L = 0), and a strobe sampled
-while no pattern is present is ignored.
+completes with the value it started with. A pattern is absent after a core
+reset (L = 0), and a strobe sampled while no pattern is present is ignored. A
+strobe sampled with word 15 of a good pattern packet sees the new pattern.
 
 4 Beams
 =======
@@ -183,13 +184,15 @@ The weight controller generates the three pages for the commanded direction
 * a good taper packet ends.
 
 A generation that is running when one of these events happens starts again.
+It also starts again when a configuration value is written into the steering
+values of its direction or into a taper.
 The steering and weight SRAMs take their write data from one bus, which
 carries either a configuration value or a generated weight in a cycle. When
 both are ready in the same cycle, the configuration value is written and the
 weight waits for the next cycle without one, so a packet to any direction,
 the inactive ones included, never changes a generated weight. The
 generation's duration is therefore not fixed. It ends within 512 cycles of
-its last start when no packet arrives. When a generation ends the three new pages are
+its last start, plus one cycle for each configuration write meanwhile. When a generation ends the three new pages are
 swapped in between two slots (4.3) and marked valid. The order of a direction
 command and a packet in flight is free, but the pages that are finally
 swapped in always belong to the last command and to the steering and taper
@@ -289,8 +292,11 @@ writes conj(w) to the inactive MMSE page, so that the MMSE beam equals w^H x.
 The result is normalized: w is multiplied by 2^k, with k the integer that
 brings the largest absolute value of any of its 32 parts into the range 2^13
 to 2^14 - 1, and rounded to 16 bits. Each part is within 64 LSB of the
-double-precision solution multiplied by the same 2^k, for ``loading`` of at
-least 0x0010. Where the largest part
+double-precision solution multiplied by the same 2^k for ``loading`` of at
+least 0x0400, and for ``loading`` of at least 0x0200 while the summed
+amplitude of the received waves stays within full scale. At smaller loading,
+the reset value 0x0100 included, a part can lie further away (design
+specification, section 7.8). Where the largest part
 of the double-precision solution lies within 64 LSB of 2^13 or 2^14 after
 scaling, the block may choose the k next to it. The page is then swapped in
 between two slots (4.3).
@@ -345,8 +351,9 @@ in that report or in the next one.
 A report crosses into the servo domain and appears on ``east_servo_azimuth``,
 ``east_servo_elevation``, ``east_servo_level`` and ``east_servo_status`` with
 ``east_servo_valid`` = 1 for one ``servo_clk`` cycle. The words hold until the
-next report and through a core reset alone. A report appears within 4 servo cycles of being made in the
-core.
+next report and through a core reset alone. A report is made 53 core cycles
+after the beam word that completes it. A report appears within 4 servo cycles
+of being made in the core.
 
 7.2 Direction commands
 ----------------------
@@ -354,8 +361,12 @@ core.
 A command is a ``servo_clk`` cycle with ``east_servo_direction_valid`` = 1. The
 direction is held in the servo domain and sent to the core. While a transfer
 is in flight a newer command replaces the one waiting, so the core always
-ends with the last command. A command that arrives while the core is in reset
-is refused and sets the command-refused status bit.
+ends with the last command. An accepted command reaches the core, and starts
+its generation there, within 8 ``servo_clk`` cycles of the cycle that carried
+it. A command sampled from the first ``servo_clk`` edge after ``core_rst_n``
+falls to the second edge after it rises is refused and sets the
+command-refused status bit. The synchronizers can move either end by one
+edge.
 
 The held direction has a valid bit, which a servo reset clears and an accepted
 command sets. When a core reset ends and the held direction is valid, the
@@ -366,8 +377,10 @@ are.
 7.3 Status bits
 ---------------
 
-Bit 0 follows the core reset as seen in the servo domain. The other bits are
-captured with each report.
+Bit 0 follows the core reset as seen in the servo domain. It is set at the
+second ``servo_clk`` edge after ``core_rst_n`` falls and cleared at the fourth
+edge after it rises, or one edge later. The other bits are captured with each
+report.
 
 ==== ================= ==================================================================
 Bit  Name              Set when
@@ -391,10 +404,11 @@ two flip-flops in their own domain.
 ============ ============================ =============================================
 Reset        Minimum low time             Effect
 ============ ============================ =============================================
-core_rst_n   16 core_clk and 4 servo_clk  Clears the core domain and the core ends of
-             cycles                       both crossings. SRAM contents are kept.
-servo_rst_n  4 servo_clk cycles           Clears the servo domain and the servo ends of
-                                          both crossings. The core keeps running.
+core_rst_n   16 core_clk and 4 servo_clk  Clears the core domain except the report
+             cycles                       crossing's word and toggle. SRAM contents
+                                          are kept.
+servo_rst_n  4 servo_clk cycles           Clears the servo domain and the report
+                                          toggle. The core keeps running.
 ============ ============================ =============================================
 
 While a reset is low, and for two cycles of its clock after it rises, the
@@ -405,9 +419,10 @@ its slot. The first accepted west word is the one sampled at the third rising
 edge of ``core_clk`` after ``core_rst_n`` rises; the same rule holds for
 ``servo_clk`` and commands. A core reset clears the mode fields, the pattern,
 the window count, the page valid flags, the averaging sums and the
-solver-fault bit. A transfer
-between the clocks that is in flight when either reset falls is lost, and the
-direction is then restored as in 7.2.
+solver-fault bit. A transfer between the clocks that is in flight when either
+reset falls is either delivered intact within three cycles of the far
+domain's clock after the fall, or lost, and the direction is then restored as
+in 7.2.
 
 In function mode ``scan_enable`` and ``scan_mode`` are 0. With ``scan_mode``
 = 1 the reset ports drive the flip-flops' resets directly, and with

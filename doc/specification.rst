@@ -582,18 +582,48 @@ the read path to the solver. Its factor SRAM writes end two cycles later.
 7.8 Accuracy
 ------------
 
-The fixed-point result was compared with a double-precision solution of the
-same A and p, normalized by the same rule, over 1,500 random windows (three
-seeds of 500, ``python3 -m model.solver``). Each
-window had 1 to 3 plane waves on a 4 x 4 half-wavelength array, 20 to 102
-captures of 10-bit samples, noise of 1 to 50 LSB rms per part, loading from
-0x0010 to 0x1000, and p accumulated from 1 to 7 symbol captures. The largest
-difference of any part was 54.7 LSB, against the 64 LSB allowed. The worst
-window of each of the other two seeds stayed below 28 LSB. No window
-had its largest part at an octave boundary, where the two normalizations
-could differ by a factor of two. The bound holds only for loading of at
-least 0x0010. At smaller loading the block shifts assume a smaller
-eigenvalue than the data has, and precision falls.
+The fixed-point page was compared with the double-precision solution of the
+same A and p, multiplied by the same 2^k as the page, by ``python3
+model/accuracy_study.py`` (four to eighteen minutes on two processes, output in
+the run records). In its first part one or two QPSK plane waves of 20 to 511
+LSB each reach the 4 x 4 half-wavelength array with 1 or 2 LSB rms of noise per part, in windows of
+101 captures and 30 symbol captures, 100 windows a point. In the second, one
+wave of 511 to 723 LSB, strong enough to clip every part, has 0 to 1 LSB of
+noise, 102 captures and 17 to 90 symbol captures. The third takes 6,000
+random windows of 1 to 3 waves, 0 to 50 LSB of noise, 1 to 102 captures and
+1 to 120 symbol captures. The symbol captures are either snapshots of their
+own or the first captures of the window.
+
+The table below gives the worst difference of any part by loading, for
+windows whose summed wave amplitude is within full scale (511 LSB) and for
+windows driven past it.
+
+================== ================= ================
+Loading            Within full scale Past full scale
+================== ================= ================
+0x0010             464 LSB           757 LSB
+0x0020             325 LSB           271 LSB
+0x0040             170 LSB           182 LSB
+0x0080 to 0x00C0   76 LSB            468 LSB
+0x0100 to 0x01C0   54 LSB            83 LSB
+0x0200 to 0x0300   16 LSB            56 LSB
+0x0400             11 LSB            18 LSB
+0x1000             2 LSB             5 LSB
+0xFFFF             1 LSB             1 LSB
+================== ================= ================
+
+The block shifts of section 7.3 leave room for the smallest eigenvalue that
+the loading guarantees. A strong wave gives a w far below that size, so the
+normalization of section 7.5 shifts w up by several bits, together with the
+rounding of y and w. The shifts change with bitlen(loading), and h loses half
+a bit when 11 + bitlen(loading) + s is odd, so the difference falls in steps
+and not smoothly. The 64 LSB bound therefore holds for loading of at least
+0x0400, and of at least 0x0200 while the waves stay within full scale, where
+the worst window stays below a third of it. One octave lower the worst
+window comes close to the bound, and at the reset value 0x0100 a wave past
+full scale gave 83 LSB. The study samples inputs and proves nothing beyond
+them. It covers QPSK plane waves in directions with |u| and |v| up to 0.7,
+clipping to -512 to 511 and rounding.
 
 7.9 Faults and special cases
 ----------------------------
@@ -684,12 +714,30 @@ crossing therefore needs no acknowledge.
 ----------
 
 Each reset is asserted asynchronously and released through a two-flip-flop
-synchronizer in its own domain. It is also synchronized into the other
-domain, and every register of the three crossings, at both ends, is held
-clear while either reset is asserted. A reset of one side therefore can
-neither raise a false transfer nor repeat one. A transfer in flight is lost,
-and the servo interface restores the direction by resending it when both
-resets have ended.
+synchronizer in its own domain. Its clears reach the flip-flops at unrelated
+times, so no register takes the other domain's reset as a clear, except the
+report toggle. Each domain sees the other's reset as a level through a
+further two-flip-flop synchronizer on its own clock (``u_core_reset_sync`` in
+the servo domain, ``u_servo_reset_sync`` in the core).
+
+A core reset leaves the report toggle and the report word as they are. The
+servo reset clears the toggle while it holds the toggle's only reader, the
+servo side, clear. The servo side drops a report that arrives in the first
+two servo cycles after it sees the core reset, since a report made as the
+core reset falls can leave its synchronizer up to one cycle later. The
+request toggle is cleared by the servo reset and held at 0 while the servo
+side sees the core reset. On the core side it passes one flip-flop more than
+the servo reset does on its way to ``u_servo_reset_sync``, so any change that
+the servo reset makes to it arrives no earlier than the level that masks it,
+however the two synchronizers resolve. This holds for a skew between the two
+clears of up to about 11 ns. The held direction, the requested direction and
+the report word have no reset, so a capture as either reset lands takes the
+old word or the new one.
+
+A reset of one side therefore can neither raise, repeat nor corrupt a
+transfer. A transfer that has not arrived when the far domain sees the reset
+is lost, and the servo interface restores the direction by resending it when
+both resets have ended.
 
 The core synchronizer (``u_core_reset``, ``bf_reset_sync`` with ``COPIES`` =
 6) also has six third-stage flip-flops, the unit copies. Each is asserted
@@ -713,8 +761,8 @@ Copy 1                           Weight controller
 Copy 2                           Covariance engine
 Copy 3                           Cholesky solver
 Copy 4                           Monopulse unit
-Copy 5                           Core side of the servo interface (both crossings,
-                                 direction register)
+Copy 5                           Core side of the servo interface (direction
+                                 crossing and direction register)
 ================================ =================================================
 
 The input unit takes the synchronizer output, so that the first west word
