@@ -212,6 +212,7 @@ class MalawiBfModel:
         self.clear_averages()
 
     def clear_averages(self):
+        self.report_shift = self.average_shift
         self.azimuth_sum = 0
         self.elevation_sum = 0
         self.level_sum = 0
@@ -224,10 +225,15 @@ class MalawiBfModel:
 
     def cycle(self, valid, first, config, element, word_i, word_q, strobe=0):
         """One core cycle of the west port and the strobe (raw 10-bit fields)."""
-        if strobe and self.pattern_length:
+        strobe_taken = bool(strobe and self.pattern_length)
+        if strobe_taken:
             self.strobe_pending = True
         if valid:
             self.west_word(first, config, element & 15, word_i & 0x3FF, word_q & 0x3FF)
+
+        # a strobe beside word 15 of a good pattern packet sees the new pattern
+        if strobe and not strobe_taken and self.pattern_length:
+            self.strobe_pending = True
         self.cycle_count += 1
 
     def idle(self, cycles):
@@ -429,6 +435,10 @@ class MalawiBfModel:
     def monopulse(self, sum_beam, azimuth_beam, elevation_beam):
         sum_i, sum_q = sum_beam
         power = sum_i * sum_i + sum_q * sum_q
+
+        # a report keeps the average_shift in effect at its first beam word
+        if self.passed == 0:
+            self.report_shift = self.average_shift
         self.passed += 1
         if power == 0 or (power >> 16) < self.power_floor:
             self.low_power = True
@@ -438,10 +448,10 @@ class MalawiBfModel:
             self.level_sum += power >> 16
             self.included += 1
 
-        count = 1 << self.average_shift
+        count = 1 << self.report_shift
         if self.included >= count:
-            self.report(self.azimuth_sum >> self.average_shift, self.elevation_sum >> self.average_shift,
-                        self.level_sum >> self.average_shift, 0)
+            self.report(self.azimuth_sum >> self.report_shift, self.elevation_sum >> self.report_shift,
+                        self.level_sum >> self.report_shift, 0)
         elif self.passed >= 4 * count:
             self.report(0, 0, 0, STATUS_EMPTY)
 

@@ -280,6 +280,50 @@ def test_empty_report_after_four_n():
     assert all((report.azimuth, report.elevation, report.level) == (0, 0, 0) for report in model.reports)
 
 
+def averaged(beams, shift):
+    """Azimuth, elevation and level of a report over the given beam words."""
+    sums = [0, 0, 0]
+    for beam in beams:
+        power = beam.sum[0] * beam.sum[0] + beam.sum[1] * beam.sum[1]
+        sums[0] += monopulse_ratio(beam.azimuth[0] * beam.sum[0] + beam.azimuth[1] * beam.sum[1], power)
+        sums[1] += monopulse_ratio(beam.elevation[0] * beam.sum[0] + beam.elevation[1] * beam.sum[1], power)
+        sums[2] += power >> 16
+    return tuple((value >> shift) & 0xFFFF for value in sums)
+
+
+def mode_slot(floor, shift):
+    return packet_slot(packet_words(PACKET_MODE, 0, {1: 0x100, 2: floor, 3: shift}))
+
+
+def test_mode_packet_keeps_report_under_way():
+    generator = np.random.default_rng(12)
+    model, _, _ = configured_model(generator, mode={1: 0x100, 2: 0, 3: 2})
+    snapshots = [sample_slot(random_snapshot(generator)) for _ in range(12)]
+    play(model, sum(snapshots[:4], []) + mode_slot(0, 3) + sum(snapshots[4:], []))
+    assert [(report.azimuth, report.elevation, report.level) for report in model.reports] == \
+        [averaged(model.beams[:4], 2), averaged(model.beams[4:], 3)]
+
+
+def test_lower_average_shift_applies_from_next_report():
+    generator = np.random.default_rng(13)
+    model, _, _ = configured_model(generator, mode={1: 0x100, 2: 0, 3: 5})
+    snapshots = [sample_slot(random_snapshot(generator)) for _ in range(36)]
+    play(model, sum(snapshots[:20], []) + mode_slot(0, 2) + sum(snapshots[20:], []))
+    assert [(report.azimuth, report.elevation, report.level) for report in model.reports] == \
+        [averaged(model.beams[:32], 5), averaged(model.beams[32:], 2)]
+
+
+def test_power_floor_applies_to_later_beam_words():
+    generator = np.random.default_rng(14)
+    model, _, _ = configured_model(generator, mode={1: 0x100, 2: 0, 3: 2})
+    snapshots = [sample_slot(random_snapshot(generator)) for _ in range(20)]
+    play(model, sum(snapshots[:4], []) + mode_slot(0xFFFF, 2) + sum(snapshots[4:], []))
+    assert [(report.azimuth, report.elevation, report.level) for report in model.reports] == \
+        [averaged(model.beams[:4], 2), (0, 0, 0)]
+    assert [report.status & (STATUS_EMPTY | STATUS_LOW_POWER) for report in model.reports] == \
+        [0, STATUS_EMPTY | STATUS_LOW_POWER]
+
+
 # ----------------------------------------------------------------------------
 # Frame-sync rules
 # ----------------------------------------------------------------------------
@@ -343,6 +387,36 @@ def test_pattern_packet_cancels_sequence():
     play(model, packet_slot(packet_words(PACKET_PATTERN, 9, {1: 0xFFFF})) + sample_slot(snapshot))
     assert model.slot_symbol is None
     assert model.pattern_length == 10
+
+
+@pytest.mark.parametrize("word", [1, 7, 14, 15])
+def test_waiting_strobe_kept_over_pattern_packet(word):
+    generator = np.random.default_rng(15)
+    model, _, _ = configured_model(generator)
+    packet = packet_slot(packet_words(PACKET_PATTERN, 0, {1: 0x0003}))
+    packet[word] |= 1
+    play(model, packet + sample_slot(random_snapshot(generator)))
+    assert model.slot_symbol == 0
+    assert model.pattern_length == 1
+    assert model.windows[0].has_symbol
+
+
+def test_strobe_beside_first_word_of_pattern_packet_is_cancelled():
+    generator = np.random.default_rng(16)
+    model, _, _ = configured_model(generator)
+    packet = packet_slot(packet_words(PACKET_PATTERN, 63, {1: 0x0003}))
+    packet[0] |= 1
+    play(model, packet + sample_slot(random_snapshot(generator)))
+    assert model.slot_symbol is None
+
+
+def test_strobe_beside_last_word_of_first_pattern():
+    generator = np.random.default_rng(17)
+    model = MalawiBfModel()
+    packet = packet_slot(packet_words(PACKET_PATTERN, 0, {1: 0x0003}))
+    packet[15] |= 1
+    play(model, packet + sample_slot(random_snapshot(generator)))
+    assert model.slot_symbol == 0
 
 
 def test_symbols_at_window_end_go_to_next_window():

@@ -248,6 +248,20 @@ module bf_monopulse (
     operand_index        <= issue_step;
   end
 
+  // Mode fields of the beam word
+  // The fields are taken as the word arrives, because a mode packet may end
+  // while the word is still in the pipeline. The next word overwrites them
+  // at the earliest in the cycle that the division operands are taken.
+  logic [15:0] beam_floor;
+  logic [3:0]  beam_shift;
+
+  always_ff @(posedge gated_clk) begin
+    if (east_beam_valid) begin
+      beam_floor <= power_floor;
+      beam_shift <= average_shift;
+    end
+  end
+
   // ==========================================================================
   // Multiply, stage 1: partial products and carry-save tree
   // ==========================================================================
@@ -394,6 +408,7 @@ module bf_monopulse (
   logic        azimuth_negative;
   logic        elevation_negative;
   logic        prepare_include;
+  logic [3:0]  prepare_shift;
 
   assign azimuth_negated   = fast_add(~azimuth_hold, 33'd0, 1'b1);
   assign elevation_negated = fast_add(~accumulator, 33'd0, 1'b1);
@@ -412,7 +427,8 @@ module bf_monopulse (
       elevation_magnitude <= accumulator[32] ? elevation_negated[31:0] : accumulator[31:0];
       azimuth_negative    <= azimuth_hold[32];
       elevation_negative  <= accumulator[32];
-      prepare_include     <= (power_hold != 32'd0) && (power_hold[31:16] >= power_floor);
+      prepare_include     <= (power_hold != 32'd0) && (power_hold[31:16] >= beam_floor);
+      prepare_shift       <= beam_shift;
     end
   end
 
@@ -443,6 +459,7 @@ module bf_monopulse (
   logic [1:0]  divide_negative_elevation;
   logic [1:0]  divide_include;
   logic [15:0] divide_level [2];
+  logic [3:0]  divide_shift [2];
 
   // Trial difference halves, index 0 azimuth and 1 elevation. A carry out
   // means no borrow.
@@ -466,6 +483,11 @@ module bf_monopulse (
   logic        finished_negative_elevation;
   logic        finished_include;
   logic [15:0] finished_level;
+
+  // A report keeps the average_shift of its first beam word, taken as that
+  // word leaves its divider. The word before it has made its report by then.
+  logic [3:0]  report_shift;
+  logic        report_start;
 
   for (genvar divider = 0; divider < 2; divider++) begin : g_divider
     assign dividend[divider][0] = {azimuth_remainder[divider], dividend_low_bits[divider][0][2]};
@@ -597,6 +619,7 @@ module bf_monopulse (
         divide_negative_elevation[divider] <= elevation_negative;
         divide_include[divider]            <= prepare_include;
         divide_level[divider]              <= power_word[31:16];
+        divide_shift[divider]              <= prepare_shift;
       end else if (divide_active[divider] && !divide_select[divider]) begin
         for (int ratio = 0; ratio < 2; ratio++) begin
           difference_low[divider][ratio]     <= trial_low[divider][ratio];
@@ -619,6 +642,8 @@ module bf_monopulse (
         finished_negative_elevation <= divide_negative_elevation[divider];
         finished_include            <= divide_include[divider];
         finished_level              <= divide_level[divider];
+        if (report_start)
+          report_shift <= divide_shift[divider];
       end
     end
   end
@@ -680,8 +705,9 @@ module bf_monopulse (
 
   assign included_next  = included_count + 11'd1;
   assign snapshot_next  = snapshot_count + 13'd1;
-  assign average_length = 11'd1 << average_shift;
-  assign empty_length   = 13'd1 << (average_shift + 4'd2);
+  assign report_start   = (snapshot_count == 13'd0);
+  assign average_length = 11'd1 << report_shift;
+  assign empty_length   = 13'd1 << (report_shift + 4'd2);
   assign report_full    = ratio_include && (included_next >= average_length);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -736,9 +762,9 @@ module bf_monopulse (
   logic [15:0] average_elevation;
   logic [15:0] average_level;
 
-  assign average_azimuth   = 16'($signed(sum_azimuth) >>> average_shift);
-  assign average_elevation = 16'($signed(sum_elevation) >>> average_shift);
-  assign average_level     = 16'(sum_level >> average_shift);
+  assign average_azimuth   = 16'($signed(sum_azimuth) >>> report_shift);
+  assign average_elevation = 16'($signed(sum_elevation) >>> report_shift);
+  assign average_level     = 16'(sum_level >> report_shift);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

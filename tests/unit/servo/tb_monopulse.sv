@@ -57,6 +57,7 @@ module tb_monopulse;
   integer model_included;
   integer model_snapshots;
   logic   model_low_power;
+  integer model_shift;
 
   // Expected reports, oldest first
   logic [15:0] expected_azimuth   [0:1023];
@@ -108,7 +109,11 @@ module tb_monopulse;
     numerator_azimuth   = $signed(data[95:80]) * sum_i + $signed(data[79:64]) * sum_q;
     numerator_elevation = $signed(data[63:48]) * sum_i + $signed(data[47:32]) * sum_q;
     counted             = (power != 0) && ((power >> 16) >= power_floor);
-    length              = 1 << average_shift;
+
+    // A report keeps the average_shift of its first beam word
+    if (model_snapshots == 0)
+      model_shift = average_shift;
+    length              = 1 << model_shift;
     model_snapshots     = model_snapshots + 1;
     if (counted) begin
       ratio_azimuth       = ratio(numerator_azimuth, power);
@@ -125,9 +130,9 @@ module tb_monopulse;
     end
     full = counted && (model_included >= length);
     if (full || model_snapshots >= 4 * length) begin
-      expected_azimuth[expected_tail % 1024]   = full ? 16'(model_sum_azimuth >>> average_shift) : 16'd0;
-      expected_elevation[expected_tail % 1024] = full ? 16'(model_sum_elevation >>> average_shift) : 16'd0;
-      expected_level[expected_tail % 1024]     = full ? 16'(model_sum_level >> average_shift) : 16'd0;
+      expected_azimuth[expected_tail % 1024]   = full ? 16'(model_sum_azimuth >>> model_shift) : 16'd0;
+      expected_elevation[expected_tail % 1024] = full ? 16'(model_sum_elevation >>> model_shift) : 16'd0;
+      expected_level[expected_tail % 1024]     = full ? 16'(model_sum_level >> model_shift) : 16'd0;
       expected_flags[expected_tail % 1024]     = {!full, model_low_power};
       expected_tail = expected_tail + 1;
       model_reset();
@@ -220,6 +225,29 @@ module tb_monopulse;
     repeat (gap - 1) @(negedge clk);
   endtask
 
+  // The mode fields change some cycles after the beam word, before the next
+  task automatic send_beam_then_mode(input integer gap, input integer delay, input logic [3:0] shift,
+                                     input logic [15:0] floor);
+    fork
+      send_beam(gap);
+      begin
+        @(negedge clk);
+        repeat (delay) @(negedge clk);
+        average_shift = shift;
+        power_floor   = floor;
+      end
+    join
+  endtask
+
+  function automatic logic [15:0] random_floor();
+    case ($urandom_range(0, 3))
+      0:       return 16'd0;
+      1:       return 16'd2;
+      2:       return 16'd40;
+      default: return 16'hffff;
+    endcase
+  endfunction
+
   task automatic restart(input logic [3:0] shift, input logic [15:0] floor);
     quiet = 1'b1;
     repeat (2) @(negedge clk);
@@ -264,6 +292,32 @@ module tb_monopulse;
     // Shift 10
     restart(4'd10, 16'd0);
     repeat (2100) send_beam(16);
+
+    // Mode changes 25 cycles after the beam word that completes a report:
+    // a higher shift, then a floor above every power
+    restart(4'd2, 16'd0);
+    while (model_included < 3)
+      send_beam(16);
+    send_beam_then_mode(32, 25, 4'd3, 16'd0);
+    repeat (16) send_beam(16);
+    send_beam_then_mode(32, 25, 4'd2, 16'hffff);
+    repeat (40) send_beam(16);
+
+    // A lower shift while the report under way holds more included words
+    // than the new length
+    restart(4'd10, 16'd0);
+    repeat (978) send_beam(16);
+    send_beam_then_mode(16, 5, 4'd4, 16'd0);
+    repeat (200) send_beam(16);
+
+    // Mode changes at random cycles between beam words
+    restart(4'd2, 16'd0);
+    repeat (1500) begin
+      if ($urandom_range(0, 7) == 0)
+        send_beam_then_mode(16, $urandom_range(1, 16), 4'($urandom_range(2, 5)), random_floor());
+      else
+        send_beam(16);
+    end
 
     repeat (80) @(negedge clk);
     if (expected_head != expected_tail) begin
