@@ -308,6 +308,7 @@ module bf_input (
   logic        sequence_active;
   logic [5:0]  sequence_index;
   logic        sequence_armed;
+  logic        sequence_waiting;
   logic        symbol_valid;
   logic [5:0]  symbol_index;
   logic        symbol_capture;
@@ -317,9 +318,12 @@ module bf_input (
   logic        open_symbol_capture;
   logic [1:0]  open_symbol_bits;
 
-  assign sequence_armed = strobe_event & (pattern_present | pattern_commit);
-  assign symbol_valid   = sequence_armed | (sequence_active & ~pattern_commit);
-  assign symbol_index   = sequence_armed ? 6'd0 : sequence_index;
+  // A strobe that waits for its slot holds index 0, and a new pattern keeps
+  // it. Only a sequence that has reached its first slot is cancelled.
+  assign sequence_armed   = strobe_event & (pattern_present | pattern_commit);
+  assign sequence_waiting = (sequence_index == 6'd0);
+  assign symbol_valid     = sequence_armed | (sequence_active & (sequence_waiting | ~pattern_commit));
+  assign symbol_index     = sequence_armed ? 6'd0 : sequence_index;
 
   // A slot start and the end of a packet are never in E0 together, so the
   // start terms leave out pattern_commit, which also loads the 128 pattern
