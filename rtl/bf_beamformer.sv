@@ -64,6 +64,9 @@ module bf_beamformer #(
   logic steer_address_valid;
   logic mmse_address_valid;
 
+  // The steering request is a level that the weight controller withdraws when
+  // a new generation starts, so steer_pending follows it. The MMSE request is
+  // a pulse and is held here until its swap.
   assign slot_boundary = prefetch_wrap & (prefetch_element != 4'd0);
   assign steer_swap    = steer_pending & slot_boundary;
   assign mmse_swap     = mmse_pending & slot_boundary;
@@ -83,7 +86,7 @@ module bf_beamformer #(
       steer_address_valid <= 1'b0;
       mmse_address_valid  <= 1'b0;
     end else begin
-      steer_pending       <= steer_swap_request | (steer_pending & ~steer_swap);
+      steer_pending       <= steer_swap_request & ~steer_swap & ~steer_swap_done;
       mmse_pending        <= mmse_swap_request | (mmse_pending & ~mmse_swap);
       steer_swap_done     <= steer_swap;
       mmse_swap_done      <= mmse_swap;

@@ -85,7 +85,6 @@ module bf_weight_ctrl (
   // Declarations
   // ==========================================================================
   logic [2:0]  state;
-  logic        restart_pending;
 
   logic        direction_known;
   logic [5:0]  current_direction;
@@ -168,13 +167,17 @@ module bf_weight_ctrl (
   assign pipeline_empty = (stage_valid == 7'd0);
   assign drain_done     = (state == STATE_DRAIN) & pipeline_empty & ~hold_valid & ~trigger;
 
+  // The swap request is held while the finished pages wait in SWAP, and a
+  // trigger there withdraws it and restarts at once. The beamformer can still
+  // take the swap in the two cycles after the trigger. It then puts in the
+  // finished pages, and the first new weight, 19 cycles after the trigger at
+  // the earliest, goes to the page that is inactive by then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state              <= STATE_IDLE;
-      restart_pending    <= 1'b0;
       steer_swap_request <= 1'b0;
     end else begin
-      steer_swap_request <= drain_done;
+      steer_swap_request <= drain_done | ((state == STATE_SWAP) & ~steer_swap_done & ~trigger);
       case (state)
         STATE_IDLE: begin
           if (trigger) begin
@@ -208,11 +211,10 @@ module bf_weight_ctrl (
           end
         end
         STATE_SWAP: begin
-          if (steer_swap_done) begin
-            state           <= (restart_pending || trigger) ? STATE_READ : STATE_IDLE;
-            restart_pending <= 1'b0;
-          end else if (trigger) begin
-            restart_pending <= 1'b1;
+          if (trigger) begin
+            state <= STATE_READ;
+          end else if (steer_swap_done) begin
+            state <= STATE_IDLE;
           end
         end
         default: begin
@@ -229,9 +231,8 @@ module bf_weight_ctrl (
   // ==========================================================================
   logic restart;
 
-  // Entering READ from IDLE or SWAP, or restarting, begins at element 0
-  assign restart = trigger & (state != STATE_SWAP)
-                 | (state == STATE_SWAP) & steer_swap_done & (restart_pending | trigger);
+  // Every trigger begins at element 0, in whichever state it comes
+  assign restart = trigger;
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
