@@ -260,9 +260,10 @@ the window before). A
 capture slot that ends earlier, which only dropped slots shorter than the
 slot length can cause, may be lost. Slot 0 of a window is no exception,
 although the closed window is copied to the solver while its capture is
-accumulated. The copy and the capture share the SRAM ports in a fixed order
-that delays neither, so the closing window's solution and the new window's
-sums do not depend on when the slots around the close arrive.
+accumulated. The copy and the capture share the SRAM ports in a fixed order,
+so that no capture at the legal spacing is lost and the closing window's
+solution and the new window's sums do not depend on when the slots around
+the close arrive.
 
 The frame-sync strobe ``east_beam_sync_strobe`` is sampled on each rising
 edge of ``core_clk``. A strobe marks the next slot that starts, which may be a

@@ -401,7 +401,9 @@ have no reset. Each sum has a valid bit instead, which the core reset and a
 flush clear, and a sum that is not valid reads as zero. The running sums are
 written into the p entries by the 16 cross-correlation operations of each job
 and cleared. After slot 1020 an extra update writes them once more, so the
-symbols of slots 1011 to 1020 count in their own window. Symbols of slots 1021
+symbols of slots 1011 to 1020 count in their own window. An update still
+waiting when slot 1020 ends becomes that update, so that no update of the old
+half runs into the next window. Symbols of slots 1021
 to 1023 are written by the first job of the next window. A flag per half
 records whether any symbol was written into it.
 
@@ -423,8 +425,15 @@ When slot 1023 is done and the old half's accesses have drained, the engine
 pulses ``window_closed`` and leaves its read path to the solver for a fixed
 count of cycles, 312 at ``COMPLEX_MACS`` = 2 and 160 at 4. The solver copies
 the 152 entries of the closed half through the engine's port multiplexer.
-The first job of the new window reads nothing, and a later job that needs the
-read path waits for the end of the count.
+The first job of the new window reads nothing and runs beside the copy. A
+later job that needs the read path waits for the end of the count.
+
+When slot 0 brings no capture, because it is not a good sample snapshot or
+because the closing window's last job still holds the capture register, the
+first job waits until slot 10 is done. It then takes the capture of slot 10,
+or writes zeros when there is none. The turn therefore runs in a fixed order:
+the old half's last job and updates, the copy beside the first job, then the
+jobs that read.
 
 At ``COMPLEX_MACS`` = 2 the copy and the first job share port 0. The engine
 gives the solver a read slot in every cycle of phase 0, two register stages
@@ -443,9 +452,13 @@ Slot 10 done                    .               352             176
 
 The copy ends with the last request that the solver makes, and the first job
 with its write of the last p entry. Both are done before the capture of slot
-10 needs the port, with 12 cycles to spare at 2 and 3 at 4. A slot 10 that is
-done earlier, which only dropped slots shorter than the slot length can
-cause, waits with its capture until the count has ended.
+10 needs the port, with 12 cycles to spare at 2 and 3 at 4. Only the job of
+slot 10 after a captured slot 0 can meet the count, when slot 0 ends just
+after the capture register is free and the close still waits for the old
+half's last updates. In the unit testbench's sweeps it then starts at most 26
+cycles after its slot at 2 and 19 at 4, and issues its last covariance
+operation before slot 20 ends at the legal spacing, which allows 48 and 23
+cycles.
 
 7 Cholesky solver
 =================

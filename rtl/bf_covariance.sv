@@ -73,6 +73,7 @@ module bf_covariance #(
   logic        request_half;
   logic        request_init;
   logic        request_cov;
+  logic        request_wait;
   logic        run_active;
   logic        flush_request;
   logic        flush_request_half;
@@ -262,7 +263,12 @@ module bf_covariance #(
   assign flush_blocked   = ~flush_request_init
                          & (ownership_held | (close_pending & (flush_request_half != close_half)));
 
-  assign run_start   = request_valid & ~run_active & ~request_blocked;
+  // A first job without a capture of slot 0 waits until slot 10 is done and
+  // takes its capture, or writes zeros if there is none. Started at once, it
+  // would run for a whole job after the closing window's last one, and the
+  // job of slot 10 behind it and the copy would still hold the capture
+  // register when slot 20 ends.
+  assign run_start   = request_valid & ~run_active & ~request_blocked & ~request_wait;
   assign flush_start = flush_request & (~flush_active | flush_replace) & ~flush_blocked;
 
   // The flush after slot 1020 replaces a flush of the same half that still
@@ -352,6 +358,7 @@ module bf_covariance #(
       request_half  <= 1'b0;
       request_init  <= 1'b0;
       request_cov   <= 1'b0;
+      request_wait  <= 1'b0;
     end else if (covariance_event) begin
       request_valid <= 1'b1;
       if (!request_valid || run_start || first_slot) begin
@@ -361,8 +368,11 @@ module bf_covariance #(
       end else begin
         request_cov  <= 1'b1;
       end
+      request_wait <= first_slot & ~capture_load;
     end else if (run_start) begin
       request_valid <= 1'b0;
+    end else if (interval_slot) begin
+      request_wait  <= 1'b0;
     end
   end
 
@@ -370,10 +380,14 @@ module bf_covariance #(
   // A flush with no symbol term waiting would add zero and is skipped. The
   // first interval of a window always flushes and replaces a request still
   // waiting for the old half, so the new half is written without a read.
+  // A request still waiting when slot 1020 ends becomes the urgent flush,
+  // although the running flush may have taken its terms already. Otherwise
+  // it could run after slot 1023 and take terms of slot 0 into the old half.
   logic flush_event;
 
   assign flush_event = interval_slot
-                     & (first_slot | has_symbol | symbol_load | stage_active | contrib_valid);
+                     & (first_slot | has_symbol | symbol_load | stage_active | contrib_valid
+                      | (boundary_slot & flush_request));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
