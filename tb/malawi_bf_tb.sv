@@ -297,6 +297,8 @@ module malawi_bf_tb;
   longint cross_re [2][ELEMENTS];
   longint cross_im [2][ELEMENTS];
   int     symbol_count [2];
+  Snapshot early_capture [2];
+  bit     early_capture_allowed = 1'b0;
   MmseSet mmse_sets [$];
   bit     mmse_used [int];
   int     windows_closed;
@@ -318,6 +320,7 @@ module malawi_bf_tb;
   // Monopulse
   int     mono_seen;
   int     mono_included;
+  int     mono_shift;
   longint mono_sum_az;
   longint mono_sum_el;
   longint mono_sum_level;
@@ -551,6 +554,7 @@ module malawi_bf_tb;
       end
     end
     symbol_count[index] = 0;
+    early_capture[index] = null;
   endfunction
 
   // ==========================================================================
@@ -732,6 +736,12 @@ module malawi_bf_tb;
                      snap.slot, data[31:0], expected, mmse_sets[$].window));
       return;
     end
+
+    // The first snapshot that tells two pages of one window apart drops
+    // the other one
+    if (found + 1 < mmse_sets.size() && mmse_sets[found + 1].window == mmse_sets[found].window &&
+        mmse_beam(mmse_sets[found + 1], snap) != data[31:0])
+      mmse_sets.delete(found + 1);
     if (found == 0)
       return;
     was_valid = mmse_sets[0].valid;
@@ -757,6 +767,8 @@ module malawi_bf_tb;
   function automatic void force_mmse(int window);
     bit was_valid = mmse_sets[0].valid;
     while (mmse_sets.size() > 1 && mmse_sets[1].window <= window) begin
+      if (mmse_sets[0].window == mmse_sets[1].window && (mmse_sets.size() == 2 || mmse_sets[2].window > window))
+        break;
       void'(mmse_sets.pop_front());
     end
     note_transition(mmse_valid_history, core_edge - WINDOW_CYCLES, core_edge, was_valid, mmse_sets[0].valid);
@@ -1047,6 +1059,9 @@ module malawi_bf_tb;
     int     error_lsb;
     bit     fault;
     MmseSet set;
+    Snapshot early;
+    longint early_re [ELEMENTS][ELEMENTS];
+    longint early_im [ELEMENTS][ELEMENTS];
 
     fault = symbol_count[index] == 0 ||
             !fixed_solution(cov_re[index], cov_im[index], cross_re[index], cross_im[index], mode_loading, page_i, page_q);
@@ -1085,6 +1100,34 @@ module malawi_bf_tb;
     set.wq     = page_q;
     mmse_sets.push_back(set);
     solutions++;
+
+    // A capture slot that ended early may be lost, so the solution without
+    // it is a second page of the same window
+    if (early_capture[index] == null)
+      return;
+    early    = early_capture[index];
+    early_re = cov_re[index];
+    early_im = cov_im[index];
+    for (int i = 0; i < ELEMENTS; i++) begin
+      for (int j = i; j < ELEMENTS; j++) begin
+        early_re[i][j] -= longint'(early.xi[i]) * early.xi[j] + longint'(early.xq[i]) * early.xq[j];
+        early_im[i][j] -= longint'(early.xq[i]) * early.xi[j] - longint'(early.xi[i]) * early.xq[j];
+      end
+    end
+    if (!fixed_solution(early_re, early_im, cross_re[index], cross_im[index], mode_loading, page_i, page_q))
+      return;
+    error_lsb = accuracy_lsb(early_re, early_im, cross_re[index], cross_im[index], mode_loading, page_i, page_q);
+    if (error_lsb > accuracy_worst)
+      accuracy_worst = error_lsb;
+    if (mode_loading >= 16'h0010 && (error_lsb < 0 || error_lsb > ACCURACY_LSB))
+      fail($sformatf("window %0d weights without slot %0d are %0d LSB from the double-precision solution, %0d allowed",
+                     window, early.slot, error_lsb, ACCURACY_LSB));
+    set        = new();
+    set.valid  = 1'b1;
+    set.window = window;
+    set.wi     = page_i;
+    set.wq     = page_q;
+    mmse_sets.push_back(set);
   endfunction
 
   // ==========================================================================
@@ -1136,7 +1179,9 @@ module malawi_bf_tb;
 
     // Covariance capture
     if (slot_position % 10 == 0 && slot_position <= 1010) begin
-      if (core_edge - capture_edge < CAPTURE_SPACING)
+      if (core_edge - capture_edge < CAPTURE_SPACING && early_capture_allowed)
+        early_capture[slot_window % 2] = snap;
+      else if (core_edge - capture_edge < CAPTURE_SPACING)
         fail($sformatf("bench ended capture slot %0d only %0d cycles after the previous capture", snap.slot,
                        core_edge - capture_edge));
       capture_edge = core_edge;
@@ -1281,7 +1326,8 @@ module malawi_bf_tb;
   endfunction
 
   function automatic void west_step();
-    if (east_beam_sync_strobe === 1'b1 && pattern_length > 0)
+    bit strobe_taken = east_beam_sync_strobe === 1'b1 && pattern_length > 0;
+    if (strobe_taken)
       strobe_pending = 1'b1;
     if (west_valid !== 1'b1)
       return;
@@ -1300,6 +1346,10 @@ module malawi_bf_tb;
     end
     if (doubtful_words > 0)
       doubtful_words--;
+
+    // A strobe beside word 15 of a good pattern packet sees the new pattern
+    if (east_beam_sync_strobe === 1'b1 && !strobe_taken && pattern_length > 0)
+      strobe_pending = 1'b1;
   endfunction
 
   // ==========================================================================
@@ -1316,7 +1366,12 @@ module malawi_bf_tb;
     longint power  = si * si + sq * sq;
     longint num_az = ai * si + aq * sq;
     longint num_el = ei * si + eq * sq;
-    int     target = 1 << mode_shift;
+    int     target;
+
+    // A report keeps the average_shift in effect at its first beam word
+    if (mono_seen == 0)
+      mono_shift = mode_shift;
+    target = 1 << mono_shift;
     mono_seen++;
     if (power == 0 || (power >> 16) < mode_floor) begin
       mono_low = 1'b1;
@@ -1339,9 +1394,9 @@ module malawi_bf_tb;
       report.elevation = 0;
       report.level     = 0;
     end else begin
-      report.azimuth   = int'(mono_sum_az >>> mode_shift) & 16'hffff;
-      report.elevation = int'(mono_sum_el >>> mode_shift) & 16'hffff;
-      report.level     = int'(mono_sum_level >> mode_shift) & 16'hffff;
+      report.azimuth   = int'(mono_sum_az >>> mono_shift) & 16'hffff;
+      report.elevation = int'(mono_sum_el >>> mono_shift) & 16'hffff;
+      report.level     = int'(mono_sum_level >> mono_shift) & 16'hffff;
     end
     report.low_power       = mono_low;
     report.empty           = empty;
@@ -2790,6 +2845,9 @@ module malawi_bf_tb;
     end
     command(c);
     snapshots(48);
+
+    // Window with a single symbol after a pattern packet
+    lone_symbol_after_pattern();
     shared_write_bus_case(a, c, 8, 60);
 
     // Direction command while a swap is pending
@@ -2799,6 +2857,9 @@ module malawi_bf_tb;
     command(b);
     snapshots(60);
     expect_direction(b, "command while a swap is pending");
+
+    // Strobes beside pattern packets
+    strobes_beside_pattern_packets();
 
     // Averaging: shortest, floor and empty reports, clamped shifts
     snapshots_to_report_boundary();
@@ -2813,12 +2874,14 @@ module malawi_bf_tb;
     snapshots_to_report_boundary();
     send_mode(16'h0100, 0, 3);
     snapshots(40);
+    mode_packet_cases();
     snapshots_to_report_boundary();
     gap_percent = 0;
     send_mode(16'h0100, 0, 15);
     snapshots(1100);
     if (reports_empty == 0)
       fail("no empty report was seen");
+    expect_pattern_case_pages();
   endtask
 
   // Configuration writes and the weight writes of a generation share one
@@ -3117,9 +3180,10 @@ module malawi_bf_tb;
     advance_to(0, 1'b1);
     $display("symbols run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
 
-    // Window 2 has no strobe and holds only the symbol carried over
-    advance_to(1023, 1'b1);
-    snapshots(1);
+    // Window 2 has no strobe and holds only the symbol carried over. It
+    // ends in short dropped slots, so window 3 opens early.
+    advance_to(1011, 1'b1);
+    close_in_short_slots();
     $display("symbols run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
 
     // Window 3: full-length dropped slots inside and outside the sequences,
@@ -3232,8 +3296,12 @@ module malawi_bf_tb;
     reset_both();
     gap_percent = 30;
     load_tables(27, 1);
-    send_pattern(64, random_pattern());
     send_mode(16'h0100, 0, 3);
+
+    // A strobe beside word 15 of the first pattern packet sees that pattern
+    send_pattern_strobe(1, random_pattern(), 15);
+    snapshots(1);
+    send_pattern(64, random_pattern());
     command(27);
     core_idle(700);
     snapshots(20);
@@ -3459,12 +3527,53 @@ module malawi_bf_tb;
     send_mode(16'h0100, 0, 2);
     core_idle(700);
     snapshots(48);
+    commands_while_pages_wait(50, 51);
     core_idle(200);
   endtask
 
   // ==========================================================================
   // Run: resets
   // ==========================================================================
+
+  // Slots 1011 to 1023 are single words dropped at once, and slot 0 of the
+  // next window follows at full rate. Slot 0 then ends within
+  // CAPTURE_SPACING of slot 1010, so its capture may be lost, while slots 10
+  // and 20 keep the spacing and must be captured.
+  task automatic close_in_short_slots();
+    while (int'(slots_started() % WINDOW_SLOTS) != 0) begin
+      west_cycle(1'b1, 1'b1, 1'b0, rand_range(1, 15), 20'($urandom));
+    end
+    make_snapshot(next_symbol());
+    for (int e = 0; e < ELEMENTS; e++) begin
+      tx_words[e] = {10'(gen_xi[e]), 10'(gen_xq[e])};
+    end
+    early_capture_allowed = 1'b1;
+    send_slot(1'b0);
+    early_capture_allowed = 1'b0;
+  endtask
+
+  // Two commands while no slot arrives. The pages of the first wait for a
+  // slot when the second comes, and the generation of the second must not
+  // wait for them, so the second slot that follows uses its pages.
+  task automatic commands_while_pages_wait(int first, int second);
+    int gap_setting = gap_percent;
+    gap_percent = 0;
+    for (int g = 0; g < 4; g++) begin
+      default_steering(first, g);
+      send_steering(first, g);
+      default_steering(second, g);
+      send_steering(second, g);
+    end
+    command(first);
+    core_idle(rand_range(600, 900));
+    command(second);
+    core_idle(rand_range(CROSSING_CYCLES + GENERATION_CYCLES, 900));
+    snapshots(2);
+    core_idle(2 * BEAM_LATENCY);
+    expect_direction(second, "second slot after two commands without a slot");
+    snapshots(8);
+    gap_percent = gap_setting;
+  endtask
 
   task automatic test_resets();
     int a = 27;
@@ -3572,6 +3681,178 @@ module malawi_bf_tb;
     expect_direction(b, "command at the first edge after a servo reset in test mode");
     scan_mode = 1'b0;
     core_idle(300);
+  endtask
+
+  // ==========================================================================
+  // Mode packets during a report
+  // ==========================================================================
+
+  // A report is made this many core cycles after the beam word that
+  // completes it
+  localparam int REPORT_MADE = 53;
+
+  // Snapshots at full rate and a mode packet in the next slot, whose word 15
+  // then comes 25 cycles after the last beam word at COMPLEX_MACS 2
+  task automatic snapshots_then_mode(int count, int floor, int shift);
+    snapshots(count);
+    send_mode(16'h0100, floor, shift);
+  endtask
+
+  // Included snapshots that the report under way still needs, once no beam
+  // word is in flight and with no floor in the way
+  function automatic int report_remaining();
+    return mono_seen == 0 ? 1 << mode_shift : (1 << mono_shift) - mono_included;
+  endfunction
+
+  task automatic finish_report();
+    core_idle(2 * BEAM_LATENCY);
+    snapshots(report_remaining());
+    core_idle(150);
+  endtask
+
+  task automatic mode_packet_cases();
+    int     saved_gaps = gap_percent;
+    int     number;
+    Report  completed [2];
+    string  names [2] = '{"average_shift 2 then 3", "power_floor 0xFFFF"};
+    longint limit = REPORT_MADE + longint'($ceil(4.0 * servo_period / core_period)) + 1;
+
+    gap_percent = 0;
+    send_mode(16'h0100, 0, 2);
+    finish_report();
+
+    // Four snapshots complete a report at average_shift 2 just before a
+    // packet for 3, and the next report averages eight
+    number = report_number;
+    snapshots_then_mode(report_remaining(), 0, 3);
+    completed[0] = report_number == number + 1 ? last_report : null;
+    finish_report();
+    send_mode(16'h0100, 0, 2);
+
+    // The fourth beam word leaves before the floor takes effect, so it is
+    // included, and the next report is empty after 4N beam words
+    number = report_number;
+    snapshots_then_mode(report_remaining(), 16'hffff, 2);
+    completed[1] = report_number == number + 1 ? last_report : null;
+    snapshots(16);
+    core_idle(150);
+    send_mode(16'h0100, 0, 2);
+
+    foreach (completed[i]) begin
+      if (completed[i] == null)
+        fail($sformatf("mode packet case %s: the bench made no report at the last beam word before the packet", names[i]));
+      else if (!completed[i].arrived || completed[i].arrival_edge - completed[i].beam_edge > limit)
+        fail($sformatf("mode packet case %s: the report completed before the packet %s", names[i],
+                       completed[i].arrived ? $sformatf("arrived %0d cycles after its last beam word, %0d allowed",
+                                                        completed[i].arrival_edge - completed[i].beam_edge, limit)
+                                            : "never arrived"));
+    end
+
+    // The report under way keeps its length when average_shift rises after
+    // its first beam word, and when it falls below the snapshots included
+    snapshots_then_mode(report_remaining() + 1, 0, 5);
+    finish_report();
+    snapshots(20);
+    send_mode(16'h0100, 0, 2);
+    finish_report();
+    finish_report();
+
+    // With a floor above every snapshot as well, the report under way is
+    // empty only after 4N beam words of its own N
+    send_mode(16'h0100, 0, 4);
+    finish_report();
+    snapshots(10);
+    send_mode(16'h0100, 16'hffff, 2);
+    snapshots(54);
+    core_idle(150);
+    send_mode(16'h0100, 0, 2);
+    gap_percent = saved_gaps;
+  endtask
+
+  // ==========================================================================
+  // Strobes beside pattern packets
+  // ==========================================================================
+
+  // A window's page is in use from the second slot that starts this many
+  // core cycles after the window closes
+  localparam int SOLUTION_CYCLES = 8000;
+
+  int pattern_case_windows [$];
+
+  // Random pattern whose symbol 0 differs from the one in place
+  function automatic bit [127:0] other_pattern();
+    bit [127:0] bits = random_pattern();
+    bits[1:0] = ~pattern_bits[1:0];
+    return bits;
+  endfunction
+
+  // Good pattern packet at full rate with the strobe beside one of its words
+  task automatic send_pattern_strobe(int length, bit [127:0] bits, int strobe_word);
+    fill_payload();
+    tx_words[0] = {4'(TYPE_PATTERN), 10'd0, 6'(length - 1)};
+    for (int w = 1; w <= 8; w++) begin
+      tx_words[w] = {4'($urandom), bits[16 * (w - 1) +: 16]};
+    end
+    for (int e = 0; e < ELEMENTS; e++) begin
+      strobe_request = e == strobe_word;
+      west_cycle(1'b1, e == 0, 1'b1, e, tx_words[e]);
+    end
+  endtask
+
+  // A pattern of one symbol with the strobe beside word 7, in a window
+  // without any other strobe. The slot after the packet carries the window's
+  // only symbol, so the window is solved and its page comes into use.
+  task automatic lone_symbol_after_pattern();
+    int window   = int'(slots_started() / WINDOW_SLOTS);
+    int position = int'(slots_started() % WINDOW_SLOTS);
+    if (symbol_count[window % 2] != 0 || sequence_k >= 0 || strobe_pending || position > 1000) begin
+      fail($sformatf("lone symbol case: slot %0d of window %0d, which holds %0d symbols, is not free for it",
+                     position, window, symbol_count[window % 2]));
+      return;
+    end
+    send_pattern_strobe(1, other_pattern(), 7);
+    snapshots(1);
+    pattern_case_windows.push_back(window);
+    $display("lone symbol after a pattern packet in slot %0d of window %0d", position + 1, window);
+  endtask
+
+  // Patterns of 64 symbols with the strobe beside words 1, 7, 14, 0 and 15.
+  // Beside word 0 the packet itself is symbol 0, and its own pattern cancels
+  // that sequence. Beside any other word the strobe waits, and the slot after
+  // the packet carries symbol 0 of the new pattern. Each packet also cancels
+  // the sequence of the one before.
+  task automatic strobes_beside_pattern_packets();
+    int strobe_words [5] = '{1, 7, 14, 0, 15};
+    int saved_gaps = gap_percent;
+    int window     = int'(slots_started() / WINDOW_SLOTS);
+    int position   = int'(slots_started() % WINDOW_SLOTS);
+    if (position > 900) begin
+      fail($sformatf("pattern strobe case: slot %0d leaves too little of window %0d", position, window));
+      return;
+    end
+    gap_percent = 0;
+    foreach (strobe_words[i]) begin
+      send_pattern_strobe(64, other_pattern(), strobe_words[i]);
+      snapshots(12);
+    end
+    gap_percent = saved_gaps;
+    pattern_case_windows.push_back(window);
+    $display("strobes beside pattern packets from slot %0d of window %0d", position, window);
+  endtask
+
+  task automatic expect_pattern_case_pages();
+    foreach (pattern_case_windows[i]) begin
+      int window = pattern_case_windows[i];
+      if (!window_close_edge.exists(window)) begin
+        fail($sformatf("pattern strobe case: window %0d did not close in the run", window));
+        continue;
+      end
+      while (!mmse_used.exists(window) && core_edge < window_close_edge[window] + SOLUTION_CYCLES + 3 * SLOT_CYCLES) begin
+        snapshots(1);
+      end
+      if (!mmse_used.exists(window))
+        fail($sformatf("pattern strobe case: the MMSE page of window %0d was never in use", window));
+    end
   endtask
 
   // ==========================================================================

@@ -9,7 +9,7 @@ module covariance_tb #(
   // ==========================================================================
   // Settings
   // ==========================================================================
-  localparam int WINDOWS      = 3;
+  localparam int WINDOWS      = 5;
   localparam int STRESS_SLOTS = 1024;
   localparam int ENTRIES      = 152;
   localparam int SLOT_CYCLES  = 64 / COMPLEX_MACS;
@@ -24,6 +24,13 @@ module covariance_tb #(
   localparam int LATE_WINDOW  = 2;
   localparam int JOB_CYCLES   = (COMPLEX_MACS == 4) ? 136 : 272;
   localparam int LATE_SHORT   = (JOB_CYCLES + 4 - 8 * SLOT_CYCLES) / 2;
+
+  // Window 3 ends with slots 1011 to 1023 dropped at their first word, one
+  // word time apart, and window 4 follows at full rate. Its slot 0 ends too
+  // early after slot 1010 and may be lost, but slots 10 and 20 keep the
+  // spacing and must be captured.
+  localparam int TAIL_WINDOW  = 4;
+  localparam int WORD_CYCLES  = SLOT_CYCLES / 16;
 
   // ==========================================================================
   // Clock and reset
@@ -159,6 +166,9 @@ module covariance_tb #(
   int model_im [WINDOWS + 2][ENTRIES];
   bit model_symbol [WINDOWS + 2];
   bit model_exact [WINDOWS + 2];
+  int optional_re [WINDOWS + 2][ENTRIES];
+  int optional_im [WINDOWS + 2][ENTRIES];
+  bit model_optional [WINDOWS + 2];
 
   function automatic int element_i(input logic [319:0] value, input int element);
     return int'(signed'(value[20*element + 10 +: 10]));
@@ -168,17 +178,30 @@ module covariance_tb #(
     return int'(signed'(value[20*element +: 10]));
   endfunction
 
-  task automatic model_capture(input int window, input logic [319:0] value);
+  // An optional capture is also summed apart, so that the half may be read
+  // back with it or without it
+  task automatic model_capture(input int window, input logic [319:0] value, input bit optional);
     int entry;
+    int term_re;
+    int term_im;
     entry = 0;
     for (int row = 0; row < 16; row++) begin
       for (int column = row; column < 16; column++) begin
-        model_re[window][entry] += element_i(value, row) * element_i(value, column)
-                                 + element_q(value, row) * element_q(value, column);
-        model_im[window][entry] += element_q(value, row) * element_i(value, column)
-                                 - element_i(value, row) * element_q(value, column);
+        term_re = element_i(value, row) * element_i(value, column)
+                + element_q(value, row) * element_q(value, column);
+        term_im = element_q(value, row) * element_i(value, column)
+                - element_i(value, row) * element_q(value, column);
+        model_re[window][entry] += term_re;
+        model_im[window][entry] += term_im;
+        if (optional) begin
+          optional_re[window][entry] += term_re;
+          optional_im[window][entry] += term_im;
+        end
         entry++;
       end
+    end
+    if (optional) begin
+      model_optional[window] = 1'b1;
     end
   endtask
 
@@ -209,7 +232,7 @@ module covariance_tb #(
 
   // One slot event after a slot of the given length in cycles
   task automatic emit_slot(input int window, input int number, input bit good,
-                           input bit take, input int length);
+                           input bit take, input int length, input bit optional = 1'b0);
     logic [319:0] value;
     logic [1:0]   symbol;
     value  = random_snapshot();
@@ -229,7 +252,7 @@ module covariance_tb #(
     snapshot         <= random_snapshot();
 
     if (good && (number % 10 == 0) && number <= 1010) begin
-      model_capture(window, value);
+      model_capture(window, value, optional);
     end
     if (good && take) begin
       model_cross((number <= 1020) ? window : window + 1, value, symbol);
@@ -329,7 +352,14 @@ module covariance_tb #(
     int checked;
     int request_entry [$];
     bit slot_before;
-    mismatches  = 0;
+    int entry;
+    bit kept;
+    bit lost;
+    int kept_mismatches;
+    int lost_mismatches;
+    mismatches      = 0;
+    kept_mismatches = 0;
+    lost_mismatches = 0;
     requested   = 0;
     checked     = 0;
     slot_before = 1'b0;
@@ -337,13 +367,17 @@ module covariance_tb #(
       @(negedge clk);
       if (request_entry.size() == 3) begin
         if (request_entry[0] >= 0) begin
-          if (model_exact[window]
-              && (cov_re_read_data !== model_re[window][request_entry[0]]
-               || cov_im_read_data !== model_im[window][request_entry[0]])) begin
+          entry = request_entry[0];
+          kept  = cov_re_read_data === model_re[window][entry] && cov_im_read_data === model_im[window][entry];
+          lost  = model_optional[window]
+                  && cov_re_read_data === model_re[window][entry] - optional_re[window][entry]
+                  && cov_im_read_data === model_im[window][entry] - optional_im[window][entry];
+          kept_mismatches += int'(!kept);
+          lost_mismatches += int'(!lost);
+          if (model_exact[window] && !kept && !lost) begin
             if (mismatches < 8) begin
-              $display("ERROR window %0d entry %0d: read %h %h, expected %h %h", window, request_entry[0],
-                       cov_re_read_data, cov_im_read_data,
-                       model_re[window][request_entry[0]], model_im[window][request_entry[0]]);
+              $display("ERROR window %0d entry %0d: read %h %h, expected %h %h", window, entry,
+                       cov_re_read_data, cov_im_read_data, model_re[window][entry], model_im[window][entry]);
             end
             mismatches++;
           end
@@ -364,6 +398,16 @@ module covariance_tb #(
       slot_before = solver_read_slot;
     end
     solver_read_enable <= 1'b0;
+
+    // The optional capture is either in every entry or in none
+    if (model_exact[window] && model_optional[window]) begin
+      $display("window %0d: %0d entries match the sums with the early capture of slot 0, %0d the sums without it", window,
+               ENTRIES - kept_mismatches, ENTRIES - lost_mismatches);
+      if (mismatches == 0 && kept_mismatches > 0 && lost_mismatches > 0) begin
+        $display("ERROR window %0d holds the early capture of slot 0 in some entries only", window);
+        mismatches++;
+      end
+    end
     errors += mismatches;
     $display("window %0d: %0d entries checked, %0d mismatches, symbol %0d",
              window, model_exact[window] ? ENTRIES : 0, mismatches, closed_has_symbol);
@@ -410,11 +454,14 @@ module covariance_tb #(
     slot_symbol      = 2'd0;
     snapshot         = '0;
     for (int window = 0; window < WINDOWS + 2; window++) begin
-      model_exact[window]  = (window < WINDOWS);
-      model_symbol[window] = 1'b0;
+      model_exact[window]    = (window < WINDOWS);
+      model_symbol[window]   = 1'b0;
+      model_optional[window] = 1'b0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        model_re[window][entry] = 0;
-        model_im[window][entry] = 0;
+        model_re[window][entry]    = 0;
+        model_im[window][entry]    = 0;
+        optional_re[window][entry] = 0;
+        optional_im[window][entry] = 0;
       end
     end
 
@@ -450,7 +497,15 @@ module covariance_tb #(
           good   = (number != 1014) && (number != 1019);
           length = good ? SLOT_CYCLES : LATE_SHORT;
         end
-        emit_slot(window, number, good, symbol_slot(slot), length);
+        if (window == TAIL_WINDOW - 1 && number >= 1000) begin
+          good   = (number <= 1010);
+          length = good ? SLOT_CYCLES : WORD_CYCLES;
+        end
+        if (window == TAIL_WINDOW && number <= 30) begin
+          good   = 1'b1;
+          length = SLOT_CYCLES;
+        end
+        emit_slot(window, number, good, symbol_slot(slot), length, window == TAIL_WINDOW && number == 0);
         slot++;
       end
     end

@@ -165,20 +165,26 @@ module weight_ctrl_tb;
   // ==========================================================================
   // Beamformer stand-in
   // ==========================================================================
+  // As in the beamformer, the request is a level that is taken at the end
+  // of a slot, and the swap clears it. A slot ends in one cycle of ten on
+  // average, and none while slots_paused is set.
   int swap_count = 0;
+  bit slots_paused = 1'b0;
+  bit swap_pending = 1'b0;
+  bit slot_end;
 
   initial begin
     steer_page      = 1'b0;
     steer_swap_done = 1'b0;
     forever begin
       @(negedge clk);
-      steer_swap_done <= 1'b0;
-      if (steer_swap_request) begin
-        repeat (1 + $urandom % 20) @(negedge clk);
-        steer_page      <= ~steer_page;
-        steer_swap_done <= 1'b1;
+      slot_end         = !slots_paused && ($urandom % 10 == 0);
+      steer_swap_done <= swap_pending && slot_end;
+      if (swap_pending && slot_end) begin
+        steer_page <= ~steer_page;
         swap_count++;
       end
+      swap_pending = rst_n && steer_swap_request && !(swap_pending && slot_end) && !steer_swap_done;
     end
   end
 
@@ -288,6 +294,8 @@ module weight_ctrl_tb;
   initial begin
     int start;
     int swaps;
+    int request_seen;
+    bit request_was;
 
     config_write         = 1'b0;
     config_steer         = 1'b0;
@@ -407,6 +415,40 @@ module weight_ctrl_tb;
     command(40);
     wait_generation(1200);
     check_active(40, "after reset");
+
+    // Two commands while no slot ends. The pages of the first wait for the
+    // swap when the second comes, and the first swap after the pause must
+    // bring in the pages of the second.
+    for (int group = 0; group < 4; group++) begin
+      send_group(1'b1, 50, 0, group, 1'b1);
+      send_group(1'b1, 51, 0, group, 1'b1);
+    end
+    slots_paused = 1'b1;
+    command(50);
+    repeat (600 + $urandom % 301) @(negedge clk);
+    command(51);
+    swaps        = swap_count;
+    request_seen = -1;
+    request_was  = steer_swap_request;
+    for (int cycle = 0; cycle < 600 + $urandom % 301; cycle++) begin
+      @(negedge clk);
+      if (steer_swap_request && !request_was && request_seen < 0) begin
+        request_seen = cycle;
+      end
+      request_was = steer_swap_request;
+    end
+    $display("second command without a slot: swap request raised %0d cycles after it", request_seen);
+    if (request_seen < 0 || request_seen > 512) begin
+      $display("ERROR generation of the second command did not end within 512 cycles");
+      errors++;
+    end
+    slots_paused = 1'b0;
+    while (swap_count == swaps) begin
+      @(negedge clk);
+    end
+    check_active(51, "first swap after two commands without a slot");
+    wait_generation(1200);
+    check_active(51, "second command without a slot, settled");
 
     if (errors == 0) begin
       $display("PASS weight_ctrl_tb");
