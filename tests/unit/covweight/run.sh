@@ -41,3 +41,16 @@ run_bench weight_ctrl_tb weight_ctrl_tb \
   "$ROOT/rtl/bf_sram_256x32.sv" \
   "$ROOT/rtl/bf_sram_512x32.sv" \
   "$ROOT/rtl/bf_weight_ctrl.sv"
+
+# The kit model prints every access unless VERBOSE is 0
+sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' \
+  "$MACROS/sky130_sram_2kbyte_1rw1r_32x512_8.v" > "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+
+# Window turns at both widths
+for macs in 2 4; do
+  echo "turn_tb at COMPLEX_MACS = $macs"
+  run_bench turn_tb "turn_tb_$macs" -GCOMPLEX_MACS=$macs \
+    "$BUILD/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+    "$ROOT/rtl/bf_sram_512x32.sv" \
+    "$ROOT/rtl/bf_covariance.sv"
+done
