@@ -152,6 +152,11 @@ module malawi_bf_tb;
     longint arrival_edge = 0;
     longint beam_servo_edge = 0;
     Report  previous = null;
+    bit     in_flight = 0;
+    longint fall_edge = 0;
+    longint last_servo_edge = 0;
+    logic [7:0] made_status = '0;
+    logic [7:0] made_mask = '0;
   endclass
 
   class Transition;
@@ -1640,7 +1645,8 @@ module malawi_bf_tb;
   endfunction
 
   // Status bits 1 to 5 depend on when the report was made, which the ports
-  // only bound between its last beam word and its arrival.
+  // only bound between its last beam word and its arrival, or the fall of
+  // core_rst_n before it.
   function automatic bit history_value(ref Transition history [$], input bit now_value, input longint low, input longint high,
                                        output bit ambiguous);
     bit value = now_value;
@@ -1655,37 +1661,18 @@ module malawi_bf_tb;
     return value;
   endfunction
 
-  function automatic void check_status(Report report, logic [7:0] status);
-    logic [7:0] expected = '0;
-    logic [7:0] mask     = 8'hff;
-    bit         ambiguous;
-    bit         definite;
-    bit         possible;
-    longint     low      = report.beam_edge;
-    longint     high     = core_edge;
-    longint     previous_low;
-    longint     previous_high;
+  // Bits 2 to 7 of a report made by core edge `high`
+  function automatic void core_status(Report report, longint high, output logic [7:0] expected,
+                                      output logic [7:0] mask);
+    bit     ambiguous;
+    bit     definite;
+    bit     possible;
+    longint low = report.beam_edge;
+    longint previous_low;
+    longint previous_high;
 
-    // Core reset as seen in the servo domain
-    if (core_low_count >= 3)
-      expected[0] = 1'b1;
-    else if (!(core_high_count >= 6))
-      mask[0] = 1'b0;
-
-    // Command refused
-    definite = 1'b0;
-    possible = 1'b0;
-    foreach (refusal_events[i]) begin
-      if (refusal_events[i] >= last_arrival_servo_edge - 2) begin
-        possible = 1'b1;
-        if (!refusal_doubt[i] && refusal_events[i] > last_arrival_servo_edge + 2 &&
-            refusal_events[i] < report.beam_servo_edge - 2)
-          definite = 1'b1;
-      end
-    end
-    expected[1] = definite;
-    if (possible && !definite)
-      mask[1] = 1'b0;
+    expected = '0;
+    mask     = 8'hfc;
 
     // Page valid flags
     expected[2] = !history_value(beams_valid_history, beam_sets[0].valid, low, high, ambiguous);
@@ -1721,9 +1708,49 @@ module malawi_bf_tb;
 
     expected[6] = report.low_power;
     expected[7] = report.empty;
+  endfunction
+
+  function automatic void check_status(Report report, logic [7:0] status);
+    logic [7:0] expected;
+    logic [7:0] mask;
+    bit         definite;
+    bit         possible;
+    string      made;
+
+    // Bits 2 to 7 as the core had them when the report was made
+    if (report.in_flight) begin
+      expected = report.made_status;
+      mask     = report.made_mask;
+      made     = $sformatf(", made before the core reset after edge %0d", report.fall_edge);
+    end else begin
+      core_status(report, core_edge, expected, mask);
+      made     = "";
+    end
+
+    // Core reset as seen in the servo domain
+    mask[0] = 1'b1;
+    if (core_low_count >= 3)
+      expected[0] = 1'b1;
+    else if (!(core_high_count >= 6))
+      mask[0] = 1'b0;
+
+    // Command refused
+    definite = 1'b0;
+    possible = 1'b0;
+    foreach (refusal_events[i]) begin
+      if (refusal_events[i] >= last_arrival_servo_edge - 2) begin
+        possible = 1'b1;
+        if (!refusal_doubt[i] && refusal_events[i] > last_arrival_servo_edge + 2 &&
+            refusal_events[i] < report.beam_servo_edge - 2)
+          definite = 1'b1;
+      end
+    end
+    expected[1] = definite;
+    mask[1]     = !(possible && !definite);
+
     if (((status ^ expected) & mask) != 8'd0)
-      fail($sformatf("report status %b, expected %b on the bits %b (report of beam edge %0d, arrival edge %0d)",
-                     status, expected, mask, report.beam_edge, core_edge));
+      fail($sformatf("report status %b, expected %b on the bits %b (report of beam edge %0d, arrival edge %0d%s)",
+                     status, expected, mask, report.beam_edge, core_edge, made));
   endfunction
 
   function automatic void report_arrived();
@@ -1790,6 +1817,10 @@ module malawi_bf_tb;
       if (core_high_count >= 6 && east_servo_status[0] !== 1'b0)
         fail("status bit 0 is set while the core is out of reset");
     end
+    // Reports lost in a core reset
+    while (report_queue.size() > 0 && report_queue[0].in_flight && servo_edge > report_queue[0].last_servo_edge) begin
+      void'(report_queue.pop_front());
+    end
     if (east_servo_valid === 1'b1) begin
       report_arrived();
     end else begin
@@ -1838,6 +1869,38 @@ module malawi_bf_tb;
         servo_output_checks();
         if (servo_accept >= 3)
           command_step();
+      end
+    end
+  endtask
+
+  // A report whose last beam word has left when core_rst_n falls keeps the
+  // status bits 2 to 7 that the core had then. It may appear up to the third
+  // servo edge after the fall and is lost if it has not appeared by then. The
+  // status is taken at the fall itself, because the core monitor clears the
+  // model at the next core edge.
+  task automatic core_fall_monitor();
+    Report      in_flight [$];
+    logic [7:0] expected;
+    logic [7:0] mask;
+    forever begin
+      @(negedge core_rst_n);
+      in_flight.delete();
+      foreach (report_queue[i]) begin
+        if (!report_queue[i].in_flight) begin
+          core_status(report_queue[i], core_edge, expected, mask);
+          report_queue[i].in_flight       = 1'b1;
+          report_queue[i].fall_edge       = core_edge;
+          report_queue[i].last_servo_edge = servo_edge + 4;
+          report_queue[i].made_status     = expected;
+          report_queue[i].made_mask       = mask;
+          in_flight.push_back(report_queue[i]);
+        end
+      end
+
+      // The servo monitor counts this edge only after SAMPLE_SKEW
+      @(posedge servo_clk);
+      foreach (in_flight[i]) begin
+        in_flight[i].last_servo_edge = servo_edge + 3;
       end
     end
   endtask
@@ -3532,7 +3595,7 @@ module malawi_bf_tb;
   endtask
 
   // ==========================================================================
-  // Run: resets
+  // Short slots at a window close and commands while pages wait
   // ==========================================================================
 
   // Slots 1011 to 1023 are single words dropped at once, and slot 0 of the
@@ -3574,6 +3637,10 @@ module malawi_bf_tb;
     snapshots(8);
     gap_percent = gap_setting;
   endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
 
   task automatic test_resets();
     int a = 27;
@@ -3972,6 +4039,7 @@ module malawi_bf_tb;
       run_servo_clock();
       core_monitor();
       servo_monitor();
+      core_fall_monitor();
     join_none
 
     watchdog_ns = 4.0e6 * WORD_CYCLES;
