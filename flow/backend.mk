@@ -82,15 +82,17 @@ grt: $(GRT_ODB)
 # ------------------------------------------------------------------------------
 
 # Detailed routing is meant to start from a global route without overflow
-# and within 0.3 ns of setup closure. A route that misses the gate goes on
-# only while signoff/pending lists its overflow, so that the sign-off run
-# still sees every class of violation.
+# and within 0.3 ns of setup closure. A route that misses the gate on
+# overflow alone goes on while signoff/pending lists its overflow, so that
+# the sign-off run still sees every class of violation. A setup miss always
+# stops it.
 $(DESIGN_DIR)/route.md5: FORCE $(GRT_ODB)
 	@$(call stamp,$@,$(GRT_ODB) $(BACKEND_COMMON) flow/lib/route.tcl,)
 
 $(ROUTE_ODB): $(DESIGN_DIR)/route.md5
 	grep -qx 'status pass' $(DESIGN_DIR)/reports/grt/gate.rpt || \
-	    grep -q '^global_route_overflow ' signoff/pending || \
+	    { grep -qx 'setup_gate pass' $(DESIGN_DIR)/reports/grt/gate.rpt && \
+	      grep -q '^global_route_overflow ' signoff/pending; } || \
 	    { echo "route: global route stopped at its gate"; cat $(DESIGN_DIR)/reports/grt/gate.rpt; exit 1; }
 	cat $(DESIGN_DIR)/reports/grt/gate.rpt
 	mkdir -p $(LOG_DIR)

@@ -344,6 +344,7 @@ if {$stage eq "gate"} {
     set gate [open $report_dir/gate.rpt w]
     puts $gate "overflow_gcells $overflow"
     puts $gate [format "setup_wns %.3f" [sta::time_sta_ui $wns]]
+    puts $gate "setup_gate [expr {[sta::time_sta_ui $wns] > -0.3 ? "pass" : "stop"}]"
     puts $gate "status [expr {$overflow == 0 && [sta::time_sta_ui $wns] > -0.3 ? "pass" : "stop"}]"
     close $gate
 
