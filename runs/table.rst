@@ -46,6 +46,8 @@ R29   ec380cc      floorplan        .          .          .          .          
 R30   0d13630      sign-off         +0.064     0          +0.070     136        0       0.626        ``r30_clean_run.rst``
 T18   trial        detailed route   +0.035     0          +0.051     42         0       .            ``r31_trials.rst``
 T18c  trial        detailed route   +0.035     0          +0.053     42         0       .            ``r31_trials.rst``
+R32   76b9488      detailed route   +0.095     0          +0.056     165        0       .            ``r33_port_faults.rst``
+R33   1ca473e      global route     -2.851     -73.06     +0.059     531        .       .            ``r33_port_faults.rst``
 ===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
 
 R06's WNS and TNS are those of its clock stage, and its overflow that of a
@@ -107,6 +109,12 @@ with the flow changes that commits 8ed89fb, eb8c73b and d11f7a6 then
 carried (T18 without the trim of the last). Their slacks and overflow are
 those of the global-route stage's estimate and last full route, and their
 DRC counts are the detailed router's after twelve and fourteen passes.
+
+R32 (previous RTL) was stopped in its ECO stage to lay out the mended RTL
+as R33, and R33 was stopped at its detailed route's first pass. Their
+slacks and overflow are those of the global-route stage's estimate and
+saved guides, and R32's DRC count is the detailed router's after the
+antenna route.
 
 Release 1.1 is commit 6bf795b, judged on R30's build by ``signoff run
 --release``: SIGNOFF FAIL with 28 checks passed, failed on the electrical
