@@ -18,24 +18,30 @@ green, the servo interface brown and the SRAMs pink.
 
 ## Status
 
-The block is **not signed off**. The latest figures come from run R30, one
-uninterrupted `make signoff THREADS=14` from a clean checkout of commit
-0d13630, which ended with SIGNOFF FAIL and 24 checks passed. Its antenna and
-slack checks failed only on stale pending rows, since removed, and its record
-check only on stale figures of the record file, since renewed. The electrical
-limits and goals stay open.
+The block is **not signed off**. The RTL at commit 1ca473e mends five faults
+at the ports (Malawi-BF run record R32 and R33, section 2): monopulse mode
+timing, a strobe beside a pattern packet, a capture lost after short slots
+at a window close, a generation that waited for a slot, and the reset of one
+side of the servo crossing. Every testbench run passes on it, and the
+window turn unit testbench lists one further fault of the covariance
+engine, which is open. Its layout, run R33, stopped at the global route
+with setup at -2.851 ns on a detoured net and 531 overflowing gcells, so no
+layout of the present RTL exists yet.
 
-Release 1.1 is commit 6bf795b, whose flow, RTL and constraints equal
-0d13630's, judged on R30's build by `signoff run --release`: SIGNOFF FAIL
-with 28 checks passed, failed on the electrical limits and the die-area goal,
-which a release run does not excuse. Release 1.0 (commit 2c76593) had 25
-checks passed and failed routing, LVS, slack, electrical and goals.
+The sign-off figures below come from run R30, one uninterrupted `make
+signoff THREADS=14` from a clean checkout of commit 0d13630, the RTL before
+the mends. It ended with SIGNOFF FAIL and 24 checks passed, and its
+electrical limits and goals stay open. Release 1.1 is commit 6bf795b, judged
+on R30's build by `signoff run --release`: SIGNOFF FAIL with 28 checks
+passed, failed on the electrical limits and the die-area goal. Release 1.0
+(commit 2c76593) had 25 checks passed.
 
 ## Targets and results
 
 The table compares each target with the specification's limit and names the
 run that measured it. Sign-off figures are extracted, at ss_100C_1v60 for
-setup and ff_n40C_1v95 for hold.
+setup and ff_n40C_1v95 for hold. Layout figures of runs up to R30 are of the
+RTL before the mends.
 
 | Target | Specification's limit | Measured | Run |
 |---|---|---|---|
@@ -43,13 +49,13 @@ setup and ff_n40C_1v95 for hold.
 | COMPLEX_MACS | 2 to 4 | 2 | R27 sign-off |
 | Latency, west to east | at most 7 cycles | 7 | R27 sign-off |
 | Weight update | under one window | 6,887 of 32,768 cycles | R27 sign-off |
-| Size | about 36,000 cells | 48,064 synthesized (R30), 59,506 placed (R27) | R30 and R27 sign-off |
+| Size | about 36,000 cells, 1.5 times at most | 47,971 synthesized, size check passed | R33 netlist, `signoff run --only lock,size` |
 | Starting utilization | 46% | 39.8% (open), 46% overflowed in R17 | R19 |
 | Die area | at most 3,475,000 um2 | 3,650,438 um2 (open) | R30 sign-off |
 | Die aspect | 1.45 to 1.75 | 1.492 | R27 sign-off |
 | Setup at ss | 0 ns | +0.064 ns in func, +10.089 ns in shift | R30 sign-off |
 | Hold at ff | 0 ns | +0.070 ns | R30 sign-off |
-| Global-route overflow | 0 | 136 gcells after the last full route, 193 on the saved guides (open) | R30 |
+| Global-route overflow | 0 | 136 gcells after the last full route, 193 on the saved guides (open); 531 on the saved guides with the mended RTL | R30; R33 global route |
 | Detailed-route violations | 0 | 0 after fourteen passes | R30 sign-off |
 | DRC, antennas and LVS | clean | clean (LVS with the SRAMs as black boxes) | R30 sign-off |
 | RTL match, final netlist | every point proved | every point proved | R30 sign-off |
@@ -71,8 +77,8 @@ setup and ff_n40C_1v95 for hold.
 
 ## Closed and open
 
-Only SIGNOFF PASS from the `signoff` command counts as signed off. Run R30
-closed the following items:
+Only SIGNOFF PASS from the `signoff` command counts as signed off. Run R30,
+on the RTL before the mends, closed the following items:
 - setup +0.064 ns at ss in func, hold +0.070 ns at ff and the RTL match of
   the final netlist,
 - the detailed route with no violation, no antenna net after the ECO, and
@@ -87,7 +93,17 @@ lock is compared by a release run). The items below stay open, and each
 stands in `signoff/pending` with its figure:
 - R30's global-route overflow is 136 gcells after the stage's last full
   route and 193 on its saved guides, which the detailed route cleared
-  (trial T18 with the present placement: 42 and 98).
+  (trial T18: 42 and 98, run R32: 165). Run R33, on the mended RTL,
+  overflowed 531 gcells on its saved guides, beside `u_weight_mmse` at the
+  east end of the middle SRAM row. A branch of `east_beam_valid` was routed
+  round that spot across the die and left setup at -2.851 ns, so the route
+  stopped. Detoured nets need a cure at the global route before the next
+  run.
+- The window turn unit testbench fails one case on the present RTL (20
+  errors at `COMPLEX_MACS` = 2, 150 at 4): an update of the old half that
+  has started and waits behind an early slot 1010's job at slot 1020 can
+  move the p terms of slot 0's symbol into the closing window. A cure passed
+  in a trial copy, and it goes into the RTL with the next layout.
 - R30's clock skew is 1.073 ns at ss and 0.364 ns at ff on the final
   layout, with 32 tree pins over the clock-path limit at ss. Trial T18
   reached 0.680 and 0.241 ns with 13 pins. The global-route stage now
@@ -101,9 +117,10 @@ stands in `signoff/pending` with its figure:
   miss their capacitance limit. Trial T18, with the scan ports moved and
   the ECO's repair rounds, left 2 slew pins at ss and none at tt or ff.
 
-The flow changes behind trials T18 and T18c (R31 trials record) have not
-yet been through a clean `make signoff`; the next clean run gives their
-sign-off figures.
+The flow changes behind trials T18 and T18c (R31 trials record) went
+through run R32 on the previous RTL up to a detailed route without
+violation, in 76 minutes with the antenna route. R32 was stopped in its ECO
+stage, so they have no sign-off figures yet.
 
 ## Build and test
 
@@ -129,6 +146,11 @@ Its times are given in Malawi-BF run history and notes, section 6.2.
 (`make own-checks`), and fails if either fails. Both treat a miss that
 `signoff/pending` lists as open, print its figure and do not fail on it.
 `make own-checks-selftest` shows the own checks failing on an unlisted miss.
+The own checks include `make unit-benches`, which runs the unit testbenches
+of the servo interface and monopulse unit (with an event simulation of the
+reset crossing that gives each synchronizer's clear its own delay), the
+covariance engine and weight controller, the window turn, the datapath and
+the solver.
 
 ## Hand-off views
 
