@@ -49,8 +49,8 @@ The findings and their cover are listed below.
    * - R4
      - A reset of one domain alone raised a false transfer, sent direction 0 or lost commands.
      - Serious
-     - Resets synchronized into both domains, every crossing register at both ends held clear while either reset is asserted, direction held and resent, commands refused during a core reset.
-     - ``sweep_core``, ``sweep_servo``, ``servo``
+     - Resets synchronized into both domains, each domain taking the other's reset only as a synchronized level, held words without reset, direction held and resent, commands refused during a core reset.
+     - ``sweep_core``, ``sweep_servo``, ``servo``, reset crossing unit testbench with its own delay on each synchronizer's clear
    * - R5
      - The active page was undefined after a reset, and a reset could cut a write short.
      - Serious

@@ -330,7 +330,9 @@ For each beam word the monopulse unit computes::
     r_az   = sat16(trunc(num_az * 2^13 / P))  (Q2.13, rounded toward zero)
     r_el   = sat16(trunc(num_el * 2^13 / P))
 
-A snapshot with P = 0, or with P >> 16 below ``power_floor``, is excluded. After
+A snapshot with P = 0, or with P >> 16 below ``power_floor``, is excluded. A
+beam word takes the ``power_floor`` in effect when it leaves the beamformer,
+and a report takes the ``average_shift`` of its first beam word. After
 N = 2^average_shift included snapshots a report is made::
 
     azimuth   = (sum of the N r_az) >>> average_shift
