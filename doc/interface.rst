@@ -192,8 +192,9 @@ both are ready in the same cycle, the configuration value is written and the
 weight waits for the next cycle without one, so a packet to any direction,
 the inactive ones included, never changes a generated weight. The
 generation's duration is therefore not fixed. It ends within 512 cycles of
-its last start, plus one cycle for each configuration write meanwhile. When a generation ends the three new pages are
-swapped in between two slots (4.3) and marked valid. The order of a direction
+its last start, plus one cycle for each configuration write meanwhile.
+When a generation ends the three new pages are swapped in between two slots
+(4.3) and marked valid. The order of a direction
 command and a packet in flight is free, but the pages that are finally
 swapped in always belong to the last command and to the steering and taper
 values of every good packet that ended before the last generation started.
