@@ -402,16 +402,11 @@ flush clear, and a sum that is not valid reads as zero. The running sums are
 written into the p entries by the 16 cross-correlation operations of each job
 and cleared. After slot 1020 an extra update writes them once more, so the
 symbols of slots 1011 to 1020 count in their own window. An update still
-waiting when slot 1020 ends becomes that update, so that it does not run into
-the next window. An update that has already started and waits behind the job
-of slot 1010 when slot 1020 ends is not replaced. When slot 1010 is early and
-slot 0 of the next window takes a symbol, that update can then move the p
-terms of slot 0 into the closing window. This is a known fault of the
-present RTL, shown by the window turn unit testbench (case update behind
-job). Its cure, which also makes a started update the urgent one, is not in
-the laid-out design. Symbols of slots 1021
-to 1023 are written by the first job of the next window. A flag per half
-records whether any symbol was written into it.
+waiting when slot 1020 ends, or one that has started and is held behind the
+job of slot 1010, becomes that update, so that no update of the old half
+runs into the next window. Symbols of slots 1021 to 1023 are written by the
+first job of the next window. A flag per half records whether any symbol was
+written into it.
 
 The update after slot 1020 must read each entry after the term of slot 1020
 and before the term of slot 1021, which is added at least 31 cycles after

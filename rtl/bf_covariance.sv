@@ -380,14 +380,15 @@ module bf_covariance #(
   // A flush with no symbol term waiting would add zero and is skipped. The
   // first interval of a window always flushes and replaces a request still
   // waiting for the old half, so the new half is written without a read.
-  // A request still waiting when slot 1020 ends becomes the urgent flush,
-  // although the running flush may have taken its terms already. Otherwise
-  // it could run after slot 1023 and take terms of slot 0 into the old half.
+  // A request still waiting, or a flush still held behind the running job,
+  // when slot 1020 ends becomes the urgent flush, although the running flush
+  // may have taken its terms already. Otherwise it could run after slot 1023
+  // and take terms of slot 0 into the old half.
   logic flush_event;
 
   assign flush_event = interval_slot
                      & (first_slot | has_symbol | symbol_load | stage_active | contrib_valid
-                      | (boundary_slot & flush_request));
+                      | (boundary_slot & (flush_request | flush_active)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
