@@ -71,6 +71,21 @@ module datapath_tb;
   logic         steer_page_valid;
   logic         mmse_page_valid;
   logic         steer_swap_done;
+
+  // Weight controller stand-in
+  // The controller holds its swap request from the end of a generation until
+  // steer_swap_done, so a one-cycle request here is held the same way.
+  logic         steer_request_drive;
+  logic         steer_request_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      steer_request_held <= 1'b0;
+    else
+      steer_request_held <= (steer_request_held | steer_request_drive) & ~steer_swap_done;
+  end
+
+  assign steer_swap_request = steer_request_drive | steer_request_held;
   logic         mmse_swap_done;
   logic         east_beam_valid;
   logic [127:0] east_beam_data;
@@ -235,7 +250,7 @@ module datapath_tb;
       west_valid         = 1'b0;
       west_first         = 1'b0;
       sync_strobe        = 1'b0;
-      steer_swap_request = 1'b0;
+      steer_request_drive = 1'b0;
       mmse_swap_request  = 1'b0;
       p0_enable          = 4'd0;
     end
@@ -253,7 +268,7 @@ module datapath_tb;
     west_i             = 10'(value_i);
     west_q             = 10'(value_q);
     sync_strobe        = strobe;
-    steer_swap_request = steer_request;
+    steer_request_drive = steer_request;
     mmse_swap_request  = mmse_request;
     p0_enable          = 4'd0;
     if (strobe && pattern_length > 0) begin
@@ -432,7 +447,7 @@ module datapath_tb;
     west_i             = 10'd0;
     west_q             = 10'd0;
     sync_strobe        = 1'b0;
-    steer_swap_request = 1'b0;
+    steer_request_drive = 1'b0;
     mmse_swap_request  = 1'b0;
     p0_enable          = 4'd0;
     p0_address         = 8'd0;
@@ -455,7 +470,7 @@ module datapath_tb;
 
     // Swap requested in idle time waits for the end of the next slot
     @(negedge clk);
-    steer_swap_request = 1'b1;
+    steer_request_drive = 1'b1;
     mmse_swap_request  = 1'b1;
     idle(5);
     if (steer_page !== 1'b0 || mmse_page !== 1'b0 || steer_page_valid || mmse_page_valid) begin
