@@ -58,8 +58,8 @@ update of the old half that has started and waits behind an early slot
 1010's job when slot 1020 ends moves the p terms of a symbol in slot 0 of
 the next window into the closing window. A trial copy of the RTL in which
 ``flush_event`` also fires on ``boundary_slot & flush_active`` passed all
-four cases at both widths. It is not in the RTL that R33 laid out, so the
-miss stands in ``signoff/pending`` under ``unit_benches``.
+four cases at both widths. It went into the RTL at commit ee9992f, after
+R33 had started, and the case passes there.
 
 3 Run R32
 =========
@@ -144,6 +144,6 @@ was stopped by hand at 09:31.
 The next layout run needs a cure for detoured nets at the global route: a
 net whose guides leave its pins' box by far is routed again, or buffered on
 the straight path before repair_design, and the east zone beside
-``u_weight_mmse`` needs room. The turn fault's cure goes into the RTL
-before that run. Neither R32 nor R33 reached sign-off, so the README's
+``u_weight_mmse`` needs room. That run lays out commit ee9992f or later,
+whose RTL carries the turn fault's cure. Neither R32 nor R33 reached sign-off, so the README's
 sign-off figures stay those of R30 on the previous RTL.

@@ -18,15 +18,16 @@ green, the servo interface brown and the SRAMs pink.
 
 ## Status
 
-The block is **not signed off**. The RTL at commit 1ca473e mends five faults
-at the ports (Malawi-BF run record R32 and R33, section 2): monopulse mode
-timing, a strobe beside a pattern packet, a capture lost after short slots
-at a window close, a generation that waited for a slot, and the reset of one
-side of the servo crossing. Every testbench run passes on it, and the
-window turn unit testbench lists one further fault of the covariance
-engine, which is open. Its layout, run R33, stopped at the global route
-with setup at -2.851 ns on a detoured net and 531 overflowing gcells, so no
-layout of the present RTL exists yet.
+The block is **not signed off**. The RTL at commit ee9992f mends five faults
+at the ports and one of the covariance engine's window turn (Malawi-BF run
+record R32 and R33, section 2): monopulse mode timing, a strobe beside a
+pattern packet, a capture lost after short slots at a window close, an
+update of the old half held past slot 1020, a generation that waited for a
+slot, and the reset of one side of the servo crossing. Every testbench run
+and every unit testbench passes on it. Run R33 laid out commit 1ca473e,
+which lacks only the window turn mend, and stopped at the global route with
+setup at -2.851 ns on a detoured net and 531 overflowing gcells, so no
+layout of the mended RTL exists yet.
 
 The sign-off figures below come from run R30, one uninterrupted `make
 signoff THREADS=14` from a clean checkout of commit 0d13630, the RTL before
@@ -70,8 +71,8 @@ RTL before the mends.
 | Register and SRAM clock skew, `core_clk` | 0.45 ns at ss, 0.15 ns at ff | 1.073 and 0.364 ns on the final layout (open), 0.266 and 0.115 ns at the tree stage | R30 clock report, R28 tree stage |
 | Netlist for one input | one md5 | six syntheses, one netlist (f06a3a6f) | R28 record |
 | SRAM outputs | one buffer within 40 um, route within 60 um | 416 outputs, farthest buffer 33.7 um, farthest guide 56.3 um | R30 own check |
-| Coverage | 90% lines and branches | 99.27% lines, 98.97% branches | R27 sign-off |
-| Mutants | 85% and 70% | 86.7% (26 of 30 caught, 1 equivalent), 19 of 20 in control logic | R27 sign-off |
+| Coverage | 90% lines and branches | 99.40% lines, 99.13% branches | `signoff run --only lock,design,bench,coverage,mutants` on ee9992f |
+| Mutants | 85% and 70% | 90% (27 of 30 caught, 2 equivalent), 19 of 20 in control logic; 4 survivors listed in the run record | same run on ee9992f |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed | R30 sign-off |
 | Release | SIGNOFF PASS with `--release` | 1.1 (SIGNOFF FAIL, 28 passed, electrical and die area failed) | release run on 6bf795b, R30's build |
 
@@ -99,11 +100,6 @@ stands in `signoff/pending` with its figure:
   round that spot across the die and left setup at -2.851 ns, so the route
   stopped. Detoured nets need a cure at the global route before the next
   run.
-- The window turn unit testbench fails one case on the present RTL (20
-  errors at `COMPLEX_MACS` = 2, 150 at 4): an update of the old half that
-  has started and waits behind an early slot 1010's job at slot 1020 can
-  move the p terms of slot 0's symbol into the closing window. A cure passed
-  in a trial copy, and it goes into the RTL with the next layout.
 - R30's clock skew is 1.073 ns at ss and 0.364 ns at ff on the final
   layout, with 32 tree pins over the clock-path limit at ss. Trial T18
   reached 0.680 and 0.241 ns with 13 pins. The global-route stage now
