@@ -138,7 +138,24 @@ a setup miss of more than 0.3 ns whatever the pending list holds (commit
 1c4dfd3), tried on R33's report (stop) and on R32's (go on). R33
 was stopped by hand at 09:31.
 
-5 What follows
+5 Function checks of the mended RTL
+===================================
+
+``signoff run --only lock,design,bench,coverage,mutants`` on commit ee9992f
+passed every group it ran: bench 16 of 16 items, coverage 99.40% of lines
+and 99.13% of branches, mutants 27 of 30 caught (2 others proved
+equivalent) and 19 of 20 in control logic. The survivors were:
+
+- ``u_covariance.request_cov`` never reset (bf_covariance line 355),
+- ``u_covariance.flush_request_init`` never reset (line 393),
+- ``u_monopulse.accumulator_next[31]`` stuck at 0 into ``power_hold``,
+- ``u_lane_el_mmse.lane_second`` never reset (bf_beam_lane line 134).
+
+``make unit-benches`` passes on the same commit, after the datapath unit
+testbench's weight controller stand-in was made to hold its swap request
+as the controller now does (it failed 51 beams with the one-cycle request).
+
+6 What follows
 ==============
 
 The next layout run needs a cure for detoured nets at the global route: a
