@@ -456,10 +456,11 @@ with its write of the last p entry. Both are done before the capture of slot
 10 needs the port, with 12 cycles to spare at 2 and 3 at 4. Only the job of
 slot 10 after a captured slot 0 can meet the count, when slot 0 ends just
 after the capture register is free and the close still waits for the old
-half's last updates. In the unit testbench's sweeps it then starts at most 26
-cycles after its slot at 2 and 19 at 4, and issues its last covariance
-operation before slot 20 ends at the legal spacing, which allows 48 and 23
-cycles.
+half's last updates. It must then start within 48 cycles of its slot at 2
+and 23 at 4, so that its last covariance operation comes before slot 20 ends
+at the legal spacing. Sweeps of the engine alone, which the window turn unit
+testbench does not repeat, measured at most 26 and 19 cycles, and the unit
+testbench checks that no capture at the legal spacing is lost.
 
 7 Cholesky solver
 =================
