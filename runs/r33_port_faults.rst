@@ -151,6 +151,20 @@ equivalent) and 19 of 20 in control logic. The survivors were:
 - ``u_monopulse.accumulator_next[31]`` stuck at 0 into ``power_hold``,
 - ``u_lane_el_mmse.lane_second`` never reset (bf_beam_lane line 134).
 
+No bench check was added for them, because none can change a port. Each of
+the two covariance registers is read only behind a valid bit that still
+resets, and is loaded again before that bit is next set. ``power_hold`` bit
+31 needs P of at least 2^31, and the lane sums bound P to about 2^30 (the
+largest reached was 0x3FFF0001, in the packets run's full-scale cases).
+``lane_second`` takes ``lane_valid``, which the reset holds at 0 for the 16
+running cycles that a core reset must last. A scratch build with all four
+mutants, the two resets in the stronger form that keeps the value through
+the reset, gave beam words and servo reports byte-identical to the real
+RTL's in all twelve runs, although the mutations fired. These are arguments
+and simulations on the bench's seeds, not proofs, and sign-off's own proofs
+of three of them ended undecided after 8 time frames, so they stay
+survivors.
+
 ``make unit-benches`` passes on the same commit, after the datapath unit
 testbench's weight controller stand-in was made to hold its swap request
 as the controller now does (it failed 51 beams with the one-cycle request).
