@@ -97,9 +97,10 @@ stands in `signoff/pending` with its figure:
   (trial T18: 42 and 98, run R32: 165). Run R33, on the mended RTL,
   overflowed 531 gcells on its saved guides, beside `u_weight_mmse` at the
   east end of the middle SRAM row. A branch of `east_beam_valid` was routed
-  round that spot across the die and left setup at -2.851 ns, so the route
-  stopped. Detoured nets need a cure at the global route before the next
-  run.
+  round that spot across the die and left setup at -2.851 ns. R33 was
+  stopped by hand in its first detailed-route pass, and the route gate now
+  stops such a run. Detoured nets need a cure at the global route before
+  the mended RTL (commit ee9992f) is laid out and signed off.
 - R30's clock skew is 1.073 ns at ss and 0.364 ns at ff on the final
   layout, with 32 tree pins over the clock-path limit at ss. Trial T18
   reached 0.680 and 0.241 ns with 13 pins. The global-route stage now
