@@ -68,11 +68,16 @@ cts: $(CTS_ODB)
 $(DESIGN_DIR)/grt.md5: FORCE $(CTS_ODB)
 	@$(call stamp,$@,$(CTS_ODB) $(BACKEND_COMMON) flow/lib/route.tcl,)
 
+# A region cut over a gcell edge that an SRAM has emptied wraps the edge's
+# capacity round to about 65,534 tracks (GRT-0114, route.tcl), which voids
+# the route, so such a warning stops the stage.
 $(GRT_ODB): $(DESIGN_DIR)/grt.md5
 	mkdir -p $(LOG_DIR)
 	rm -f $(DESIGN_DIR)/reports/grt/gate.rpt
 	STAGE=grt $(PNR_RUN) flow/lib/route.tcl 2>&1 | tee $(LOG_DIR)/grt.log
 	STAGE=gate $(PNR_RUN) flow/lib/route.tcl 2>&1 | tee $(LOG_DIR)/gate.log
+	if grep -H 'GRT-0114' $(LOG_DIR)/grt.log $(LOG_DIR)/gate.log; then \
+	    echo "grt: a gcell edge's capacity wrapped round (GRT-0114), so the route is void"; exit 1; fi
 	cat $(DESIGN_DIR)/reports/grt/gate.rpt
 
 grt: $(GRT_ODB)

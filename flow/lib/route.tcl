@@ -124,10 +124,79 @@ proc legalize_dense {} {
 # so that the guides leave room for pin access. The route depends on the
 # order of the boxes, so they keep the order of the bins' table and the gate
 # reads the same list.
+#
+# The boxes keep one gcell clear of every SRAM. The router subtracts a
+# region's cut from each gcell edge without a floor, so an edge that the
+# SRAM's obstruction has already emptied wraps round to a capacity of about
+# 65,534 tracks (GRT-0114). A few such edges gave met2 up to four times its
+# real capacity in the resource table (R32 -210%, R33 -343%, R34 -160%);
+# R34's repair then stopped on an edge usage of 65,535 (GRT-0229), which
+# may be the same fault. A box that reaches an SRAM is cut into the pieces
+# that lie outside it. On R34's tree database the clipped boxes left no
+# such warning, and met2 derated by 23.9%.
+proc box_minus {box cut} {
+    lassign $box x0 y0 x1 y1
+    lassign $cut a0 b0 a1 b1
+    if {$a0 >= $x1 || $a1 <= $x0 || $b0 >= $y1 || $b1 <= $y0} {
+        return [list $box]
+    }
+    set pieces {}
+    if {$b1 < $y1} {
+        lappend pieces [list $x0 $b1 $x1 $y1]
+    }
+    if {$b0 > $y0} {
+        lappend pieces [list $x0 $y0 $x1 $b0]
+    }
+    set m0 [expr {max($y0, $b0)}]
+    set m1 [expr {min($y1, $b1)}]
+    if {$a0 > $x0} {
+        lappend pieces [list $x0 $m0 $a0 $m1]
+    }
+    if {$a1 < $x1} {
+        lappend pieces [list $a1 $m0 $x1 $m1]
+    }
+    return $pieces
+}
+proc boxes_off_macros {boxes} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set margin [expr {[$block getGCellTileSize] / double($dbu)}]
+    set cuts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend cuts [list [expr {[$box xMin] / double($dbu) - $margin}] [expr {[$box yMin] / double($dbu) - $margin}] \
+                               [expr {[$box xMax] / double($dbu) + $margin}] [expr {[$box yMax] / double($dbu) + $margin}]]
+        }
+    }
+    set clipped 0
+    set result {}
+    foreach box $boxes {
+        set pieces [list $box]
+        foreach cut $cuts {
+            set next {}
+            foreach piece $pieces {
+                lappend next {*}[box_minus $piece $cut]
+            }
+            set pieces $next
+        }
+        if {$pieces ne [list $box]} {
+            incr clipped
+        }
+        foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            if {$x1 - $x0 >= 1.0 && $y1 - $y0 >= 1.0} {
+                lappend result $piece
+            }
+        }
+    }
+    utl::report [format "Dense bins beside an SRAM: %d of %d clipped, %d boxes" $clipped [llength $boxes] [llength $result]]
+    return $result
+}
 set dense_cut_limit 0.30
 set dense_cut       0.5
 if {$stage eq "grt"} {
-    set dense_boxes [dense_bin_boxes $dense_bin $dense_cut_limit]
+    set dense_boxes [boxes_off_macros [dense_bin_boxes $dense_bin $dense_cut_limit]]
     set file [open $report_dir/dense_bins.txt w]
     puts $file [join $dense_boxes \n]
     close $file
@@ -164,8 +233,14 @@ if {$stage eq "grt"} {
         }
     }
 
+    # Ten congestion iterations, not thirty: on R34's tree database the first
+    # full route ended with 291 overflowing gcells after ten and 338 after
+    # thirty, with 5.7% less wire demand, setup at -0.20 ns against -0.99 ns,
+    # and 38 against 75 nets whose guides leave their pins' box by more than
+    # 400 um. The later iterations send long nets round the SRAM rows.
+    set congestion_iterations 10
     file delete $report_dir/congestion.rpt $report_dir/congestion_repair.rpt
-    global_route -congestion_iterations 30 -allow_congestion -verbose \
+    global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
         -congestion_report_file $report_dir/congestion.rpt
 
     estimate_parasitics -global_routing
@@ -193,7 +268,7 @@ if {$stage eq "grt"} {
         repair_timing -hold -hold_margin $hold_margin
         legalize_dense
         check_placement -verbose
-        global_route -congestion_iterations 30 -allow_congestion -verbose \
+        global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
             -congestion_report_file $report_dir/congestion_repair.rpt
         estimate_parasitics -global_routing
     }
