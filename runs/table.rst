@@ -48,6 +48,10 @@ T18   trial        detailed route   +0.035     0          +0.051     42         
 T18c  trial        detailed route   +0.035     0          +0.053     42         0       .            ``r31_trials.rst``
 R32   76b9488      detailed route   +0.095     0          +0.056     165        0       .            ``r33_port_faults.rst``
 R33   1ca473e      global route     -2.851     -73.06     +0.059     531        .       .            ``r33_port_faults.rst``
+R34   e9a1d48      detailed route   -0.105     -0.105     +0.052     457        767     .            ``r34_capacity_wrap.rst``
+T19   trial        global route     .          .          .          420        .       .            ``r34_capacity_wrap.rst``
+T20   trial        global route     -3.209     .          .          611        .       .            ``r34_capacity_wrap.rst``
+T21   trial        global route     +0.127     .          .          176        .       .            ``r34_capacity_wrap.rst``
 ===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
 
 R06's WNS and TNS are those of its clock stage, and its overflow that of a
@@ -115,6 +119,15 @@ as R33, and R33 was stopped at its detailed route's first pass. Their
 slacks and overflow are those of the global-route stage's estimate and
 saved guides, and R32's DRC count is the detailed router's after the
 antenna route.
+
+R34's slacks and overflow are those of its global-route stage's estimate and
+saved guides, and its DRC count the detailed router's after its last
+finished pass, when it was stopped. T19's overflow is that of the route
+after repair; its saved guides were not made. T20 and T21 give the
+estimate's setup slack and the saved guides' overflow of the global-route
+stage, T20 on R34's tree database with thirty iterations and T21 on R32's.
+Up to R33 the overflow was counted against wrapped met2 capacities
+(``r34_capacity_wrap.rst``, section 2).
 
 Release 1.1 is commit 6bf795b, judged on R30's build by ``signoff run
 --release``: SIGNOFF FAIL with 28 checks passed, failed on the electrical

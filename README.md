@@ -24,10 +24,24 @@ record R32 and R33, section 2): monopulse mode timing, a strobe beside a
 pattern packet, a capture lost after short slots at a window close, an
 update of the old half held past slot 1020, a generation that waited for a
 slot, and the reset of one side of the servo crossing. Every testbench run
-and every unit testbench passes on it. Run R33 laid out commit 1ca473e,
-which lacks only the window turn mend, and stopped at the global route with
-setup at -2.851 ns on a detoured net and 531 overflowing gcells, so no
-layout of the mended RTL exists yet.
+and every unit testbench passes on it, and sign-off's function groups
+passed on it (lock, design, bench, coverage, mutants). No layout of it has
+reached sign-off yet.
+
+Run R34 laid out that RTL from a clean checkout (run record R34). It found
+that every global route up to R33 was judged against a few met2 edges
+whose capacity had wrapped round to about 65,534 tracks where the flow's
+pin-access cut met an SRAM (GRT-0114). The global-route stage now keeps
+that cut clear of the SRAMs and stops on the warning, and routes with ten
+congestion iterations (commit e9a1d48). R34's global route then ended at
+setup -0.105 ns and hold +0.052 ns on its estimate, with 457 overflowing
+gcells on its saved guides, nearly all on the solver's own nets where the
+beam band meets the east zone. Its detailed route stood at 767 violations
+after twelve passes of up to 20 minutes and was stopped; R32 on the
+previous RTL had reached 4. The same global-route stage on R32's tree
+database left 176 gcells and setup at +0.127 ns (trial T21), so the
+placement of the mended RTL needs a cure at that spot before its detailed
+route.
 
 The sign-off figures below come from run R30, one uninterrupted `make
 signoff THREADS=14` from a clean checkout of commit 0d13630, the RTL before
@@ -50,13 +64,13 @@ RTL before the mends.
 | COMPLEX_MACS | 2 to 4 | 2 | R27 sign-off |
 | Latency, west to east | at most 7 cycles | 7 | R27 sign-off |
 | Weight update | under one window | 6,887 of 32,768 cycles | R27 sign-off |
-| Size | about 36,000 cells, 1.5 times at most | 47,971 synthesized, size check passed | R33 netlist, `signoff run --only lock,size` |
+| Size | about 36,000 cells, 1.5 times at most | 47,971 synthesized, size check passed (R34's netlist: 47,961) | R33 netlist, `signoff run --only lock,size` |
 | Starting utilization | 46% | 39.8% (open), 46% overflowed in R17 | R19 |
 | Die area | at most 3,475,000 um2 | 3,650,438 um2 (open) | R30 sign-off |
 | Die aspect | 1.45 to 1.75 | 1.492 | R27 sign-off |
 | Setup at ss | 0 ns | +0.064 ns in func, +10.089 ns in shift | R30 sign-off |
 | Hold at ff | 0 ns | +0.070 ns | R30 sign-off |
-| Global-route overflow | 0 | 136 gcells after the last full route, 193 on the saved guides (open); 531 on the saved guides with the mended RTL | R30; R33 global route |
+| Global-route overflow | 0 | 457 gcells on the saved guides with the mended RTL, counted against real capacities (open); R30's 193 were counted against wrapped ones | R34 global route; R30 |
 | Detailed-route violations | 0 | 0 after fourteen passes | R30 sign-off |
 | DRC, antennas and LVS | clean | clean (LVS with the SRAMs as black boxes) | R30 sign-off |
 | RTL match, final netlist | every point proved | every point proved | R30 sign-off |
@@ -92,15 +106,14 @@ on the RTL before the mends, closed the following items:
 Lock, frozen, rebuilt, levels and faults had nothing to judge in R30 (the
 lock is compared by a release run). The items below stay open, and each
 stands in `signoff/pending` with its figure:
-- R30's global-route overflow is 136 gcells after the stage's last full
-  route and 193 on its saved guides, which the detailed route cleared
-  (trial T18: 42 and 98, run R32: 165). Run R33, on the mended RTL,
-  overflowed 531 gcells on its saved guides, beside `u_weight_mmse` at the
-  east end of the middle SRAM row. A branch of `east_beam_valid` was routed
-  round that spot across the die and left setup at -2.851 ns. R33 was
-  stopped by hand in its first detailed-route pass, and the route gate now
-  stops such a run. Detoured nets need a cure at the global route before
-  the mended RTL (commit ee9992f) is laid out and signed off.
+- The global route overflows. R34, on the mended RTL and counted against
+  real capacities, overflowed 457 gcells on its saved guides, 408 of them
+  on the solver's own nets at the west edge of its fence, where the beam
+  band meets the east zone. Its detailed route was stopped at 767
+  violations after twelve passes, which took 100 minutes. Runs up to
+  R33 were judged against wrapped met2 capacities (R30: 193 on the saved
+  guides, cleared by its detailed route; R32: 165; R33: 531, with a
+  branch of `east_beam_valid` detoured round the die).
 - R30's clock skew is 1.073 ns at ss and 0.364 ns at ff on the final
   layout, with 32 tree pins over the clock-path limit at ss. Trial T18
   reached 0.680 and 0.241 ns with 13 pins. The global-route stage now
