@@ -357,7 +357,8 @@ A report crosses into the servo domain and appears on ``east_servo_azimuth``,
 ``east_servo_valid`` = 1 for one ``servo_clk`` cycle. The words hold until the
 next report and through a core reset alone. A report is made 53 core cycles
 after the beam word that completes it. A report appears within 4 servo cycles
-of being made in the core.
+of being made in the core, or of the third ``servo_clk`` edge after
+``servo_rst_n`` rises if that is later.
 
 7.2 Direction commands
 ----------------------
