@@ -149,7 +149,9 @@ next weight.
 The page bits change only at an edge where a slot ends. A swap requested by
 the weight controller or the solver therefore takes effect between two slots
 and every snapshot uses one page for all 16 elements. A request made while
-the port is idle waits for the end of the next slot.
+the port is idle waits for the end of the next slot. A ``west_first`` word
+with a non-zero index ends the open slot, if any, and its own slot, which is
+dropped at once, so a run of such words gives a swap point at every word.
 
 3.3 Two MACs
 ------------

@@ -14,8 +14,7 @@ module bf_beamformer #(
   input  logic [9:0]   sample_q,
   input  logic         sample_last,
   input  logic         sample_drop,
-  input  logic [3:0]   prefetch_element,
-  input  logic         prefetch_wrap,
+  input  logic         slot_boundary,
   input  logic         steer_swap_request,
   input  logic         mmse_swap_request,
   input  logic [31:0]  weight_sum_data,
@@ -50,11 +49,10 @@ module bf_beamformer #(
   // Page control
   // ==========================================================================
 
-  // A page bit flips only at the end of an open slot, never in idle cycles,
-  // so the snapshot boundary does not depend on gaps in west_valid. The
-  // address uses a copy one cycle later, because E0 still holds the last
-  // element of the slot then.
-  logic slot_boundary;
+  // A page bit flips only where a slot ends, never in idle cycles, so the
+  // snapshot boundary does not depend on gaps in west_valid. The address
+  // uses a copy one cycle later, because E0 still holds the last element of
+  // the slot then.
   logic steer_pending;
   logic mmse_pending;
   logic steer_swap;
@@ -67,7 +65,6 @@ module bf_beamformer #(
   // The steering request is a level that the weight controller withdraws when
   // a new generation starts, so steer_pending follows it. The MMSE request is
   // a pulse and is held here until its swap.
-  assign slot_boundary = prefetch_wrap & (prefetch_element != 4'd0);
   assign steer_swap    = steer_pending & slot_boundary;
   assign mmse_swap     = mmse_pending & slot_boundary;
 

@@ -19,8 +19,7 @@ module bf_input (
   output logic [9:0]   sample_q,
   output logic         sample_last,
   output logic         sample_drop,
-  output logic [3:0]   prefetch_element,
-  output logic         prefetch_wrap,
+  output logic         slot_boundary,
   output logic         slot_done,
   output logic [9:0]   slot_number,
   output logic         slot_window_half,
@@ -62,7 +61,9 @@ module bf_input (
   logic       word_ignored;
   logic       slot_complete;
   logic       slot_dropped;
+  logic [3:0] prefetch_element;
   logic [3:0] prefetch_next;
+  logic       prefetch_wrap;
 
   assign slot_open      = (prefetch_element != 4'd0);
   assign word_start     = west_valid & west_first;
@@ -85,6 +86,10 @@ module bf_input (
   end
 
   assign prefetch_wrap = (prefetch_next == 4'd0);
+
+  // A first word with a non-zero index is a slot of its own that ends at
+  // once, so it is a page swap point even when no slot was open
+  assign slot_boundary = prefetch_wrap & (slot_open | word_start_bad);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -114,8 +114,7 @@ module malawi_bf #(
   logic [9:0]   sample_q;
   logic         sample_last;
   logic         sample_drop;
-  logic [3:0]   prefetch_element;
-  logic         prefetch_wrap;
+  logic         slot_boundary;
   logic         slot_done;
   logic [9:0]   slot_number;
   logic         slot_window_half;
@@ -307,8 +306,7 @@ module malawi_bf #(
     .sample_q             (sample_q),
     .sample_last          (sample_last),
     .sample_drop          (sample_drop),
-    .prefetch_element     (prefetch_element),
-    .prefetch_wrap        (prefetch_wrap),
+    .slot_boundary        (slot_boundary),
     .slot_done            (slot_done),
     .slot_number          (slot_number),
     .slot_window_half     (slot_window_half),
@@ -347,8 +345,7 @@ module malawi_bf #(
     .sample_q            (sample_q),
     .sample_last         (sample_last),
     .sample_drop         (sample_drop),
-    .prefetch_element    (prefetch_element),
-    .prefetch_wrap       (prefetch_wrap),
+    .slot_boundary       (slot_boundary),
     .steer_swap_request  (steer_swap_request),
     .mmse_swap_request   (mmse_swap_request),
     .weight_sum_data     (weight_sum_p1_read_data),
