@@ -990,6 +990,15 @@ below, in this order.
   covariance cells (7,784 um2) into the input fence. In run R12 the operand
   path took the overflow of the quick placement from 1,726, half of it on
   the capture register outputs, to 222.
+- The monopulse unit reads the beam word in place at the output stage
+  through its issue muxes. Its 24 operand registers (the 16-bit
+  multiplicand and the multiplier byte) and the 194 logic cells that feed
+  only them join the beamformer fence, so the east zone is crossed by the
+  registered operands and the selects instead of the 96 beam bits. Left in
+  the monopulse fence, in the south corner, the muxes drew those bits about
+  600 um down the solver fence beside ``u_weight_mmse``, where they
+  overflowed the quick placement's estimate with the solver's own nets
+  (599 gcells in all against 306 with this rule, run R35 and trial T22).
 - A cell outside every unit that connects directly to an SRAM signal pin
   joins the fence nearest a point 10 um out from the SRAM edge that holds
   the pin, so every read register stays at its data pins. Nets of more than

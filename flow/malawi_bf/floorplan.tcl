@@ -402,6 +402,67 @@ while {[llength $front]} {
 }
 utl::report "Capture muxes: $joined covariance cells join the input unit"
 
+# Operand issue of the monopulse unit
+# The monopulse unit reads the beam word in place at the output stage through
+# its issue muxes. The operand registers and the cells that feed only them
+# join the beamformer, so that 24 registered operand bits and the selects
+# cross the east zone to the monopulse unit instead of the 96 beam bits, which
+# crowded the solver's wiring beside u_weight_mmse.
+set issue_members [dict create]
+foreach inst [$block getInsts] {
+    if {![string match u_monopulse.* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set data [$inst findITerm D]
+    if {$data ne "NULL" && [$data getNet] ne "NULL" &&
+        [regexp {^u_monopulse\.issue_(multiplicand|byte)\\?\[} [[$data getNet] getName]]} {
+        dict set issue_members $inst 1
+    }
+}
+set issue_registers [dict size $issue_members]
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach inst [dict keys $issue_members] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach source [$net getITerms] {
+                set cell [$source getInst]
+                if {![$source isOutputSignal] || [dict exists $issue_members $cell] ||
+                    [[$cell getMaster] isSequential] || ![dict exists $fence_of $cell] ||
+                    [dict get $fence_of $cell] ne "monopulse"} {
+                    continue
+                }
+                set dedicated 1
+                foreach output [$cell getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                        continue
+                    }
+                    foreach load [[$output getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $issue_members [$load getInst]]} {
+                            set dedicated 0
+                        }
+                    }
+                }
+                if {$dedicated} {
+                    dict set issue_members $cell 1
+                    set grown 1
+                }
+            }
+        }
+    }
+}
+if {$issue_registers == 0} {
+    error "floorplan: no operand registers of the monopulse unit"
+}
+foreach inst [dict keys $issue_members] {
+    dict set fence_of $inst beamformer
+}
+utl::report "Operand issue: $issue_registers registers and [expr {[dict size $issue_members] - $issue_registers}] cells of the monopulse unit join the beamformer"
+
 set fence_area [dict create]
 dict for {inst fence} $fence_of {
     set master [$inst getMaster]
