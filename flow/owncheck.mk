@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: own-checks rc-correlation rc-correlation-selftest rc-calibration stage-margins \
-        stage-margins-figures stage-margins-selftest clock-report clock-report-selftest \
+        stage-margins-figures stage-margins-selftest clock-report clock-report-selftest reset-clear-skew \
         sram-buffers sram-buffers-selftest own-checks-selftest
 
 OWN_RUN        := DESIGN=$(DESIGN) $(OPENROAD)
@@ -198,6 +198,20 @@ clock-report:
 	        grep -vE '^(\[(INFO|WARNING) |$$)' $(OWN_LOG_DIR)/clock_report_$${mode}_$$corner.log || \
 	            tail -20 $(OWN_LOG_DIR)/clock_report_$${mode}_$$corner.log; \
 	    done; \
+	done; \
+	exit $$failed
+
+# Reset clears
+# Arrivals of each reset port at the servo interface through both of its
+# synchronizers, at the slow and fast corners, as figures for the run record
+reset-clear-skew:
+	mkdir -p $(OWN_LOG_DIR)
+	failed=0; \
+	for corner in slow fast; do \
+	    CORNER=$$corner $(OWN_RUN) scripts/reset_clear_skew.tcl \
+	        > $(OWN_LOG_DIR)/reset_clear_skew_$$corner.log 2>&1 || failed=1; \
+	    grep -vE '^(\[(INFO|WARNING) |$$)' $(OWN_LOG_DIR)/reset_clear_skew_$$corner.log || \
+	        tail -20 $(OWN_LOG_DIR)/reset_clear_skew_$$corner.log; \
 	done; \
 	exit $$failed
 
