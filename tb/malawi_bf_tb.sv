@@ -2130,6 +2130,16 @@ module malawi_bf_tb;
     west_cycle(1'b1, 1'b1, 1'b0, 0, 20'($urandom));
   endtask
 
+  // First words of element 5, each a slot dropped at once. They come one
+  // cycle slower than full-rate slots, so any ten of them keep the capture
+  // spacing.
+  task automatic send_lone_slots(int count);
+    repeat (count) begin
+      west_cycle(1'b1, 1'b1, 1'b0, 5, 20'($urandom));
+      core_idle(SLOT_CYCLES + 1 - WORD_CYCLES);
+    end
+  endtask
+
   // ==========================================================================
   // Signal scene and tables
   // ==========================================================================
@@ -3192,6 +3202,71 @@ module malawi_bf_tb;
       if (!mmse_used.exists(window))
         fail($sformatf("the MMSE weights of window %0d were never seen in use", window));
     end
+
+    // Window 9 closes with a solution, and window 10 holds only lone slots
+    solution_among_lone_slots();
+  endtask
+
+  // A window of good snapshots with symbols closes, and the next window
+  // holds nothing but lone slots, so its solution ends where no slot opens.
+  // The first good snapshot after them must use the new page (interface
+  // 4.3). The lone window has no symbol, so its fault is due 64 cycles
+  // after its close (interface 5.2).
+  task automatic solution_among_lone_slots();
+    int          window;
+    MmseSet      solved;
+    MmseSet      current;
+    Snapshot     snap;
+    logic [31:0] old_beam;
+    logic [31:0] new_beam;
+
+    // Reports of four snapshots keep the first report after the fault
+    // within the allowance of expect_fault_report.
+    snapshots_to_report_boundary();
+    send_mode(16'h0100, 0, 2);
+
+    // Window with symbols
+    window = int'(slots_started() / WINDOW_SLOTS);
+    advance_to(400, 1'b1);
+    strobe_request = 1'b1;
+    advance_to(700, 1'b1);
+    strobe_request = 1'b1;
+    advance_to(0, 1'b1);
+    current = mmse_sets[0];
+    solved  = mmse_sets[$];
+    if (solved.window != window) begin
+      fail($sformatf("bench: window %0d gave no solution", window));
+      return;
+    end
+    $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+
+    // Window of lone slots
+    send_lone_slots(WINDOW_SLOTS);
+    $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+
+    // First good snapshot
+    snapshots(1);
+    core_idle(1);
+    if (beam_queue.size() == 0) begin
+      fail("bench: the first snapshot after the lone window is not in the beam queue");
+      return;
+    end
+    snap = beam_queue[$];
+    core_idle(2 * BEAM_LATENCY);
+    old_beam = mmse_beam(current, snap);
+    new_beam = mmse_beam(solved, snap);
+    if (old_beam == new_beam)
+      fail($sformatf("bench: the MMSE pages of windows %0d and %0d give the same beam for the snapshot of slot %0d",
+                     current.window, window, snap.slot));
+    else if (last_beam_data[31:0] !== new_beam)
+      fail($sformatf("first good snapshot (slot %0d) after a window of lone slots: MMSE beam %h, expected %h from the weights of window %0d, which closed at edge %0d%s",
+                     snap.slot, last_beam_data[31:0], new_beam, window, window_close_edge[window],
+                     last_beam_data[31:0] === old_beam ? $sformatf(" (got the weights of window %0d)", current.window) : ""));
+
+    // Fault of the lone window
+    expect_fault_report(window + 1);
+    snapshots(40);
+    core_idle(200);
   endtask
 
   // ==========================================================================
@@ -3591,6 +3666,7 @@ module malawi_bf_tb;
     core_idle(700);
     snapshots(48);
     commands_while_pages_wait(50, 51);
+    command_among_lone_slots(48, 49);
     core_idle(200);
   endtask
 
@@ -3635,6 +3711,72 @@ module malawi_bf_tb;
     core_idle(2 * BEAM_LATENCY);
     expect_direction(second, "second slot after two commands without a slot");
     snapshots(8);
+    gap_percent = gap_setting;
+  endtask
+
+  // A command whose generation ends among lone slots. The deadline check of
+  // check_beam_pages starts from the previous good snapshot, which here
+  // ended before the command, so the first good snapshot after the lone
+  // slots is checked against interface 4.3 directly.
+  task automatic command_among_lone_slots(int first, int second);
+    int       gap_setting = gap_percent;
+    int       late_slots  = 0;
+    longint   generation_end;
+    WeightSet old_set;
+    WeightSet new_set;
+    Snapshot  snap;
+    logic [95:0] old_beams;
+    logic [95:0] new_beams;
+
+    gap_percent = 0;
+    for (int g = 0; g < 4; g++) begin
+      default_steering(first, g);
+      send_steering(first, g);
+      default_steering(second, g);
+      send_steering(second, g);
+    end
+    command(first);
+    core_idle(700);
+    snapshots(8);
+    expect_direction(first, "before a command among lone slots");
+    old_set = beam_sets[0];
+
+    // Command, then lone slots only
+    command(second);
+    new_set = beam_sets[$];
+    core_idle(CROSSING_CYCLES);
+    generation_end = new_set.trigger_edge + new_set.allowance + GENERATION_CYCLES;
+    repeat (60) begin
+      send_lone_slots(1);
+      if (slot_first_edge > generation_end)
+        late_slots++;
+    end
+    if (late_slots < 1)
+      fail($sformatf("bench: only %0d lone slots started after the generation of direction %0d ended", late_slots,
+                     second));
+
+    // First good snapshot
+    snapshots(1);
+    core_idle(1);
+    if (beam_queue.size() == 0) begin
+      fail("bench: the first snapshot after the lone slots is not in the beam queue");
+      gap_percent = gap_setting;
+      return;
+    end
+    snap = beam_queue[$];
+    core_idle(2 * BEAM_LATENCY);
+    old_beams = set_beams(old_set, snap);
+    new_beams = set_beams(new_set, snap);
+    if (old_beams == new_beams)
+      fail($sformatf("bench: directions %0d and %0d give the same beams for the snapshot of slot %0d", first, second,
+                     snap.slot));
+    else if (last_beam_data[127:32] !== new_beams)
+      fail($sformatf("first good snapshot (slot %0d) after %0d lone slots that started after the generation of direction %0d ended: got sum %h az %h el %h, expected sum %h az %h el %h%s",
+                     snap.slot, late_slots, second, last_beam_data[127:96], last_beam_data[95:64], last_beam_data[63:32],
+                     new_beams[95:64], new_beams[63:32], new_beams[31:0],
+                     last_beam_data[127:32] === old_beams ? $sformatf(" (the pages of direction %0d)", first) : ""));
+    snapshots(8);
+    expect_direction(second, "after a generation that ended among lone slots");
     gap_percent = gap_setting;
   endtask
 
