@@ -316,8 +316,9 @@ set within 7,000 core cycles of the close.
 The new weights are in use from the second slot that starts at least 8,000
 core cycles after the close, which is before the next window closes unless
 dropped slots make that window shorter than a solution. A window that closes
-while the solver still works on the one before is not solved and leaves
-``solver_fault`` as it is. After a core reset
+while the solver still works on the one before, which it does until that
+window's page is swapped in, is not solved and leaves ``solver_fault`` as it
+is. After a core reset
 the MMSE page is not valid until the first successful solution.
 
 6 Monopulse reports
