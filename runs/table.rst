@@ -52,6 +52,9 @@ R34   e9a1d48      detailed route   -0.105     -0.105     +0.052     457        
 T19   trial        global route     .          .          .          420        .       .            ``r34_capacity_wrap.rst``
 T20   trial        global route     -3.209     .          .          611        .       .            ``r34_capacity_wrap.rst``
 T21   trial        global route     +0.127     .          .          176        .       .            ``r34_capacity_wrap.rst``
+R35   700df45      placement        .          .          .          599        .       .            ``r36_operand_issue.rst``
+T22   trial        placement        .          .          .          306        .       .            ``r36_operand_issue.rst``
+R36   5076841      sign-off         +0.208     0          +0.013     187        0       0.629        ``r36_operand_issue.rst``
 ===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
 
 R06's WNS and TNS are those of its clock stage, and its overflow that of a
@@ -128,6 +131,11 @@ estimate's setup slack and the saved guides' overflow of the global-route
 stage, T20 on R34's tree database with thirty iterations and T21 on R32's.
 Up to R33 the overflow was counted against wrapped met2 capacities
 (``r34_capacity_wrap.rst``, section 2).
+
+R35 was stopped after its placement and T22 ran to it, so their overflow
+is that of the placement stage's quick global route. R36's overflow is that
+of its global-route stage's saved guides, and its other figures are
+sign-off's on the extracted layout.
 
 Release 1.1 is commit 6bf795b, judged on R30's build by ``signoff run
 --release``: SIGNOFF FAIL with 28 checks passed, failed on the electrical

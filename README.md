@@ -9,128 +9,122 @@ fixed-point Cholesky solver, and reports averaged monopulse angle errors to
 the servo controller on its own 20 MHz clock. It is built flat as one level,
 `malawi_bf`, on sky130hd with ten kit SRAMs at an 80 MHz core clock.
 
-![Routed layout, cells coloured by unit, run R30](runs/layout.png)
+![Routed layout, cells coloured by unit, run R36](runs/layout.png)
 
-The picture shows run R30's final database, drawn by `flow/lib/picture.tcl`
+The picture shows run R36's final database, drawn by `flow/lib/picture.tcl`
 with the solver green, the covariance engine yellow, the beamformer cyan, the
 monopulse unit magenta, the weight controller orange, the input unit dark
 green, the servo interface brown and the SRAMs pink.
 
 ## Status
 
-The block is **not signed off**. The RTL at commit ee9992f mends five faults
-at the ports and one of the covariance engine's window turn (Malawi-BF run
-record R32 and R33, section 2): monopulse mode timing, a strobe beside a
-pattern packet, a capture lost after short slots at a window close, an
-update of the old half held past slot 1020, a generation that waited for a
-slot, and the reset of one side of the servo crossing. Every testbench run
-and every unit testbench passes on it, and sign-off's function groups
-passed on it (lock, design, bench, coverage, mutants). No layout of it has
-reached sign-off yet.
+The block is **not signed off**. Run R36 is one uninterrupted `make signoff
+THREADS=12` from a clean checkout of commit 5076841 (Malawi-BF run record
+R36). Its RTL carries every mend to date: the five port faults and the
+covariance window turn of run record R32 and R33, section 2, and a page swap
+at every slot that is dropped at once (commit 700df45). The floorplan gives
+the monopulse unit's operand issue to the beamformer fence, so the east zone
+carries 24 registered operand bits instead of the 96 beam bits that had
+crowded the solver where the band meets it (commit 5076841).
 
-Run R34 laid out that RTL from a clean checkout (run record R34). It found
-that every global route up to R33 was judged against a few met2 edges
-whose capacity had wrapped round to about 65,534 tracks where the flow's
-pin-access cut met an SRAM (GRT-0114). The global-route stage now keeps
-that cut clear of the SRAMs and stops on the warning, and routes with ten
-congestion iterations (commit e9a1d48). R34's global route then ended at
-setup -0.105 ns and hold +0.052 ns on its estimate, with 457 overflowing
-gcells on its saved guides, nearly all on the solver's own nets where the
-beam band meets the east zone. Its detailed route stood at 767 violations
-after twelve passes of up to 20 minutes and was stopped; R32 on the
-previous RTL had reached 4. The same global-route stage on R32's tree
-database left 176 gcells and setup at +0.127 ns (trial T21), so the
-placement of the mended RTL needs a cure at that spot before its detailed
-route.
+R36 reached a routed block with no detailed-route violation after thirteen
+passes (30 minutes with the antenna route), setup +0.208 ns at ss and hold
++0.013 ns at ff on the extracted layout. Sign-off ended with SIGNOFF FAIL
+and 27 checks passed. It failed on the record alone, whose figures
+(wire length, excepted endpoints) moved with the new layout. The electrical
+limits (5 slew pins at ss, 1 at tt) and the die-area goal stay open in
+`signoff/pending`. `signoff run --record` then judged R36's build from
+a checkout of commit 15b428c, whose testbench holds the page swap cases, and
+wrote the new figures to `runs/signoff.csv`: SIGNOFF OPEN with 27 checks
+passed, open on the electrical limits and the die-area goal, and nothing
+failed.
 
-The sign-off figures below come from run R30, one uninterrupted `make
-signoff THREADS=14` from a clean checkout of commit 0d13630, the RTL before
-the mends. It ended with SIGNOFF FAIL and 24 checks passed, and its
-electrical limits and goals stay open. Release 1.1 is commit 6bf795b, judged
-on R30's build by `signoff run --release`: SIGNOFF FAIL with 28 checks
-passed, failed on the electrical limits and the die-area goal. Release 1.0
-(commit 2c76593) had 25 checks passed.
+The testbench of commit 5e45040 adds the cases of the page swap mend, and
+sign-off's function groups passed on it (bench 16 of 16, coverage 99.40%
+of lines and 99.13% of branches, mutants 90%, with the four survivors of
+run record R32 and R33).
+
+Release 1.1 is commit 6bf795b, judged on run R30's build (the RTL before
+the mends) by `signoff run --release`: SIGNOFF FAIL with 28 checks passed,
+failed on the electrical limits and the die-area goal. Release 1.0 (commit
+2c76593) had 25 checks passed.
 
 ## Targets and results
 
 The table compares each target with the specification's limit and names the
 run that measured it. Sign-off figures are extracted, at ss_100C_1v60 for
-setup and ff_n40C_1v95 for hold. Layout figures of runs up to R30 are of the
-RTL before the mends.
+setup and ff_n40C_1v95 for hold. R36's figures are of commit 5076841 (RTL of
+commit 700df45).
 
 | Target | Specification's limit | Measured | Run |
 |---|---|---|---|
-| Beam MACs per snapshot | at most 64 | 32 cycles x 2 = 64 | R27 sign-off, bench `workload` |
-| COMPLEX_MACS | 2 to 4 | 2 | R27 sign-off |
-| Latency, west to east | at most 7 cycles | 7 | R27 sign-off |
-| Weight update | under one window | 6,887 of 32,768 cycles | R27 sign-off |
-| Size | about 36,000 cells, 1.5 times at most | 47,971 synthesized, size check passed (R34's netlist: 47,961) | R33 netlist, `signoff run --only lock,size` |
+| Beam MACs per snapshot | at most 64 | 32 cycles x 2 = 64 | R36 sign-off, bench `workload` |
+| COMPLEX_MACS | 2 to 4 | 2 | R36 sign-off |
+| Latency, west to east | at most 7 cycles | 7 | R36 sign-off |
+| Weight update | under one window | 6,887 of 32,768 cycles | R36 sign-off |
+| Size | about 36,000 cells, 1.5 times at most | 47,976 synthesized, size check passed | R36 sign-off |
 | Starting utilization | 46% | 39.8% (open), 46% overflowed in R17 | R19 |
-| Die area | at most 3,475,000 um2 | 3,650,438 um2 (open) | R30 sign-off |
-| Die aspect | 1.45 to 1.75 | 1.492 | R27 sign-off |
-| Setup at ss | 0 ns | +0.064 ns in func, +10.089 ns in shift | R30 sign-off |
-| Hold at ff | 0 ns | +0.070 ns | R30 sign-off |
-| Global-route overflow | 0 | 457 gcells on the saved guides with the mended RTL, counted against real capacities (open); R30's 193 were counted against wrapped ones | R34 global route; R30 |
-| Detailed-route violations | 0 | 0 after fourteen passes | R30 sign-off |
-| DRC, antennas and LVS | clean | clean (LVS with the SRAMs as black boxes) | R30 sign-off |
-| RTL match, final netlist | every point proved | every point proved | R30 sign-off |
+| Die area | at most 3,475,000 um2 | 3,650,438 um2 (open) | R36 sign-off |
+| Die aspect | 1.45 to 1.75 | 1.492 | R36 sign-off |
+| Setup at ss | 0 ns | +0.208 ns in func, +9.682 ns in shift | R36 sign-off |
+| Hold at ff | 0 ns | +0.013 ns | R36 sign-off |
+| Global-route overflow | 0 | 187 gcells on the saved guides (open), cleared by the detailed route | R36 global route |
+| Detailed-route violations | 0 | 0 after thirteen passes | R36 sign-off |
+| DRC, antennas and LVS | clean | clean (LVS with the SRAMs as black boxes) | R36 sign-off |
+| RTL match, final netlist | every point proved | every point proved | R36 sign-off |
 | RTL match, synthesized netlist | every point proved | every point proved | R28 netlist, trial |
-| Slew and capacitance | Liberty and SDC limits | 109 slew and 2 capacitance pins over at ss (open) | R30 sign-off |
-| Clock slew at registers | 150 ps at tt | 133 ps | R27 sign-off |
-| Static IR drop | 3% per rail | 0.69% (12.3 mV) on VPWR, 0.63% on VGND | R27 sign-off |
-| Power | none | 136.96 mW on the `workload` run | R30 sign-off |
-| RC correlation | 90% of nets within 10% | 63.2% at ss, 64.7% at ff (open) | R30 own check |
-| Stage margins | cover the WNS shift | shifts 0.144, 0.207, 0.037 and 0.037 ns within 0.40, 0.37, 0.10 and 0.10 ns | R30 own check |
-| Clock-path slew, every tree pin | 0.22 ns at every corner | 32 pins over at ss and 1 at tt, worst 0.379 ns (open) | R30 clock report |
-| Register and SRAM clock skew, `core_clk` | 0.45 ns at ss, 0.15 ns at ff | 1.073 and 0.364 ns on the final layout (open), 0.266 and 0.115 ns at the tree stage | R30 clock report, R28 tree stage |
+| Slew and capacitance | Liberty and SDC limits | 5 slew pins over at ss and 1 at tt, no capacitance pin (open) | R36 sign-off |
+| Clock slew at registers | 150 ps at tt | 133 ps | R36 sign-off |
+| Static IR drop | 3% per rail | 0.76% (13.6 mV) on VPWR, 0.61% on VGND | R36 sign-off |
+| Power | none | 137.66 mW on the `workload` run | R36 sign-off |
+| RC correlation | 90% of nets within 10% | 64.3% at ss, 65.2% at ff (open) | R36 own check |
+| Stage margins | cover the WNS shift | sign-off 2.65, 3.00, 0.27 and 0.27 ns better than the place, tree, global and detailed route stages, whose margins are 0.40, 0.37, 0.10 and 0.10 ns | R36 own check |
+| Clock-path slew, every tree pin | 0.22 ns at every corner | 8 pins over at ss, none at tt or ff, worst 0.251 ns (open) | R36 clock report |
+| Register and SRAM clock skew, `core_clk` | 0.45 ns at ss, 0.15 ns at ff | 0.594 and 0.187 ns on the final layout (open) | R36 clock report |
 | Netlist for one input | one md5 | six syntheses, one netlist (f06a3a6f) | R28 record |
-| SRAM outputs | one buffer within 40 um, route within 60 um | 416 outputs, farthest buffer 33.7 um, farthest guide 56.3 um | R30 own check |
-| Coverage | 90% lines and branches | 99.40% lines, 99.13% branches | `signoff run --only lock,design,bench,coverage,mutants` on ee9992f |
-| Mutants | 85% and 70% | 90% (27 of 30 caught, 2 equivalent), 19 of 20 in control logic; 4 survivors listed in the run record | same run on ee9992f |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 passed | R30 sign-off |
+| SRAM outputs | one buffer within 40 um, route within 60 um | 416 outputs, farthest buffer 29.0 um, farthest guide 48.2 um | R36 own check |
+| Coverage | 90% lines and branches | 99.40% lines, 99.13% branches | R36 sign-off; the same on commit 5e45040 |
+| Mutants | 85% and 70% | 90% (27 of 30 caught, 2 equivalent), 19 of 20 in control logic; 4 survivors listed in run record R32 and R33 | R36 sign-off; the same on commit 5e45040 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, failed on the record; SIGNOFF OPEN, 27 passed, on the record run | R36 sign-off; record run on R36's build at 15b428c |
 | Release | SIGNOFF PASS with `--release` | 1.1 (SIGNOFF FAIL, 28 passed, electrical and die area failed) | release run on 6bf795b, R30's build |
 
 ## Closed and open
 
-Only SIGNOFF PASS from the `signoff` command counts as signed off. Run R30,
-on the RTL before the mends, closed the following items:
-- setup +0.064 ns at ss in func, hold +0.070 ns at ff and the RTL match of
+Only SIGNOFF PASS from the `signoff` command counts as signed off. Run R36
+closed the following items:
+- setup +0.208 ns at ss in func, hold +0.013 ns at ff and the RTL match of
   the final netlist,
 - the detailed route with no violation, no antenna net after the ECO, and
   clean DRC, LVS and routing checks (sign-off's DRC does not check density),
-- the stage margins, the SRAM outputs, the cross-check, the scan simulation
-  and the write bus probe among the project's own checks,
-- power (136.96 mW), IR drop, the bench, coverage, mutants and the other
-  checks that sign-off passed (R30 record, section 6).
+- the stage margins, the SRAM outputs, the cross-check, the scan simulation,
+  the write bus probe and the unit testbenches among the project's own
+  checks,
+- power (137.66 mW), IR drop, the clock-domain crossings, the gate-level
+  simulations, the bench, coverage, mutants and the other checks that
+  sign-off passed (R36 record, section 6).
 
-Lock, frozen, rebuilt, levels and faults had nothing to judge in R30 (the
+Lock, frozen, rebuilt, levels and faults had nothing to judge in R36 (the
 lock is compared by a release run). The items below stay open, and each
 stands in `signoff/pending` with its figure:
-- The global route overflows. R34, on the mended RTL and counted against
-  real capacities, overflowed 457 gcells on its saved guides, 408 of them
-  on the solver's own nets at the west edge of its fence, where the beam
-  band meets the east zone. Its detailed route was stopped at 767
-  violations after twelve passes, which took 100 minutes. Runs up to
-  R33 were judged against wrapped met2 capacities (R30: 193 on the saved
-  guides, cleared by its detailed route; R32: 165; R33: 531, with a
-  branch of `east_beam_valid` detoured round the die).
-- R30's clock skew is 1.073 ns at ss and 0.364 ns at ff on the final
-  layout, with 32 tree pins over the clock-path limit at ss. Trial T18
-  reached 0.680 and 0.241 ns with 13 pins. The global-route stage now
-  balances and trims the tree on its own estimate (trial T18c: 0.405 and
-  0.153 ns there), but the extracted routed block stays at 0.649 and
-  0.245 ns, so a balance on extracted parasitics is still needed.
-- R30's RC correlation is 63.2% at ss and 64.7% at ff against 90%.
+- The global route leaves 187 overflowing gcells on R36's saved guides,
+  where the rows' pin edges meet the strips and at the north strip's west
+  end. The detailed route cleared them in thirteen passes.
+- The clock skew is 0.594 ns at ss and 0.187 ns at ff on R36's final
+  layout, with 8 tree pins over the clock-path limit at ss (worst
+  0.251 ns). The tree is balanced on the global route's estimate, which
+  understates the east zone's clock delays, so a balance on extracted
+  parasitics is still needed.
+- The RC correlation is 64.3% at ss and 65.2% at ff against 90%.
 - The frozen outline starts at 39.8% utilization against 46%, and its die
   area is 3,650,438 um2 against 3,475,000 um2.
-- On R30, 109 pins miss the 1 ns slew limit at ss (worst 4.50 ns), and 2
-  miss their capacitance limit. Trial T18, with the scan ports moved and
-  the ECO's repair rounds, left 2 slew pins at ss and none at tt or ff.
+- 5 pins miss the 1 ns slew limit at ss and 1 at tt (worst
+  `u_weight_el.u_macro/din0[23]` at 1.952 ns), on long write-data nets
+  whose pins' box covers an SRAM.
 
-The flow changes behind trials T18 and T18c (R31 trials record) went
-through run R32 on the previous RTL up to a detailed route without
-violation, in 76 minutes with the antenna route. R32 was stopped in its ECO
-stage, so they have no sign-off figures yet.
+A weakness known by reasoning and not tested: a window whose close comes
+at the slot end where the previous window's MMSE page is swapped in finds
+the solver still busy and is not solved (interface 5.2). This needs a
+window shorter than a solution, which only dropped slots make.
 
 ## Build and test
 
@@ -160,12 +154,14 @@ The own checks include `make unit-benches`, which runs the unit testbenches
 of the servo interface and monopulse unit (with an event simulation of the
 reset crossing that gives each synchronizer's clear its own delay), the
 covariance engine and weight controller, the window turn, the datapath and
-the solver.
+the solver. `make reset-clear-skew` reports, on the final layout, how far
+apart the two clears of each reset reach the servo interface (run record
+R36, section 7).
 
 ## Hand-off views
 
-Run R30 wrote the views below into `build/malawi_bf/final/` at commit
-0d13630, and they are not committed. Figures that rest on the SRAMs'
+Run R36 wrote the views below into `build/malawi_bf/final/` at commit
+5076841, and they are not committed. Figures that rest on the SRAMs'
 typical-only timing view are estimates (Malawi-BF integration notes, section 7).
 
 | View | File | Make target |
