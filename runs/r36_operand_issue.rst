@@ -260,8 +260,12 @@ the 11 ns. The report gives figures only and has no verdict.
 The items of ``signoff/pending`` stay open with R36's figures: the global
 route's 187 gcells on its saved guides, the clock skew and clock-path slew,
 the RC correlation, the starting utilization and die area of the frozen
-outline, and 5 slew pins at ss and 1 at tt. No locked limit misstates the
-requirements. A window that closes at the slot end where the previous
+outline, and 5 slew pins at ss and 1 at tt. Those pins lie on two nets:
+``net2919``, bit 23 of the shared write data bus, which a ``buf_8`` drives
+to 6 loads along the channel (``u_weight_el.u_macro/din0[23]`` at 1.952 ns),
+and ``_06722_`` of the covariance engine (1.27 ns). The pins' box of each
+covers an SRAM, so the ECO leaves them to the router instead of buffering
+them. No locked limit misstates the requirements. A window that closes at the slot end where the previous
 window's MMSE page is swapped in finds the solver still busy and is not
 solved (interface 5.2); that needs a window shorter than a solution, and no
 testbench case makes it.
