@@ -639,7 +639,7 @@ and not smoothly. The 64 LSB bound therefore holds for loading of at least
 the worst window stays below a third of it. One octave lower the worst
 window comes close to the bound, and at the reset value 0x0100 a wave past
 full scale gave 83 LSB. The study samples inputs and proves nothing beyond
-them. It covers QPSK plane waves in directions with |u| and |v| up to 0.7,
+them. It covers QPSK plane waves in directions with ``|u|`` and ``|v|`` up to 0.7,
 clipping to -512 to 511 and rounding.
 
 7.9 Faults and special cases
@@ -1025,28 +1025,29 @@ Fence         Units                                        Place                
 input         ``u_input``, snapshot and capture registers, West opening over row A, with the      10.12, 918.50 to 170.20, 1,553.12
               element muxes and operand path               corners of the band and north strip
 covariance    ``u_covariance``                             North strip                            170.20, 1,449.80 to 2,071.38, 1,553.12
-beamformer    ``u_beamformer`` (both lanes, output stage)  Band                                   170.20, 918.50 to 2,071.38, 1,033.26
+beamformer    ``u_beamformer`` (both lanes, output stage), Band                                   170.20, 918.50 to 2,071.38, 1,033.26
+              the monopulse unit's operand issue
 weight_ctrl   ``u_weight_ctrl``                            Channel                                10.12, 442.40 to 2,071.38, 521.00
-solver        ``u_solver``                                 East zone, north part                  2,071.38, 334.56 to 2,323.92, 1,553.12
-monopulse     ``u_monopulse``, ``u_servo_if``              East zone, south part, and the corner  1,911.30, 10.88 to 2,323.92, 334.56
+solver        ``u_solver``                                 East zone, north part                  2,071.38, 337.28 to 2,323.92, 1,553.12
+monopulse     ``u_monopulse``, ``u_servo_if``              East zone, south part, and the corner  1,911.30, 10.88 to 2,323.92, 337.28
                                                            east of row C
 ============= ============================================ ====================================== ========================================
 
 The east zone is split between the solver and the monopulse unit at the
 height that gives both about the same load. The load of a fence is its cell
 area at the floorplan over its free rows, which are its rows less the SRAM
-keep-outs and the taps. The loads are listed below.
+keep-outs and the taps. The loads of run R36 are listed below.
 
 ============= ========= ============ ============ ============ ======
 Fence         Cells     Cells (um2)  Box (um2)    Rows (um2)   Load
 ============= ========= ============ ============ ============ ======
-input         3,036     57,274       101,590      96,989       59.1%
-covariance    6,541     69,554       196,430      185,515      37.5%
-beamformer    8,517     86,900       218,179      194,784      44.6%
-weight_ctrl   2,761     37,635       162,015      136,900      27.5%
-solver        19,623    184,432      307,735      300,581      61.4%
-monopulse     7,163     75,774       133,557      129,793      58.4%
-All rows      47,641    511,568      .            1,070,638    47.8%
+input         2,955     55,284       101,590      96,989       57.0%
+covariance    6,680     68,791       196,430      185,515      37.1%
+beamformer    8,813     84,824       218,179      194,784      43.5%
+weight_ctrl   2,749     30,906       162,015      136,910      22.6%
+solver        19,695    184,159      307,048      299,905      61.4%
+monopulse     7,084     75,789       134,679      130,884      57.9%
+All fences    47,976    499,753      .            1,044,987    47.8%
 ============= ========= ============ ============ ============ ======
 
 The openings between neighbouring SRAMs of a row, row B's west opening and
