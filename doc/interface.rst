@@ -359,7 +359,9 @@ A report crosses into the servo domain and appears on ``east_servo_azimuth``,
 next report and through a core reset alone. A report is made 53 core cycles
 after the beam word that completes it. A report appears within 4 servo cycles
 of being made in the core, or of the third ``servo_clk`` edge after
-``servo_rst_n`` rises if that is later.
+``servo_rst_n`` rises if that is later. A report made while ``servo_rst_n`` is
+low, or at the first ``core_clk`` edge after it rises, is lost, and one made at
+the second edge may be.
 
 7.2 Direction commands
 ----------------------
