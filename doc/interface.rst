@@ -238,8 +238,9 @@ packets and dropped snapshots produce no beam word.
 
 A swap takes effect between two slots, so every good snapshot uses one page
 per beam for all 16 elements. New pages are in use at the latest from the
-second slot that starts after the generation or solution has ended. The
-switch is independent of gaps in ``west_valid``.
+second slot that starts after the generation or solution has ended. Every
+slot end counts, whether the slot completes or is dropped (3.1). The switch is
+independent of gaps in ``west_valid``.
 
 5 MMSE weights
 ==============

@@ -146,12 +146,21 @@ save the copy cycle, but a first word that arrives inside an open slot starts
 a new good slot whose element 0 would then be weighted with the old slot's
 next weight.
 
-The page bits change only at an edge where a slot ends. A swap requested by
-the weight controller or the solver therefore takes effect between two slots
-and every snapshot uses one page for all 16 elements. A request made while
-the port is idle waits for the end of the next slot. A ``west_first`` word
-with a non-zero index ends the open slot, if any, and its own slot, which is
-dropped at once, so a run of such words gives a swap point at every word.
+The page bits change only at an edge where a slot ends, and every slot end
+is one: the edge that takes element 15, a word out of order, and a
+``west_first`` word that arrives inside an open slot. A ``west_first`` word
+with a non-zero index also ends its own slot, which is dropped at once, so a
+run of such words gives a swap point at every word, with or without an open
+slot. A swap requested by the weight controller or the solver therefore takes
+effect between two slots, and every snapshot uses one page for all 16
+elements. A request made while the port is idle waits for the end of the next
+slot.
+
+The read address takes the new page one cycle after the page bits, because
+E0 still holds the last element of the ending slot at the swap edge. A
+``west_first`` word with index 0 that cuts an open slot short puts its
+element 0 into E0 at the swap edge itself, so there the address takes the
+new page at the same edge (``slot_restart`` from the input unit).
 
 3.3 Two MACs
 ------------

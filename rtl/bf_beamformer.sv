@@ -15,6 +15,7 @@ module bf_beamformer #(
   input  logic         sample_last,
   input  logic         sample_drop,
   input  logic         slot_boundary,
+  input  logic         slot_restart,
   input  logic         steer_swap_request,
   input  logic         mmse_swap_request,
   input  logic [31:0]  weight_sum_data,
@@ -52,7 +53,9 @@ module bf_beamformer #(
   // A page bit flips only where a slot ends, never in idle cycles, so the
   // snapshot boundary does not depend on gaps in west_valid. The address
   // uses a copy one cycle later, because E0 still holds the last element of
-  // the slot then.
+  // the slot then. Where a first word cuts the open slot short, E0 takes
+  // element 0 of the new slot at that edge, so the copy takes the new page
+  // at once.
   logic steer_pending;
   logic mmse_pending;
   logic steer_swap;
@@ -87,10 +90,20 @@ module bf_beamformer #(
       mmse_pending        <= mmse_swap_request | (mmse_pending & ~mmse_swap);
       steer_swap_done     <= steer_swap;
       mmse_swap_done      <= mmse_swap;
-      steer_address_page  <= steer_page;
-      mmse_address_page   <= mmse_page;
-      steer_address_valid <= steer_page_valid;
-      mmse_address_valid  <= mmse_page_valid;
+      if (steer_swap && slot_restart) begin
+        steer_address_page  <= ~steer_page;
+        steer_address_valid <= 1'b1;
+      end else begin
+        steer_address_page  <= steer_page;
+        steer_address_valid <= steer_page_valid;
+      end
+      if (mmse_swap && slot_restart) begin
+        mmse_address_page  <= ~mmse_page;
+        mmse_address_valid <= 1'b1;
+      end else begin
+        mmse_address_page  <= mmse_page;
+        mmse_address_valid <= mmse_page_valid;
+      end
       if (steer_swap) begin
         steer_page       <= ~steer_page;
         steer_page_valid <= 1'b1;

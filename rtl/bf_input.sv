@@ -20,6 +20,7 @@ module bf_input (
   output logic         sample_last,
   output logic         sample_drop,
   output logic         slot_boundary,
+  output logic         slot_restart,
   output logic         slot_done,
   output logic [9:0]   slot_number,
   output logic         slot_window_half,
@@ -87,9 +88,12 @@ module bf_input (
 
   assign prefetch_wrap = (prefetch_next == 4'd0);
 
-  // A first word with a non-zero index is a slot of its own that ends at
-  // once, so it is a page swap point even when no slot was open
-  assign slot_boundary = prefetch_wrap & (slot_open | word_start_bad);
+  // Every slot end is a page swap point. A first word with a non-zero index
+  // is a slot of its own that ends at once, even when no slot was open. A
+  // first word with index 0 ends the open slot and enters E0 at the same
+  // edge, so the beamformer must switch its read page there too.
+  assign slot_boundary = word_start_bad | (slot_open & (prefetch_wrap | word_start));
+  assign slot_restart  = slot_open & word_start & ~word_start_bad;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -115,6 +115,7 @@ module malawi_bf #(
   logic         sample_last;
   logic         sample_drop;
   logic         slot_boundary;
+  logic         slot_restart;
   logic         slot_done;
   logic [9:0]   slot_number;
   logic         slot_window_half;
@@ -307,6 +308,7 @@ module malawi_bf #(
     .sample_last          (sample_last),
     .sample_drop          (sample_drop),
     .slot_boundary        (slot_boundary),
+    .slot_restart         (slot_restart),
     .slot_done            (slot_done),
     .slot_number          (slot_number),
     .slot_window_half     (slot_window_half),
@@ -346,6 +348,7 @@ module malawi_bf #(
     .sample_last         (sample_last),
     .sample_drop         (sample_drop),
     .slot_boundary       (slot_boundary),
+    .slot_restart        (slot_restart),
     .steer_swap_request  (steer_swap_request),
     .mmse_swap_request   (mmse_swap_request),
     .weight_sum_data     (weight_sum_p1_read_data),
