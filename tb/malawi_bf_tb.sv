@@ -46,6 +46,10 @@ module malawi_bf_tb;
   localparam int  NO_SYMBOL_CLOSE   = 64;
   localparam int  NO_SYMBOL_CAPTURE = 384;
 
+  // A window's page is in use from the second slot that starts this many
+  // core cycles after the window closes
+  localparam int  SOLUTION_CYCLES   = 8000;
+
   // Runs with short dropped slots keep the slots that the covariance
   // engine takes (captures and taken symbols) as far apart in time as at
   // full rate (SLOT_CYCLES per slot), except where a test sets the spacing
@@ -2140,6 +2144,45 @@ module malawi_bf_tb;
     end
   endtask
 
+  function automatic string word_count(int words);
+    if (words == 1)
+      return "1 word";
+    return $sformatf("%0d words", words);
+  endfunction
+
+  // First words of a sample snapshot or of a packet of an unknown type,
+  // left open for the next first word to cut short
+  task automatic send_cut_slot(int words, bit packet);
+    if (packet) begin
+      fill_payload();
+      tx_words[0] = {4'(rand_range(5, 15)), 16'($urandom)};
+    end else begin
+      make_snapshot(-1);
+      for (int e = 0; e < ELEMENTS; e++) begin
+        tx_words[e] = {10'(gen_xi[e]), 10'(gen_xq[e])};
+      end
+    end
+    send_slot(packet, words);
+  endtask
+
+  // Good snapshot whose first word cuts the open slot short. It is returned
+  // once its beam word has left, or as null if the bench lost it.
+  task automatic snapshot_after_cut_slot(output Snapshot snap);
+    longint slot = slots_started();
+    make_snapshot(next_symbol());
+    for (int e = 0; e < ELEMENTS; e++) begin
+      tx_words[e] = {10'(gen_xi[e]), 10'(gen_xq[e])};
+    end
+    send_slot(1'b0);
+    core_idle(1);
+    snap = null;
+    if (beam_queue.size() > 0 && beam_queue[$].slot == slot)
+      snap = beam_queue[$];
+    else
+      fail($sformatf("bench: the snapshot of slot %0d after a cut slot is not in the beam queue", slot));
+    core_idle(2 * BEAM_LATENCY);
+  endtask
+
   // ==========================================================================
   // Signal scene and tables
   // ==========================================================================
@@ -3205,6 +3248,11 @@ module malawi_bf_tb;
 
     // Window 9 closes with a solution, and window 10 holds only lone slots
     solution_among_lone_slots();
+
+    // Windows 11 and 12 close with solutions that end before a cut slot
+    // and among cut slots
+    solution_before_cut_slot();
+    solution_among_cut_slots();
   endtask
 
   // A window of good snapshots with symbols closes, and the next window
@@ -3267,6 +3315,101 @@ module malawi_bf_tb;
     expect_fault_report(window + 1);
     snapshots(40);
     core_idle(200);
+  endtask
+
+  // Fills the open window with two symbol sequences and closes it with a
+  // good snapshot. The page in use and the new one are returned, the new one
+  // as null if the window gave no solution.
+  task automatic close_window_with_symbols(output int window, output MmseSet current, output MmseSet solved);
+    window = int'(slots_started() / WINDOW_SLOTS);
+    strobe_at(400);
+    strobe_at(700);
+    advance_to(1023);
+    snapshots(1);
+    core_idle(1);
+    current = mmse_sets[0];
+    solved  = mmse_sets[$];
+    if (solved.window != window) begin
+      fail($sformatf("bench: window %0d gave no solution", window));
+      solved = null;
+    end
+    $display("solver run: slot %0d, %0d solutions, %0d faults", slot_count, solutions, faults);
+  endtask
+
+  function automatic void expect_cut_mmse(MmseSet current, MmseSet solved, Snapshot snap, string where);
+    logic [31:0] old_beam = mmse_beam(current, snap);
+    logic [31:0] new_beam = mmse_beam(solved, snap);
+    if (old_beam == new_beam)
+      fail($sformatf("bench: the MMSE pages of windows %0d and %0d give the same beam for the snapshot of slot %0d",
+                     current.window, solved.window, snap.slot));
+    else if (last_beam_data[31:0] !== new_beam)
+      fail($sformatf("good snapshot (slot %0d) %s: MMSE beam %h, expected %h from the weights of window %0d, which closed at edge %0d%s",
+                     snap.slot, where, last_beam_data[31:0], new_beam, solved.window, window_close_edge[solved.window],
+                     last_beam_data[31:0] === old_beam ? $sformatf(" (got the weights of window %0d)", current.window) : ""));
+  endfunction
+
+  // A solution that ends on an idle port, then a slot cut short by the
+  // first word of a good snapshot. The good snapshot is the second slot
+  // after the solution and must use its page (interface 3.1 and 4.3).
+  task automatic solution_before_cut_slot();
+    int      window;
+    int      words = rand_range(1, 15);
+    MmseSet  current;
+    MmseSet  solved;
+    Snapshot snap;
+
+    close_window_with_symbols(window, current, solved);
+    if (solved == null)
+      return;
+    snapshots(20);
+    core_idle(12000);
+    if (core_edge < window_close_edge[window] + SOLUTION_CYCLES)
+      fail($sformatf("bench: the port is idle only until %0d cycles after window %0d closed",
+                     core_edge - window_close_edge[window], window));
+
+    send_cut_slot(words, 1'b0);
+    snapshot_after_cut_slot(snap);
+    if (snap == null)
+      return;
+    expect_cut_mmse(current, solved, snap,
+                    $sformatf("that cut short a snapshot slot of %s (slot %0d) after the solution", word_count(words),
+                              snap.slot - 1));
+    snapshots(20);
+  endtask
+
+  // From a window close on, every slot is cut short by the next one until
+  // one has started SOLUTION_CYCLES after the close. Each lasts a full slot
+  // and a cycle, so the captures keep their spacing. The good snapshot that
+  // cuts the last one short is the second slot in that time and must use the
+  // new page (interface 3.1 and 5.2).
+  task automatic solution_among_cut_slots();
+    int      window;
+    int      words;
+    int      cut_slots = 0;
+    longint  last_start;
+    MmseSet  current;
+    MmseSet  solved;
+    Snapshot snap;
+
+    close_window_with_symbols(window, current, solved);
+    if (solved == null)
+      return;
+    last_start = slot_first_edge;
+    while (last_start < window_close_edge[window] + SOLUTION_CYCLES) begin
+      words = rand_range(1, 15);
+      send_cut_slot(words, 1'b0);
+      core_idle(SLOT_CYCLES + 1 - words * WORD_CYCLES);
+      last_start = slot_first_edge;
+      cut_slots++;
+    end
+
+    snapshot_after_cut_slot(snap);
+    if (snap == null)
+      return;
+    expect_cut_mmse(current, solved, snap,
+                    $sformatf("after %0d cut snapshot slots, the last (slot %0d) of %s and starting %0d cycles after the close",
+                              cut_slots, snap.slot - 1, word_count(words), last_start - window_close_edge[window]));
+    snapshots(20);
   endtask
 
   // ==========================================================================
@@ -3667,6 +3810,7 @@ module malawi_bf_tb;
     snapshots(48);
     commands_while_pages_wait(50, 51);
     command_among_lone_slots(48, 49);
+    commands_before_cut_slots(51, 50);
     core_idle(200);
   endtask
 
@@ -3777,6 +3921,83 @@ module malawi_bf_tb;
                      last_beam_data[127:32] === old_beams ? $sformatf(" (the pages of direction %0d)", first) : ""));
     snapshots(8);
     expect_direction(second, "after a generation that ended among lone slots");
+    gap_percent = gap_setting;
+  endtask
+
+  // ==========================================================================
+  // Slots cut short after a generation
+  // ==========================================================================
+
+  // A command whose generation ends on an idle port, then a slot cut short
+  // by the first word of a good snapshot. The cut ends the first slot after
+  // the generation (interface 3.1), so the good snapshot is the second one
+  // and must use the new pages (interface 4.3).
+  task automatic command_before_cut_slot(int first, int second, int words, bit packet);
+    longint      generation_end;
+    WeightSet    old_set;
+    WeightSet    new_set;
+    Snapshot     snap;
+    logic [95:0] old_beams;
+    logic [95:0] new_beams;
+    string       slot_kind = "snapshot";
+
+    if (packet)
+      slot_kind = "packet";
+    command(first);
+    core_idle(700);
+    snapshots(8);
+    expect_direction(first, "before a command ahead of a cut slot");
+    old_set = beam_sets[0];
+
+    // Command, then an idle port
+    command(second);
+    new_set = beam_sets[$];
+    core_idle(1500);
+    generation_end = new_set.trigger_edge + new_set.allowance + GENERATION_CYCLES;
+    if (core_edge <= generation_end)
+      fail($sformatf("bench: the port is idle only until edge %0d, before the generation of direction %0d ends",
+                     core_edge, second));
+
+    // Cut slot and the good snapshot after it
+    send_cut_slot(words, packet);
+    snapshot_after_cut_slot(snap);
+    if (snap == null)
+      return;
+    old_beams = set_beams(old_set, snap);
+    new_beams = set_beams(new_set, snap);
+    if (old_beams == new_beams)
+      fail($sformatf("bench: directions %0d and %0d give the same beams for the snapshot of slot %0d", first, second,
+                     snap.slot));
+    else if (last_beam_data[127:32] !== new_beams)
+      fail($sformatf("%s slot %0d, cut short after %s by the good snapshot of slot %0d after the generation of direction %0d ended: got sum %h az %h el %h, expected sum %h az %h el %h%s",
+                     slot_kind, snap.slot - 1, word_count(words), snap.slot, second,
+                     last_beam_data[127:96], last_beam_data[95:64], last_beam_data[63:32],
+                     new_beams[95:64], new_beams[63:32], new_beams[31:0],
+                     last_beam_data[127:32] === old_beams ? $sformatf(" (the pages of direction %0d)", first) : ""));
+    snapshots(8);
+    expect_direction(second, "after a cut slot");
+  endtask
+
+  // Cut slots of one word, of 15 words and of random lengths, two of them
+  // unknown packets
+  task automatic commands_before_cut_slots(int first, int second);
+    int gap_setting = gap_percent;
+    int words [6]   = '{1, ELEMENTS - 1, 0, 0, 1, 0};
+    bit packet [6]  = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+
+    gap_percent = 0;
+    for (int g = 0; g < 4; g++) begin
+      default_steering(first, g);
+      send_steering(first, g);
+      default_steering(second, g);
+      send_steering(second, g);
+    end
+    words[2] = rand_range(2, 14);
+    words[3] = rand_range(2, 14);
+    words[5] = rand_range(2, 15);
+    foreach (words[i]) begin
+      command_before_cut_slot(first, second, words[i], packet[i]);
+    end
     gap_percent = gap_setting;
   endtask
 
@@ -3981,10 +4202,6 @@ module malawi_bf_tb;
   // ==========================================================================
   // Strobes beside pattern packets
   // ==========================================================================
-
-  // A window's page is in use from the second slot that starts this many
-  // core cycles after the window closes
-  localparam int SOLUTION_CYCLES = 8000;
 
   int pattern_case_windows [$];
 
