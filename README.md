@@ -9,40 +9,34 @@ fixed-point Cholesky solver, and reports averaged monopulse angle errors to
 the servo controller on its own 20 MHz clock. It is built flat as one level,
 `malawi_bf`, on sky130hd with ten kit SRAMs at an 80 MHz core clock.
 
-![Routed layout, cells coloured by unit, run R36](runs/layout.png)
+![Routed layout, cells coloured by unit, run R37](runs/layout.png)
 
-The picture shows run R36's final database, drawn by `flow/lib/picture.tcl`
+The picture shows run R37's final database, drawn by `flow/lib/picture.tcl`
 with the solver green, the covariance engine yellow, the beamformer cyan, the
 monopulse unit magenta, the weight controller orange, the input unit dark
 green, the servo interface brown and the SRAMs pink.
 
 ## Status
 
-The block is **not signed off**. Run R36 is one uninterrupted `make signoff
-THREADS=12` from a clean checkout of commit 5076841 (Malawi-BF run record
-R36). Its RTL carries every mend to date: the five port faults and the
-covariance window turn of run record R32 and R33, section 2, and a page swap
-at every slot that is dropped at once (commit 700df45). The floorplan gives
-the monopulse unit's operand issue to the beamformer fence, so the east zone
-carries 24 registered operand bits instead of the 96 beam bits that had
-crowded the solver where the band meets it (commit 5076841).
+The block is **not signed off**. Run R37 is one uninterrupted `make signoff
+THREADS=12` from a clean checkout of commit 0dd2dda (Malawi-BF run record
+R37). Its RTL carries every mend to date, the last being a page swap at
+every slot end, including a slot that a first word with index 0 cuts short
+(commit 0dd2dda). The floorplan and flow are those of run R36.
 
-R36 reached a routed block with no detailed-route violation after thirteen
-passes (30 minutes with the antenna route), setup +0.208 ns at ss and hold
-+0.013 ns at ff on the extracted layout. Sign-off ended with SIGNOFF FAIL
-and 27 checks passed. It failed on the record alone, whose figures
-(wire length, excepted endpoints) moved with the new layout. The electrical
-limits (5 slew pins at ss, 1 at tt) and the die-area goal stay open in
-`signoff/pending`. `signoff run --record` then judged R36's build from
-a checkout of commit 15b428c, whose testbench holds the page swap cases, and
-wrote the new figures to `runs/signoff.csv`: SIGNOFF OPEN with 27 checks
-passed, open on the electrical limits and the die-area goal, and nothing
-failed.
-
-The testbench of commit 5e45040 adds the cases of the page swap mend, and
-sign-off's function groups passed on it (bench 16 of 16, coverage 99.40%
-of lines and 99.13% of branches, mutants 90%, with the four survivors of
-run record R32 and R33).
+R37 reached a routed block with no detailed-route violation after
+twenty-two passes (32 minutes with the antenna route), setup +0.171 ns at
+ss and hold +0.020 ns at ff on the extracted layout. Sign-off ended with
+SIGNOFF FAIL and 27 checks passed. It failed on the record alone, whose
+excepted-endpoint count moved with the new layout. The electrical limits
+(1 slew pin at ss) and the die-area goal stay open in `signoff/pending`.
+`signoff run --record` then judged R37's build from a checkout of commit
+93c353c, whose testbench holds the cut-slot cases, and wrote the new
+figures to `runs/signoff.csv`: SIGNOFF OPEN with 27 checks passed, open on
+the electrical limits and the die-area goal, and nothing failed. Its bench
+passed 16 of 16 items, with coverage at 99.40% of lines and 99.13% of
+branches and mutants at 90%, with the four survivors of run record R32
+and R33.
 
 Release 1.1 is commit 6bf795b, judged on run R30's build (the RTL before
 the mends) by `signoff run --release`: SIGNOFF FAIL with 28 checks passed,
@@ -53,78 +47,86 @@ failed on the electrical limits and the die-area goal. Release 1.0 (commit
 
 The table compares each target with the specification's limit and names the
 run that measured it. Sign-off figures are extracted, at ss_100C_1v60 for
-setup and ff_n40C_1v95 for hold. R36's figures are of commit 5076841 (RTL of
-commit 700df45).
+setup and ff_n40C_1v95 for hold. R37's figures are of commit 0dd2dda.
 
 | Target | Specification's limit | Measured | Run |
 |---|---|---|---|
-| Beam MACs per snapshot | at most 64 | 32 cycles x 2 = 64 | R36 sign-off, bench `workload` |
-| COMPLEX_MACS | 2 to 4 | 2 | R36 sign-off |
-| Latency, west to east | at most 7 cycles | 7 | R36 sign-off |
-| Weight update | under one window | 6,887 of 32,768 cycles | R36 sign-off |
-| Size | about 36,000 cells, 1.5 times at most | 47,976 synthesized, size check passed | R36 sign-off |
+| Beam MACs per snapshot | at most 64 | 32 cycles x 2 = 64 | R37 sign-off, bench `workload` |
+| COMPLEX_MACS | 2 to 4 | 2 | R37 sign-off |
+| Latency, west to east | at most 7 cycles | 7 | R37 sign-off |
+| Weight update | under one window | 6,887 of 32,768 cycles | R37 sign-off |
+| Size | about 36,000 cells, 1.5 times at most | 47,805 synthesized, size check passed | R37 sign-off |
 | Starting utilization | 46% | 39.8% (open), 46% overflowed in R17 | R19 |
-| Die area | at most 3,475,000 um2 | 3,650,438 um2 (open) | R36 sign-off |
-| Die aspect | 1.45 to 1.75 | 1.492 | R36 sign-off |
-| Setup at ss | 0 ns | +0.208 ns in func, +9.682 ns in shift | R36 sign-off |
-| Hold at ff | 0 ns | +0.013 ns | R36 sign-off |
-| Global-route overflow | 0 | 187 gcells on the saved guides (open), cleared by the detailed route | R36 global route |
-| Detailed-route violations | 0 | 0 after thirteen passes | R36 sign-off |
-| DRC, antennas and LVS | clean | clean (LVS with the SRAMs as black boxes) | R36 sign-off |
-| RTL match, final netlist | every point proved | every point proved | R36 sign-off |
+| Die area | at most 3,475,000 um2 | 3,650,438 um2 (open) | R37 sign-off |
+| Die aspect | 1.45 to 1.75 | 1.492 | R37 sign-off |
+| Setup at ss | 0 ns | +0.171 ns in func, +9.787 ns in shift | R37 sign-off |
+| Hold at ff | 0 ns | +0.020 ns | R37 sign-off |
+| Global-route overflow | 0 | 111 gcells on the saved guides (open), cleared by the detailed route | R37 global route |
+| Detailed-route violations | 0 | 0 after twenty-two passes | R37 sign-off |
+| DRC, antennas and LVS | clean | clean (LVS with the SRAMs as black boxes) | R37 sign-off |
+| RTL match, final netlist | every point proved | every point proved | R37 sign-off |
 | RTL match, synthesized netlist | every point proved | every point proved | R28 netlist, trial |
-| Slew and capacitance | Liberty and SDC limits | 5 slew pins over at ss and 1 at tt, no capacitance pin (open) | R36 sign-off |
-| Clock slew at registers | 150 ps at tt | 133 ps | R36 sign-off |
-| Static IR drop | 3% per rail | 0.76% (13.6 mV) on VPWR, 0.61% on VGND | R36 sign-off |
-| Power | none | 137.66 mW on the `workload` run | R36 sign-off |
-| RC correlation | 90% of nets within 10% | 64.3% at ss, 65.2% at ff (open) | R36 own check |
-| Stage margins | cover the WNS shift | sign-off 2.65, 3.00, 0.27 and 0.27 ns better than the place, tree, global and detailed route stages, whose margins are 0.40, 0.37, 0.10 and 0.10 ns | R36 own check |
-| Clock-path slew, every tree pin | 0.22 ns at every corner | 8 pins over at ss, none at tt or ff, worst 0.251 ns (open) | R36 clock report |
-| Register and SRAM clock skew, `core_clk` | 0.45 ns at ss, 0.15 ns at ff | 0.594 and 0.187 ns on the final layout (open) | R36 clock report |
+| Slew and capacitance | Liberty and SDC limits | 1 slew pin over at ss, none at tt or ff, no capacitance pin (open) | R37 sign-off |
+| Clock slew at registers | 150 ps at tt | 133 ps | R37 sign-off |
+| Static IR drop | 3% per rail | 0.61% (11.0 mV) on VPWR, 0.58% on VGND | R37 sign-off |
+| Power | none | 138.37 mW on the `workload` run | R37 sign-off |
+| RC correlation | 90% of nets within 10% | 63.8% at ss, 64.9% at ff (open) | R37 own check |
+| Stage margins | cover the WNS shift | sign-off 0.20, 0.27, 0.28 and 0.28 ns better than the place, tree, global and detailed route stages, whose margins are 0.40, 0.37, 0.10 and 0.10 ns | R37 own check |
+| Clock-path slew, every tree pin | 0.22 ns at every corner | 3 pins over at ss, none at tt or ff, worst 0.272 ns (open) | R37 clock report |
+| Register and SRAM clock skew, `core_clk` | 0.45 ns at ss, 0.15 ns at ff | 0.712 and 0.267 ns on the final layout (open) | R37 clock report |
 | Netlist for one input | one md5 | six syntheses, one netlist (f06a3a6f) | R28 record |
-| SRAM outputs | one buffer within 40 um, route within 60 um | 416 outputs, farthest buffer 29.0 um, farthest guide 48.2 um | R36 own check |
-| Coverage | 90% lines and branches | 99.40% lines, 99.13% branches | R36 sign-off; the same on commit 5e45040 |
-| Mutants | 85% and 70% | 90% (27 of 30 caught, 2 equivalent), 19 of 20 in control logic; 4 survivors listed in run record R32 and R33 | R36 sign-off; the same on commit 5e45040 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, failed on the record; SIGNOFF OPEN, 27 passed, on the record run | R36 sign-off; record run on R36's build at 15b428c |
+| SRAM outputs | one buffer within 40 um, route within 60 um | 416 outputs, farthest buffer 27.2 um, farthest guide 35.1 um | R37 own check |
+| Coverage | 90% lines and branches | 99.40% lines, 99.13% branches | R37 sign-off and record run |
+| Mutants | 85% and 70% | 90% (27 of 30 caught, 2 equivalent), 19 of 20 in control logic; 4 survivors listed in run record R32 and R33 | R37 sign-off and record run |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, failed on the record; SIGNOFF OPEN, 27 passed, on the record run | R37 sign-off; record run on R37's build at 93c353c |
 | Release | SIGNOFF PASS with `--release` | 1.1 (SIGNOFF FAIL, 28 passed, electrical and die area failed) | release run on 6bf795b, R30's build |
 
 ## Closed and open
 
-Only SIGNOFF PASS from the `signoff` command counts as signed off. Run R36
+Only SIGNOFF PASS from the `signoff` command counts as signed off. Run R37
 closed the following items:
-- setup +0.208 ns at ss in func, hold +0.013 ns at ff and the RTL match of
+- setup +0.171 ns at ss in func, hold +0.020 ns at ff and the RTL match of
   the final netlist,
 - the detailed route with no violation, no antenna net after the ECO, and
   clean DRC, LVS and routing checks (sign-off's DRC does not check density),
 - the stage margins, the SRAM outputs, the cross-check, the scan simulation,
   the write bus probe and the unit testbenches among the project's own
   checks,
-- power (137.66 mW), IR drop, the clock-domain crossings, the gate-level
+- power (138.37 mW), IR drop, the clock-domain crossings, the gate-level
   simulations, the bench, coverage, mutants and the other checks that
-  sign-off passed (R36 record, section 6).
+  sign-off passed (R37 record, section 5).
 
-Lock, frozen, rebuilt, levels and faults had nothing to judge in R36 (the
+Lock, frozen, rebuilt, levels and faults had nothing to judge in R37 (the
 lock is compared by a release run). The items below stay open, and each
 stands in `signoff/pending` with its figure:
-- The global route leaves 187 overflowing gcells on R36's saved guides,
-  where the rows' pin edges meet the strips and at the north strip's west
-  end. The detailed route cleared them in thirteen passes.
-- The clock skew is 0.594 ns at ss and 0.187 ns at ff on R36's final
-  layout, with 8 tree pins over the clock-path limit at ss (worst
-  0.251 ns). The tree is balanced on the global route's estimate, which
+- The global route leaves 111 overflowing gcells on R37's saved guides,
+  along row A's north pin edge, where the beam band meets the east zone
+  and at the north strip's west end. The detailed route cleared them in
+  twenty-two passes.
+- The clock skew is 0.712 ns at ss and 0.267 ns at ff on R37's final
+  layout, with 3 tree pins over the clock-path limit at ss (worst
+  0.272 ns). The tree is balanced on the global route's estimate, which
   understates the east zone's clock delays, so a balance on extracted
   parasitics is still needed.
-- The RC correlation is 64.3% at ss and 65.2% at ff against 90%.
+- The RC correlation is 63.8% at ss and 64.9% at ff against 90%.
 - The frozen outline starts at 39.8% utilization against 46%, and its die
   area is 3,650,438 um2 against 3,475,000 um2.
-- 5 pins miss the 1 ns slew limit at ss and 1 at tt (worst
-  `u_weight_el.u_macro/din0[23]` at 1.952 ns), on long write-data nets
-  whose pins' box covers an SRAM.
+- 1 pin misses the 1 ns slew limit at ss (`wire5240/A` at 1.161 ns), on a
+  long channel net whose pins' box covers an SRAM.
 
-A weakness known by reasoning and not tested: a window whose close comes
-at the slot end where the previous window's MMSE page is swapped in finds
-the solver still busy and is not solved (interface 5.2). This needs a
-window shorter than a solution, which only dropped slots make.
+Weaknesses known and not tested, or failing outside the signed-off build:
+- A window whose close comes at the slot end where the previous window's
+  MMSE page is swapped in finds the solver still busy and is not solved
+  (interface 5.2). This needs a window shorter than a solution, which only
+  dropped slots make.
+- No testbench case aims a cut slot at the cycle of a swap request, or cuts
+  a slot where the steering and MMSE pages swap together. The solver run
+  cuts one snapshot slot per seed and no packet.
+- With the block's `COMPLEX_MACS` default set to 4 in a scratch copy of the
+  top level, the testbench's solver run fails two checks ("the MMSE
+  weights of window 8 were never seen in use" and "window 9 gave no
+  solution") with or without the cut-slot mend (run record R37, section 3).
+  The block is built and signed off at 2, and the cause at 4 is not known.
 
 ## Build and test
 
@@ -156,12 +158,12 @@ reset crossing that gives each synchronizer's clear its own delay), the
 covariance engine and weight controller, the window turn, the datapath and
 the solver. `make reset-clear-skew` reports, on the final layout, how far
 apart the two clears of each reset reach the servo interface (run record
-R36, section 7).
+R37, section 6).
 
 ## Hand-off views
 
-Run R36 wrote the views below into `build/malawi_bf/final/` at commit
-5076841, and they are not committed. Figures that rest on the SRAMs'
+Run R37 wrote the views below into `build/malawi_bf/final/` at commit
+0dd2dda, and they are not committed. Figures that rest on the SRAMs'
 typical-only timing view are estimates (Malawi-BF integration notes, section 7).
 
 | View | File | Make target |
