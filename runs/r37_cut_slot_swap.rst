@@ -122,8 +122,8 @@ Pass  R37        R36
 22    0          .
 ===== ========== ==========
 
-One violation stood from pass 13 to pass 21 before the router cleared it,
-which took about ten minutes.
+One violation stood from pass 13 to pass 21 before the router cleared it.
+The detailed route and its antenna round took 32 minutes in all.
 
 5 Sign-off
 ==========
