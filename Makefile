@@ -44,6 +44,7 @@ SRAMS        := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x51
 TECH_SOURCES := flow/tech/make_tech.tcl flow/tech/rc_calibration.tcl \
                 $(KIT_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
                 $(KIT_DIR)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+                $(KIT_DIR)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
                 $(foreach rc,min nom max,$(KIT_DIR)/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre) \
                 $(foreach sram,$(SRAMS),$(KIT_DIR)/libs.ref/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib) \
                 $(foreach sram,$(SRAMS),$(KIT_DIR)/libs.ref/sky130_sram_macros/lef/$(sram).lef)

@@ -141,6 +141,12 @@ SPEF        ``build/malawi_bf/final/malawi_bf_CORNER.spef`` Flat timing
 SDC         ``constraints/malawi_bf_MODE.sdc``              Block constraints
 =========== =============================================== ====================
 
+Each pin of the LEF view carries antenna data for the chip's router: the
+gate area and the diffusion area of the cell pins on its net, taken from the
+cell LEF that the flow reads (section 13.3 of the *Malawi-BF design
+specification*). An input with no gate on its net states a gate area of
+0.06 um2. The metal inside the block is not stated.
+
 9 Flow library for a new block
 ==============================
 

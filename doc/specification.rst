@@ -1545,6 +1545,44 @@ R19 it moves the WNS on placement parasitics from +0.267 to +0.031 ns and on
 global-route parasitics from -0.453 to -1.054 ns, against -0.186 ns
 extracted.
 
+13.3 Antenna views
+------------------
+
+The antenna check and repair of every stage, and sign-off's antenna check,
+read run-time copies of two of the kit's views. Both copies are made by the
+technology set-up.
+
+The kit's cell LEF gives the pin of sky130_fd_sc_hd__diode_2 a gate area of
+0.4347 um2, equal to its diffusion area. A diode has no gate, and the antenna
+checker adds that area to the gate area of every conductor that the diode
+joins, so that one diode divides the ratio of a net with one 0.126 um2 gate
+by 4.4 and a net can pass the checker at twice the technology LEF's limit.
+The copy leaves that gate area out and keeps the diffusion area.
+
+The kit's SRAM LEFs have no antenna data. Each input pin of the copy gets a
+gate area of 0.06 um2, and the outputs get no diffusion area. The metal and
+devices behind each pin are listed below, as measured on the kit's SRAM
+layouts by ``scripts/sram_pin_antenna.py`` (``runs/sram_pin_antenna.txt``).
+Every input has more gate behind it than the copy states. The layout's met4
+ratio on a net into an input can exceed the copy's only while it is below
+280 (the met4 side area behind the pin divided by its gate area less
+0.06 um2, largest on the clock pins), which is under the limit of 400 that
+applies without diffusion. Each output has 0.554 um2 of driver diffusion,
+which the copy does not count, so nets from the outputs are judged more
+strictly than the layout requires.
+
+=============== ================ ================ =================
+Pins            Gate (um2)       Diffusion (um2)  met4 side (um2)
+=============== ================ ================ =================
+din0, wmask0    0.600            none             at most 24.0
+addr0, addr1    0.600            none             at most 96.9
+clk0, clk1      0.222            none             at most 44.7
+dout0, dout1    none             0.554            at most 105.6
+=============== ================ ================ =================
+
+The SRAM layouts label only some of the address, clock and select pins, and
+the unlabelled ones were not measured.
+
 14 ECO
 ======
 

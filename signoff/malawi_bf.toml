@@ -65,6 +65,18 @@ driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 20
 
 # ------------------------------------------------------------------------------
+# Cell views
+# ------------------------------------------------------------------------------
+
+# The kit's cell LEF gives the antenna diode a gate area, which the antenna
+# check adds to the gates of each net with a diode. The run-time copy without
+# it replaces the kit's, with the kit's technology and fill cell LEFs.
+[platform]
+lef = ["$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef",
+       "build/tech/lef/sky130_fd_sc_hd.lef",
+       "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef"]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

@@ -25,8 +25,73 @@ read_db $input
 # Abstract
 # ------------------------------------------------------------------------------
 
+# write_abstract_lef gives the pins no antenna data, so each pin gets the
+# gate area and diffusion area of the cell pins on its net, read from the
+# LEFs. An input with no gate behind it gets 0.06 um2, the value assumed for
+# a macro pin without data.
 if {[info exists ::env(ABSTRACT)] && $::env(ABSTRACT)} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+
+    set antenna {}
+    foreach file $lef_files {
+        set channel [open $file r]
+        set master ""
+        set pin ""
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*MACRO\s+(\S+)} $line -> master]} {
+                set pin ""
+            } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.]+)} $line -> kind area]} {
+                dict set antenna $master/$pin $kind $area
+            }
+        }
+        close $channel
+    }
+
+    set pin_lines {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin_area(GATE) 0.0
+        set pin_area(DIFF) 0.0
+        foreach iterm [$net getITerms] {
+            set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+            foreach kind {GATE DIFF} {
+                if {[dict exists $antenna $key $kind]} {
+                    set pin_area($kind) [expr {$pin_area($kind) + [dict get $antenna $key $kind]}]
+                }
+            }
+        }
+        set lines {}
+        if {[$bterm getIoType] eq "INPUT" && $pin_area(GATE) == 0.0} {
+            set pin_area(GATE) 0.06
+        }
+        foreach kind {GATE DIFF} {
+            if {$pin_area($kind) > 0.0} {
+                lappend lines [format "    ANTENNA%sAREA %.4f ;" $kind $pin_area($kind)]
+            }
+        }
+        dict set pin_lines [$bterm getName] $lines
+    }
+
+    set channel [open $view_dir/$design_name.lef r]
+    set text [split [read $channel] "\n"]
+    close $channel
+    set output {}
+    set pin ""
+    foreach line $text {
+        lappend output $line
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        } elseif {$pin ne "" && [regexp {^\s*DIRECTION\s} $line] && [dict exists $pin_lines $pin]} {
+            lappend output {*}[dict get $pin_lines $pin]
+            set pin ""
+        }
+    }
+    set channel [open $view_dir/$design_name.lef w]
+    puts -nonewline $channel [join $output "\n"]
+    close $channel
 }
 
 # ------------------------------------------------------------------------------

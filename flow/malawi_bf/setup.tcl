@@ -35,9 +35,10 @@ set macro_names  {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x
 # Physical views
 # ------------------------------------------------------------------------------
 
-# The SRAM LEFs are run-time copies with antenna gate area on the inputs
+# Run-time copies: the cell LEF without the diode's gate area, and the SRAM
+# LEFs with antenna gate area on the inputs
 set tech_lef     $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set lef_files    [list $tech_lef $cell_dir/lef/sky130_fd_sc_hd.lef $cell_dir/lef/sky130_ef_sc_hd.lef]
+set lef_files    [list $tech_lef $tech_dir/lef/sky130_fd_sc_hd.lef $cell_dir/lef/sky130_ef_sc_hd.lef]
 foreach macro $macro_names {
     lappend lef_files $tech_dir/lef/$macro.lef
 }

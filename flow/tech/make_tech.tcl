@@ -355,6 +355,21 @@ foreach {stage shift} {place 0.389 cts 0.357 global_route 0.090 detail_route 0.0
 write_text $out_dir/margins.tcl $text
 
 # ------------------------------------------------------------------------------
+# Cell LEF
+# ------------------------------------------------------------------------------
+
+# The kit gives the antenna diode's pin a gate area equal to its diffusion
+# area. The diode has no gate, and the antenna checker added that area to the
+# gates of every net with a diode, so the run-time copy drops it.
+set cell_lef [read_text $cell_dir/lef/sky130_fd_sc_hd.lef]
+set diode_pin {(MACRO sky130_fd_sc_hd__diode_2\n.*?PIN DIODE\n.*?)\n\s*ANTENNAGATEAREA [0-9.]+ ;(?=\n)}
+if {[regsub $diode_pin $cell_lef {\1} cell_lef] != 1} {
+    error "sky130_fd_sc_hd LEF has no diode gate area to remove"
+}
+write_text $out_dir/lef/sky130_fd_sc_hd.lef "# $generator\n$cell_lef"
+puts "sky130_fd_sc_hd: diode gate area removed"
+
+# ------------------------------------------------------------------------------
 # SRAM views
 # ------------------------------------------------------------------------------
 
