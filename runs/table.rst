@@ -56,6 +56,7 @@ R35   700df45      placement        .          .          .          599        
 T22   trial        placement        .          .          .          306        .       .            ``r36_operand_issue.rst``
 R36   5076841      sign-off         +0.208     0          +0.013     187        0       0.629        ``r36_operand_issue.rst``
 R37   0dd2dda      sign-off         +0.171     0          +0.020     111        0       0.629        ``r37_cut_slot_swap.rst``
+R38   f6f1294      sign-off         +0.130     0          +0.008     94         0       0.633        ``r38_antenna_diode_area.rst``
 ===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
 
 R06's WNS and TNS are those of its clock stage, and its overflow that of a
@@ -134,8 +135,8 @@ Up to R33 the overflow was counted against wrapped met2 capacities
 (``r34_capacity_wrap.rst``, section 2).
 
 R35 was stopped after its placement and T22 ran to it, so their overflow
-is that of the placement stage's quick global route. R36's and R37's
-overflow is that of their global-route stage's saved guides, and their
+is that of the placement stage's quick global route. R36's, R37's and
+R38's overflow is that of their global-route stage's saved guides, and their
 other figures are sign-off's on the extracted layout.
 
 Release 1.1 is commit 6bf795b, judged on R30's build by ``signoff run
