@@ -1555,9 +1555,10 @@ technology set-up.
 The kit's cell LEF gives the pin of sky130_fd_sc_hd__diode_2 a gate area of
 0.4347 um2, equal to its diffusion area. A diode has no gate, and the antenna
 checker adds that area to the gate area of every conductor that the diode
-joins, so that one diode divides the ratio of a net with one 0.126 um2 gate
-by 4.4 and a net can pass the checker at twice the technology LEF's limit.
-The copy leaves that gate area out and keeps the diffusion area.
+joins. One diode thus divides the ratio of a net with one 0.126 um2 gate by
+4.4, and on the route of run R38 the kit's view passed net4323 at 1.5 times
+its limit on met3. The copy leaves that gate area out and keeps the
+diffusion area.
 
 The kit's SRAM LEFs have no antenna data. Each input pin of the copy gets a
 gate area of 0.06 um2, and the outputs get no diffusion area. The metal and
