@@ -1588,32 +1588,14 @@ the unlabelled ones were not measured.
 ======
 
 The ECO stage mends what the routed block misses at extraction. It reads the
-routed database with its own extraction at ss and ff. A round edits the block
-when the extraction finds a slew, capacitance or fanout pin over its limit
-and fewer of them than the round before, or, in the first round, when
-ECO_EDITS is set to 1 and setup, hold or a limit is missed. It then resizes
-each clock driver whose net is over the clock-path limit to the
-next size of its kind, repairs the design rules, and repairs setup and hold
-where either is negative (with ECO_EDITS, always), with no clock cell and no
-buffer below buf_4. The next size of a clkbuf_8 or clkinv_8 is the kit's
-clkbuf_16 or clkinv_16, which the dont-use list keeps out of the tree and of
-every earlier repair. A trunk net that the router sends round an SRAM's
-corner carries about 0.15 pF, which a clkinv_8 drives at about 0.27 ns of
-slew at ss and a clkinv_16 at about 0.16 ns, and the larger input adds
-18 fF to the net ahead, which the next round judges.
-
-Only new and resized cells move in legalization, each with one free site on
-both sides, so that no new cell takes the pin access of a kept one. Round a
-resized clock cell, the cells within 20 um along its row and two rows above
-and below are free to shift too, without the free site: among locked
-neighbours, run R39's clkinv_16 went to the nearest gap that fitted, 158 um
-away at an SRAM's corner, and its net's new route round the congestion there
-reached 0.372 ns of slew at ss. A net of a resized clock cell that stays
-within one gcell, and whose other pins have not moved, keeps its old guides,
-so that it is routed again where it ran. Only the nets whose pins changed
-or moved lose their wires, and the rest of the routing is kept. Any other
-rerouted net whose guides leave its pins by more than two gcells gets the
-pins' box, one gcell wider, as guide.
+routed database with its own extraction at ss and ff. With ECO_EDITS set to
+1 it resizes each clock driver whose net is over the clock-path limit to the
+next size of its kind and repairs setup and hold, with no clock cell and no
+buffer below buf_4. Only new and resized cells move in legalization, each
+with one free site on both sides, so that no new cell takes the pin access
+of a kept one. Only the nets whose pins changed or moved lose their wires,
+and the rest of the routing is kept. A rerouted net whose guides leave its
+pins by more than two gcells gets the pins' box, one gcell wider, as guide.
 
 The timing edits are off by default. The incremental global route sees the
 north strip full and sends rerouted nets round it: on run R25 a covariance

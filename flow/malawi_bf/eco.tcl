@@ -110,27 +110,11 @@ global_route -start_incremental
 # Clock-path slew
 # ------------------------------------------------------------------------------
 
-# Sizes for this stage alone
-# The kit's 16x clock buffer and inverter are on the dont-use list, so that
-# neither the tree nor any repair before this stage takes them. Here they are
-# the next size of a clkbuf_8 or clkinv_8 whose extracted net is over the
-# clock-path limit. A trunk net that the router sends round an SRAM's corner
-# carries about 0.15 pF, which a clkinv_8 drives at about 0.27 ns of slew at
-# ss and a clkinv_16 at about 0.16 ns (ss_100C_1v60 tables); the 16x input
-# adds 18 fF to the net ahead, which the next round judges.
-set eco_clock_sizes [list ${cell_prefix}clkbuf_16 ${cell_prefix}clkinv_16]
-foreach master $eco_clock_sizes {
-    if {[[ord::get_db] findMaster $master] eq "NULL" || ![llength [get_lib_cells -quiet */$master]]} {
-        error "eco: no cell view or timing view of $master"
-    }
-}
-
 # Next size of an over-limit clock cell
 # The tree meets the clock-path slew limit on placement parasitics, and a few
 # long leaf and trunk nets end over it once extracted.
 proc stronger_clock_cell {master} {
-    foreach family [list [concat $::clock_tree_buffers $::eco_clock_sizes] \
-                         [concat $::clock_tree_inverters $::eco_clock_sizes] $::clock_gate_cells] {
+    foreach family [list $::clock_tree_buffers $::clock_tree_inverters $::clock_gate_cells] {
         set index [lsearch -exact $family $master]
         if {$index < 0} {
             continue
@@ -184,31 +168,11 @@ foreach pin [clock_network_pins] {
 }
 # A net whose driver has no stronger size is routed again instead, within
 # its pins' box where its guides detour (below)
-# The guides of a resized cell's nets are kept, so that a cell that
-# legalization leaves within one gcell is routed again on its old route and
-# not on a detour that the incremental global route finds round the
-# congestion beside an SRAM
-proc net_guides {net} {
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    return $guides
-}
 set resized_clock_cells 0
-set resized_clock_guides {}
 set clock_reroutes {}
 dict for {name inst} $clock_drivers {
     set stronger [stronger_clock_cell [[$inst getMaster] getName]]
     if {$stronger ne ""} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set resized_clock_guides $name [$net getName] [net_guides $net]
-            }
-        }
         replace_cell $name $stronger
         incr resized_clock_cells
     } elseif {![covers_macro [[clock_output $inst] getNet]]} {
@@ -312,56 +276,13 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# A resized clock cell is wider, and with its neighbours locked legalization
-# takes it to the nearest gap that fits, which beside an SRAM can lie 100 um
-# away. The cells round it are therefore free to shift, without padding.
-set neighbour_reach_x 20.0
-set neighbour_rows    2
-set dbu [$block getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set neighbours {}
-foreach name [dict keys $resized_clock_guides] {
-    set box [[$block findInst $name] getBBox]
-    set x0 [expr {[$box xMin] - $neighbour_reach_x * $dbu}]
-    set x1 [expr {[$box xMax] + $neighbour_reach_x * $dbu}]
-    set y0 [expr {[$box yMin] - $neighbour_rows * $row_height}]
-    set y1 [expr {[$box yMax] + $neighbour_rows * $row_height}]
-    foreach inst $locked {
-        set other [$inst getBBox]
-        set cx [expr {([$other xMin] + [$other xMax]) / 2}]
-        set cy [expr {([$other yMin] + [$other yMax]) / 2}]
-        if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1 && [[$inst getMaster] getType] eq "CORE"} {
-            $inst setPlacementStatus PLACED
-            lappend neighbours $inst
-        }
-    }
-}
 set_placement_padding -global -left 1 -right 1
-if {[llength $neighbours]} {
-    set_placement_padding -instances [lmap inst $neighbours {sta::find_instance [$inst getName]}] \
-        -left 0 -right 0
-}
-set resized_before {}
-foreach name [dict keys $resized_clock_guides] {
-    dict set resized_before $name [[$block findInst $name] getLocation]
-}
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters $padded_cells -left 1 -right 1
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-set near_clock_cells {}
-dict for {name location} $resized_before {
-    lassign $location x0 y0
-    lassign [[$block findInst $name] getLocation] x1 y1
-    set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    puts $log [format "resized clock cell %s moved %.1f um" $name $move]
-    if {$move * $dbu < [$block getGCellTileSize]} {
-        lappend near_clock_cells $name
-    }
-}
-puts $log "neighbours free round resized clock cells [llength $neighbours]"
 
 # Nets whose pins changed or moved lose their wires
 set touched {}
@@ -472,38 +393,6 @@ dict for {name net} $touched {
     incr held_guides
 }
 puts $log "nets with guides held to their pins $held_guides"
-
-# Old guides back on the nets of resized clock cells that stayed within one
-# gcell, where no other pin of the net moved further
-set restored_guides 0
-foreach name $near_clock_cells {
-    dict for {net_name guides} [dict get $resized_clock_guides $name] {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL" || ![llength $guides]} {
-            continue
-        }
-        set moved 0
-        foreach iterm [$net getITerms] {
-            set other [[$iterm getInst] getName]
-            if {$other ne $name && [dict exists $before_cells $other] &&
-                [lindex [dict get $before_cells $other] 1] ne [[$iterm getInst] getLocation]} {
-                set moved 1
-            }
-        }
-        if {$moved} {
-            continue
-        }
-        $net clearGuides
-        foreach guide $guides {
-            lassign $guide layer via_layer x0 y0 x1 y1 congested
-            set box [odb::Rect]
-            $box init $x0 $y0 $x1 $y1
-            odb::dbGuide_create $net $layer $via_layer $box $congested
-        }
-        incr restored_guides
-    }
-}
-puts $log "nets of resized clock cells on their old guides $restored_guides"
 
 global_connect
 close $log
