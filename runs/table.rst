@@ -57,6 +57,8 @@ T22   trial        placement        .          .          .          306        
 R36   5076841      sign-off         +0.208     0          +0.013     187        0       0.629        ``r36_operand_issue.rst``
 R37   0dd2dda      sign-off         +0.171     0          +0.020     111        0       0.629        ``r37_cut_slot_swap.rst``
 R38   f6f1294      sign-off         +0.130     0          +0.008     94         0       0.633        ``r38_antenna_diode_area.rst``
+T23   trial        sign-off         +0.136     0          +0.038     94         0       0.633        ``r39_clock_slew_eco.rst``
+T24   986d737      ECO              -1.929     .          -0.026     94         .       .            ``r39_clock_slew_eco.rst``
 ===== ============ ================ ========== ========== ========== ========== ======= ============ =====================================
 
 R06's WNS and TNS are those of its clock stage, and its overflow that of a

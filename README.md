@@ -71,7 +71,7 @@ setup and ff_n40C_1v95 for hold. R38's figures are of commit f6f1294.
 | Power | none | 138.03 mW on the `workload` run | R38 sign-off |
 | RC correlation | 90% of nets within 10% | 63.4% at ss, 64.7% at ff (open) | R38 own check |
 | Stage margins | cover the WNS shift | sign-off 0.16, 0.23, 0.08 and 0.07 ns better than the place, tree, global and detailed route stages, whose margins are 0.40, 0.37, 0.10 and 0.10 ns | R38 own check |
-| Clock-path slew, every tree pin | 0.22 ns at every corner | 2 pins over at ss, none at tt or ff, worst 0.276 ns (open) | R38 clock report |
+| Clock-path slew, every tree pin | 0.22 ns at every corner | 2 pins over at ss in func and shift, none at tt or ff, worst 0.2762 ns (a known issue, below) | R38 clock report |
 | Register and SRAM clock skew, `core_clk` | 0.45 ns at ss, 0.15 ns at ff | 0.597 and 0.194 ns on the final layout (open) | R38 clock report |
 | Netlist for one input | one md5 | six syntheses, one netlist (f06a3a6f) | R28 record |
 | SRAM outputs | one buffer within 40 um, route within 60 um | 416 outputs, farthest buffer 27.2 um, farthest guide 35.1 um | R38 own check |
@@ -105,13 +105,34 @@ stands in `signoff/pending` with its figure:
   and at the north strip's west end. The detailed route cleared them in
   twelve passes.
 - The clock skew is 0.597 ns at ss and 0.194 ns at ff on R38's final
-  layout, with 2 tree pins over the clock-path limit at ss (worst
-  0.276 ns). The tree is balanced on the global route's estimate, which
+  layout. The tree is balanced on the global route's estimate, which
   understates the east zone's clock delays, so a balance on extracted
   parasitics is still needed.
 - The RC correlation is 63.4% at ss and 64.7% at ff against 90%.
 - The frozen outline starts at 39.8% utilization against 46%, and its die
   area is 3,650,438 um2 against 3,475,000 um2.
+
+Known issues: misses of the kit's rules or the project's limits that the
+sign-off command does not show, by sign-off's names (R38's final layout,
+commit f6f1294; commit 124721b builds the same flow):
+- `malawi_bf:electrical:slew/func/ss_100C_1v60`: 2 pins over;
+  worst `clock_trunk_1101_repeater_2/A` 0.2762 ns and
+  `clock_trunk_1101_repeater_1/Y` 0.2746 ns (at most 0.22, the SDC's
+  limit on clock paths).
+- `malawi_bf:electrical:slew/shift/ss_100C_1v60`: the same 2 pins and
+  figures.
+
+  Both pins lie on one trunk net, whose branch runs round the east side of
+  the SRAM `u_chol_re`. The tree plans its repeaters 324 um apart on that
+  path, within a clkinv_8's reach of 367 um, but the row-gap search placed
+  `repeater_1` 64 um further east, and the global router took the net
+  round the congestion at the SRAM's north-east corner, about 600 um of
+  guide for a 431 um gap. The global-route stage already reads 0.281 ns
+  there. Two ECO mends missed (run record R39): the kit's clkinv_16 alone
+  (trial T23) was moved 158 um by legalization and gave 0.372 ns, and with
+  its neighbours free (trial T24) the rerouted nets took setup to
+  -1.929 ns. A mend in the tree plan, which counts the row-gap move and
+  the detour, is still to be built and run.
 
 Weaknesses known and not tested, or failing outside the signed-off build:
 - Antennas are judged by OpenROAD's checker on the LEF views, in the flow
